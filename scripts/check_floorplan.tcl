@@ -445,8 +445,9 @@ proc check_cu_pins {} {
 # --------------------------------------------------------------------------
 # Macro orientation
 # --------------------------------------------------------------------------
-# Partition: slice k holds macro k of every bank, in two columns, MY to the
-# west and R0 to the east, with the pin edges facing the channel between.
+# Partition: slice k holds macro k of every bank, in two columns, pins
+# facing east (MY, R180) to the west and pins facing west (R0, MX) to the
+# east, with the pin edges facing the channel between.
 proc check_simd_macros {} {
   global target core
   require vrf_macro
@@ -474,11 +475,13 @@ proc check_simd_macros {} {
         lappend wrong "$name lies outside slice $k"
       }
       set orient [$inst getOrient]
-      if {$orient ni {MY R0}} {
+      if {$orient in {MY R180}} {
+        dict lappend columns MY $inst
+      } elseif {$orient in {R0 MX}} {
+        dict lappend columns R0 $inst
+      } else {
         lappend wrong "$name is $orient"
-        continue
       }
-      dict lappend columns $orient $inst
     }
     set west [dict get $columns MY]
     set east [dict get $columns R0]

@@ -53,7 +53,7 @@ foreach line [list \
   [format "utilization                %10.2f" $utilization] \
   [format "height (cells + macros) / (utilization x width) = %.3f um" $raw_height] \
   [format "height, %d rows of %.3f um  %10.3f um" $rows $grid_y $core_height] \
-  [format "control strip above macros %10.3f um" [expr {$core_height - 2 * $stack_pitch}]] \
+  [format "logic strip between macro rows %10.3f um" [expr {$core_height - 2 * $stack_pitch}]] \
   [format "die, one row more at north and south %.3f x %.3f um" $core_width [expr {$core_height + 2 * $edge_margin}]]] {
   puts $line
   puts $size_report $line
@@ -72,10 +72,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Macros
 # --------------------------------------------------------------------------
 # Slice k holds macro k of every bank. In each slice, banks 0 and 1 stand
-# in the west column (MY) and banks 2 and 3 in the east column (R0), so the
-# pin edges face the channel between them. Both columns sit at the south
-# edge, away from the ports, with the backs of neighbouring slices touching.
+# in the west column and banks 2 and 3 in the east column, so the pin edges
+# face the channel between them. Banks 0 and 2 sit at the south edge and
+# banks 1 and 3 at the north edge, flipped so that their address and clock
+# pins face the middle. Stacked at the south edge, the columns closed M1 to
+# M4 across the die for 84 um and left nets between slices no path but a U
+# above the macros, which overflowed global routing.
 set slice_width [expr {$core_width / $slices}]
+set north_y [expr {floor(($edge_margin + $core_height - $macro_h) / $grid_y + 1e-9) * $grid_y}]
 
 foreach inst [macro_insts] {
   set name [$inst getName]
@@ -83,15 +87,15 @@ foreach inst [macro_insts] {
     puts "ERROR: $name does not name its bank and its slice"
     exit 1
   }
-  set level [expr {$bank % 2}]
+  set north [expr {$bank % 2}]
   if {$bank < 2} {
     set x [expr {ceil($slice * $slice_width / $grid_x - 1e-9) * $grid_x}]
-    set orient MY
+    set orient [expr {$north ? "R180" : "MY"}]
   } else {
     set x [expr {floor((($slice + 1) * $slice_width - $macro_w) / $grid_x + 1e-9) * $grid_x}]
-    set orient R0
+    set orient [expr {$north ? "MX" : "R0"}]
   }
-  set y [expr {$edge_margin + $level * $stack_pitch}]
+  set y [expr {$north ? $north_y : $edge_margin}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -113,7 +117,7 @@ foreach inst [macro_insts] {
   set box [$inst getBBox]
   set halo [expr {[lindex $macro_halo 0] * $dbu}]
   set room [expr {$hold_room * $dbu}]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     set x0 [expr {[$box xMax] + $halo}]
     set x1 [expr {$x0 + $room}]
   } else {

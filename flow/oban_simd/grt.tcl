@@ -32,8 +32,14 @@ estimate_parasitics -placement
 # With -allow_congestion the router finishes and writes its map, and the
 # stage then stops on any overflow, so a congested database never reaches
 # detailed routing.
+# SIMD_ALLOW_OVERFLOW=1 lets a congested database through to detailed
+# routing as a trial; the run record must say so.
 proc require_no_overflow {report} {
   if {[file exists $report] && [file size $report] > 0} {
+    if {[env_or SIMD_ALLOW_OVERFLOW 0]} {
+      puts "WARNING: global route left overflow, see $report"
+      return
+    }
     save_stage $::build global_route_congested
     puts "ERROR: global route left overflow, see $report"
     exit 1
@@ -49,9 +55,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# At the stock 0.3 the router left 17,697 gcells of overflow on the first
+# floorplan and at 0.15 it left 1,713.
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 file delete -force $build/reports/congestion.rpt $build/reports/congestion_repair.rpt
-global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations [env_or SIMD_CONGESTION_ITERATIONS 50]
 require_no_overflow $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage $build global_route_first
@@ -59,7 +68,9 @@ report_stage $build global_route_first
 # --------------------------------------------------------------------------
 # Repair on global route parasitics
 # --------------------------------------------------------------------------
-global_route -start_incremental
+# The repairs run on the global route's parasitics and only the placement
+# that follows them is routed again; with the incremental router open
+# during repair_design, its first pass had not ended after 25 minutes.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
@@ -68,10 +79,11 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $delay_cells
 
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt \
-  -allow_congestion
+  -allow_congestion -congestion_iterations [env_or SIMD_CONGESTION_ITERATIONS 50]
 require_no_overflow $build/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing

@@ -17,15 +17,21 @@ apply_dont_use $dont_use
 # --------------------------------------------------------------------------
 # Fill goes in ahead of the router, so that its M1 shapes are routed
 # around instead of being checked against finished wires.
-filler_placement $fill_cells
+# Each Vt needs fill of its own implant (DPL-0050 with the LVT list alone).
+set fill_masters {}
+foreach cell $fill_cells {
+  foreach vt {L R SL} {
+    lappend fill_masters [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 save_stage $build route
 
 # --------------------------------------------------------------------------

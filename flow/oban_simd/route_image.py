@@ -5,9 +5,9 @@
 import klayout.db as db
 import klayout.lay as lay
 
-# Routing layers in the platform's GDS numbers, lowest drawn first
+# Signal layers in the platform's GDS numbers, lowest drawn first. M1
+# holds the cell rails and would cover everything else.
 metals = [
-    ("M1", 19, 0x808080),
     ("M2", 20, 0x1f77b4),
     ("M3", 30, 0x2ca02c),
     ("M4", 40, 0xff7f0e),

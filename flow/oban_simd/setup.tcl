@@ -75,7 +75,7 @@ set hold_margin     10
 # --------------------------------------------------------------------------
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set route_adjustment 0.3
+set route_adjustment 0.15
 set fill_cells      {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # --------------------------------------------------------------------------

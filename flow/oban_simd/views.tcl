@@ -48,5 +48,9 @@ write_timing_model -library_name oban_simd_$corner -cell_name $design $views/oba
 if {$corner eq "ss"} {
   write_abstract_lef $views/oban_simd.lef
 }
-report_checks -path_delay min_max -format summary > $views/checks_$corner.rpt
+lassign [timing_figures] wns tns hold
+set handle [open $views/checks_$corner.rpt w]
+puts $handle "$corner: wns_ps $wns tns_ps $tns hold_ps $hold"
+close $handle
+report_checks -path_delay min_max -group_path_count 3 -digits 1 >> $views/checks_$corner.rpt
 puts "views: $corner written"
