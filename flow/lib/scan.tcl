@@ -142,6 +142,34 @@ proc net_of {iterm base_name} {
   return $net
 }
 
+# Removes a net that drives nothing, and its tie or buffer driver, back
+# along the driver's input.
+proc drop_unloaded_drivers {net} {
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set upstream NULL
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} {
+        return
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set upstream [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 # A chain runs scan_in[i] -> SI ... QN -> SI ... QN -> scan_out[i]. Each flop
 # inverts from SI to QN, so an inverter before scan_out makes a chain of odd
 # length non-inverting from end to end.
@@ -171,20 +199,13 @@ proc stitch_scan_chains {chains in_port out_port inverter report} {
       set net [net_of [$flop findITerm QN] [$flop getName]_qn]
     }
 
-    # scan_out comes tied low from the RTL; drop the tie cell
+    # scan_out comes tied low from the RTL, through a tie cell and often a
+    # buffer. Each cell left without a load is removed, since a buffer
+    # that kept driving a net named scan_out[i] would short the port in
+    # the written netlist.
     set old_net [$out_term getNet]
     $out_term disconnect
-    if {$old_net ne "NULL" && [$old_net getBTermCount] == 0} {
-      foreach iterm [$old_net getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
+    drop_unloaded_drivers $old_net
 
     set inverted [expr {[llength $chain] % 2}]
     if {$inverted} {
