@@ -61,12 +61,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,transfer_latency,backlog,backlog_xlane",
       "+test=store_order",
       "+test=lane_mask",
-      "+test=reset",
-      "+test=backpressure",
-      "+test=loads",
+      "+test=reset,reset_load",
+      "+test=backpressure,store_held",
+      "+test=loads,load_order,load_war",
       "+test=crossbar",
       "+test=reductions",
       "+test=config",

@@ -62,12 +62,12 @@
     "instance": "dut.u_simd0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,transfer_latency,backlog,backlog_xlane",
       "+test=store_order",
       "+test=lane_mask",
-      "+test=reset",
-      "+test=backpressure",
-      "+test=loads",
+      "+test=reset,reset_load",
+      "+test=backpressure,store_held",
+      "+test=loads,load_order,load_war",
       "+test=crossbar",
       "+test=reductions",
       "+test=config",

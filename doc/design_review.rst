@@ -88,7 +88,68 @@ the testbench run or flow run that covers it. Runs are named by their
 |     |                                  |          | is in the table.                   |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 
-2. Known Weaknesses
+2. Findings on the Specification
+================================
+
+The specification and RTL were reviewed again in the same way once both
+levels had passed their testbench. The findings below changed the design,
+and each fix is in the specification, the reference model and the RTL.
+
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| ID  | Failing case                     | Severity | Fix                                | Covered by             |
++=====+==================================+==========+====================================+========================+
+| R14 | Counted from the accepting edge  | serious  | Both latencies are defined from    | ``transfer_latency``,  |
+|     | to the edge at which the         |          | transfer edge to transfer edge.    | ``latency``            |
+|     | load-store unit takes pass 0, a  |          | The spine store register is        |                        |
+|     | store one edge after the VALU op |          | removed, so ``so_`` feeds the east |                        |
+|     | that writes its source takes 9   |          | output register and the store      |                        |
+|     | cycles against 8.                |          | FIFOs directly. Lone store 6,      |                        |
+|     |                                  |          | dependent store 8, lone reduction  |                        |
+|     |                                  |          | to branch 13, dependent 15 cycles. |                        |
+|     |                                  |          | ``B`` floor 5 and limit 8,         |                        |
+|     |                                  |          | ``R[s]`` limit 9 (specification    |                        |
+|     |                                  |          | 3.1, 4.3).                         |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| R15 | SIMD0 is idle. Wave 0 gets four  | serious  | Slot booking also books each       | ``backlog``,           |
+|     | one-source ops at edges 0 to 3   |          | SIMD's lanes (``P[s]``, ``W[s]``)  | ``backlog_xlane``,     |
+|     | and a store of the fourth result |          | and the crossbar (``X``) as        | ``latency``            |
+|     | at edge 4. The result leaves     |          | nominal schedules, covering ops in |                        |
+|     | about 17 cycles after the        |          | the sequencer queue, ops waiting   |                        |
+|     | store's acceptance, yet          |          | for a collector and a cross-lane   |                        |
+|     | ``op_ready`` stays high. The     |          | op of the wave. ``op_ready`` is    |                        |
+|     | specification excluded such a    |          | low while one more store could     |                        |
+|     | backlog from the bounds.         |          | miss. The exclusion is removed     |                        |
+|     |                                  |          | (specification 3.3, 4.3). The rate |                        |
+|     |                                  |          | cost is W8.                        |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| R16 | A reset falls between the passes | serious  | The reset rules now require the    | ``reset_load``;        |
+|     | of a load return. The sender     |          | load sender to discard every       | ``reset_stale`` shows  |
+|     | holds the rest, or memory still  |          | return of a load requested before  | the broken rule        |
+|     | has it, and sends it after the   |          | the reset, including returns still |                        |
+|     | reset, over a register that the  |          | in the memory system (interface    |                        |
+|     | new program has written.         |          | 3.2, specification 2). The model's |                        |
+|     |                                  |          | load sender drops them.            |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| R17 | A load return of v5 meets an add | serious  | Each vector load has a LOAD op     | ``load_order``,        |
+|     | of its wave that reads v5. No    |          | (class 6, destination register)    | ``load_war``,          |
+|     | port tells the sender when an op |          | that fixes its place in the op     | ``loads``, ``mixed``,  |
+|     | has read or written a register,  |          | order. The sender returns loads    | ``reset``              |
+|     | so the rule "never return a load |          | only after their LOAD, in LOAD     |                        |
+|     | to a register in use" cannot be  |          | order. The partition starts a LOAD |                        |
+|     | kept, and the add reads the old  |          | when no older op of its wave is    |                        |
+|     | or the new value by chance.      |          | left and holds later ones until    |                        |
+|     |                                  |          | its returns are written. The write |                        |
+|     |                                  |          | queue writes its oldest writable   |                        |
+|     |                                  |          | entry, a load return leaves one    |                        |
+|     |                                  |          | credit for cross-lane results, and |                        |
+|     |                                  |          | XLANE ops issue in acceptance      |                        |
+|     |                                  |          | order, which together keep the     |                        |
+|     |                                  |          | unit free of deadlock              |                        |
+|     |                                  |          | (specification 5.2, 5.7, 5.9;      |                        |
+|     |                                  |          | interface 3.1, 4, 5.2).            |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+
+3. Known Weaknesses
 ===================
 
 The following limits were found while the specification was written and are
@@ -97,18 +158,21 @@ accepted as stated.
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | ID  | Case                             | Severity | Decision                           | Covered by             |
 +=====+==================================+==========+====================================+========================+
-| W1  | A store or reduction behind an   | minor    | Accepted: it is a data dependence  | Stated in              |
-|     | op of its own wave that waits    |          | of the program. The bounds are     | specification 3.3      |
-|     | for a credit or a collector      |          | stated for waves without such a    |                        |
-|     | waits for that op.               |          | backlog.                           |                        |
+| W1  | A store or reduction behind an   | minor    | Withdrawn: lane booking (R15) now  | ``backlog``            |
+|     | op of its own wave that waits    |          | holds ``op_ready`` low until such  |                        |
+|     | for a credit or a collector      |          | a store or reduction meets its     |                        |
+|     | waits for that op.               |          | bound.                             |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | W2  | A cross-lane op holds its wave:  | minor    | Accepted to keep the write queue   | ``crossbar``           |
 |     | later ops of the wave wait until |          | free of order hazards. Cross-lane  |                        |
 |     | its result is written.           |          | ops have no latency bound.         |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W3  | Load returns are not             | minor    | The sender orders them, as for a   | ``loads``              |
-|     | scoreboarded.                    |          | wait count; the bank-level order   |                        |
-|     |                                  |          | is defined (interface 5.2).        |                        |
+| W3  | Load returns are not             | minor    | Withdrawn: LOAD ops order every    | ``loads``,             |
+|     | scoreboarded.                    |          | load return among the ops of its   | ``load_order``         |
+|     |                                  |          | wave (R17). An op that waits for a |                        |
+|     |                                  |          | LOAD is outside the fixed          |                        |
+|     |                                  |          | latencies, since the sender sets   |                        |
+|     |                                  |          | when the data comes.               |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | W4  | ``op_ready`` cannot see the      | minor    | Accepted: a registered ready must  | ``latency``,           |
 |     | class of the next op, so a store | (rate)   | assume the worst class.            | ``workload``           |
@@ -122,14 +186,27 @@ accepted as stated.
 |     |                                  |          | channel assignment of section 7.3  |                        |
 |     |                                  |          | and needs its own review.          |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W6  | Two top-level paths are not      | serious  | Open. The load-return head pointer | Top placement trial    |
-|     | register to register: the        |          | depends on ``u_wb0`` through gates |                        |
-|     | load-return head and the east    |          | only (-444 ps in the trial), and   |                        |
-|     | ``st_valid`` path.               |          | ``st_valid`` misses by 313 ps. The |                        |
-|     |                                  |          | RTL needs a register on each.      |                        |
+| W6  | Two top-level paths are not      | serious  | Fixed in the RTL, with no change   | Top placement, to be   |
+|     | register to register: the        |          | of cycle. The load-return head's   | repeated               |
+|     | load-return head and the east    |          | target SIMD is a one-hot register, |                        |
+|     | ``st_valid`` path.               |          | so its pop is a few gates from     |                        |
+|     |                                  |          | flops. ``st_valid`` has its own    |                        |
+|     |                                  |          | port flop, takes the raw ``rst_n`` |                        |
+|     |                                  |          | in its last gate and the other     |                        |
+|     |                                  |          | reset stages from one flop, and    |                        |
+|     |                                  |          | the east data register loads       |                        |
+|     |                                  |          | through a clock gate.              |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | W7  | The top's own logic is 61,950    | serious  | Open. The per-SIMD eight-pass      | ``signoff`` size,      |
 |     | cells, over the ceiling of       |          | store FIFOs (needed for the store  | ``runs/oban_cu_``      |
 |     | 42,000 (1.5 times 28,000).       |          | bound under east back-pressure)    | ``synth.rst``          |
 |     |                                  |          | and the four reducers make up 63%. |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| W8  | With the SIMD of each op drawn   | serious  | Open. Lane booking holds           | ``model/rate.py``      |
+|     | at random, the model sustains    |          | ``op_ready`` low in 55% of the     | ``--simd-order``       |
+|     | 14.46 lane ops per cycle against |          | cycles: a VALU op less than four   | ``random``; in turn    |
+|     | 24 (27.15 with the SIMDs in      |          | edges after another of its SIMD    | 27.15 (specification   |
+|     | turn).                           |          | leaves a dependent store no        | 6)                     |
+|     |                                  |          | margin, and ``op_ready`` cannot    |                        |
+|     |                                  |          | see the next op's class (W4).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+

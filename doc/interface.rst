@@ -86,6 +86,16 @@ spends one for each ``ld_valid`` cycle and gets one back for each cycle in
 which ``ld_credit`` is high. ``op_ready`` is a register output and never
 depends on ``op_valid`` or ``op_data`` of the same cycle.
 
+Every vector load has a LOAD op on the decoded-op link (section 4.2) and
+exactly four returns, one for each pass of the LOAD's register, in any pass
+order. The load sender must keep the following rules.
+
+- A LOAD's first return is transferred at an edge after the edge that
+  accepted the LOAD.
+- Returns come in LOAD order across the whole unit: all four returns of a
+  LOAD are transferred before any return of a LOAD accepted after it.
+- Each return's tag names the SIMD, wave and register of its LOAD.
+
 Data is laid out by thread. Pass *p* of a wave carries threads 8*p* to
 8*p*\ +7, and thread 8*p*\ +*j* occupies bits 32*j*\ +31 to 32*j* of
 ``ld_data`` and ``st_data``. ``st_mask`` bits 4*j*\ +3 to 4*j* are the byte
@@ -109,6 +119,10 @@ The following rules apply to a reset.
   ``st_valid`` and ``br_valid`` are low.
 - ``ld_valid`` is ignored while the port is closed. While ``rst_n`` is low
   the load sender clears its credit count.
+- The load sender must discard every return of a load that was requested
+  before the reset, including returns still in the memory system, and
+  return after the reset only loads requested after it. A stale return would
+  otherwise be written over a register that the new program has written.
 - A store cut by a reset is not completed. While ``rst_n`` is low the
   load-store unit drops a partly received store.
 - After reset the unit returns all four load credits, one a cycle, starting
@@ -133,7 +147,8 @@ following fields depend on the class. Unused bits are ignored.
 | Bits     | Field   | Meaning                                               |
 +==========+=========+=======================================================+
 | 95:92    | class   | 0 NOP, 1 VALU, 2 STORE, 3 REDUCE, 4 XLANE, 5 BRANCH,  |
-|          |         | 15 CONFIG; 6 to 14 are reserved and act as NOP        |
+|          |         | 6 LOAD, 15 CONFIG; 7 to 14 are reserved and act as    |
+|          |         | NOP                                                   |
 +----------+---------+-------------------------------------------------------+
 | 91:90    | simd    | Target partition                                      |
 +----------+---------+-------------------------------------------------------+
@@ -154,6 +169,8 @@ The class fields are given in the next table.
 | XLANE   | pattern 86:82, dst 81:77, src0 76:72, select 61:54                |
 +---------+-------------------------------------------------------------------+
 | BRANCH  | scalar 86:82, cond 81:79, tag 78:70, immediate 31:0               |
++---------+-------------------------------------------------------------------+
+| LOAD    | dst 81:77                                                         |
 +---------+-------------------------------------------------------------------+
 | CONFIG  | write 86, top 85, address 84:83, data 31:0                        |
 +---------+-------------------------------------------------------------------+
@@ -266,6 +283,13 @@ BRANCH compares scalar ``scalar`` of the wave, as value *a*, with the 32-bit
 conditions (``cond``) are 0 EQ, 1 NE, 2 LT (signed), 3 GE (signed), 4 LTU,
 5 GEU, 6 ALWAYS and 7 NEVER. ALWAYS and NEVER still wait for the scalar.
 
+LOAD writes the four passes of its load returns to ``dst`` of the wave. It
+takes effect in op order: every earlier op of the wave reads and writes the
+register before the returns are written, and every later op of the wave
+waits until all four are written. A LOAD is accepted only while the unit
+awaits returns of at most three other LOADs of its SIMD (OBAN-CU
+Specification, section 4.3).
+
 CONFIG writes or reads one configuration register (section 7). With
 ``top`` = 1 it addresses the top-level registers, else the registers of
 partition ``simd``.
@@ -279,9 +303,10 @@ partition ``simd``.
 Ops are accepted in order on the west port. The unit gives the following
 guarantees.
 
-- The ops of one wave take effect in acceptance order with respect to every
-  VGPR, the lane mask and the wave's scalars. Every read sees the last
-  earlier write by an op of the same wave, and no later op's write.
+- The ops of one wave, LOADs included, take effect in acceptance order with
+  respect to every VGPR, the lane mask and the wave's scalars. Every read
+  sees the last earlier write by an op of the same wave, and no later op's
+  write.
 - Stores leave east in acceptance order, across all partitions and waves,
   each as four passes in pass order, never interleaved with another store.
 - Branch outcomes and readback leave in acceptance order among branches and
@@ -299,16 +324,23 @@ register or resource.
 +-------------------------------+----------------------------------------------+
 | Requests                      | Outcome                                      |
 +===============================+==============================================+
-| VGPR written by a load return | The order is free. A load return is not      |
-| and by a VALU or XLANE op     | scoreboarded: the sender must not return a   |
-|                               | load to a register that an op in flight      |
-|                               | reads or writes. If both write one bank in   |
-|                               | one cycle the lane write goes first and the  |
-|                               | load return is written in a later cycle.     |
+| VGPR written by a load return | The LOAD's place in the op order decides     |
+| and read or written by another| (section 5.1). The returns of a LOAD are     |
+| op of the wave                | written only once every earlier op of the    |
+|                               | wave has finished, and later ops of the wave |
+|                               | start only once all four are written.        |
 +-------------------------------+----------------------------------------------+
-| Store or reduction reading a  | The order is free, per pass: each pass reads |
-| register that a load return   | either the old or the new value.             |
-| is writing                    |                                              |
+| Load return and an op of      | The order is free. A load return waits for   |
+| another wave in one bank      | lane write-back and stream reads of its      |
+|                               | bank.                                        |
++-------------------------------+----------------------------------------------+
+| Load return and cross-lane    | A cross-lane result pass wins ``wb_``. A     |
+| result into one SIMD          | load return is sent to ``wb_`` only while    |
+|                               | its SIMD has two free write-queue entries,   |
+|                               | and the write queue writes its oldest entry  |
+|                               | that may be written, so a cross-lane result  |
+|                               | passes load returns that wait for their      |
+|                               | LOAD.                                        |
 +-------------------------------+----------------------------------------------+
 | Store or reduction reading a  | The read waits for the write (section 5.1),  |
 | register that an earlier op   | taking the value from the forwarding path    |
@@ -326,18 +358,15 @@ register or resource.
 | compare and read by a store   | and selects of the wave, later for later     |
 | or select                     | ones (section 5.1); the mask is forwarded.   |
 +-------------------------------+----------------------------------------------+
-| Crossbar                      | One XLANE op at a time in the whole unit. A  |
-|                               | later XLANE waits in its SIMD's sequencer    |
-|                               | queue.                                       |
+| Crossbar                      | One XLANE op at a time in the whole unit,    |
+|                               | taken in acceptance order. A later XLANE     |
+|                               | waits in its SIMD's sequencer queue.         |
 +-------------------------------+----------------------------------------------+
 | East store port               | Shared by all partitions in acceptance       |
 |                               | order through the store-order FIFO.          |
 +-------------------------------+----------------------------------------------+
 | Branch link                   | A branch outcome wins over a readback beat.  |
 |                               | A readback waits, a branch never does.       |
-+-------------------------------+----------------------------------------------+
-| Partition write port (``wb_``)| A cross-lane result pass wins over a load    |
-|                               | return in the same cycle.                    |
 +-------------------------------+----------------------------------------------+
 | Configuration write with ops  | Ops already accepted are not affected, with  |
 | in flight                     | one exception: a write to COLLECTORS changes |
@@ -426,7 +455,8 @@ registers, so each path between the two is register to register.
 +-------------+-------+-----+-------------------------------------------------+
 | iss_op      | 30    | in  | {kind[1:0], wave[2:0], opcode[4:0], dst[4:0],   |
 |             |       |     | src0[4:0], src1[4:0], src2[4:0]}; kind 0 VALU,  |
-|             |       |     | 1 STORE, 2 REDUCE, 3 XLANE                      |
+|             |       |     | 1 STORE (opcode 0) or LOAD (opcode 1),          |
+|             |       |     | 2 REDUCE, 3 XLANE                               |
 +-------------+-------+-----+-------------------------------------------------+
 | iss_credit  | 1     | out | One op-queue entry freed                        |
 +-------------+-------+-----+-------------------------------------------------+
@@ -465,5 +495,6 @@ registers, so each path between the two is register to register.
 +-------------+-------+-----+-------------------------------------------------+
 
 The partition starts with its op queue and write queue empty, and the top
-starts with four credits for each. Stream ops (STORE, REDUCE, XLANE) use no
-credit, and the top limits them as section 5 of the specification states.
+starts with four credits for each. Stream ops (STORE, REDUCE, XLANE) and
+LOADs use no op-queue credit, and the top limits them as section 4.3 of the
+specification states.

@@ -35,14 +35,16 @@ The main figures are listed below.
 +------------------------------------+-------------------+-------------------+
 | Peak rate                          | 32 lane ops/cycle | 4 x 8 lanes       |
 +------------------------------------+-------------------+-------------------+
-| Sustained rate, 2 collectors,      | 31.7 lane ops     | reference model,  |
-| three-source mix, 8 waves per SIMD | per cycle         | section 6         |
+| Sustained rate, 2 collectors,      | 27.2 lane ops     | reference model,  |
+| three-source mix, 8 waves per SIMD | per cycle (SIMDs  | section 6         |
+|                                    | in turn), 14.5    |                   |
+|                                    | (SIMD at random)  |                   |
 +------------------------------------+-------------------+-------------------+
 | Store latency, lone                | 6 cycles          | section 3         |
 +------------------------------------+-------------------+-------------------+
 | Store latency bound                | 8 cycles          | requirement       |
 +------------------------------------+-------------------+-------------------+
-| Reduction to branch, lone          | 12 cycles         | section 3         |
+| Reduction to branch, lone          | 13 cycles         | section 3         |
 +------------------------------------+-------------------+-------------------+
 | Reduction to branch bound          | 17 cycles         | requirement       |
 +------------------------------------+-------------------+-------------------+
@@ -65,10 +67,14 @@ the wide storage that loads rarely: collector operand slots, the crossbar
 buffer, the store FIFOs and the load-return buffer.
 
 ``rst_n`` comes from the chip's reset sequencer in the core domain and is
-timed as data. It passes three register stages at the top (section 3.2 of
-the Interface and Register Manual). Every register that needs a reset value
-uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-one. Storage that needs no reset value (data slots, FIFO payloads) has none.
+timed as data. It passes three register stages at the top (section 3.2 of the
+Interface and Register Manual). A reset loses every op, load return and store
+in flight, and the load sender must discard the returns of every load
+requested before the reset, including those still in the memory system,
+because nothing in the unit can tell them from new ones. Every register that
+needs a reset value uses a synchronous reset, because no ASAP7 scan flip-flop
+has an asynchronous one. Storage that needs no reset value (data slots, FIFO
+payloads) has none.
 
 Scan uses muxed flip-flops in 16 chains per partition, and the top's own
 flip-flops are stitched into the same 16 chains ahead of ``u_simd0``. At the
@@ -82,8 +88,13 @@ top's ``scan_out``.
 3.1 Store and Reduction Tables
 ------------------------------
 
-Edge 0 is the edge that accepts the op on the west port. The lone cases
-below run without bank conflicts and with ``st_ready`` high.
+Both fixed latencies run from transfer edge to transfer edge. Edge 0 is the
+edge that accepts the op on the west port (``op_valid``, ``op_ready`` and
+``rst_n`` high). A store's latency ends at the edge at which the load-store
+unit takes its pass 0 (``st_valid``, ``st_ready`` and ``rst_n`` high). The
+branch link has no ready, so a branch outcome is taken at the first edge at
+which ``br_valid`` is high, and the reduction-to-branch latency ends there.
+The lone cases below run without bank conflicts and with ``st_ready`` high.
 
 +------+------------------------------+------------------------------------+
 | Edge | Store                        | Reduction and branch               |
@@ -99,12 +110,12 @@ below run without bank conflicts and with ``st_ready`` high.
 +------+------------------------------+------------------------------------+
 | 4    | ``so_`` register, pass 0     | ``xo_`` register, pass 0           |
 +------+------------------------------+------------------------------------+
-| 5    | spine store register         | reducer input register, pass 0     |
-+------+------------------------------+------------------------------------+
-| 6    | east output register,        | partial result, pass 0             |
+| 5    | east output register,        | reducer input register, pass 0     |
 |      | ``st_valid`` high            |                                    |
 +------+------------------------------+------------------------------------+
-| 7-9  | passes 1 to 3 leave east     | accumulator, passes 0 to 2         |
+| 6    | pass 0 taken                 | partial result, pass 0             |
++------+------------------------------+------------------------------------+
+| 7-9  | passes 1 to 3 taken          | accumulator, passes 0 to 2         |
 +------+------------------------------+------------------------------------+
 | 10   |                              | wave result                        |
 +------+------------------------------+------------------------------------+
@@ -112,6 +123,13 @@ below run without bank conflicts and with ``st_ready`` high.
 +------+------------------------------+------------------------------------+
 | 12   |                              | ``br_valid`` high                  |
 +------+------------------------------+------------------------------------+
+| 13   |                              | outcome taken                      |
++------+------------------------------+------------------------------------+
+
+A lone store therefore takes 6 cycles and a lone reduction resolves in 13.
+The partition's ``so_`` register feeds the east output register directly,
+through wire and one AND-OR, within the 625 ps that the port budget gives
+the top (section 8).
 
 3.2 VALU Pipeline
 -----------------
@@ -125,30 +143,37 @@ SRAM at edge 7. Pass *p* follows pass 0 by *p* cycles when its operands are
 present.
 
 A dependent store (same wave, accepted at edge 1, reading the VALU op's
-destination) takes pass 0 from EX2 in cycle 6 into ``so_`` at edge 7, the
-spine register at edge 8 and the east output register at edge 9, which is 8
-cycles after its acceptance. A dependent reduction takes pass 0 into ``xo_``
-at edge 7 and resolves at edge 15, 14 cycles after its acceptance. A compare
-followed by a store of the same wave forwards the new lane mask from EX1,
-which gives the same 8 cycles.
+destination) takes pass 0 from EX2 in cycle 6 into ``so_`` at edge 7 and the
+east output register at edge 8, and the load-store unit takes it at edge 9,
+8 cycles after its acceptance. A dependent reduction takes pass 0 into
+``xo_`` at edge 7, raises ``br_valid`` in cycle 15, and its outcome is taken
+at edge 16, 15 cycles after its acceptance. A compare followed by a store of
+the same wave forwards the new lane mask from EX1, which gives the same 8
+cycles.
 
 3.3 Conditions of the Bounds
 ----------------------------
 
-The store bound (8 cycles) and the reduction-to-branch bound (17 cycles)
-hold in all traffic with ``st_ready`` high, when no bank conflict delays the
-op and the following conditions hold.
-
-- The branch is accepted by edge 11 after its reduction.
-- The op's wave has no earlier op still waiting in its SIMD's sequencer
-  queue (section 4.2) and no cross-lane op in flight (section 5.3), and no
-  earlier op of the wave waits for a collector. These are data dependences of
-  the program, not contention for a shared unit.
+The store bound (8 cycles) and the reduction-to-branch bound (17 cycles) hold
+in all traffic, whatever the backlog of the op's SIMD and wave, while
+``st_ready`` is high, no bank conflict delays any op, no op waits for a load
+return, and the branch is accepted by edge 11 after its reduction. A LOAD
+finishes when the load sender has returned its data, which the unit cannot
+schedule, so an op that waits for a LOAD, directly or behind other ops of its
+SIMD, is outside the bounds, as is an op behind a store held by ``st_ready``.
+A bank conflict is a cycle in which a bank refuses a request because another
+access of higher priority takes it (section 5.4): a collector read, a stream
+read or a write-queue write.
 
 Slot booking (section 4.3) holds ``op_ready`` low whenever one more store or
-reduction could miss its bound, so back-to-back and all-SIMD traffic meets
-both bounds. Any pipeline stage added for timing must come out of the
-margins above: 2 cycles for a store, 5 for a reduction.
+reduction, accepted at the next edge, could miss its bound. It books the east
+port, each ``xo_`` port, the crossbar and each partition's lanes as nominal
+schedules, so back-to-back, all-SIMD and backlogged traffic, ops waiting in a
+sequencer queue or for a collector, and ops behind a cross-lane op of their
+wave all meet both bounds. Any pipeline stage added for timing must come out
+of the margins above: 2 cycles for a lone store, 4 for a lone reduction. A
+store that reads the result of the VALU op accepted one edge before it has
+no margin.
 
 4. Top Level
 ============
@@ -166,23 +191,27 @@ During the next cycle the op is steered by class.
   the sequencer queue of their SIMD holds no op of the same wave and no
   STORE or REDUCE of any wave. Otherwise they are pushed into that queue, so
   the stores and the reductions of one SIMD reach it in acceptance order.
-- VALU and XLANE are candidates for issue in this cycle when the queue of
-  their SIMD is empty (section 4.2), and are pushed into the queue if they
-  are not issued.
+- VALU, XLANE and LOAD are candidates for issue in this cycle when the
+  queue of their SIMD is empty (section 4.2), and are pushed into the queue
+  if they are not issued.
 
 4.2 Sequencer
 -------------
 
 The sequencer has one queue of four entries per SIMD. A queue issues in
 order, from its head. In each cycle the candidate of SIMD *s* is its queue's
-head, or, with the queue empty, a VALU or XLANE op of SIMD *s* in the op
-input register. A candidate is eligible as follows.
+head, or, with the queue empty, a VALU, XLANE or LOAD op of SIMD *s* in the
+op input register. A candidate is eligible as follows.
 
 - VALU: the sequencer holds a credit for SIMD *s*. Each SIMD starts with four
   credits (the partition's op-queue entries), spends one per VALU op issued
   and gets one back for each ``iss_credit`` pulse, one edge after the pulse.
-- XLANE: no cross-lane op is in flight. An XLANE op is in flight from its
-  issue until the crossbar has sent its last result pass.
+- XLANE: no cross-lane op is in flight, and every XLANE op accepted before
+  it has been issued. An XLANE op is in flight from its issue until the
+  crossbar has sent its last result pass. Each XLANE op takes a ticket at
+  acceptance, and only the oldest ticket not yet issued is eligible.
+- LOAD: always. It takes no credit, since the partition keeps it in a LOAD
+  queue of its own.
 - STORE and REDUCE from a queue: always.
 
 If a bypassed STORE or REDUCE is in the op input register, it takes the issue
@@ -204,23 +233,72 @@ neither overflow a queue nor miss a bound.
    input register against its SIMD's queue.
 2. The branch queue holds at most 3 entries, counting a branch in the op
    input register.
-3. East booking ``B`` is at most 9 (below).
+3. East booking ``B`` is at most 8 (below).
 4. For every SIMD, at most one store is outstanding. A store is outstanding
    from its acceptance until the edge at which the load-store unit takes its
    fourth pass.
-5. For every SIMD, reduction booking ``R[s]`` is at most 10 and at most
+5. For every SIMD, reduction booking ``R[s]`` is at most 9 and at most
    three reductions are in flight. A reduction is in flight from its
    acceptance until its SRF write.
-6. No configuration read is in flight, and the readback queue holds at most
+6. For every SIMD, lane booking ``P[s]`` is at most 5.
+7. For every SIMD, at most 12 load returns are owed. Each accepted LOAD
+   owes four, and each return sent from the load-return buffer to ``wb_``
+   pays one, so at most four LOADs of a SIMD await returns.
+8. No configuration read is in flight, and the readback queue holds at most
    one entry.
 
 The booking counters are nominal schedules and never wait for the real ops.
-At each edge ``B`` becomes max(0, ``B`` - 1), or max(6, ``B`` - 1) + 4 if a
-store is accepted at that edge. ``R[s]`` becomes max(0, ``R[s]`` - 1), or
-max(4, ``R[s]`` - 1) + 4 if a reduction of SIMD *s* is accepted at that edge.
-Both reset to zero. With them a store leaves at most 8 cycles and a
-reduction resolves at most 17 cycles after acceptance, since each east pass
-and each ``xo_`` pass is booked once.
+Each counts edges from the current edge and steps down by one at every edge,
+to no lower than zero. ``P[s]`` is the edge at which the last op booked into
+SIMD *s* has its pass 0 in EX1 (for a store or reduction, its first output
+pass, and for a cross-lane op, the end of its result writes). ``X`` is the
+first cycle in which the crossbar can take another XLANE op. ``W[s]`` holds
+the wave of the last VALU, STORE, REDUCE or XLANE op of SIMD *s*. When an op
+is accepted at an edge, with *p* the value of ``P[s]`` and *x* that of ``X``
+before that edge, and ``B`` and ``R[s]`` already stepped down, its own
+counters are set as in the next table.
+
++---------+--------------------------------------------------------------------+
+| Class   | Booking step                                                       |
++=========+====================================================================+
+| VALU    | ``P[s]`` = max(5, *p* - 1 + *k*), with *k* = 6 if the op's wave is |
+|         | ``W[s]``, else 4                                                   |
++---------+--------------------------------------------------------------------+
+| STORE   | *f* = max(4, *p* + 1), ``B`` = max(5, ``B``, *f* + 1) + 4,         |
+|         | ``P[s]`` = *f* + 3                                                 |
++---------+--------------------------------------------------------------------+
+| REDUCE  | *f* = max(4, *p* + 1, ``R[s]``), ``R[s]`` = *f* + 5,               |
+|         | ``P[s]`` = max(``P[s]``, *f*)                                      |
++---------+--------------------------------------------------------------------+
+| XLANE   | *f* = max(2, *p* + 5, *x* + 1), ``X`` = *f* + 12,                  |
+|         | ``P[s]`` = *f* + 16                                                |
++---------+--------------------------------------------------------------------+
+
+The step of each class then sets ``W[s]`` to the op's wave. A LOAD changes no
+booking, because the ops that wait for it are outside the bounds. All
+counters reset to zero. The steps follow the pipelines of sections 3 and 5
+with no bank conflict. A VALU op runs its four passes after those of the op
+booked before it in the same SIMD, and two cycles later if that op is of its
+own wave, which must leave its collector before the next can enter one. A
+store or reduction that reads the result of the last VALU op takes its pass 0
+from EX2 two edges after that op's pass 0 enters EX1, so its first output
+pass is booked at *f*. Passes of one stream follow each other with one idle
+edge where a forwarded pass is followed by one from a bank, which the store's
+three extra edges and the reduction's fifth ``xo_`` edge cover. A cross-lane
+op starts reading in cycle *f*, once every older op of its SIMD has left EX2
+and the crossbar is free. Its last result is written 14 cycles later under
+the write-queue credits of section 4.4, and later ops of its wave start after
+that.
+
+A store accepted at edge *a* is booked into the east output register from
+edge *a* + max(5, ``B``, *f* + 1), which rules 3 and 6 keep at or below
+*a* + 7, so its pass 0 is taken by edge *a* + 8. A reduction's pass 0 is
+booked into ``xo_`` by edge *a* + 8 under rules 5 and 6, and its outcome is
+taken 9 edges later, by edge *a* + 17. Because ``op_ready`` cannot see the
+next op's class, SIMD or wave, rule 6 holds every op back while any SIMD's
+lanes are booked past the point at which a dependent store would miss. Two
+VALU ops of one SIMD accepted at adjacent edges, for example, hold
+``op_ready`` low for three cycles, and an XLANE op for about 13.
 
 4.4 Load Return
 ---------------
@@ -228,11 +306,14 @@ and each ``xo_`` pass is booked once.
 The load input register takes ``ld_valid``, ``ld_data`` and ``ld_tag`` at
 every edge with the port open. At the next edge the return is pushed into
 the four-entry load-return buffer. In each cycle the buffer's head is sent to
-the ``wb_`` output register of its SIMD if that SIMD has a write-queue credit
-and the crossbar does not use that SIMD's ``wb_`` in the cycle, and the head
-is popped at that edge. Each SIMD starts with four write-queue credits,
-spends one per ``wb_`` write and gets one back one edge after each
-``wb_credit`` pulse.
+the ``wb_`` output register of its SIMD if that SIMD has at least two
+write-queue credits and the crossbar does not use that SIMD's ``wb_`` in the
+cycle, and the head is popped at that edge. Each SIMD starts with four
+write-queue credits, spends one per ``wb_`` write and gets one back one edge
+after each ``wb_credit`` pulse. A load return leaves one credit unspent, so
+at most three entries of a write queue hold returns, and a cross-lane result
+always finds a free entry. The head's target SIMD is kept one-hot in a
+register, so the pop is a few gates from flops.
 
 The unit owes the sender a credit for each pop and four at reset. In each
 cycle with the port open and a credit owed (counting a pop at the coming
@@ -322,26 +403,30 @@ for reads only.
 ---------------
 
 A store is recorded in the store-order FIFO (eight SIMD numbers) at the edge
-after its acceptance. Each SIMD has a spine store register, loaded from
-``so_``, and an eight-pass store FIFO. In each cycle the east stage serves the
-SIMD at the head of the order FIFO: its next pass comes from that SIMD's FIFO
-or, with the FIFO empty, from its spine register, and is loaded into the east
-output register when that register is empty or is being taken by the
-load-store unit at the coming edge. A spine register whose pass is not taken
-is pushed into its SIMD's FIFO at the next edge. The order FIFO is popped
-when the fourth pass of its head has been loaded into the east output
-register. ``st_mask`` is expanded from ``so_mask``, four byte enables per
-thread.
+after its acceptance. Each SIMD has an eight-pass store FIFO. In each cycle
+the east stage serves the SIMD at the head of the order FIFO: its next pass
+comes from that SIMD's FIFO or, with the FIFO empty, straight from its
+``so_`` register, and is loaded into the east output register when that
+register is empty or is being taken by the load-store unit at the coming
+edge. An ``so_`` pass that is not loaded is pushed into its SIMD's FIFO at the
+next edge. The order FIFO is popped when the fourth pass of its head has been
+loaded into the east output register. ``st_mask`` is expanded from
+``so_mask``, four byte enables per thread, before the register, so
+``st_valid``, ``st_data`` and ``st_mask`` all come straight from flops.
 
 4.11 Top-Level Cycle Rules
 --------------------------
 
-- Partition outputs are taken into top-level input registers at the next
-  edge. A credit pulse seen in such a register in cycle *t* is added to its
-  count at edge *t*\ +1.
+- Partition outputs other than ``so_`` are taken into top-level input
+  registers at the next edge. A credit pulse seen in such a register in
+  cycle *t* is added to its count at edge *t*\ +1.
 - The round-robin pointer resets to SIMD 3, so SIMD 0 is searched first.
 - In op_ready rule 1, the op accepted at the coming edge counts against its
   SIMD's queue if it is a VALU, XLANE, STORE or REDUCE op.
+- A store or an XLANE op accepted at the coming edge always takes
+  ``op_ready`` low for the cycle after, and so does a VALU, REDUCE or LOAD op
+  that would book past rule 5, 6 or 7. In rule 7 a return sent to ``wb_`` in
+  the current cycle is already paid.
 - The readback queue sends a beat in each cycle in which it is not empty and
   the compare result register is empty, and pops a read after its beat 2.
 
@@ -364,25 +449,33 @@ whole row.
 
 The partition issue register takes ``iss_op`` at every edge. VALU ops go to
 the four-entry op queue unless a collector takes them in their first cycle.
-STORE, REDUCE and XLANE ops go to the store stream (two entries), the
-reduction stream (four entries) and the cross-lane slot (one entry), each
-served in order from its head. The following rules keep each wave in order;
-"older" means accepted earlier.
+STORE, REDUCE, XLANE and LOAD ops go to the store stream (two entries), the
+reduction stream (four entries), the cross-lane slot (one entry) and the
+LOAD queue (four entries), each served in order from its head. The following
+rules keep each wave in order; "older" means accepted earlier.
 
 - A VALU op enters a collector only when it is the oldest VALU op of its
   wave in the partition, no collector holds an op of its wave, and no older
-  stream op of its wave is present. A STORE or REDUCE stops being present
-  when its last pass has been read, an XLANE when its last result pass has
-  been written.
+  stream op or LOAD of its wave is present. A STORE or REDUCE stops being
+  present when its last pass has been read, an XLANE when its last result
+  pass has been written, and a LOAD when its fourth return has been written.
 - A stream op starts reading only when no older VALU op of its wave is
-  waiting for a collector and no older XLANE of its wave is present.
+  waiting for a collector and no older XLANE or LOAD of its wave is present.
 - An XLANE op starts reading only when no older op of its wave is present in
-  the op queue, a collector, EX1, EX2, the store stream or the reduction
-  stream.
+  the op queue, a collector, EX1, EX2, the store stream, the reduction
+  stream, the cross-lane slot or the LOAD queue, and no LOAD of its wave has
+  started.
+- The LOAD at the head of the LOAD queue starts when no older op of its wave
+  is present, under the same conditions as an XLANE op, and no LOAD of its
+  wave has started. Its wave is then *started* until its fourth return is
+  written, and the LOAD leaves the queue.
 
 Each entry keeps down-counters of the older ops that it waits for, loaded
 when it arrives and decremented as those ops enter a collector or stop being
-present. The conditions above hold when the counters are zero.
+present. The conditions above hold when the counters are zero. The LOAD queue
+never overflows, because the top owes the sender returns of at most four
+LOADs per SIMD (section 4.3, rule 7), and a LOAD whose four returns have all
+left the top has started (section 5.9).
 
 5.3 Operand Collectors
 ----------------------
@@ -418,7 +511,7 @@ Each bank serves one access per cycle, in this order of priority.
 1. Lane write-back from EX2.
 2. The store stream's read, then the reduction stream's, then the cross-lane
    slot's.
-3. The write queue's head.
+3. The write queue's oldest entry that may be written (section 5.7).
 4. Collector reads: oldest op first, then lowest pass, then lowest source.
 
 A collector can get several banks in one cycle.
@@ -455,10 +548,14 @@ forwarded to collectors and streams in that cycle.
 5.7 Write Queue
 ---------------
 
-``wb_`` writes are registered and then pushed into a four-entry write queue,
-which writes its head when the head's bank is free after lane write-back and
-the streams. Each write sends a ``wb_credit`` pulse. A cross-lane result's
-pass 3 write ends its XLANE op.
+``wb_`` writes are registered and then pushed into a four-entry write queue.
+A cross-lane result may be written at once, and a load return once its
+wave's LOAD has started. In each cycle the queue writes its oldest entry
+that may be written when that entry's bank is free after lane write-back and
+the streams, so a load return that waits for its LOAD blocks no other entry.
+Each write sends a ``wb_credit`` pulse. A cross-lane result's pass 3 write
+ends its XLANE op, and the fourth load return written for a started wave
+ends its LOAD.
 
 5.8 Exact Cycle Rules
 ---------------------
@@ -504,8 +601,53 @@ case that the sections above leave open. *t* is the current cycle.
   collectors, EX1 and EX2 is checked in each cycle instead of counted.
 - ``iss_credit`` is set at the edge after each VALU allocation, and
   ``wb_credit`` at the edge after each write-queue write.
+- A LOAD enters the LOAD queue at the edge after it arrives and can start
+  from the next cycle. A LOAD that starts in cycle *t* leaves the queue and
+  marks its wave started at edge *t*\ +1, so its returns may be written from
+  cycle *t*\ +1. A LOAD stops being present at the edge at which its fourth
+  return is written. Returns are counted per wave, in any pass order.
 - The PASSES counter counts each pass sent to EX1. The CONFLICTS counter
   counts each cycle in which at least one collector request is refused.
+
+5.9 Load Order and Deadlock Freedom
+-----------------------------------
+
+A load return carries no order of its own, so each vector load has a LOAD op
+on the decoded-op link that fixes its place among the ops of its wave. The
+sender returns loads in LOAD order across the whole unit (OBAN-CU Interface
+and Register Manual, section 3.1), and the sequencer issues XLANE ops in
+acceptance order. With these rules the unit cannot deadlock, for the
+following reason. Take the oldest op that has not finished.
+
+- Every op older than it has finished, so it is not held by the order
+  rules of section 5.2.
+- If it is an XLANE op, every older XLANE op has left the crossbar, so the
+  crossbar takes it. Its results need a write-queue entry, and at most three
+  entries hold load returns (section 4.4). A cross-lane result is always
+  writable, so each pass is written and frees its entry for the next.
+- If it is a LOAD, it has started. Every older LOAD has finished, so its
+  returns are the first that the sender owes, no return of a younger LOAD
+  stands ahead of them in the load-return buffer or in the write queue, and
+  each is written once a bank is free.
+- A VALU, STORE or REDUCE op needs only collectors, banks, the lanes and
+  the ``so_`` and ``xo_`` registers, which serve the oldest op first or
+  drain on their own, and the store FIFOs hold every store pass that the
+  east port has not yet taken.
+
+So the oldest op always finishes, and by induction every op does. Without
+LOAD order at the sender, returns of a younger LOAD that waits for an XLANE
+could fill the load-return buffer while the XLANE waits for the crossbar, and
+the crossbar waits for another XLANE whose wave waits for an older LOAD.
+Without the spare credit, three waiting returns and a fourth in the buffer
+would keep a cross-lane result of their SIMD out of the write queue. The
+same counting shows that a LOAD whose four returns have all left the top has
+started: before it starts, its returns can fill at most three entries.
+
+This assumes that ``st_ready`` returns high and that the sender keeps its
+rules. In the reference model, 450 random programs of VALU, STORE, REDUCE,
+BRANCH, XLANE and LOAD ops with random sender gaps and ``st_ready`` patterns
+all drained. The script that made them is not kept in the repository, and
+the ``loads``, ``mixed`` and ``reset`` runs carry the same mix.
 
 6. Sustained Rate
 =================
@@ -520,16 +662,22 @@ with the ops offered to the SIMDs in turn, and from the same command with
 +--------------------------+--------------+--------------+--------------+
 | Offer order              | Mean         | Minimum      | Maximum      |
 +==========================+==============+==============+==============+
-| SIMDs in turn            | 31.70        | 31.68        | 31.74        |
+| SIMDs in turn            | 27.15        | 27.09        | 27.20        |
 +--------------------------+--------------+--------------+--------------+
-| SIMD drawn at random     | 27.02        | 26.79        |              |
+| SIMD drawn at random     | 14.46        | 14.38        | 14.57        |
 +--------------------------+--------------+--------------+--------------+
 
-Both are lane ops per cycle, against the required 24 and the peak of 32. With
-the SIMDs drawn at random the loss is at the west port: one sequencer queue
-fills and holds ``op_ready`` low. With them in turn each bank is busy in
-about 99% of the cycles, since every op loads each bank with exactly three
-reads and one write.
+Both are lane ops per cycle, against the required 24 and the peak of 32. The
+order drawn at random misses the requirement. In both orders the whole loss
+is at the west port, where lane booking (section 4.3, rule 6) holds
+``op_ready`` low in 15% of the cycles with the SIMDs in turn and in 55% with
+the SIMD drawn at random. A VALU op accepted less than four edges after
+another of its SIMD, or two edges after one of its own wave, books that
+SIMD's lanes past the point at which a store reading its result would miss
+the store bound, and a registered ``op_ready`` must then hold back every
+class of op. With the SIMDs in turn this happens only for two ops of one
+wave, one op in eight. Without lane booking the same commands gave 31.70
+and 27.02, which did not hold the store bound under a backlog.
 
 7. Floorplan and Power
 ======================

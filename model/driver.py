@@ -6,9 +6,9 @@ import random
 from collections import deque
 
 from oban_model import (Unit, Op, ModelError, MASK32, VALU, STORE, REDUCE, XLANE, BRANCH,
-                        CONFIG, SOURCES, SEL, is_compare, valu_thread,
+                        LOAD, CONFIG, SOURCES, SEL, is_compare, valu_thread,
                         reduce_values, xlane_result, branch_taken, pack_pass,
-                        unpack_pass)
+                        unpack_pass, op_word)
 
 
 def load_tag(simd, wave, reg, p):
@@ -49,11 +49,8 @@ class Architecture:
     def lane_mask(self, s, w):
         return self.mask.get((s, w), MASK32)
 
-    def load(self, tag, data):
-        s, w, r, p = tag >> 10, (tag >> 7) & 7, (tag >> 2) & 31, tag & 3
-        v = list(self.vrf.get((s, w, r), [None] * 32))
-        v[8 * p:8 * p + 8] = unpack_pass(data)
-        self.vrf[(s, w, r)] = v
+    def load(self, s, w, r, values):
+        self.vrf[(s, w, r)] = list(values)
 
     def reg(self, s, w, r):
         v = self.vrf.get((s, w, r))
@@ -141,6 +138,7 @@ class Driver:
         self.ld_force = False
         self.ops = deque()
         self.cur = None
+        self.cur_data = None
         self.wait = 0
         self.loads = deque()
         self.credits = 0
@@ -154,19 +152,16 @@ class Driver:
     # The plan applies every op and load as it is queued, so a program can
     # aim a branch at the exact value of a scalar. A reset that drops queued
     # ops leaves the plan ahead of the unit.
-    def op(self, word, gap=0):
+    def op(self, word, gap=0, data=None):
         self.plan.accept(Op(word), 0)
-        self.ops.append((word, gap))
+        if data is not None:
+            self.plan.load(*data)
+        self.ops.append((word, gap, data))
 
-    def load(self, simd, wave, reg, p, values):
-        tag = load_tag(simd, wave, reg, p)
-        data = pack_pass(values)
-        self.plan.load(tag, data)
-        self.loads.append((tag, data))
-
-    def load_reg(self, simd, wave, reg, values):
-        for p in range(4):
-            self.load(simd, wave, reg, p, values[8 * p:8 * p + 8])
+    # A LOAD op writes its register in op order. Its four returns are queued
+    # when it is accepted, so they never come before it and come in LOAD order.
+    def load_reg(self, simd, wave, reg, values, gap=0):
+        self.op(op_word(LOAD, simd, wave, dst=reg), gap, (simd, wave, reg, list(values)))
 
     def random_reg(self):
         return [self.rng.getrandbits(32) for _ in range(32)]
@@ -188,7 +183,7 @@ class Driver:
         outs = u.outputs()
 
         if self.cur is None and self.ops:
-            self.cur, self.wait = self.ops.popleft()
+            self.cur, self.wait, self.cur_data = self.ops.popleft()
         op_valid = 0
         op_data = 0
         if self.cur is not None:
@@ -223,12 +218,16 @@ class Driver:
         ev = u.step(ins)
 
         # architectural side
-        if ld_valid and port_open:
-            self.arch.load(ld_tag, ld_data)
         if ev['accept'] is not None:
             self.arch.accept(ev['accept'], t + 1)
+            if self.cur_data is not None:
+                s, w, r, values = self.cur_data
+                self.arch.load(s, w, r, values)
+                for p in range(4):
+                    self.loads.append((load_tag(s, w, r, p), pack_pass(values[8 * p:8 * p + 8])))
             self.accepted.append((t + 1, op_data))
             self.cur = None
+            self.cur_data = None
         if outs['st_valid'] and st_ready and self.rst_n:
             self.st_pass.append((t, outs['st_data'], outs['st_mask']))
             if len(self.st_pass) == 4:
@@ -236,7 +235,10 @@ class Driver:
         if outs['br_valid']:
             self.check_branch_link(outs['br_data'])
         if not self.rst_n:
+            # Returns of loads requested before the reset are never sent,
+            # including those still on their way from memory.
             self.credits = 0
+            self.loads.clear()
             self.st_pass = []
             self.rb_beats = []
             self.arch.reset(self.num_collectors)

@@ -185,27 +185,30 @@ def mask_bytes(mask):
 # Port measurements, the same as the testbench makes them
 # --------------------------------------------------------------------------
 
+# Both latencies end at a transfer edge: the edge at which the load-store unit
+# takes pass 0 of a store, and the first edge at which br_valid is high.
 def port_latencies(d):
     store_edges = []
     last_reduce = {}
     branch_pairs = []
     transfers = 0
-    pass0_seen = False
     stores = []
     branches = []
     acc = dict(d.accepted)
     for t, (ins, exp) in enumerate(zip(d.inputs, d.expect)):
-        if exp['st_valid'] and transfers % 4 == 0 and not pass0_seen:
-            if store_edges:
-                stores.append(t - store_edges.pop(0))
-            pass0_seen = True
+        if not ins['rst_n']:
+            store_edges = []
+            branch_pairs = []
+            last_reduce = {}
+            transfers = 0
         if exp['st_valid'] and ins['st_ready'] and ins['rst_n']:
+            if transfers % 4 == 0 and store_edges:
+                stores.append(t + 1 - store_edges.pop(0))
             transfers += 1
-            pass0_seen = False
-        if exp['br_valid'] and not exp['br_data'] >> 15:
+        if exp['br_valid'] and not exp['br_data'] >> 15 and branch_pairs:
             red_edge, br_edge = branch_pairs.pop(0)
             if red_edge is not None and br_edge - red_edge <= 11:
-                branches.append(t - red_edge)
+                branches.append(t + 1 - red_edge)
         if t + 1 in acc:
             op = Op(acc[t + 1])
             if op.cls == STORE:
@@ -523,12 +526,10 @@ def run_reset(d, prog, rng):
                 d.op(prog.branch(s, w))
             elif k < 0.45:
                 d.op(cfg_read(1, top=1))
+            elif k < 0.6:
+                d.load_reg(s, 4 + (i & 1), 7 + (i & 3), d.random_reg())
             else:
                 d.op(prog.valu(s, w, pool=(3, 1, 6, 19, 22)))
-        for r in range(7, 11):
-            for s in range(4):
-                for w in (4, 5):
-                    d.load_reg(s, w, r, d.random_reg())
 
     def cut(until, low, garbage, first_op):
         n = 0
@@ -711,6 +712,45 @@ def run_loads(d, prog, rng):
     for i in range(20):
         d.op(store(2, 4 + (i & 3), 20 + (i >> 2)))
     d.drain()
+
+    # returns held for their LOAD while other writes pass them
+    # A chain holds wave 3 of SIMD 2, so the returns of its LOAD wait in the
+    # write queue. Cross-lane results and the returns of another wave's LOAD
+    # must be written past them, and the add and store after the LOAD must
+    # see the loaded value, the store ahead of it the old one.
+    for w in (3, 4):
+        for r in range(6):
+            d.load_reg(2, w, r, d.random_reg())
+    d.drain()
+    for rnd in range(3):
+        for k in range(6):
+            d.op(valu(2, 3, 3, 8 + k, 7 + k if k else 0, 1, 2))
+        d.op(store(2, 3, 5))
+        d.load_reg(2, 3, 5, d.random_reg())
+        d.op(xlane(2, 4, 1 + rnd, 9, 0))
+        d.load_reg(2, 5, 6 + rnd, d.random_reg())
+        d.op(valu(2, 3, 1, 10, 5, 1))
+        d.op(store(2, 3, 10))
+        d.op(store(2, 4, 9))
+        d.op(store(2, 5, 6 + rnd))
+        d.drain()
+    for w in (3, 4, 5):
+        for r in (5, 6, 7, 8, 9, 10):
+            prog.define(2, w, r)
+
+    # cross-lane ops issued in acceptance order
+    # The first cross-lane op waits for a slow LOAD of its wave and holds
+    # the crossbar, so the next two wait in their SIMDs' queues, and the
+    # round-robin pointer reaches the younger one first.
+    d.ld_idle = 0.9
+    d.load_reg(0, 1, 20, d.random_reg())
+    d.op(xlane(0, 1, 2, 21, 20))
+    d.op(xlane(3, 0, 3, 22, 1))
+    d.op(xlane(1, 0, 4, 23, 1))
+    for s, w, r in ((0, 1, 21), (3, 0, 22), (1, 0, 23)):
+        d.op(store(s, w, r))
+    d.drain()
+    d.ld_idle = 0.0
 
 
 def run_crossbar(d, prog, rng):
@@ -907,7 +947,7 @@ def run_reductions(d, prog, rng):
              (reduce(0, 2, 0, 10, 0), 0)]
     for word, gap in timed:
         d.op(word, gap=gap)
-    d.load(0, 7, 8, 1, d.random_reg()[:8])
+    d.load_reg(0, 7, 8, d.random_reg())
     for w, scalar in ((6, 20), (6, 21), (2, 10)):
         d.op(exact_branch(d, 0, w, scalar, tag))
         tag += 1
@@ -1123,17 +1163,17 @@ def run_conflicts(d, prog, rng):
                 d.op(store(s, w, prev[w]))
         d.drain()
 
-    # a forward into collector 1 with bank 0 busy
+    # a forward into collector 1 with banks busy
     # The last VALU op reads the result of the second in all three sources
     # from collector 1 while the wave 2 op holds collector 0. Its pass 3 comes
-    # from EX2, and load returns keep bank 0 busy meanwhile, so a missed
-    # forward delays the store. The returns into SIMD 1 only set the timing
-    # of those into SIMD 0, and both counts were found with the model.
-    for delay, busy in ((3, 10), (4, 8), (4, 12), (5, 12)):
+    # from EX2, and load returns into SIMD 0 take its banks meanwhile, so a
+    # missed forward delays the store. The loads into SIMD 1 only set the
+    # timing of those into SIMD 0.
+    for delay, busy in ((1, 3), (1, 2), (1, 3), (2, 3)):
         for k in range(delay):
-            d.load(1, 7, k >> 2, k & 3, d.random_reg()[:8])
+            d.load_reg(1, 7, k, d.random_reg())
         for k in range(busy):
-            d.load(0, 7, (-k) % 4 + 4 * (k >> 2), k & 3, d.random_reg()[:8])
+            d.load_reg(0, 7, 4 * k + 1, d.random_reg())
         d.op(valu(0, 1, 3, 9, 1, 2, 3))
         d.op(valu(0, 0, 3, 9, 0, 1, 2))
         d.op(valu(0, 2, 3, 12, 4, 5, 6))
@@ -1171,7 +1211,7 @@ def run_mixed(d, prog, rng):
         elif k < 0.88:
             d.op(cfg_read(rng.randrange(4), simd=s, top=rng.randrange(2)))
         elif k < 0.9:
-            d.op(op_word(rng.choice((0, 6, 9, 14)), s, w, extra=rng.getrandbits(87)), gap=1)
+            d.op(op_word(rng.choice((0, 7, 9, 14)), s, w, extra=rng.getrandbits(87)), gap=1)
         else:
             wl = 3 + rng.randrange(5)
             r = rng.randrange(32)

@@ -6,7 +6,7 @@ from collections import Counter
 
 MASK32 = 0xFFFFFFFF
 
-NOP, VALU, STORE, REDUCE, XLANE, BRANCH, CONFIG = 0, 1, 2, 3, 4, 5, 15
+NOP, VALU, STORE, REDUCE, XLANE, BRANCH, LOAD, CONFIG = 0, 1, 2, 3, 4, 5, 6, 15
 
 EMPTY, INFLIGHT, FULL = 0, 1, 2
 
@@ -15,6 +15,16 @@ SOURCES = [1, 2, 2, 3, 2, 2, 2, 3, 2, 2, 2, 3, 2, 2, 2, 2,
            3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 1, 1, 1, 1]
 
 SEL = 19
+
+# lane booking, in edges
+LANE_START = 5
+LANE_NEXT = 4
+LANE_SAME = 6
+LANE_LIMIT = 5
+STORE_NEXT = 3
+REDUCE_NEXT = 5
+XBAR_BUSY = 12
+XLANE_DONE = 16
 
 
 class ModelError(Exception):
@@ -211,6 +221,8 @@ def op_word(cls, simd=0, wave=0, **f):
         w |= f.get('src0', 0) << 72
     elif cls == REDUCE:
         w |= (f.get('rop', 0) << 82) | (f.get('scalar', 0) << 77) | (f.get('src0', 0) << 72)
+    elif cls == LOAD:
+        w |= f.get('dst', 0) << 77
     elif cls == XLANE:
         w |= (f.get('pattern', 0) << 82) | (f.get('dst', 0) << 77)
         w |= (f.get('src0', 0) << 72) | (f.get('select', 0) << 54)
@@ -273,6 +285,8 @@ class Partition:
         self.wave_frees_with_collector = wave_frees_with_collector
         self.vrf = {}
         self.events = Counter()
+        self.bank_waits = 0
+        self.wait_cycles = []
         self.reset()
 
     def reset(self):
@@ -282,6 +296,9 @@ class Partition:
         self.rst = []
         self.xst = []
         self.xpend = []
+        self.lq = []
+        self.load_started = [False] * 8
+        self.load_written = [0] * 8
         self.coll = [Collector() for _ in range(self.num_collectors)]
         self.ex1 = None
         self.ex2 = None
@@ -313,7 +330,7 @@ class Partition:
 
     def busy(self):
         return bool(self.iss or self.opq or self.sst or self.rst or self.xst or self.xpend
-                    or any(c.op for c in self.coll) or self.ex1 or self.ex2 or self.so
+                    or self.lq or any(self.load_started) or any(c.op for c in self.coll) or self.ex1 or self.ex2 or self.so
                     or self.xo or self.so_sched or self.xo_sched or self.wb_in or self.wq
                     or self.cfg_in or self.cfg_r or self.iss_credit or self.wb_credit)
 
@@ -370,6 +387,11 @@ class Partition:
         def older_xlane_present(x):
             return any(v.wave == x.wave and v.seq < x.seq for v in self.xst + self.xpend)
 
+        # A started LOAD is older than every op of its wave still present.
+        def older_load_present(x):
+            return self.load_started[x.wave] or any(v.wave == x.wave and v.seq < x.seq
+                                                    for v in self.lq)
+
         def older_in_pipe(x):
             for v in self.opq + self.sst + self.rst:
                 if v.wave == x.wave and v.seq < x.seq:
@@ -392,7 +414,7 @@ class Partition:
         def may_start(x):
             if x.started:
                 return True
-            if older_valu_waiting(x) or older_xlane_present(x):
+            if older_valu_waiting(x) or older_xlane_present(x) or older_load_present(x):
                 self.events['stream op waits for older ops'] += 1
                 return False
             if x.kind == XLANE and older_in_pipe(x):
@@ -414,6 +436,9 @@ class Partition:
             bank = (x.src[0] + p) & 3
             if bank in taken or not edge_bank_free:
                 self.events['stream bank or xo_ edge busy'] += 1
+                self.bank_waits += bank in taken
+                if bank in taken:
+                    self.wait_cycles.append(t)
                 return None
             taken[bank] = x
             return ('bank', vrf.get(key))
@@ -470,16 +495,32 @@ class Partition:
                 if x.next_pass == 4:
                     done_streams.append(x)
 
-        # write queue head
+        # LOAD start
+        # The head LOAD starts once no older op of its wave is left, and its
+        # returns may be written from the next cycle on.
+        load_start = None
+        if self.lq:
+            x = self.lq[0]
+            if older_in_pipe(x) or older_xlane_present(x) or self.load_started[x.wave]:
+                self.events['LOAD waits for older ops'] += 1
+            else:
+                load_start = x
+
+        # write queue, oldest writable entry
         wq_write = None
-        if self.wq:
-            w = self.wq[0]
+        writable = [e for e in self.wq if e[4] or self.load_started[e[0]]]
+        if len(writable) < len(self.wq):
+            self.events['load return waits for its LOAD'] += 1
+        if writable:
+            w = writable[0]
             bank = (w[1] + w[2]) & 3
             if bank not in taken:
                 taken[bank] = 'wq'
                 wq_write = w
             else:
                 self.events['write queue head blocked'] += 1
+                self.bank_waits += 1
+                self.wait_cycles.append(t)
 
         # dispatch
         ranked = sorted((c for c in coll if c.op is not None), key=lambda c: c.rank)
@@ -513,6 +554,9 @@ class Partition:
                 if any(s.wave == v.wave and s.seq < v.seq
                        for s in self.sst + self.rst + self.xst + self.xpend):
                     self.events['VALU waits for an older stream op'] += 1
+                    continue
+                if older_load_present(v):
+                    self.events['VALU waits for a LOAD'] += 1
                     continue
                 alloc = v
                 break
@@ -573,6 +617,8 @@ class Partition:
             bank = (key[1] + p) & 3
             if bank in taken:
                 refused = True
+                self.bank_waits += 1
+                self.wait_cycles.append(t)
                 continue
             taken[bank] = c
             slot_next.append((c, p, j, INFLIGHT, vrf.get(key), True))
@@ -614,10 +660,15 @@ class Partition:
         # write queue
         self.wb_credit = 0
         if wq_write is not None:
-            self.wq.pop(0)
+            self.wq.remove(wq_write)
             w, r, p, data, xl = wq_write
             vrf[(w, r, p)] = data
             self.wb_credit = 1
+            if not xl:
+                self.load_written[w] += 1
+                if self.load_written[w] == 4:
+                    self.load_started[w] = False
+                    self.load_written[w] = 0
             if xl and p == 3:
                 for x in self.xpend:
                     if x.wave == w and x.dst == r:
@@ -644,6 +695,10 @@ class Partition:
                     self.xst.pop(0)
                 self.xpend.append(x)
 
+        if load_start is not None:
+            self.lq.pop(0)
+            self.load_started[load_start.wave] = True
+
         # intake
         if alloc is not None:
             if alloc is iss:
@@ -654,10 +709,13 @@ class Partition:
             if iss.kind == VALU:
                 if alloc is not iss:
                     self.opq.append(iss)
+            elif iss.kind == LOAD:
+                self.lq.append(iss)
             elif iss not in done_streams:
                 stream = {STORE: self.sst, REDUCE: self.rst, XLANE: self.xst}[iss.kind]
                 stream.append(iss)
-            if len(self.opq) > 4 or len(self.sst) > 2 or len(self.rst) > 4 or len(self.xst) > 1:
+            if (len(self.opq) > 4 or len(self.sst) > 2 or len(self.rst) > 4 or len(self.xst) > 1
+                    or len(self.lq) > 4):
                 raise ModelError('partition %d queue overflow' % self.index)
         self.iss = None
         if iss_in is not None:
@@ -737,7 +795,6 @@ class Unit:
         self.ld_buf = []
         self.owed = 4
         self.ld_credit = 0
-        self.spine = [None] * 4
         self.sfifo = [[] for _ in range(4)]
         self.order = []
         self.head_count = 0
@@ -746,6 +803,9 @@ class Unit:
         self.out_st = [0] * 4
         self.B = 0
         self.R = [0] * 4
+        self.P = [0] * 4
+        self.last_wave = [0] * 4
+        self.X = 0
         self.red = [Reducer() for _ in range(4)]
         self.red_inflight = [0] * 4
         self.bq = []
@@ -755,6 +815,8 @@ class Unit:
         self.cfg_rsp = [None] * 4
         self.rd_inflight = 0
         self.rbq = []
+        self.loads_owed = [0] * 4
+        self.xorder = []
         self.ops = 0
         self.stalls = 0
         for p in self.parts:
@@ -767,13 +829,13 @@ class Unit:
 
     def busy(self):
         return bool(self.opin or any(self.seq_q) or any(self.iss_reg) or any(self.wb_reg)
-                    or self.xb or self.ld_in or self.ld_buf or any(self.spine) or self.order
+                    or self.xb or self.ld_in or self.ld_buf or self.order
                     or any(self.sfifo) or self.east or self.bq
                     or self.cmp_result or self.br_out or any(r.table for r in self.red)
                     or self.rbq or self.rd_inflight or any(c is not None for c in self.cfg_out)
                     or any(c is not None for c in self.cfg_rsp)
                     or any(p.busy() for p in self.parts) or self.iss_credits != [4] * 4
-                    or self.wb_credits != [4] * 4 or any(self.iss_credit_q)
+                    or self.wb_credits != [4] * 4 or any(self.loads_owed) or any(self.iss_credit_q)
                     or any(self.wb_credit_q))
 
     def outputs(self):
@@ -839,7 +901,7 @@ class Unit:
                     bypass = O
                     if queue:
                         self.events['store or reduction bypasses other waves'] += 1
-            elif O.cls in (VALU, XLANE):
+            elif O.cls in (VALU, XLANE, LOAD):
                 if self.seq_q[O.simd]:
                     push = O
                 else:
@@ -867,6 +929,9 @@ class Unit:
                 if c.cls == XLANE and self.xb is not None:
                     self.events['cross-lane op waits for the crossbar'] += 1
                     continue
+                if c.cls == XLANE and self.xorder[0] is not c:
+                    self.events['cross-lane op waits for an older one'] += 1
+                    continue
                 grant = c
                 from_queue = q
                 self.rr = s
@@ -875,6 +940,8 @@ class Unit:
                 push = cand_in
         if grant is not None and from_queue:
             self.seq_q[grant.simd].pop(0)
+        if grant is not None and grant.cls == XLANE:
+            self.xorder.pop(0)
         if push is not None:
             self.seq_q[push.simd].append(push)
             if len(self.seq_q[push.simd]) > 4:
@@ -915,7 +982,7 @@ class Unit:
         if self.ld_buf:
             h = self.ld_buf[0]
             s = h[1] >> 10
-            if self.wb_credits[s] > 0 and xb_send != s:
+            if self.wb_credits[s] > 1 and xb_send != s:
                 ld_pop = h
             elif xb_send == s:
                 self.events['load waits for a cross-lane result'] += 1
@@ -935,6 +1002,9 @@ class Unit:
             s = tag >> 10
             new_wb[s] = ((tag >> 7) & 7, (tag >> 2) & 31, tag & 3, data, 0)
             self.ld_buf.pop(0)
+            self.loads_owed[s] -= 1
+            if self.loads_owed[s] < 0:
+                raise ModelError('load return into SIMD %d with no LOAD' % s)
         for s in range(4):
             self.wb_credits[s] += self.wb_credit_q[s] - (new_wb[s] is not None)
             if not 0 <= self.wb_credits[s] <= 4:
@@ -1012,15 +1082,17 @@ class Unit:
             self.east_last = None
         load = None
         last = None
+        # The partition's so_ register feeds the east register and the FIFO.
+        so = [pouts[s][2] for s in range(4)]
+        direct = None
         if self.order and east_free and port_open:
             s = self.order[0]
             if self.sfifo[s]:
                 load = self.sfifo[s].pop(0)
-                src = 'fifo'
                 self.events['east pass from the store FIFO'] += 1
-            elif self.spine[s] is not None:
-                load = self.spine[s]
-                src = 'spine'
+            elif so[s] is not None:
+                load = so[s]
+                direct = s
             if load is not None:
                 self.head_count += 1
                 if self.head_count == 4:
@@ -1028,12 +1100,10 @@ class Unit:
                     last = s
                     self.head_count = 0
         for s in range(4):
-            sp = self.spine[s]
-            if sp is not None and not (load is sp and src == 'spine'):
-                self.sfifo[s].append(sp)
+            if so[s] is not None and direct != s:
+                self.sfifo[s].append(so[s])
                 if len(self.sfifo[s]) > 8:
                     raise ModelError('store FIFO overflow')
-            self.spine[s] = pouts[s][2]
         if self.east is not None and not taking and port_open:
             self.events['east pass held'] += 1
         if not port_open:
@@ -1154,40 +1224,72 @@ class Unit:
         self.stalls = 0 if clear_stalls else (self.stalls + bool(stall)) & MASK32
 
         # bookings and acceptance
+        # P[s] is the nominal edge, from now, at which the last op booked into
+        # SIMD s has its pass 0 in EX1, or its stream read or cross-lane
+        # result as far on. X is the first cycle, from now, in which the
+        # crossbar can take another op.
+        prev_p = self.P[:]
+        prev_x = self.X
         self.B = max(0, self.B - 1)
         self.R = [max(0, r - 1) for r in self.R]
+        self.P = [max(0, v - 1) for v in self.P]
+        self.X = max(0, self.X - 1)
         if acc_op is not None:
             c = acc_op.cls
-            if c == STORE:
-                self.B = max(6, self.B) + 4
-                self.out_st[acc_op.simd] += 1
+            s = acc_op.simd
+            p = prev_p[s]
+            same = self.last_wave[s] == acc_op.wave
+            if c == VALU:
+                self.P[s] = max(LANE_START, p - 1 + (LANE_SAME if same else LANE_NEXT))
+                self.last_wave[s] = acc_op.wave
+            elif c == STORE:
+                start = max(4, p + 1)
+                self.B = max(5, self.B, start + 1) + 4
+                self.P[s] = start + STORE_NEXT
+                self.last_wave[s] = acc_op.wave
+                self.out_st[s] += 1
             elif c == REDUCE:
-                s = acc_op.simd
-                self.R[s] = max(4, self.R[s]) + 4
+                start = max(4, p + 1, self.R[s])
+                self.R[s] = start + REDUCE_NEXT
+                self.P[s] = max(self.P[s], start)
+                self.last_wave[s] = acc_op.wave
                 self.red_inflight[s] += 1
+            elif c == XLANE:
+                start = max(2, p + 5, prev_x + 1)
+                self.X = start + XBAR_BUSY
+                self.P[s] = start + XLANE_DONE
+                self.last_wave[s] = acc_op.wave
+            elif c == LOAD:
+                self.loads_owed[s] += 4
             elif c == CONFIG and not acc_op.write:
                 self.rd_inflight += 1
+            if c == XLANE:
+                self.xorder.append(acc_op)
         self.opin = acc_op
 
         # op_ready
         held = []
         for s in range(4):
             n = len(self.seq_q[s])
-            if acc_op is not None and acc_op.simd == s and acc_op.cls in (VALU, STORE, REDUCE, XLANE):
+            if acc_op is not None and acc_op.simd == s and acc_op.cls in (VALU, STORE, REDUCE, XLANE, LOAD):
                 n += 1
             if n > 3:
                 held.append('sequencer queue')
         n = len(self.bq) + (acc_op is not None and acc_op.cls == BRANCH)
         if n > 3:
             held.append('branch queue')
-        if self.B > 9:
+        if self.B > 8:
             held.append('east booking')
         if any(n > 1 for n in self.out_st):
             held.append('outstanding store')
-        if any(r > 10 for r in self.R):
+        if any(r > 9 for r in self.R):
             held.append('reduction booking')
+        if any(v > LANE_LIMIT for v in self.P):
+            held.append('lane booking')
         if any(n > 3 for n in self.red_inflight):
             held.append('reductions in flight')
+        if any(n > 12 for n in self.loads_owed):
+            held.append('load returns owed')
         if self.rd_inflight or len(self.rbq) > 1:
             held.append('configuration read')
         if port_open:

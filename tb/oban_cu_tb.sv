@@ -9,12 +9,14 @@ module oban_cu_tb;
 
   localparam int MAX_CYCLES = 8192;
   localparam int MAX_REPORTS = 20;
+  localparam int MAX_ARCH = 4096;
 
   // ------------------------------------------------------------------------
-  // Vector layout, as written by model/gen_cases.py
+  // Vector layout, as written by model/gen_cases.py and model/directed.py
   // ------------------------------------------------------------------------
   localparam int IN_BITS = 388;
   localparam int EXP_BITS = 312;
+  localparam int ARCH_BITS = 288;
 
   localparam int EXP_ST_VALID = 304;
   localparam int EXP_BR_VALID = 305;
@@ -24,6 +26,7 @@ module oban_cu_tb;
 
   localparam int FLAG_LATENCY = 0;
   localparam int FLAG_WORKLOAD = 1;
+  localparam int FLAG_ARCH = 2;
 
   localparam int STORE_BOUND = 8;
   localparam int BRANCH_BOUND = 17;
@@ -93,9 +96,10 @@ module oban_cu_tb;
   // ------------------------------------------------------------------------
   // Vectors
   // ------------------------------------------------------------------------
-  logic [IN_BITS-1:0]  in_mem  [MAX_CYCLES];
-  logic [EXP_BITS-1:0] exp_mem [MAX_CYCLES];
-  logic [31:0]         meta    [4];
+  logic [IN_BITS-1:0]   in_mem   [MAX_CYCLES];
+  logic [EXP_BITS-1:0]  exp_mem  [MAX_CYCLES];
+  logic [ARCH_BITS-1:0] arch_mem [MAX_ARCH];
+  logic [31:0]          meta     [4];
 
   string test;
   int    ncycles;
@@ -174,7 +178,6 @@ module oban_cu_tb;
   // ------------------------------------------------------------------------
   int store_edges[$];
   int store_transfers = 0;
-  bit pass0_seen = 1'b0;
   int store_worst = -1;
   int store_count = 0;
 
@@ -197,7 +200,6 @@ module oban_cu_tb;
   task automatic forget();
     store_edges.delete();
     store_transfers = 0;
-    pass0_seen = 1'b0;
     branch_reduce.delete();
     branch_accept.delete();
     read_simd.delete();
@@ -212,30 +214,28 @@ module oban_cu_tb;
   endtask
 
   // outputs seen in cycle cyc
+  // Both latencies end at edge cyc + 1, the edge that takes the store pass or
+  // first samples br_valid, and start at the edge that accepted the op.
   task automatic observe(int cyc);
     int value;
     int red;
     int simd;
-    if (st_valid && store_transfers % 4 == 0 && !pass0_seen) begin
-      if (store_edges.size() > 0) begin
+    if (st_valid && st_ready && rst_n) begin
+      if (store_transfers % 4 == 0 && store_edges.size() > 0) begin
         store_count++;
-        if (cyc - store_edges[0] > store_worst) begin
-          store_worst = cyc - store_edges[0];
+        if (cyc + 1 - store_edges[0] > store_worst) begin
+          store_worst = cyc + 1 - store_edges[0];
         end
         void'(store_edges.pop_front());
       end
-      pass0_seen = 1'b1;
-    end
-    if (st_valid && st_ready && rst_n) begin
       store_transfers++;
-      pass0_seen = 1'b0;
     end
     if (br_valid && !br_data[15] && branch_accept.size() > 0) begin
       red = branch_reduce.pop_front();
       if (red >= 0 && branch_accept[0] - red <= 11) begin
         branch_count++;
-        if (cyc - red > branch_worst) begin
-          branch_worst = cyc - red;
+        if (cyc + 1 - red > branch_worst) begin
+          branch_worst = cyc + 1 - red;
         end
       end
       void'(branch_accept.pop_front());
@@ -289,13 +289,230 @@ module oban_cu_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Architectural results
+  // ------------------------------------------------------------------------
+  // The generator lists every completed store as four {st_mask, st_data}
+  // passes and then every branch outcome, as an untimed reference computes
+  // them. A store is compared once all four passes are taken, because the
+  // load-store unit drops a store that a reset cuts.
+  int arch_passes = 0;
+  int arch_branches = 0;
+  int arch_pass_next = 0;
+  int arch_branch_next = 0;
+  int arch_misses = 0;
+  logic [ARCH_BITS-1:0] taken [4];
+  int taken_count = 0;
+
+  task automatic arch_report(int cyc, string what, logic [ARCH_BITS-1:0] expected,
+                             logic [ARCH_BITS-1:0] actual);
+    arch_misses++;
+    if (arch_misses <= MAX_REPORTS) begin
+      $display("ARCH MISMATCH cycle %0d %s expected 0x%0h actual 0x%0h", cyc, what, expected,
+               actual);
+    end
+  endtask
+
+  task automatic arch_observe(int cyc);
+    int store_index;
+    if (!rst_n) begin
+      taken_count = 0;
+      return;
+    end
+    if (st_valid && st_ready) begin
+      taken[taken_count] = {st_mask, st_data};
+      taken_count++;
+      if (taken_count == 4) begin
+        store_index = arch_pass_next / 4;
+        for (int p = 0; p < 4; p++) begin
+          if (arch_pass_next + p >= arch_passes) begin
+            arch_report(cyc, $sformatf("store %0d pass %0d, none listed", store_index, p), '0,
+                        taken[p]);
+          end else if (taken[p] !== arch_mem[arch_pass_next + p]) begin
+            arch_report(cyc, $sformatf("store %0d pass %0d", store_index, p),
+                        arch_mem[arch_pass_next + p], taken[p]);
+          end
+        end
+        arch_pass_next += 4;
+        taken_count = 0;
+      end
+    end
+    if (br_valid && !br_data[15]) begin
+      if (arch_branch_next >= arch_branches) begin
+        arch_report(cyc, $sformatf("branch %0d, none listed", arch_branch_next), '0,
+                    ARCH_BITS'(br_data));
+      end else if (br_data !== arch_mem[arch_passes + arch_branch_next][15:0]) begin
+        arch_report(cyc, $sformatf("branch %0d", arch_branch_next),
+                    ARCH_BITS'(arch_mem[arch_passes + arch_branch_next][15:0]),
+                    ARCH_BITS'(br_data));
+      end
+      arch_branch_next++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------------
-  bit failed = 1'b0;
+  // +test takes one run or a comma-separated list, played in order in one
+  // simulation. Every run starts with its own reset, so the list passes only
+  // when each run would pass alone.
+  string names[$];
+  int    total_cycles = 0;
+  bit    failed = 1'b0;
+
+  // figures over the whole list, printed once at the end
+  bit    any_latency = 1'b0;
+  int    list_store_worst = -1;
+  int    list_branch_worst = -1;
+
+  task automatic split(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) begin
+          names.push_back(list.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // vectors and counts of one run, 0 if they cannot be read
+  function automatic bit load(string name);
+    string dir;
+    dir = $sformatf("tests/cases/%s", name);
+    foreach (meta[i]) begin
+      meta[i] = '0;
+    end
+    if (!readable({dir, "/meta.hex"}) || !readable({dir, "/in.hex"}) ||
+        !readable({dir, "/exp.hex"})) begin
+      $display("no vectors for run %s under %s", name, dir);
+      return 1'b0;
+    end
+    $readmemh({dir, "/meta.hex"}, meta);
+    ncycles = int'(meta[0]);
+    flags = int'(meta[1]);
+    if (ncycles < 2 || ncycles > MAX_CYCLES) begin
+      $display("run %s: bad cycle count %0d in %s/meta.hex", name, ncycles, dir);
+      return 1'b0;
+    end
+    arch_passes = int'(meta[2]);
+    arch_branches = int'(meta[3]);
+    if (flags[FLAG_ARCH] && (!readable({dir, "/arch.hex"}) || arch_passes % 4 != 0 ||
+                             arch_passes + arch_branches > MAX_ARCH)) begin
+      $display("run %s: no architectural results in %s/arch.hex", name, dir);
+      return 1'b0;
+    end
+    $readmemh({dir, "/in.hex"}, in_mem);
+    $readmemh({dir, "/exp.hex"}, exp_mem);
+    if (flags[FLAG_ARCH]) begin
+      $readmemh({dir, "/arch.hex"}, arch_mem);
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic clear_figures();
+    mismatches = 0;
+    store_worst = -1;
+    store_count = 0;
+    branch_worst = -1;
+    branch_count = 0;
+    lane_ops = 0.0;
+    passes_read = 0;
+    window_first = -1;
+    window_last = -1;
+    arch_pass_next = 0;
+    arch_branch_next = 0;
+    arch_misses = 0;
+    taken_count = 0;
+    forget();
+  endtask
+
+  task automatic play(string name, inout bit first);
+    bit run_failed;
+    run_failed = 1'b0;
+    clear_figures();
+    test = name;
+    if (!load(name)) begin
+      failed = 1'b1;
+      return;
+    end
+    $display("run %s: %0d cycles at %0.3f ns", name, ncycles, period_ns);
+
+    for (int cyc = 0; cyc < ncycles; cyc++) begin
+      if (cyc > 0 || !first) begin
+        @(negedge clk);
+      end
+      check(cyc);
+      if (mismatches > MAX_REPORTS) begin
+        break;
+      end
+      apply(cyc);
+      observe(cyc);
+      if (flags[FLAG_ARCH]) begin
+        arch_observe(cyc);
+      end
+      if (!rst_n) begin
+        forget();
+      end else if (op_valid && op_ready) begin
+        accept(cyc);
+      end
+    end
+    first = 1'b0;
+
+    // figures
+    if (flags[FLAG_LATENCY]) begin
+      $display("run %s: stores measured %0d, worst %0d, branches measured %0d, worst %0d", name,
+               store_count, store_worst, branch_count, branch_worst);
+      any_latency = 1'b1;
+      list_store_worst = store_worst > list_store_worst ? store_worst : list_store_worst;
+      list_branch_worst = branch_worst > list_branch_worst ? branch_worst : list_branch_worst;
+      if (store_count == 0 || branch_count == 0) begin
+        $display("latency run measured no store or no branch");
+        run_failed = 1'b1;
+      end
+      if (store_worst > STORE_BOUND || branch_worst > BRANCH_BOUND) begin
+        $display("latency bound missed (store %0d, branch %0d)", STORE_BOUND, BRANCH_BOUND);
+        run_failed = 1'b1;
+      end
+    end
+    if (flags[FLAG_WORKLOAD]) begin
+      $display("PASSES read from %0d partitions", passes_read);
+      $display("FIGURE lane_ops_per_cycle %0.2f", lane_ops);
+      $display("FIGURE window_start_ns %0.3f", (real'(window_first) - 0.5) * period_ns);
+      $display("FIGURE window_end_ns %0.3f", (real'(window_last) - 0.5) * period_ns);
+      if (passes_read != 4) begin
+        $display("workload run read %0d PASSES counters, 4 expected", passes_read);
+        run_failed = 1'b1;
+      end
+      if (lane_ops < LANE_OPS_BOUND) begin
+        $display("sustained rate below %0.1f lane ops per cycle", LANE_OPS_BOUND);
+        run_failed = 1'b1;
+      end
+    end
+    if (flags[FLAG_ARCH]) begin
+      $display("architectural stores %0d of %0d, branches %0d of %0d", arch_pass_next / 4,
+               arch_passes / 4, arch_branch_next, arch_branches);
+      if (arch_pass_next < arch_passes || arch_branch_next < arch_branches) begin
+        $display("ARCH MISMATCH listed results never seen");
+        arch_misses++;
+      end
+      if (arch_misses > 0) begin
+        $display("run %s: %0d architectural mismatches", name, arch_misses);
+        run_failed = 1'b1;
+      end
+    end
+    if (mismatches > 0) begin
+      $display("run %s: %0d mismatches", name, mismatches);
+      run_failed = 1'b1;
+    end
+    $display("run %s: %s", name, run_failed ? "fail" : "pass");
+    failed |= run_failed;
+  endtask
 
   initial begin
-    string dir;
-    string path;
+    string list;
+    bit first;
     rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -306,85 +523,34 @@ module oban_cu_tb;
     ld_data = '0;
     ld_tag = '0;
     st_ready = 1'b0;
-    forget();
 
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
-    dir = $sformatf("tests/cases/%s", test);
-    foreach (meta[i]) begin
-      meta[i] = '0;
-    end
-    path = {dir, "/meta.hex"};
-    if (!readable(path) || !readable({dir, "/in.hex"}) || !readable({dir, "/exp.hex"})) begin
-      $display("no vectors for run %s under %s", test, dir);
-      $display("BENCH FAIL");
-      $finish;
-    end
-    $readmemh(path, meta);
-    $readmemh({dir, "/in.hex"}, in_mem);
-    $readmemh({dir, "/exp.hex"}, exp_mem);
-    ncycles = int'(meta[0]);
-    flags = int'(meta[1]);
-    if (ncycles < 2 || ncycles > MAX_CYCLES) begin
-      $display("run %s: bad cycle count %0d in %s", test, ncycles, path);
-      $display("BENCH FAIL");
-      $finish;
-    end
-    $display("run %s: %0d cycles at %0.3f ns", test, ncycles, period_ns);
-    loaded = 1'b1;
-
-    for (int cyc = 0; cyc < ncycles; cyc++) begin
-      if (cyc > 0) begin
-        @(negedge clk);
-      end
-      check(cyc);
-      if (mismatches > MAX_REPORTS) begin
-        break;
-      end
-      apply(cyc);
-      observe(cyc);
-      if (!rst_n) begin
-        forget();
-      end else if (op_valid && op_ready) begin
-        accept(cyc);
-      end
-    end
-    @(negedge clk);
-
-    // figures
-    $display("FIGURE cycles %0d", ncycles);
-    if (flags[FLAG_LATENCY]) begin
-      $display("stores measured %0d, branches measured %0d", store_count, branch_count);
-      $display("FIGURE store_latency_cycles %0d", store_worst);
-      $display("FIGURE branch_latency_cycles %0d", branch_worst);
-      if (store_count == 0 || branch_count == 0) begin
-        $display("latency run measured no store or no branch");
-        failed = 1'b1;
-      end
-      if (store_worst > STORE_BOUND || branch_worst > BRANCH_BOUND) begin
-        $display("latency bound missed (store %0d, branch %0d)", STORE_BOUND, BRANCH_BOUND);
-        failed = 1'b1;
-      end
-    end
-    if (flags[FLAG_WORKLOAD]) begin
-      $display("PASSES read from %0d partitions", passes_read);
-      $display("FIGURE lane_ops_per_cycle %0.2f", lane_ops);
-      $display("FIGURE window_start_ns %0.3f", (real'(window_first) - 0.5) * period_ns);
-      $display("FIGURE window_end_ns %0.3f", (real'(window_last) - 0.5) * period_ns);
-      if (passes_read != 4) begin
-        $display("workload run read %0d PASSES counters, 4 expected", passes_read);
-        failed = 1'b1;
-      end
-      if (lane_ops < LANE_OPS_BOUND) begin
-        $display("sustained rate below %0.1f lane ops per cycle", LANE_OPS_BOUND);
-        failed = 1'b1;
-      end
-    end
-
-    if (mismatches > 0) begin
-      $display("run %s: %0d mismatches", test, mismatches);
+    split(list);
+    if (names.size() == 0) begin
+      $display("no run named in +test");
       failed = 1'b1;
+    end
+    foreach (names[i]) begin
+      if (!load(names[i])) begin
+        failed = 1'b1;
+      end
+      total_cycles += ncycles;
+    end
+
+    if (!failed) begin
+      loaded = 1'b1;
+      first = 1'b1;
+      foreach (names[i]) begin
+        play(names[i], first);
+      end
+      @(negedge clk);
+      $display("FIGURE cycles %0d", total_cycles);
+      if (any_latency) begin
+        $display("FIGURE store_latency_cycles %0d", list_store_worst);
+        $display("FIGURE branch_latency_cycles %0d", list_branch_worst);
+      end
     end
     if (failed) begin
       $display("BENCH FAIL");
@@ -399,8 +565,9 @@ module oban_cu_tb;
   // ------------------------------------------------------------------------
   initial begin
     wait (loaded);
-    #(period_ns * real'(ncycles + 64));
-    $display("watchdog: run %s did not finish in %0d cycles", test, ncycles + 64);
+    #(period_ns * real'(total_cycles + 64 * names.size()));
+    $display("watchdog: run %s did not finish in %0d cycles", test,
+             total_cycles + 64 * names.size());
     $display("BENCH FAIL");
     $finish;
   end

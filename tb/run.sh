@@ -8,12 +8,47 @@ set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 
-build=/var/cache/oban-cu/build/tb
+build=${TB_BUILD:-/var/cache/oban-cu/build/tb}
 rtl_list=${RTL_LIST:-rtl/files.f}
 runs=(workload latency store_order lane_mask reset backpressure loads crossbar
-      reductions config conflicts mixed)
-failing_case=bad_store
+      reductions config conflicts mixed
+      transfer_latency backlog backlog_xlane load_order load_war store_held reset_load)
 period_ns=1.25
+
+# Runs that must fail, each with the log line that shows why
+declare -A failing=(
+  [bad_store]='^MISMATCH '
+  [bad_arch]='^ARCH MISMATCH '
+  [bad_latency]='^latency bound missed'
+)
+
+# Runs of a sender that breaks an interface rule on purpose. Their result is
+# printed and never sets the exit status.
+shows=(reset_stale)
+
+# Named runs on the command line narrow the lists.
+if [ $# -gt 0 ]; then
+  wanted=" $* "
+  keep=()
+  for run in "${runs[@]}"; do
+    [[ $wanted == *" $run "* ]] && keep+=("$run")
+  done
+  runs=("${keep[@]}")
+  for run in "${!failing[@]}"; do
+    [[ $wanted == *" $run "* ]] || unset "failing[$run]"
+  done
+  keep=()
+  for run in "${shows[@]}"; do
+    [[ $wanted == *" $run "* ]] && keep+=("$run")
+  done
+  shows=("${keep[@]}")
+  for run in "$@"; do
+    [[ " ${runs[*]} ${!failing[*]} ${shows[*]} " == *" $run "* ]] || {
+      echo "run.sh: unknown run $run" >&2
+      exit 1
+    }
+  done
+fi
 
 fail() {
   echo "run.sh: $*" >&2
@@ -88,7 +123,7 @@ bench=tb/oban_cu_tb.sv
 [ -f "$bench" ] || fail "missing $bench"
 sources+=("$bench")
 
-for run in "${runs[@]}" "$failing_case"; do
+for run in "${runs[@]}" "${!failing[@]}"; do
   for part in in exp meta; do
     [ -f "tests/cases/$run/$part.hex" ] || fail "missing tests/cases/$run/$part.hex"
   done
@@ -111,9 +146,13 @@ fi
 # --------------------------------------------------------------------------
 status=0
 total_start=$(date +%s.%N)
-printf '%-14s %8s %8s  %s\n' run cycles seconds result
-for run in "${runs[@]}" "$failing_case"; do
+printf '%-17s %8s %8s  %s\n' run cycles seconds result
+for run in "${runs[@]}" "${!failing[@]}" "${shows[@]}"; do
   log=$build/$run.log
+  if [[ " ${shows[*]} " == *" $run "* ]] && [ ! -f "tests/cases/$run/in.hex" ]; then
+    printf '%-17s %8s %8s  %s\n' "$run" - - "not written, the model rejects its stimulus"
+    continue
+  fi
   start=$(date +%s.%N)
   set +e
   "$build/obj/oban_cu_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
@@ -121,21 +160,32 @@ for run in "${runs[@]}" "$failing_case"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   cycles=$(sed -n 's/^FIGURE cycles \([0-9]*\)$/\1/p' "$log" | head -n 1)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
-  if [ "$run" = "$failing_case" ]; then
-    if [ "$last" = "BENCH FAIL" ]; then
+  passed=0
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=1
+  fi
+  if [ -n "${failing[$run]+set}" ]; then
+    if [ $passed -eq 0 ] && [ "$last" = "BENCH FAIL" ] && grep -q "${failing[$run]}" "$log"; then
       result="fails as it must"
     else
-      result="PASSES BUT MUST FAIL"
+      result="DOES NOT FAIL AS IT MUST"
       status=1
     fi
-  elif [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  elif [[ " ${shows[*]} " == *" $run "* ]]; then
+    if [ $passed -eq 0 ] && grep -q '^ARCH MISMATCH ' "$log"; then
+      result="shows the fault (sender breaks a rule)"
+    else
+      result="no fault shown (sender breaks a rule)"
+    fi
+  elif [ $passed -eq 1 ]; then
     result=pass
   else
     result=FAIL
     status=1
   fi
-  printf '%-14s %8s %8.2f  %s\n' "$run" "${cycles:--}" "$seconds" "$result"
-  { grep '^FIGURE \|^MISMATCH' "$log" | grep -v '^FIGURE cycles' | head -n 5 | sed 's/^/    /'; } || true
+  printf '%-17s %8s %8.2f  %s\n' "$run" "${cycles:--}" "$seconds" "$result"
+  { grep '^FIGURE \|^MISMATCH\|^ARCH MISMATCH\|^latency' "$log" | grep -v '^FIGURE cycles' \
+      | head -n 5 | sed 's/^/    /'; } || true
 done
 printf 'all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 exit $status

@@ -37,6 +37,7 @@ module oban_cu (
   // --------------------------------------------------------------------------
   logic partition_rst_n;
   logic unit_rst_n;
+  logic stages_open;
   logic port_open;
 
   oban_cu_reset u_reset (
@@ -44,6 +45,7 @@ module oban_cu (
     .rst_n           (rst_n),
     .partition_rst_n (partition_rst_n),
     .unit_rst_n      (unit_rst_n),
+    .stages_open     (stages_open),
     .port_open       (port_open)
   );
 
@@ -73,6 +75,7 @@ module oban_cu (
   logic [3:0]        cfg_rvalid;
   logic [3:0][31:0]  cfg_rdata;
   logic [4:0][15:0]  scan_link;
+  logic [3:0]        load_sent;
 
   // --------------------------------------------------------------------------
   // Op input
@@ -83,6 +86,7 @@ module oban_cu (
   logic        opin_reduce;
   logic        opin_xlane;
   logic        opin_branch;
+  logic        opin_load;
   logic        opin_config;
   logic        opin_stall;
   logic [91:54] op;
@@ -101,6 +105,7 @@ module oban_cu (
     .is_reduce (opin_reduce),
     .is_xlane  (opin_xlane),
     .is_branch (opin_branch),
+    .is_load   (opin_load),
     .is_config (opin_config),
     .stall     (opin_stall),
     .op        (op),
@@ -127,6 +132,7 @@ module oban_cu (
     .opin_store    (opin_store),
     .opin_reduce   (opin_reduce),
     .opin_xlane    (opin_xlane),
+    .opin_load     (opin_load),
     .op            (op),
     .iss_valid     (iss_valid),
     .iss_op        (iss_op),
@@ -150,6 +156,7 @@ module oban_cu (
   logic [3:0] reduce_room1;
   logic [3:0] reduce_room2;
   logic       config_room;
+  logic       east_valid;
   logic       east_last;
   logic [1:0] east_simd;
 
@@ -160,12 +167,18 @@ module oban_cu (
     .op_valid     (op_valid),
     .op_class     (op_data[95:92]),
     .op_simd      (op_data[91:90]),
+    .op_wave      (op_data[89:87]),
     .op_write     (op_data[86]),
     .op_ready     (op_ready),
+    .opin_valu    (opin_valu),
     .opin_store   (opin_store),
     .opin_reduce  (opin_reduce),
+    .opin_xlane   (opin_xlane),
+    .opin_load    (opin_load),
     .opin_simd    (op[91:90]),
-    .st_valid     (st_valid),
+    .opin_wave    (op[89:87]),
+    .load_sent    (load_sent),
+    .east_valid   (east_valid),
     .st_ready     (st_ready),
     .east_last    (east_last),
     .east_simd    (east_simd),
@@ -181,25 +194,24 @@ module oban_cu (
   // --------------------------------------------------------------------------
   // Load return
   // --------------------------------------------------------------------------
-  logic         load_valid;
-  logic [11:0]  load_tag;
+  logic [3:0]   load_request;
+  logic [9:0]   load_tag;
   logic [255:0] load_data;
-  logic [3:0]   load_sent;
 
   oban_cu_ld u_ld (
-    .clk        (clk),
-    .rst_n      (unit_rst_n),
-    .port_open  (port_open),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .ld_valid   (ld_valid),
-    .ld_data    (ld_data),
-    .ld_tag     (ld_tag),
-    .ld_credit  (ld_credit),
-    .head_valid (load_valid),
-    .head_tag   (load_tag),
-    .head_data  (load_data),
-    .pop        (|load_sent)
+    .clk          (clk),
+    .rst_n        (unit_rst_n),
+    .port_open    (port_open),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .ld_valid     (ld_valid),
+    .ld_data      (ld_data),
+    .ld_tag       (ld_tag),
+    .ld_credit    (ld_credit),
+    .head_request (load_request),
+    .head_tag     (load_tag),
+    .head_data    (load_data),
+    .pop          (|load_sent)
   );
 
   // --------------------------------------------------------------------------
@@ -252,8 +264,8 @@ module oban_cu (
     .xbar_pass    (xbar_pass),
     .xbar_data    (xbar_result),
     .xbar_sent    (xbar_sent[0]),
-    .load_request (load_valid & (load_tag[11:10] == 2'd0)),
-    .load_tag     (load_tag[9:0]),
+    .load_request (load_request[0]),
+    .load_tag     (load_tag),
     .load_data    (load_data),
     .load_sent    (load_sent[0]),
     .wb_valid     (wb_valid[0]),
@@ -274,8 +286,8 @@ module oban_cu (
     .xbar_pass    (xbar_pass),
     .xbar_data    (xbar_result),
     .xbar_sent    (xbar_sent[1]),
-    .load_request (load_valid & (load_tag[11:10] == 2'd1)),
-    .load_tag     (load_tag[9:0]),
+    .load_request (load_request[1]),
+    .load_tag     (load_tag),
     .load_data    (load_data),
     .load_sent    (load_sent[1]),
     .wb_valid     (wb_valid[1]),
@@ -296,8 +308,8 @@ module oban_cu (
     .xbar_pass    (xbar_pass),
     .xbar_data    (xbar_result),
     .xbar_sent    (xbar_sent[2]),
-    .load_request (load_valid & (load_tag[11:10] == 2'd2)),
-    .load_tag     (load_tag[9:0]),
+    .load_request (load_request[2]),
+    .load_tag     (load_tag),
     .load_data    (load_data),
     .load_sent    (load_sent[2]),
     .wb_valid     (wb_valid[2]),
@@ -318,8 +330,8 @@ module oban_cu (
     .xbar_pass    (xbar_pass),
     .xbar_data    (xbar_result),
     .xbar_sent    (xbar_sent[3]),
-    .load_request (load_valid & (load_tag[11:10] == 2'd3)),
-    .load_tag     (load_tag[9:0]),
+    .load_request (load_request[3]),
+    .load_tag     (load_tag),
     .load_data    (load_data),
     .load_sent    (load_sent[3]),
     .wb_valid     (wb_valid[3]),
@@ -564,22 +576,24 @@ module oban_cu (
   // Store path
   // --------------------------------------------------------------------------
   oban_cu_store u_store (
-    .clk       (clk),
-    .rst_n     (unit_rst_n),
-    .port_open (port_open),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .push      (opin_store),
-    .push_simd (op[91:90]),
-    .so_valid  (so_valid),
-    .so_data   (so_data),
-    .so_mask   (so_mask),
-    .st_valid  (st_valid),
-    .st_data   (st_data),
-    .st_mask   (st_mask),
-    .st_ready  (st_ready),
-    .east_last (east_last),
-    .east_simd (east_simd)
+    .clk         (clk),
+    .rst_n       (unit_rst_n),
+    .port_rst_n  (rst_n),
+    .stages_open (stages_open),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .push        (opin_store),
+    .push_simd   (op[91:90]),
+    .so_valid    (so_valid),
+    .so_data     (so_data),
+    .so_mask     (so_mask),
+    .st_valid    (st_valid),
+    .st_data     (st_data),
+    .st_mask     (st_mask),
+    .st_ready    (st_ready),
+    .east_valid  (east_valid),
+    .east_last   (east_last),
+    .east_simd   (east_simd)
   );
 
   // --------------------------------------------------------------------------

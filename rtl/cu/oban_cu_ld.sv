@@ -16,8 +16,8 @@ module oban_cu_ld (
   output logic         ld_credit,
 
   // Buffer head towards the wb_ output registers
-  output logic         head_valid,
-  output logic [11:0]  head_tag,
+  output logic [3:0]   head_request,
+  output logic [9:0]   head_tag,
   output logic [255:0] head_data,
   input  logic         pop
 );
@@ -87,9 +87,48 @@ module oban_cu_ld (
     end
   end
 
-  assign head_valid = count != 3'd0;
-  assign head_tag   = head_entry[267:256];
-  assign head_data  = head_entry[255:0];
+  assign head_tag  = head_entry[265:256];
+  assign head_data = head_entry[255:0];
+
+  // The head's target SIMD is kept one-hot in flops, worked out for both
+  // values of pop, so the pop decision from the write ports is a few gates
+  // from flops and only selects here.
+  logic [3:0]  second;
+  logic [1:0]  stay_simd;
+  logic [1:0]  next_simd;
+  logic        stay_valid;
+  logic        next_valid;
+  logic [3:0]  stay_request;
+  logic [3:0]  next_request;
+
+  assign second = {head[2:0], head[3]};
+
+  always_comb begin
+    stay_simd = in_tag[11:10];
+    next_simd = in_tag[11:10];
+    for (int e = 0; e < 4; e++) begin
+      if (head[e] && (count != 3'd0)) begin
+        stay_simd = entries[e][267:266];
+      end
+      if (second[e] && (count > 3'd1)) begin
+        next_simd = entries[e][267:266];
+      end
+    end
+    stay_valid = (count != 3'd0) | in_valid;
+    next_valid = (count > 3'd1) | ((count == 3'd1) & in_valid);
+    for (int s = 0; s < 4; s++) begin
+      stay_request[s] = stay_valid & (stay_simd == 2'(s));
+      next_request[s] = next_valid & (next_simd == 2'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_request <= '0;
+    end else begin
+      head_request <= pop ? next_request : stay_request;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Credits owed to the sender

@@ -15,6 +15,7 @@ module oban_cu_op_in (
   output logic        is_reduce,
   output logic        is_xlane,
   output logic        is_branch,
+  output logic        is_load,
   output logic        is_config,
   output logic        stall,
   output logic [91:54] op,
@@ -26,6 +27,7 @@ module oban_cu_op_in (
   localparam logic [3:0] CLASS_REDUCE = 4'd3;
   localparam logic [3:0] CLASS_XLANE  = 4'd4;
   localparam logic [3:0] CLASS_BRANCH = 4'd5;
+  localparam logic [3:0] CLASS_LOAD   = 4'd6;
   localparam logic [3:0] CLASS_CONFIG = 4'd15;
 
   logic       accept;
@@ -43,6 +45,7 @@ module oban_cu_op_in (
     is_reduce <= accept & (op_class == CLASS_REDUCE);
     is_xlane  <= accept & (op_class == CLASS_XLANE);
     is_branch <= accept & (op_class == CLASS_BRANCH);
+    is_load   <= accept & (op_class == CLASS_LOAD);
     is_config <= accept & (op_class == CLASS_CONFIG);
     stall     <= op_valid & ~op_ready & port_open;
   end

@@ -7,6 +7,7 @@ module oban_cu_reset (
   input  logic rst_n,
   output logic partition_rst_n,
   output logic unit_rst_n,
+  output logic stages_open,
   output logic port_open
 );
 
@@ -26,7 +27,12 @@ module oban_cu_reset (
   assign unit_rst_n      = stage3;
 
   // Raw rst_n is included so that every port closes at the first edge at
-  // which it is sampled low.
-  assign port_open = rst_n & stage1 & stage2 & stage3;
+  // which it is sampled low. The stages are also kept ANDed in a flop, so a
+  // far port register can take the raw rst_n in its last gate.
+  always_ff @(posedge clk) begin
+    stages_open <= rst_n & stage1 & stage2;
+  end
+
+  assign port_open = rst_n & stages_open;
 
 endmodule

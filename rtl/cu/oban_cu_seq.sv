@@ -11,6 +11,7 @@ module oban_cu_seq (
   input  logic            opin_store,
   input  logic            opin_reduce,
   input  logic            opin_xlane,
+  input  logic            opin_load,
   input  logic [91:54]    op,
 
   // Partition issue ports
@@ -33,7 +34,9 @@ module oban_cu_seq (
 );
 
   // Queue entry: {kind[1:0], wave[2:0], op bits 86:54}. Bits 37:8 are the
-  // partition's iss_op and bits 7:0 the XLANE select.
+  // partition's iss_op and bits 7:0 the XLANE select. A LOAD is a STORE
+  // kind with opcode bit 0 set, and an XLANE carries its ticket in the
+  // unused src1 field.
   localparam logic [1:0] KIND_VALU   = 2'd0;
   localparam logic [1:0] KIND_STORE  = 2'd1;
   localparam logic [1:0] KIND_REDUCE = 2'd2;
@@ -56,13 +59,24 @@ module oban_cu_seq (
   logic [37:0] op_entry;
   logic        op_queued;
   logic        op_stream;
+  logic [4:0]  ticket_tail;
+  logic [4:0]  ticket_serve;
 
   assign op_simd   = op[91:90];
   assign op_wave   = op[89:87];
-  assign op_kind   = {opin_reduce | opin_xlane, opin_store | opin_xlane};
-  assign op_entry  = {op_kind, op[89:54]};
-  assign op_queued = opin_valu | opin_store | opin_reduce | opin_xlane;
+  assign op_kind   = {opin_reduce | opin_xlane, opin_store | opin_load | opin_xlane};
+  assign op_queued = opin_valu | opin_store | opin_reduce | opin_xlane | opin_load;
   assign op_stream = opin_store | opin_reduce;
+
+  always_comb begin
+    op_entry = {op_kind, op[89:54]};
+    if (opin_store | opin_load) begin
+      op_entry[32:28] = {4'd0, opin_load};
+    end
+    if (opin_xlane) begin
+      op_entry[17:13] = ticket_tail;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Candidates
@@ -76,6 +90,7 @@ module oban_cu_seq (
   logic [3:0]       eligible;
   logic             bypass;
   logic [1:0]       offset;
+  logic [4:0]       candidate_ticket;
 
   always_comb begin
     offset = '0;
@@ -89,16 +104,17 @@ module oban_cu_seq (
         if (({1'b0, offset} < count[s]) && (entries[s][i][35:33] == op_wave)) begin
           wave_queued[s] = 1'b1;
         end
-        if (({1'b0, offset} < count[s]) && ((entries[s][i][37:36] == KIND_STORE) || (entries[s][i][37:36] == KIND_REDUCE))) begin
+        if (({1'b0, offset} < count[s]) && (((entries[s][i][37:36] == KIND_STORE) && !entries[s][i][28]) || (entries[s][i][37:36] == KIND_REDUCE))) begin
           stream_queued[s] = 1'b1;
         end
       end
-      from_op[s]        = empty[s] & (opin_valu | opin_xlane) & (op_simd == 2'(s));
+      from_op[s]        = empty[s] & (opin_valu | opin_xlane | opin_load) & (op_simd == 2'(s));
       candidate_kind[s] = empty[s] ? op_kind : head_entry[s][37:36];
+      candidate_ticket  = empty[s] ? ticket_tail : head_entry[s][17:13];
       case (candidate_kind[s])
         KIND_VALU  : eligible[s] = (~empty[s] | from_op[s]) & (credits[s] != 3'd0);
-        KIND_XLANE : eligible[s] = (~empty[s] | from_op[s]) & ~xlane_busy;
-        default    : eligible[s] = ~empty[s];
+        KIND_XLANE : eligible[s] = (~empty[s] | from_op[s]) & ~xlane_busy & (candidate_ticket == ticket_serve);
+        default    : eligible[s] = ~empty[s] | from_op[s];
       endcase
     end
   end
@@ -199,7 +215,11 @@ module oban_cu_seq (
       credits     <= {4{3'd4}};
       credit_back <= '0;
       last_grant  <= 2'd3;
+      ticket_tail  <= '0;
+      ticket_serve <= '0;
     end else begin
+      ticket_tail  <= ticket_tail + 5'(opin_xlane);
+      ticket_serve <= ticket_serve + 5'(xlane_start);
       for (int s = 0; s < 4; s++) begin
         head[s]    <= head[s] + {1'b0, pop[s]};
         tail[s]    <= tail[s] + {1'b0, push[s]};

@@ -5,7 +5,8 @@
 module oban_cu_store (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              port_open,
+  input  logic              port_rst_n,
+  input  logic              stages_open,
   input  logic              scan_en,
   input  logic              test_mode,
 
@@ -25,6 +26,7 @@ module oban_cu_store (
   input  logic              st_ready,
 
   // Pass in the east output register, for the booking
+  output logic              east_valid,
   output logic              east_last,
   output logic [1:0]        east_simd
 );
@@ -32,8 +34,8 @@ module oban_cu_store (
   // --------------------------------------------------------------------------
   // Per-SIMD lanes
   // --------------------------------------------------------------------------
-  logic [3:0]        next_valid;
-  logic [3:0][263:0] next_pass;
+  logic [3:0]        fifo_valid;
+  logic [3:0][263:0] fifo_pass;
   logic [3:0]        take;
 
   oban_cu_store_lane u_lane0 (
@@ -44,8 +46,8 @@ module oban_cu_store (
     .so_valid   (so_valid[0]),
     .so_data    (so_data[0]),
     .so_mask    (so_mask[0]),
-    .next_valid (next_valid[0]),
-    .next_pass  (next_pass[0]),
+    .fifo_valid (fifo_valid[0]),
+    .fifo_pass  (fifo_pass[0]),
     .take       (take[0])
   );
 
@@ -57,8 +59,8 @@ module oban_cu_store (
     .so_valid   (so_valid[1]),
     .so_data    (so_data[1]),
     .so_mask    (so_mask[1]),
-    .next_valid (next_valid[1]),
-    .next_pass  (next_pass[1]),
+    .fifo_valid (fifo_valid[1]),
+    .fifo_pass  (fifo_pass[1]),
     .take       (take[1])
   );
 
@@ -70,8 +72,8 @@ module oban_cu_store (
     .so_valid   (so_valid[2]),
     .so_data    (so_data[2]),
     .so_mask    (so_mask[2]),
-    .next_valid (next_valid[2]),
-    .next_pass  (next_pass[2]),
+    .fifo_valid (fifo_valid[2]),
+    .fifo_pass  (fifo_pass[2]),
     .take       (take[2])
   );
 
@@ -83,8 +85,8 @@ module oban_cu_store (
     .so_valid   (so_valid[3]),
     .so_data    (so_data[3]),
     .so_mask    (so_mask[3]),
-    .next_valid (next_valid[3]),
-    .next_pass  (next_pass[3]),
+    .fifo_valid (fifo_valid[3]),
+    .fifo_pass  (fifo_pass[3]),
     .take       (take[3])
   );
 
@@ -100,17 +102,29 @@ module oban_cu_store (
   logic            load;
   logic            order_pop;
 
+  logic [3:0]      serve_select;
+  logic [3:0]      next_valid;
+  logic            available;
+
   assign order_valid = order_head != order_tail;
   assign serve       = order[order_head[2:0]];
 
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      serve_select[s] = order_valid & (serve == 2'(s));
+      next_valid[s]   = fifo_valid[s] | so_valid[s];
+    end
+  end
+
   // The east register takes a pass when it is empty or is being taken at the
-  // coming edge, so st_ready reaches the load enable directly.
-  assign load      = order_valid & next_valid[serve] & (~st_valid | st_ready);
+  // coming edge, so st_ready reaches only the load enable.
+  assign available = |(serve_select & next_valid);
+  assign load      = available & (~east_valid | st_ready);
   assign order_pop = load & (pass == 2'd3);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      take[s] = load & (serve == 2'(s));
+      take[s] = load & serve_select[s];
     end
   end
 
@@ -135,41 +149,50 @@ module oban_cu_store (
   // --------------------------------------------------------------------------
   // East output register
   // --------------------------------------------------------------------------
-  logic [7:0] mask;
+  // st_valid drops at the first edge at which rst_n is sampled low, which
+  // cuts a store in progress. The raw rst_n crosses the die from the west
+  // edge, so it meets st_valid in the last gate, and the port flop drives
+  // nothing else. The inside copy ignores the raw rst_n, because the unit
+  // resets within three edges of it and nothing leaves meanwhile.
+  logic stay_valid;
 
-  // st_valid drops at the first edge with the port closed, which cuts a
-  // store in progress.
+  assign stay_valid = available | (east_valid & ~st_ready);
+
   always_ff @(posedge clk) begin
-    st_valid <= port_open & (load | (st_valid & ~st_ready));
+    st_valid   <= port_rst_n & stages_open & stay_valid;
+    east_valid <= stages_open & stay_valid;
   end
 
-  // One AND-OR over the four lanes and the held pass
+  // A SIMD's FIFO goes first, else its so_ register, which thus reaches the
+  // east register through one AND-OR. The register loads through a clock
+  // gate, so st_ready does not fan out to its inputs.
   logic [263:0] east_next;
+  logic         east_clk;
 
   always_comb begin
-    east_next = {264{~load}} & {mask, st_data};
+    east_next = '0;
     for (int s = 0; s < 4; s++) begin
-      east_next = east_next | ({264{take[s]}} & next_pass[s]);
+      east_next = east_next | ({264{serve_select[s] & ~fifo_valid[s]}} & {so_mask[s], so_data[s]});
+      east_next = east_next | ({264{serve_select[s] & fifo_valid[s]}} & fifo_pass[s]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    st_data <= east_next[255:0];
-    mask    <= east_next[263:256];
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      east_last <= pass == 2'd3;
-      east_simd <= serve;
-    end
-  end
+  oban_clock_gate u_east_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (east_clk)
+  );
 
   // Byte enables, four per thread
-  always_comb begin
+  always_ff @(posedge east_clk) begin
+    st_data <= east_next[255:0];
     for (int j = 0; j < 8; j++) begin
-      st_mask[4 * j +: 4] = {4{mask[j]}};
+      st_mask[4 * j +: 4] <= {4{east_next[256 + j]}};
     end
+    east_last <= pass == 2'd3;
+    east_simd <= serve;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ==========================================================================
-// oban_cu_store_lane.sv : spine register and store FIFO of one SIMD
+// oban_cu_store_lane.sv : store FIFO of one SIMD
 // ==========================================================================
 
 module oban_cu_store_lane (
@@ -13,37 +13,21 @@ module oban_cu_store_lane (
   input  logic [255:0] so_data,
   input  logic [7:0]   so_mask,
 
-  // Next pass towards the east output register
-  output logic         next_valid,
-  output logic [263:0] next_pass,
+  // FIFO head towards the east output register
+  output logic         fifo_valid,
+  output logic [263:0] fifo_pass,
   input  logic         take
 );
 
   // --------------------------------------------------------------------------
-  // Spine register
-  // --------------------------------------------------------------------------
-  logic         spine_valid;
-  logic [263:0] spine;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spine_valid <= 1'b0;
-    end else begin
-      spine_valid <= so_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    spine <= {so_mask, so_data};
-  end
-
-  // --------------------------------------------------------------------------
   // Store FIFO
   // --------------------------------------------------------------------------
-  // Two stores of one SIMD at most are outstanding, so eight passes never
-  // overflow. The pointers are one-hot, and the read select is a register
-  // that is all zero while the FIFO is empty. The library has no mux cell,
-  // so the read is an AND-OR over select lines straight from flops.
+  // so_ feeds the east output register directly, and a pass that it does
+  // not take is kept here. Two stores of one SIMD at most are outstanding,
+  // so eight passes never overflow. The pointers are one-hot, and the read
+  // select is a register that is all zero while the FIFO is empty. The
+  // library has no mux cell, so the read is an AND-OR over select lines
+  // straight from flops.
   logic [7:0][263:0] entries;
   logic [7:0]        head;
   logic [7:0]        tail;
@@ -53,7 +37,7 @@ module oban_cu_store_lane (
   logic              push;
 
   assign empty = read_select == 8'd0;
-  assign push  = spine_valid & ~(take & empty);
+  assign push  = so_valid & ~(take & empty);
 
   // take follows st_ready, so the next state is prepared for both of its
   // values and take only selects.
@@ -64,8 +48,8 @@ module oban_cu_store_lane (
   logic [7:0] select_taken;
 
   assign head_taken   = empty ? head : {head[6:0], head[7]};
-  assign count_held   = count + {3'd0, spine_valid};
-  assign count_taken  = empty ? count : count - 4'd1 + {3'd0, spine_valid};
+  assign count_held   = count + {3'd0, so_valid};
+  assign count_taken  = empty ? count : count - 4'd1 + {3'd0, so_valid};
   assign select_held  = (count_held != 4'd0) ? head : 8'd0;
   assign select_taken = (count_taken != 4'd0) ? head_taken : 8'd0;
 
@@ -98,19 +82,19 @@ module oban_cu_store_lane (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= spine;
+      entry <= {so_mask, so_data};
     end
 
     assign entries[e] = entry;
   end
 
   always_comb begin
-    next_pass = {264{empty}} & spine;
+    fifo_pass = '0;
     for (int e = 0; e < 8; e++) begin
-      next_pass = next_pass | ({264{read_select[e]}} & entries[e]);
+      fifo_pass = fifo_pass | ({264{read_select[e]}} & entries[e]);
     end
   end
 
-  assign next_valid = ~empty | spine_valid;
+  assign fifo_valid = ~empty;
 
 endmodule

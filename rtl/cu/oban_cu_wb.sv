@@ -33,11 +33,15 @@ module oban_cu_wb (
   logic [2:0] credits;
   logic       credit_back;
   logic       has_credit;
+  logic       load_room;
 
-  // Crossbar before load return
+  // Crossbar before load return. A load return leaves one credit unspent,
+  // so a cross-lane result always finds a free write-queue entry, even with
+  // the others held by returns whose LOAD has not started.
   assign has_credit = credits != 3'd0;
+  assign load_room  = credits[2:1] != 2'd0;
   assign xbar_sent  = xbar_request & has_credit;
-  assign load_sent  = load_request & has_credit & ~xbar_request;
+  assign load_sent  = load_request & load_room & ~xbar_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -77,6 +77,12 @@ module oban_simd
     assign issue_dst    = issue_op[19:15];
     assign issue_source = {issue_op[4:0], issue_op[9:5], issue_op[14:10]};
 
+    // A LOAD comes as a STORE kind with opcode bit 0 set.
+    logic                   issue_store;
+    logic                   issue_load;
+    assign issue_store = issue_valid && (issue_kind == KIND_STORE) && !issue_opcode[0];
+    assign issue_load  = issue_valid && (issue_kind == KIND_STORE) && issue_opcode[0];
+
     // ----------------------------------------------------------------------
     // Shared signals
     // ----------------------------------------------------------------------
@@ -126,6 +132,11 @@ module oban_simd
     logic [2:0]             reduce_leave_wave;
     logic                   xlane_done;
     logic [2:0]             xlane_done_wave;
+    logic [7:0]             load_started;
+    logic                   load_written;
+    logic [2:0]             load_written_wave;
+    logic                   load_done;
+    logic [2:0]             load_done_wave;
 
     logic                   dispatch_valid;
     logic [4:0]             dispatch_opcode;
@@ -192,6 +203,8 @@ module oban_simd
         .reduce_leave_wave      (reduce_leave_wave),
         .xlane_done             (xlane_done),
         .xlane_done_wave        (xlane_done_wave),
+        .load_done              (load_done),
+        .load_done_wave         (load_done_wave),
         .collector_valid        (collector_valid),
         .collector_wave         (collector_wave),
         .ex1_write              (ex1_write),
@@ -323,9 +336,10 @@ module oban_simd
         .reset_n                (reset_n),
         .scan_en                (scan_en),
         .test_mode              (test_mode),
-        .in_store               (issue_valid && (issue_kind == KIND_STORE)),
+        .in_store               (issue_store),
         .in_reduce              (issue_valid && (issue_kind == KIND_REDUCE)),
         .in_xlane               (issue_valid && (issue_kind == KIND_XLANE)),
+        .in_load                (issue_load),
         .in_wave                (issue_wave),
         .in_source              (issue_source[0]),
         .in_stream_present      (in_stream_present),
@@ -355,6 +369,11 @@ module oban_simd
         .store_mask_bits        (store_mask_bits),
         .xlane_done             (xlane_done),
         .xlane_done_wave        (xlane_done_wave),
+        .load_started           (load_started),
+        .load_written           (load_written),
+        .load_written_wave      (load_written_wave),
+        .load_done              (load_done),
+        .load_done_wave         (load_done_wave),
         .store_leave            (store_leave),
         .store_leave_wave       (store_leave_wave),
         .reduce_leave           (reduce_leave),
@@ -400,8 +419,11 @@ module oban_simd
         .request_row     (queue_row),
         .request_data    (queue_data),
         .grant           (queue_grant),
-        .xlane_done      (xlane_done),
-        .xlane_done_wave (xlane_done_wave)
+        .load_started      (load_started),
+        .xlane_done        (xlane_done),
+        .xlane_done_wave   (xlane_done_wave),
+        .load_written      (load_written),
+        .load_written_wave (load_written_wave)
     );
 
     // ----------------------------------------------------------------------

@@ -29,6 +29,8 @@ module oban_simd_opqueue
     input  logic [2:0]                      reduce_leave_wave,
     input  logic                            xlane_done,
     input  logic [2:0]                      xlane_done_wave,
+    input  logic                            load_done,
+    input  logic [2:0]                      load_done_wave,
 
     // held ops and lane writes
     input  logic [NUM_COLLECTORS-1:0]       collector_valid,
@@ -221,7 +223,7 @@ module oban_simd_opqueue
     // An op can leave from any entry, and younger entries close the gap.
     logic [DEPTH-1:0]            remove;
     logic [DEPTH-1:0]            shift;
-    logic [DEPTH-1:0][1:0]       leaving;
+    logic [DEPTH-1:0][2:0]       leaving;
     logic [DEPTH:0]              above_valid;
     logic [DEPTH:0][2:0]         above_wave;
     logic [DEPTH:0][4:0]         above_opcode;
@@ -240,20 +242,21 @@ module oban_simd_opqueue
     assign remove = pick[DEPTH-1:0] & {DEPTH{allocate}};
     assign push   = in_valid && !(allocate && pick[DEPTH]);
 
-    // The store and reduction leave events settle late, so they only pick
-    // among counts worked out from the registers.
-    function automatic logic [3:0] less_leaving(input logic [3:0] count, input logic [1:0] events);
+    // The store, reduction and LOAD leave events settle late, so they only
+    // pick among counts worked out from the registers.
+    function automatic logic [3:0] less_leaving(input logic [3:0] count, input logic [2:0] events);
         case (events)
-            2'd0:    return count;
-            2'd1:    return count - 4'd1;
-            2'd2:    return count - 4'd2;
-            default: return count - 4'd3;
+            3'd0:    return count;
+            3'd1:    return count - 4'd1;
+            3'd2:    return count - 4'd2;
+            3'd3:    return count - 4'd3;
+            default: return count - 4'd4;
         endcase
     endfunction
 
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
-            leaving[i]      = 2'(store_leave && (store_leave_wave == entry_wave[i])) + 2'(reduce_leave && (reduce_leave_wave == entry_wave[i])) + 2'(pending_match[i]);
+            leaving[i]      = 3'(store_leave && (store_leave_wave == entry_wave[i])) + 3'(reduce_leave && (reduce_leave_wave == entry_wave[i])) + 3'(load_done && (load_done_wave == entry_wave[i])) + 3'(pending_match[i]);
             above_valid[i]  = entry_valid[i];
             above_wave[i]   = entry_wave[i];
             above_opcode[i] = entry_opcode[i];
@@ -308,7 +311,7 @@ module oban_simd_opqueue
                 entry_opcode[i] <= in_opcode;
                 entry_dst[i]    <= in_dst;
                 entry_source[i] <= in_source;
-                entry_count[i]  <= less_leaving(in_stream_count, in_stream_leaving);
+                entry_count[i]  <= less_leaving(in_stream_count, {1'b0, in_stream_leaving});
             end else begin
                 entry_wave[i]   <= kept_wave[i];
                 entry_opcode[i] <= kept_opcode[i];

@@ -15,12 +15,15 @@ module oban_simd_stream #(
     input  logic [4:0]  push_source,
     input  logic [2:0]  push_valu_count,
     input  logic [1:0]  push_xlane_count,
+    input  logic [2:0]  push_load_count,
 
     // older ops of the same wave that go away
     input  logic        allocate,
     input  logic [2:0]  allocate_wave,
     input  logic        xlane_done,
     input  logic [2:0]  xlane_done_wave,
+    input  logic        load_done,
+    input  logic [2:0]  load_done_wave,
 
     // head
     input  logic        handled,
@@ -44,13 +47,14 @@ module oban_simd_stream #(
     logic [DEPTH-1:0][1:0]  entry_pass;
     logic [DEPTH-1:0][2:0]  entry_valu_count;
     logic [DEPTH-1:0][1:0]  entry_xlane_count;
+    logic [DEPTH-1:0][2:0]  entry_load_count;
 
     // ----------------------------------------------------------------------
     // Head
     // ----------------------------------------------------------------------
     always_comb begin
         if (entry_valid[0]) begin
-            head_ready  = (entry_valu_count[0] == 3'd0) && (entry_xlane_count[0] == 2'd0);
+            head_ready  = (entry_valu_count[0] == 3'd0) && (entry_xlane_count[0] == 2'd0) && (entry_load_count[0] == 3'd0);
             head_wave   = entry_wave[0];
             head_source = entry_source[0];
             head_pass   = entry_pass[0];
@@ -73,6 +77,7 @@ module oban_simd_stream #(
     logic [DEPTH:0][1:0]  above_pass;
     logic [DEPTH:0][2:0]  above_valu_count;
     logic [DEPTH:0][1:0]  above_xlane_count;
+    logic [DEPTH:0][2:0]  above_load_count;
 
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
@@ -82,6 +87,7 @@ module oban_simd_stream #(
             above_pass[i]        = entry_pass[i];
             above_valu_count[i]  = entry_valu_count[i] - 3'(allocate && (allocate_wave == entry_wave[i]));
             above_xlane_count[i] = entry_xlane_count[i] - 2'(xlane_done && (xlane_done_wave == entry_wave[i]));
+            above_load_count[i]  = entry_load_count[i] - 3'(load_done && (load_done_wave == entry_wave[i]));
         end
         above_pass[0]            = entry_pass[0] + 2'(handled);
         above_valid[DEPTH]       = 1'b0;
@@ -90,6 +96,7 @@ module oban_simd_stream #(
         above_pass[DEPTH]        = '0;
         above_valu_count[DEPTH]  = '0;
         above_xlane_count[DEPTH] = '0;
+        above_load_count[DEPTH]  = '0;
     end
 
     // ----------------------------------------------------------------------
@@ -127,18 +134,21 @@ module oban_simd_stream #(
                 entry_pass[i]        <= 2'(!entry_valid[0] && handled);
                 entry_valu_count[i]  <= push_valu_count;
                 entry_xlane_count[i] <= push_xlane_count;
+                entry_load_count[i]  <= push_load_count;
             end else if (pop) begin
                 entry_wave[i]        <= above_wave[i + 1];
                 entry_source[i]      <= above_source[i + 1];
                 entry_pass[i]        <= above_pass[i + 1];
                 entry_valu_count[i]  <= above_valu_count[i + 1];
                 entry_xlane_count[i] <= above_xlane_count[i + 1];
+                entry_load_count[i]  <= above_load_count[i + 1];
             end else begin
                 entry_wave[i]        <= above_wave[i];
                 entry_source[i]      <= above_source[i];
                 entry_pass[i]        <= above_pass[i];
                 entry_valu_count[i]  <= above_valu_count[i];
                 entry_xlane_count[i] <= above_xlane_count[i];
+                entry_load_count[i]  <= above_load_count[i];
             end
         end
     end

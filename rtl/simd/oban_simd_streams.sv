@@ -14,6 +14,7 @@ module oban_simd_streams #(
     input  logic                            in_store,
     input  logic                            in_reduce,
     input  logic                            in_xlane,
+    input  logic                            in_load,
     input  logic [2:0]                      in_wave,
     input  logic [4:0]                      in_source,
     output logic                            in_stream_present,
@@ -53,6 +54,13 @@ module oban_simd_streams #(
     // cross-lane results written
     input  logic                            xlane_done,
     input  logic [2:0]                      xlane_done_wave,
+
+    // LOADs started, and load returns written
+    output logic [7:0]                      load_started,
+    input  logic                            load_written,
+    input  logic [2:0]                      load_written_wave,
+    output logic                            load_done,
+    output logic [2:0]                      load_done_wave,
 
     // stream ops leaving
     output logic                            store_leave,
@@ -137,6 +145,44 @@ module oban_simd_streams #(
     end
 
     assign xlane_same_wave         = (xlane_same_wave_count != 2'd0);
+
+    // ----------------------------------------------------------------------
+    // LOADs present
+    // ----------------------------------------------------------------------
+    // A LOAD waits in order in the LOAD queue until no older op of its wave
+    // is left, then marks its wave started, which lets the write queue write
+    // that wave's returns. It is present until its fourth return is written.
+    // The top owes the sender four LOADs per SIMD at most, and a LOAD whose
+    // four returns have all left the top has started, so four entries do.
+    localparam int LOADS = 4;
+
+    logic [LOADS-1:0]       load_valid;
+    logic [LOADS-1:0][2:0]  load_wave;
+    logic [LOADS-1:0][2:0]  load_valu_count;
+    logic [LOADS-1:0][1:0]  load_xlane_count;
+    logic [LOADS-1:0][2:0]  load_stream_count;
+    logic [7:0][1:0]        load_passes;
+    logic                   load_start;
+    logic                   load_held_same_wave;
+    logic [2:0]             load_same_wave_count;
+    logic                   load_same_wave;
+    logic                   load_same_wave_leaving;
+    logic [2:0]             load_same_wave_after;
+
+    always_comb begin
+        load_same_wave_count = 3'(load_started[in_wave]);
+        for (int i = 0; i < LOADS; i++) begin
+            if (load_valid[i] && (load_wave[i] == in_wave)) begin
+                load_same_wave_count = load_same_wave_count + 3'd1;
+            end
+        end
+    end
+
+    assign load_done              = load_written && (load_passes[load_written_wave] == 2'd3);
+    assign load_done_wave         = load_written_wave;
+    assign load_same_wave         = (load_same_wave_count != 3'd0);
+    assign load_same_wave_leaving = load_done && (load_done_wave == in_wave);
+    assign load_same_wave_after   = load_same_wave_count - 3'(load_same_wave_leaving);
     assign xlane_same_wave_leaving = xlane_done && (present_wave[0] == in_wave);
     assign xlane_same_wave_after   = xlane_same_wave_count - 2'(xlane_same_wave_leaving);
 
@@ -161,7 +207,7 @@ module oban_simd_streams #(
     logic       reduce_same_wave_leaving;
     logic       stream_push_ready;
 
-    assign stream_push_ready = !queued_same_wave && !xlane_same_wave;
+    assign stream_push_ready = !queued_same_wave && !xlane_same_wave && !load_same_wave;
 
     oban_simd_stream #(
         .DEPTH (2)
@@ -174,10 +220,13 @@ module oban_simd_streams #(
         .push_source      (in_source),
         .push_valu_count  (queued_same_wave_after),
         .push_xlane_count (xlane_same_wave_after),
+        .push_load_count  (load_same_wave_after),
         .allocate         (allocate),
         .allocate_wave    (allocate_wave),
         .xlane_done       (xlane_done),
         .xlane_done_wave  (xlane_done_wave),
+        .load_done        (load_done),
+        .load_done_wave   (load_done_wave),
         .handled          (store_handled),
         .head_ready       (store_ready),
         .head_wave        (store_wave),
@@ -200,10 +249,13 @@ module oban_simd_streams #(
         .push_source      (in_source),
         .push_valu_count  (queued_same_wave_after),
         .push_xlane_count (xlane_same_wave_after),
+        .push_load_count  (load_same_wave_after),
         .allocate         (allocate),
         .allocate_wave    (allocate_wave),
         .xlane_done       (xlane_done),
         .xlane_done_wave  (xlane_done_wave),
+        .load_done        (load_done),
+        .load_done_wave   (load_done_wave),
         .handled          (reduce_handled),
         .head_ready       (reduce_ready),
         .head_wave        (reduce_wave),
@@ -222,9 +274,9 @@ module oban_simd_streams #(
     // leave at the coming edge given apart so that the op queue subtracts
     // them last. A cross-lane op leaving at that edge stays in the count,
     // because the op queue takes that event one edge late.
-    assign in_stream_present = store_same_wave || reduce_same_wave || xlane_same_wave;
-    assign in_stream_count   = {1'b0, store_same_wave_count} + {1'b0, reduce_same_wave_count} + {2'b00, xlane_same_wave_count};
-    assign in_stream_leaving = 2'(store_same_wave_leaving) + 2'(reduce_same_wave_leaving);
+    assign in_stream_present = store_same_wave || reduce_same_wave || xlane_same_wave || load_same_wave;
+    assign in_stream_count   = {1'b0, store_same_wave_count} + {1'b0, reduce_same_wave_count} + {2'b00, xlane_same_wave_count} + {1'b0, load_same_wave_count};
+    assign in_stream_leaving = 2'(store_same_wave_leaving) + 2'(reduce_same_wave_leaving) + 2'(load_same_wave_leaving);
 
     // ----------------------------------------------------------------------
     // Lane writes and compares still owed to a stream read
@@ -296,6 +348,7 @@ module oban_simd_streams #(
     logic [2:0] slot_valu_count;
     logic [1:0] slot_xlane_count;
     logic [2:0] slot_stream_count;
+    logic [2:0] slot_load_count;
     logic       xlane_ready;
     logic       xlane_held_same_wave;
     logic [2:0] xlane_wave;
@@ -321,9 +374,9 @@ module oban_simd_streams #(
 
     always_comb begin
         if (slot_valid) begin
-            xlane_ready = (slot_valu_count == 3'd0) && (slot_xlane_count == 2'd0) && (slot_stream_count == 3'd0) && !xlane_held_same_wave;
+            xlane_ready = (slot_valu_count == 3'd0) && (slot_xlane_count == 2'd0) && (slot_stream_count == 3'd0) && (slot_load_count == 3'd0) && !xlane_held_same_wave;
         end else begin
-            xlane_ready = in_xlane && !queued_same_wave && !xlane_same_wave && !store_same_wave && !reduce_same_wave && !xlane_held_same_wave;
+            xlane_ready = in_xlane && !queued_same_wave && !xlane_same_wave && !store_same_wave && !reduce_same_wave && !load_same_wave && !xlane_held_same_wave;
         end
     end
 
@@ -349,6 +402,7 @@ module oban_simd_streams #(
             slot_valu_count   <= slot_valu_count - 3'(allocate && (allocate_wave == slot_wave));
             slot_xlane_count  <= slot_xlane_count - 2'(xlane_done && (xlane_done_wave == slot_wave));
             slot_stream_count <= slot_stream_count - {1'b0, slot_stream_leave};
+            slot_load_count   <= slot_load_count - 3'(load_done && (load_done_wave == slot_wave));
         end else begin
             slot_wave         <= in_wave;
             slot_source       <= in_source;
@@ -356,6 +410,99 @@ module oban_simd_streams #(
             slot_valu_count   <= queued_same_wave_after;
             slot_xlane_count  <= xlane_same_wave_after;
             slot_stream_count <= store_same_wave_count + reduce_same_wave_count - 3'(store_same_wave_leaving) - 3'(reduce_same_wave_leaving);
+            slot_load_count   <= load_same_wave_after;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // LOAD queue
+    // ----------------------------------------------------------------------
+    logic [LOADS:0]       load_above_valid;
+    logic [LOADS:0][2:0]  load_above_wave;
+    logic [LOADS:0][2:0]  load_above_valu;
+    logic [LOADS:0][1:0]  load_above_xlane;
+    logic [LOADS:0][2:0]  load_above_stream;
+    logic [LOADS-1:0]     load_kept;
+    logic [LOADS-1:0]     load_slot;
+
+    always_comb begin
+        load_held_same_wave = (ex1_valid && (ex1_wave == load_wave[0])) || (ex2_valid && (ex2_wave == load_wave[0]));
+        for (int c = 0; c < N; c++) begin
+            if (collector_valid[c] && (collector_wave[c] == load_wave[0])) begin
+                load_held_same_wave = 1'b1;
+            end
+        end
+    end
+
+    assign load_start = load_valid[0] && (load_valu_count[0] == 3'd0) && (load_xlane_count[0] == 2'd0) && (load_stream_count[0] == 3'd0) && !load_held_same_wave && !load_started[load_wave[0]];
+
+    always_comb begin
+        for (int i = 0; i < LOADS; i++) begin
+            load_above_valid[i]  = load_valid[i];
+            load_above_wave[i]   = load_wave[i];
+            load_above_valu[i]   = load_valu_count[i] - 3'(allocate && (allocate_wave == load_wave[i]));
+            load_above_xlane[i]  = load_xlane_count[i] - 2'(xlane_done && (xlane_done_wave == load_wave[i]));
+            load_above_stream[i] = load_stream_count[i] - 3'(store_leave && (store_leave_wave == load_wave[i])) - 3'(reduce_leave && (reduce_leave_wave == load_wave[i]));
+        end
+        load_above_valid[LOADS]  = 1'b0;
+        load_above_wave[LOADS]   = '0;
+        load_above_valu[LOADS]   = '0;
+        load_above_xlane[LOADS]  = '0;
+        load_above_stream[LOADS] = '0;
+        for (int i = 0; i < LOADS; i++) begin
+            load_kept[i] = load_start ? load_above_valid[i + 1] : load_above_valid[i];
+            load_slot[i] = in_load && !load_kept[i];
+            if (i > 0) begin
+                load_slot[i] = load_slot[i] && load_kept[i - 1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            load_valid <= '0;
+        end else begin
+            load_valid <= load_kept | load_slot;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < LOADS; i++) begin
+            if (load_slot[i]) begin
+                load_wave[i]         <= in_wave;
+                load_valu_count[i]   <= queued_same_wave_after;
+                load_xlane_count[i]  <= xlane_same_wave_after;
+                load_stream_count[i] <= store_same_wave_count + reduce_same_wave_count - 3'(store_same_wave_leaving) - 3'(reduce_same_wave_leaving);
+            end else if (load_start) begin
+                load_wave[i]         <= load_above_wave[i + 1];
+                load_valu_count[i]   <= load_above_valu[i + 1];
+                load_xlane_count[i]  <= load_above_xlane[i + 1];
+                load_stream_count[i] <= load_above_stream[i + 1];
+            end else begin
+                load_wave[i]         <= load_above_wave[i];
+                load_valu_count[i]   <= load_above_valu[i];
+                load_xlane_count[i]  <= load_above_xlane[i];
+                load_stream_count[i] <= load_above_stream[i];
+            end
+        end
+    end
+
+    // Started LOADs and their returns written, per wave
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            load_started <= '0;
+            load_passes  <= '0;
+        end else begin
+            for (int w = 0; w < 8; w++) begin
+                if (load_start && (load_wave[0] == 3'(w))) begin
+                    load_started[w] <= 1'b1;
+                end else if (load_done && (load_done_wave == 3'(w))) begin
+                    load_started[w] <= 1'b0;
+                end
+                if (load_written && (load_written_wave == 3'(w))) begin
+                    load_passes[w] <= load_passes[w] + 2'd1;
+                end
+            end
         end
     end
 

@@ -1,0 +1,336 @@
+.. ==========================================================================
+.. test_plan.rst : OBAN-CU directed runs and results
+.. ==========================================================================
+
+=================
+OBAN-CU Test Plan
+=================
+
+1. Testbench
+============
+
+The top-level testbench ``tb/oban_cu_tb.sv`` replays per-cycle input vectors
+into ``oban_cu`` and compares every output port in every cycle with the trace
+of the reference model (OBAN-CU Reference Model and Testbench, section 2).
+That compare cannot show a fault that the model shares with the RTL. The
+directed runs in this document therefore carry two checks of their own, which
+rest on the OBAN-CU Specification and the OBAN-CU Interface and Register
+Manual alone:
+
+- the fixed latencies, measured at the ports from transfer edge to transfer
+  edge against the bounds of 8 and 17 cycles, and
+- the architectural result of every store and branch outcome, computed by an
+  untimed reference that applies each op at its acceptance edge and each load
+  in op order (section 2.3).
+
+The directed runs are written by ``python3 model/directed.py`` into
+``tests/cases/RUN/`` and must be written again after every change of the
+model, because their expected port traces come from it. The generator
+writes every run even when the model differs from the architectural
+reference, so that the testbench shows the difference as well. It prints each
+such difference and each missed bound, and exits with status 1 if a run
+that must pass has one.
+
+2. Checks
+=========
+
+2.1 Latency at Transfer Edges
+-----------------------------
+
+A transfer happens at an edge at which valid, ready and ``rst_n`` are all
+high (OBAN-CU Interface and Register Manual, section 3.1). Both latencies are
+counted between such edges, as listed below.
+
++------------------------+-----------------------------+-------------------------------+-------+
+| Figure                 | Starts at                   | Ends at                       | Bound |
++========================+=============================+===============================+=======+
+| store_latency_cycles   | the edge that accepts the   | the edge at which             | 8     |
+|                        | STORE (``op_valid`` and     | ``st_valid``, ``st_ready``    |       |
+|                        | ``op_ready`` high)          | and ``rst_n`` are high for    |       |
+|                        |                             | its pass 0                    |       |
++------------------------+-----------------------------+-------------------------------+-------+
+| branch_latency_cycles  | the edge that accepts the   | the first edge at which       | 17    |
+|                        | last REDUCE to the scalar   | ``br_valid`` is high with the |       |
+|                        |                             | outcome                       |       |
++------------------------+-----------------------------+-------------------------------+-------+
+
+The branch link has no ready, so the outcome is taken at the first edge that
+samples it. A branch counts only when it is accepted within 11 edges of its
+reduction (OBAN-CU Specification, section 3.3). The testbench prints the
+worst case of each figure (``FIGURE store_latency_cycles`` and ``FIGURE
+branch_latency_cycles``) for the runs with the latency flag and fails a run
+above either bound, or when it measured no store or no branch. Stores
+measured with ``st_ready`` low count as well, so a latency run holds
+``st_ready`` high.
+
+2.2 Architectural Results
+-------------------------
+
+Runs with the architectural flag carry ``arch.hex``. The generator fills it
+from its untimed reference, never from the model's outputs. Every completed
+store is four words, one per pass in pass order, followed by every branch
+outcome in acceptance order. The word layout is given in the next table.
+
++-----------+-------------------------------------------------------------+
+| Bits      | Meaning                                                     |
++===========+=============================================================+
+| 255:0     | ``st_data`` of the pass, or ``br_data`` in bits 15:0        |
++-----------+-------------------------------------------------------------+
+| 287:256   | ``st_mask`` of the pass (zero for a branch outcome)         |
++-----------+-------------------------------------------------------------+
+
+The testbench collects the four passes of each store as the load-store unit
+takes them and compares them once the fourth is taken, since a store cut by
+a reset is dropped. Each branch outcome is compared as it appears. A store
+or outcome with none listed, and a listed one that never appears, fail the
+run with an ``ARCH MISMATCH`` line. ``meta.hex`` holds the words below.
+
++------+--------------------------------------------------------------------+
+| Word | Meaning                                                            |
++======+====================================================================+
+| 0    | Cycles                                                             |
++------+--------------------------------------------------------------------+
+| 1    | Flags: bit 0 latency figures, bit 1 lane-op figure, bit 2          |
+|      | architectural results                                              |
++------+--------------------------------------------------------------------+
+| 2    | Store passes listed in ``arch.hex``                                |
++------+--------------------------------------------------------------------+
+| 3    | Branch outcomes listed in ``arch.hex``                             |
++------+--------------------------------------------------------------------+
+
+2.3 Senders
+-----------
+
+The directed op sender offers ops back to back, as the model's sender does,
+and acceptance is left to ``op_ready``. An op or a load may also wait for a
+condition that the sender can see at the ports: the load returns it has
+sent, the ops accepted west and the cycle count. No sender looks at state
+inside the unit. While ``rst_n`` is low the load sender holds no credit and
+sends nothing.
+
+Where the op format has the LOAD class (OBAN-CU Interface and Register
+Manual, sections 3.1 and 4.2), every load is a LOAD op in the op stream, and
+its four returns are queued for the load sender when the LOAD is accepted,
+so they follow it and come in LOAD order across the unit. The reference then
+writes the register at the LOAD's acceptance. Without the class, returns are
+sent on their own and the reference writes each pass at its delivery edge.
+
+2.4 Run Lists
+-------------
+
+``+test`` takes one run or a comma-separated list, which is played in order
+in one simulation. Each run starts with its own reset and is judged on its
+own, and the list passes only when every run passes. ``FIGURE cycles`` gives
+the cycles of the whole list, and the two latency figures give the worst
+case over its runs with the latency flag, each printed once at the end.
+``tb/run.sh`` runs the lists below and takes run names as arguments to run a
+subset.
+
++----------------------+-----------------------------------------------------+
+| List                 | Result                                              |
++======================+=====================================================+
+| Runs                 | Must print BENCH PASS. The model's runs and the     |
+|                      | directed runs of section 3.                         |
++----------------------+-----------------------------------------------------+
+| Failing runs         | Must print BENCH FAIL together with the line that   |
+|                      | gives the reason (section 4).                       |
++----------------------+-----------------------------------------------------+
+| Sender rule          | Printed only, never sets the exit status            |
+| demonstration        | (section 5).                                        |
++----------------------+-----------------------------------------------------+
+
+3. Directed Runs
+================
+
+Each run below starts from reset with two collectors and fills the registers
+it reads with random load data. The result column gives the outcome on the
+design at the last revision of section 6, and every run is checked against
+the model trace as well.
+
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| Run              | Case                    | Stimulus                            | Check                 | Result |
++==================+=========================+=====================================+=======================+========+
+| transfer_latency | Latency at transfer     | Lone store. VALU ADD at edge 0 and  | Latency at transfer   | pass   |
+|                  | edges                   | a store of its result at edge 1.    | edges against 8 and   |        |
+|                  |                         | CMPLT at edge 0 and a store of the  | 17, every store and   |        |
+|                  |                         | same wave at edge 1. Lone REDUCE    | outcome against the   |        |
+|                  |                         | and BRANCH, and ADD3, REDUCE of its | reference             |        |
+|                  |                         | result and BRANCH on consecutive    |                       |        |
+|                  |                         | edges. ``st_ready`` high.           |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| backlog          | Store and reduction     | SIMD0 idle. Four dependent          | Latency at transfer   | pass   |
+|                  | behind a lane backlog   | one-source ops (MOV) of wave 0 on   | edges, no refused     |        |
+|                  | of their wave           | consecutive edges, then a store of  | bank request, outcome |        |
+|                  |                         | the fourth result. Again with a     | against the reference |        |
+|                  |                         | REDUCE of the fourth result and a   |                       |        |
+|                  |                         | BRANCH on its scalar.               |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| backlog_xlane    | Store and reduction     | An XLANE op of SIMD0 wave 0, then a | Latency at transfer   | pass   |
+|                  | behind a cross-lane op  | store of another register of the    | edges, no refused     |        |
+|                  | of their wave           | wave. Again with SIMD1's XLANE      | bank request, outcome |        |
+|                  |                         | holding the crossbar, so that the   | against the reference |        |
+|                  |                         | wave 0 XLANE waits in SIMD0's       |                       |        |
+|                  |                         | sequencer queue. Both again with a  |                       |        |
+|                  |                         | REDUCE and BRANCH.                  |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| load_order       | Op reading a register   | Four returns of r5 (SIMD0, wave 0)  | Stores of the ADD's   | pass   |
+|                  | that a load has just    | on consecutive edges, after their   | result and of r5      |        |
+|                  | returned to             | LOAD op where the class exists,     | against the reference |        |
+|                  |                         | then ADD r6 = r5 + r1 at the next   |                       |        |
+|                  |                         | edge. Alone, behind two XLANE ops   |                       |        |
+|                  |                         | of wave 1 at four spacings, and     |                       |        |
+|                  |                         | behind loads of wave 2 and lane     |                       |        |
+|                  |                         | write-backs of wave 3.              |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| load_war         | Load return to a        | A chain of three ADD3 ops holds     | Stores against the    | pass   |
+|                  | register that an older  | wave 0, then ADD r6 = r5 + r1 (or a | reference             |        |
+|                  | queued op still reads   | store of r5). The load of r5, its   |                       |        |
+|                  |                         | LOAD op where the class exists and  |                       |        |
+|                  |                         | its four returns, follows the       |                       |        |
+|                  |                         | acceptance of that op.              |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_held       | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
+|                  | while its wave          | holds the east port, SIMD0 wave 0   | and mask against the  |        |
+|                  | overwrites the source   | stores r5 and then writes r5 = r1 + | reference             |        |
+|                  |                         | r2. Again with a CMPLT as the next  |                       |        |
+|                  |                         | op, and with SIMD0 to SIMD2 held    |                       |        |
+|                  |                         | behind SIMD3. ``st_ready`` rises    |                       |        |
+|                  |                         | 60 or 80 cycles later.              |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| reset_load       | Reset between the       | Returns of r5 (wave 0) cut by       | Store of the new r5   | pass   |
+|                  | passes of a load        | ``rst_n`` after 1, 2 and 3 passes.  | against the reference |        |
+|                  |                         | The sender discards the rest. A new |                       |        |
+|                  |                         | program loads r1 and r2, writes r5  |                       |        |
+|                  |                         | = r1 + r2 and stores r5.            |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+
+The op format has no one-source add, so ``backlog`` uses MOV, each reading
+the result of the one before. Two-source ADDs in the same chain meet 13
+refused bank requests in the model at R17 and four independent MOVs meet 3,
+which would take the case outside the bounds. The backlog runs hold the
+bounds to their conditions (OBAN-CU Specification, section 3.3): the
+generator stops if any bank request of any SIMD is refused during a case,
+counting stream reads and write-queue writes where the model counts them and
+collector reads otherwise, and no case waits for a load. The CONFLICTS
+readback after each case is held to the model by the compare.
+
+In ``store_held`` the partition reads all four passes of the held store into
+``so_`` whatever ``st_ready`` is, and the top keeps them in the SIMD's store
+FIFO (OBAN-CU Specification, section 4.10), so no pass is left to be read
+after the overwrite. The generator stops unless the overwriting op is
+accepted at least 16 cycles before ``st_ready`` rises, so its write-back
+lands while the store still waits.
+
+Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
+Interface and Register Manual, section 5.2, left the order of a store and a
+load return to the same register free, so the store variant of
+``load_war`` checked the acceptance order of section 5.1 of that manual
+rather than a stated rule. The same section asked the sender not to return
+a load to a register that an op in flight reads, which no sender can see at
+the ports, so the ADD variant of ``load_war`` broke that rule in the only
+way a sender could. With the LOAD class both variants check stated rules.
+
+4. Runs That Must Fail
+======================
+
+Each check of the testbench is shown to fail on a bad input. ``tb/run.sh``
+accepts the failure only with the reason given below.
+
++--------------+-----------------------------------------+------------------------------+
+| Run          | Bad input                               | Required line                |
++==============+=========================================+==============================+
+| bad_store    | Expected ``st_data`` of one cycle with  | ``MISMATCH``                 |
+|              | bit 0 inverted                          |                              |
++--------------+-----------------------------------------+------------------------------+
+| bad_arch     | Architectural pass 0 of a lone store    | ``ARCH MISMATCH``            |
+|              | with bit 0 inverted                     |                              |
++--------------+-----------------------------------------+------------------------------+
+| bad_latency  | A lone store with ``st_ready`` low for  | ``latency bound missed``     |
+|              | 16 cycles in a latency run              |                              |
++--------------+-----------------------------------------+------------------------------+
+
+5. Sender Rule Demonstration
+============================
+
+``reset_stale`` repeats ``reset_load`` with a load sender that keeps the
+returns cut by the reset and sends them with its new credits 12 cycles after
+the new program's ADD has been accepted, as late returns from memory would
+come. The reference ignores these returns, as the reset rules require of a
+sender. The run is expected to show the corruption of r5 in the passes that
+the old returns write, which demonstrates why the rule is needed and is not
+a failure of the design. It is not listed in ``design.json`` and never sets
+the exit status of ``tb/run.sh``.
+
+Up to revision R16 the run shows the corruption: the stores of r5 differ from
+the reference in passes 2 and 3, 1 to 3 and 3 for resets after 2, 1 and 3
+passes. From revision R17 an old return arrives with no LOAD awaiting
+returns, which also breaks the LOAD rules of the OBAN-CU Interface and
+Register Manual, section 3.1. The model stops there ("load return into SIMD 0
+with no LOAD"), so ``model/directed.py`` does not write the run and
+``tb/run.sh`` reports it as not written. The response of the RTL to such a
+return is not defined and was not simulated.
+
+6. Results by Design Revision
+=============================
+
+Each revision was run with ``python3 model/directed.py`` on its own model and
+then ``tb/run.sh`` (Verilator 5.046) on its RTL. The revisions are the
+committed design 6f0a377 and the fixes of the OBAN-CU Design Review, section
+2, in the order in which they were made. R15 and R16 were run together.
+
++------------------+--------------+--------------+--------------+--------------+
+| Run              | 6f0a377      | R14          | R15, R16     | R17          |
++==================+==============+==============+==============+==============+
+| latency          | FAIL (9, 16) | pass (8, 16) | pass (8, 16) | pass (8, 16) |
++------------------+--------------+--------------+--------------+--------------+
+| transfer_latency | FAIL (9, 15) | pass (8, 15) | pass (8, 15) | pass (8, 15) |
++------------------+--------------+--------------+--------------+--------------+
+| backlog          | FAIL         | FAIL         | pass (8, 15) | pass (8, 15) |
+|                  | (24, 30)     | (23, 30)     |              |              |
++------------------+--------------+--------------+--------------+--------------+
+| backlog_xlane    | FAIL         | FAIL         | pass (6, 13) | pass (6, 13) |
+|                  | (32, 38)     | (31, 38)     |              |              |
++------------------+--------------+--------------+--------------+--------------+
+| load_order       | FAIL         | FAIL         | FAIL         | pass         |
++------------------+--------------+--------------+--------------+--------------+
+| load_war         | FAIL         | FAIL         | FAIL         | pass         |
++------------------+--------------+--------------+--------------+--------------+
+| store_held       | pass         | pass         | pass         | pass         |
++------------------+--------------+--------------+--------------+--------------+
+| reset_load       | pass         | pass         | pass         | pass         |
++------------------+--------------+--------------+--------------+--------------+
+| reset_stale      | corrupts r5  | corrupts r5  | corrupts r5  | not written  |
++------------------+--------------+--------------+--------------+--------------+
+| bad_store,       | fail as they | fail as they | fail as they | fail as they |
+| bad_arch,        | must         | must         | must         | must         |
+| bad_latency      |              |              |              |              |
++------------------+--------------+--------------+--------------+--------------+
+
+Figures in parentheses are the worst store and branch latency in cycles,
+counted at transfer edges. At 6f0a377 the other runs that
+``design.json`` lists passed, and the ``latency`` run failed only through the
+transfer-edge count (9 cycles for a dependent store). At every later
+revision all twelve runs that ``design.json`` lists passed.
+
+Up to R16, ``load_order`` failed at the store of the ADD's result in four of
+its seven cases (three at R15, R16), in one to three of passes 1 to 3, among
+them the case with no contention. ``load_war`` failed at all four passes of
+both variants at 6f0a377 and R14, and of the ADD variant at R15, R16, where
+the store variant happened to read r5 before the return was written.
+
+The model differed from the reference in exactly the runs and passes where
+the testbench did, so the RTL and the model shared each fault and the
+model-versus-RTL compare alone passed them.
+
+7. Open Items
+=============
+
+- ``design.json`` allows twelve bench runs and lists twelve. The directed
+  runs can join existing entries as lists without changing those runs, for
+  example ``+test=latency,transfer_latency,backlog,backlog_xlane``,
+  ``+test=loads,load_order,load_war``, ``+test=reset,reset_load`` and
+  ``+test=backpressure,store_held``. They add about 2,400 cycles.
+- The directed runs must be written again with ``python3 model/directed.py``
+  after every change of the model.
+- The RTL's response to a load return that breaks the reset or LOAD rules is
+  not simulated (section 5).
