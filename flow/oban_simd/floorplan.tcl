@@ -130,6 +130,22 @@ foreach inst [macro_insts] {
 }
 puts "floorplan: $hold_strips soft strips for hold buffers"
 
+# The channels beside the macros are closed to horizontal wires from one
+# slice to the next, so logic placed there that serves several slices
+# overflowed global routing (the write queue in the north channels). The
+# global placer is kept out of the channels; the legalizer may still use
+# them for the buffers that repair and hold fixing add.
+set channel_blockages 0
+foreach inst [macro_insts] {
+  if {[$inst getOrient] ni {MY R180}} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMax] / double($dbu) + [lindex $macro_halo 0]}]
+  set x1 [expr {$x0 + $slice_width - 2 * $macro_w - 2 * [lindex $macro_halo 0]}]
+  create_blockage -region [list $x0 [expr {[$box yMin] / double($dbu)}] $x1 [expr {[$box yMax] / double($dbu)}]] -soft
+  incr channel_blockages
+}
+puts "floorplan: $channel_blockages channels closed to global placement"
+
 # --------------------------------------------------------------------------
 # Rows and taps
 # --------------------------------------------------------------------------
@@ -140,9 +156,12 @@ tapcell -distance $tap_distance \
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-# Every port is on M5 at the north edge. A bus of the lane datapath has its
-# bits above their own slice; clk is at the middle and the control and test
-# ports are around it. Tracks under the M5 supply straps are skipped.
+# Every port is on M5 at the north edge, above the channels only, since a
+# pin above a macro has no horizontal track below it down to the macro's
+# foot. A bus of the lane datapath has its bits above their own slice's
+# channel. clk is at the middle, and the control and test ports take every
+# third track at the inner ends of the two middle channels. Tracks under
+# the M5 supply straps are skipped.
 set layer [[ord::get_db_tech] findLayer $pin_layer]
 set track_pitch [expr {[$layer getPitch] / double($dbu)}]
 set track_offset 0.012
@@ -220,25 +239,28 @@ foreach term [$block getBTerms] {
 }
 set control [lsort -dictionary $control]
 
-# Control window around the middle, three tracks a pin
 set middle [expr {$core_width / 2}]
-set window [expr {([llength $control] + 1) * 3 * $track_pitch / 2 + 1.0}]
 set clk_track [lindex [tracks_between [expr {$middle - 0.5}] $middle] end]
 place_pin -pin_name clk -layer $pin_layer -location [list $clk_track $die_height] \
   -pin_size $pin_size -force_to_die_boundary
 set west_control [lrange $control 0 [expr {[llength $control] / 2 - 1}]]
 set east_control [lrange $control [expr {[llength $control] / 2}] end]
-spread_pins $west_control [lrange [tracks_between [expr {$middle - $window}] [expr {$clk_track - 0.1}]] 0 end]
-spread_pins $east_control [tracks_between [expr {$clk_track + 0.1}] [expr {$middle + $window}]]
 
+set middle_slices [list [expr {$slices / 2 - 1}] [expr {$slices / 2}]]
 for {set slice 0} {$slice < $slices} {incr slice} {
-  set x0 [expr {$slice * $slice_width + 0.5}]
-  set x1 [expr {($slice + 1) * $slice_width - 0.5}]
-  set tracks {}
-  foreach x [tracks_between $x0 $x1] {
-    if {abs($x - $middle) > $window + 0.2} {
-      lappend tracks $x
-    }
+  set x0 [expr {$slice * $slice_width + $macro_w + [lindex $macro_halo 0] + 0.5}]
+  set x1 [expr {($slice + 1) * $slice_width - $macro_w - [lindex $macro_halo 0] - 0.5}]
+  set tracks [tracks_between $x0 $x1]
+  if {$slice == [lindex $middle_slices 0]} {
+    set span [expr {3 * [llength $west_control]}]
+    set inner [lrange $tracks end-[expr {$span - 1}] end]
+    set tracks [lrange $tracks 0 end-$span]
+    spread_pins $west_control $inner
+  } elseif {$slice == [lindex $middle_slices 1]} {
+    set span [expr {3 * [llength $east_control]}]
+    set inner [lrange $tracks 0 [expr {$span - 1}]]
+    set tracks [lrange $tracks $span end]
+    spread_pins $east_control $inner
   }
   set names {}
   foreach item [lsort -integer -index 0 [lsort -dictionary -index 1 [dict get $sliced $slice]]] {
