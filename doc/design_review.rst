@@ -178,13 +178,16 @@ accepted as stated.
 |     | class of the next op, so a store | (rate)   | assume the worst class.            | ``workload``           |
 |     | booking also holds VALU ops.     |          |                                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W5  | The top's logic does not fit the | serious  | Open. The middle channel (240 x    | Top placement trial,   |
-|     | middle channel: crossbar,        |          | 11.88 um, 2,851 um2) would need    | ``runs/oban_cu_``      |
-|     | reducers and branch compare need |          | 170% density. A trial with the     | ``floorplan.rst``      |
-|     | 4,836 um2 of cells.              |          | reducers in the pair channels      |                        |
-|     |                                  |          | places legally; it changes the     |                        |
-|     |                                  |          | channel assignment of section 7.3  |                        |
-|     |                                  |          | and needs its own review.          |                        |
+| W5  | The top's logic does not fit the | serious  | Changed: each reducer stands in    | Top placement trial,   |
+|     | middle channel: crossbar,        |          | its SIMD's pair channel            | ``runs/oban_cu_``      |
+|     | reducers and branch compare need |          | (specification 7.3). The middle    | ``floorplan.rst``;     |
+|     | 4,836 um2 of cells.              |          | channel (2,851 um2 of rows) would  | open until the top is  |
+|     |                                  |          | have needed 170% density. The      | placed with the        |
+|     |                                  |          | trial placed legally with its      | present RTL            |
+|     |                                  |          | worst paths elsewhere (W6). The    |                        |
+|     |                                  |          | reducer paths of SIMD 1 and 2      |                        |
+|     |                                  |          | cross their partition and are not  |                        |
+|     |                                  |          | yet timed on the present RTL.      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | W6  | Two top-level paths are not      | serious  | Fixed in the RTL, with no change   | Top placement, to be   |
 |     | register to register: the        |          | of cycle. The load-return head's   | repeated               |

@@ -705,13 +705,17 @@ uses its own.
 
 A partition is about 240 um wide and is cut into four lane slices of two
 lanes each. Slice *k* holds macro *k* of every bank, that slice's part of the
-collectors, lanes 2\ *k* and 2\ *k* + 1 and the write-back. The four macros
-of a slice stand in two columns (MY and R0) with their pin edges facing a
-channel of about 25 um that holds this logic, so the bank read to the
-collector stays inside one slice. Control, the arbiter and the scoreboard sit
-in a strip along the port edge. Every port is on M5 on the port edge, each
-bus above its own slice. Signals route on M1 to M5, and the supply pins are
-M5 straps.
+collectors, lanes 2\ *k* and 2\ *k* + 1 and the write-back. The macros of a
+slice stand in two columns, banks 0 and 1 on the west with their pins facing
+east, banks 2 and 3 on the east with their pins facing west, so that the pin
+edges face a channel of about 25 um. Banks 0 and 2 stand at the south edge
+and banks 1 and 3 at the north edge, flipped (R180 and MX) so that their
+address and clock pins face the middle. The strip between the two rows of
+macros is open from one slice to the next, and it holds the collectors, the
+lanes, control, the arbiter and the scoreboard. The channels keep the
+buffers of the macro pins. Every port is on M5 on the north edge, above the
+channels only, each bus above its own slice's channel. Signals route on M1
+to M5, and the supply pins are M5 straps.
 
 7.3 Top Level
 -------------
@@ -729,12 +733,24 @@ edge, is at most 12 um. The top's logic lives in these channels.
 |                             |        | load return, configuration, branch   |
 |                             |        | output, the four SRF macros          |
 +-----------------------------+--------+--------------------------------------+
-| Middle (u_simd1, u_simd2)   | 12 um  | crossbar, reducers, branch compare   |
+| North pair (u_simd0,        | 12 um  | reducers of SIMD 0 and 1             |
+| u_simd1)                    |        |                                      |
++-----------------------------+--------+--------------------------------------+
+| Middle (u_simd1, u_simd2)   | 12 um  | crossbar, branch compare, write-back |
+|                             |        | muxes of SIMD 1 and 2                |
++-----------------------------+--------+--------------------------------------+
+| South pair (u_simd2,        | 12 um  | reducers of SIMD 2 and 3             |
+| u_simd3)                    |        |                                      |
 +-----------------------------+--------+--------------------------------------+
 | East, full height           | 12 um  | store path, east ports               |
 +-----------------------------+--------+--------------------------------------+
-| Others                      | 12 um  | repeaters and wiring                 |
+| North and south edges       | 10 um  | repeaters and wiring                 |
 +-----------------------------+--------+--------------------------------------+
+
+The middle channel holds 2,851 um2 of rows, and the crossbar, the four
+reducers and the branch compare need 4,836 um2 of cells (design review W5),
+so each reducer stands in the pair channel of its SIMD. The reducers of
+SIMD 1 and SIMD 2 take ``xo_`` across their own partition on M6 and M7.
 
 The top routes signals on M1 to M7 and crosses the partitions on M6 and M7.
 M8 and M9 carry only power. The top's grid (M6 to M9) feeds the partitions'

@@ -135,11 +135,16 @@ set srf_orient            R0
 # west channel: the op path lies north of it, reset, load return and branch
 # output south of it. The write-back muxes of u_simd1 and u_simd2 sit at
 # their port edges in the middle channel; those of u_simd0 and u_simd3 stay
-# unfenced and go to the channels that their port edges face.
+# unfenced and go to the channels that their port edges face. The middle
+# channel holds 2,851 um2 of rows, and the crossbar, the reducers and the
+# branch compare need 4,836 um2, so the reducers of the north pair and of
+# the south pair go to their pair channels.
 set region_units          {
   west_north  {u_op_in u_seq u_book u_cfg}
   west_south  {u_reset u_ld u_br_out}
-  middle      {u_xbar u_red* u_br_cmp u_wb1 u_wb2}
+  pair_north  {u_red0 u_red1}
+  middle      {u_xbar u_br_cmp u_wb1 u_wb2}
+  pair_south  {u_red2 u_red3}
   east        {u_store}
 }
 
