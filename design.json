@@ -66,11 +66,11 @@
       "+test=lane_mask",
       "+test=reset,reset_load",
       "+test=backpressure,store_held",
-      "+test=loads,load_order,load_war",
-      "+test=crossbar",
+      "+test=loads,load_order,load_war,write_queue",
+      "+test=crossbar,crossbar_held,xlane_waits",
       "+test=reductions",
       "+test=config",
-      "+test=conflicts",
+      "+test=conflicts,queue_order",
       "+test=mixed"
     ]
   },

@@ -203,6 +203,51 @@ the model trace as well.
 |                  |                         | program loads r1 and r2, writes r5  |                       |        |
 |                  |                         | = r1 + r2 and stores r5.            |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| write_queue      | Write-queue slots 1 to  | A chain holds wave 1 of SIMD0 while | Stores of the loaded  | pass   |
+|                  | 3 and odd waves         | the first three returns of its LOAD | register, the chain   |        |
+|                  |                         | wait in slots 0 to 2. The results   | result and the XLANE  |        |
+|                  |                         | of a wave 3 XLANE pass through slot | result against the    |        |
+|                  |                         | 3, and one waits there behind the   | reference             |        |
+|                  |                         | returns when the LOAD starts. Six   |                       |        |
+|                  |                         | gaps before the XLANE.              |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| xlane_waits      | Ops waiting for a       | A LOAD whose returns the sender     | Stores against the    | pass   |
+|                  | cross-lane op           | holds keeps an XLANE waiting.       | reference             |        |
+|                  |                         | SIMD0: two stores in the store      |                       |        |
+|                  |                         | stream, one of another wave. SIMD2: |                       |        |
+|                  |                         | four VALU ops of the wave fill the  |                       |        |
+|                  |                         | op queue. SIMD1: a VALU op, the     |                       |        |
+|                  |                         | XLANE reading its result and a      |                       |        |
+|                  |                         | dependent ADD and store.            |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| crossbar_held    | Reduction passes on xo_ | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
+|                  | while the crossbar      | wave 1 waiting while a VALU op and  | result and outcome of |        |
+|                  | sends                   | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
+|                  |                         | 0. The returns are released 2 to 9  | against the reference |        |
+|                  |                         | cycles after the XLANE is accepted, |                       |        |
+|                  |                         | which moves its source passes on    |                       |        |
+|                  |                         | xo_ against the reduction passes.   |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| queue_order      | Op queue, streams and   | Three REDUCEs of three waves behind | Stores and outcomes   | pass   |
+|                  | collectors of SIMD0     | a held LOAD. A STORE and a REDUCE   | against the           |        |
+|                  |                         | that leave at one edge while a VALU | reference, CONFLICTS  |        |
+|                  |                         | op of their wave arrives behind     | readbacks against the |        |
+|                  |                         | another. A VALU op leaving op-queue | model                 |        |
+|                  |                         | entry 3 with two sources in bank 0. |                       |        |
+|                  |                         | A dependent op forwarded into       |                       |        |
+|                  |                         | collector 1 from EX2.               |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+
+The last four runs reach states that the booking of the OBAN-CU
+Specification, section 4.3, never lets the other runs reach, because an op
+accepted after a cross-lane op or a chain arrives only once the booked
+schedule has finished. The load sender holds back the returns of a LOAD, as
+slow memory may, so that the ops behind it wait in the partition longer than
+their booking. Where the reached state depends on a few cycles, a run sweeps
+a gap or a release delay over several rounds. ``write_queue`` and
+``queue_order`` track the write-queue slots, op-queue entries, stream pops
+and collector forwards in the model, print how often each case occurred,
+and stop the generator if a case they aim at never occurs.
 
 The op format has no one-source add, so ``backlog`` uses MOV, each reading
 the result of the one before. Two-source ADDs in the same chain meet 13
@@ -322,14 +367,120 @@ The model differed from the reference in exactly the runs and passes where
 the testbench did, so the RTL and the model shared each fault and the
 model-versus-RTL compare alone passed them.
 
-7. Open Items
+7. Mutant Check
+===============
+
+7.1 Scores
+----------
+
+The sign-off mutant check plays the twelve bench lists of ``design.json``
+and ``designs/oban_simd.json`` against one-bit mutants of the RTL and
+requires 26 of 30 drawn over all modules and 14 of 20 in control logic. The
+scores below come from ``signoff run signoff/oban_cu.toml --only mutants``
+and ``signoff run signoff/oban_simd.toml --only mutants``, before and after
+the runs ``write_queue``, ``xlane_waits``, ``crossbar_held`` and
+``queue_order`` joined the lists. Both checks drew the same mutants in both
+runs.
+
++------------+-------------+---------------+-------------+---------------+
+| Level      | All, before | Control,      | All, after  | Control,      |
+|            |             | before        |             | after         |
++============+=============+===============+=============+===============+
+| oban_cu    | 26 of 30    | 16 of 20      | 30 of 30    | 17 of 20      |
++------------+-------------+---------------+-------------+---------------+
+| oban_simd  | 27 of 30    | 16 of 20      | 30 of 30    | 19 of 20      |
++------------+-------------+---------------+-------------+---------------+
+
+The new runs were added to existing lists, so the bench still has twelve
+entries. They are listed below with the survivors that each one catches.
+Every catch was also seen on its own, with the mutated netlist of the check
+running the single run.
+
++------------------------------+----------------------------------------------+
+| List                         | Survivors caught                             |
++==============================+==============================================+
+| ``+test=loads,load_order,    | Write queue of SIMD0: an entry in slot 3     |
+| load_war,write_queue``       | that lives one cycle only, slot 3 writing an |
+|                              | odd wave as even, and slot 2 not blocking a  |
+|                              | younger writable entry                       |
++------------------------------+----------------------------------------------+
+| ``+test=crossbar,            | Op-queue entry 3 of SIMD2 missing the end of |
+| crossbar_held,xlane_waits``  | the cross-lane op of its wave. Store-stream  |
+|                              | entry 1 of SIMD0 counting the end of another |
+|                              | wave's cross-lane op. A cross-lane op of     |
+|                              | SIMD1 starting with an older op of its wave  |
+|                              | in EX2. Crossbar buffer row 3 loading in     |
+|                              | every cycle (clock-gate test enable)         |
++------------------------------+----------------------------------------------+
+| ``+test=conflicts,           | Op-queue push into entry 1 while a store and |
+| queue_order``                | a reduction of its wave leave. Bank 0 read   |
+|                              | order of op-queue entry 3. Collector 1       |
+|                              | source 2 forward from EX2 in bank 0. The     |
+|                              | reduction stream head keeping its wave at a  |
+|                              | pop                                          |
++------------------------------+----------------------------------------------+
+
+7.2 Listed Survivors
+--------------------
+
+The survivors below change no port in any state that the unit can reach
+from a reset, so no run can catch them. They are listed rather than
+answered with a test.
+
++-------------+---------------------------------+------------------------------+
+| Level       | Mutant                          | Reason                       |
++=============+=================================+==============================+
+| oban_cu     | ``oban_simd_opqueue.sv``, line  | At most two leave events of  |
+| (control)   | 252, case ``3'd3`` never        | one wave occur at one edge   |
+|             | matched, in ``above_count`` of  | (below).                     |
+|             | ``u_simd1``                     |                              |
++-------------+---------------------------------+------------------------------+
+| oban_cu     | ``oban_simd_opqueue.sv``, line  | As above. The push path sees |
+| (control)   | 252, case ``3'd3`` never        | store, reduction and LOAD    |
+|             | matched, in ``entry_count`` of  | events only, of which at     |
+|             | ``u_simd2``                     | most two coincide.           |
++-------------+---------------------------------+------------------------------+
+| oban_cu     | ``oban_simd_opqueue.sv``, line  | The default arm needs four   |
+| (control)   | 253, bit 3 of entry 2's count   | leave events at one edge.    |
+|             | inverted in ``count - 4'd4``,   |                              |
+|             | ``u_simd1``                     |                              |
++-------------+---------------------------------+------------------------------+
+| oban_simd   | ``oban_simd_collector.sv``,     | The slot is never empty      |
+| (control)   | line 99, ``valid`` of collector | while its collector is empty |
+|             | 0 stuck at 1 in ``empty`` of    | once a reset has acted       |
+|             | source 1, bank 0                | (below).                     |
++-------------+---------------------------------+------------------------------+
+
+A queued VALU op counts four kinds of events of its wave: a store leaving, a
+reduction leaving, the fourth return of a LOAD written and, one edge late,
+the last result of a cross-lane op written. Each of these ops is older than
+the VALU op, since younger ops of the wave wait for it. By the order rules
+of the OBAN-CU Specification, section 5.2, a stream op starts only after
+every older LOAD and cross-lane op of its wave has finished, and a LOAD or
+cross-lane op starts only after every older op of its wave is gone. A stream
+op handles its pass 3 at least three cycles after its pass 0, a LOAD writes
+its returns only from the cycle after its start, and one crossbar serves
+the cross-lane ops one at a time. So a LOAD or a cross-lane op never ends at the
+edge at which a stream op of the same wave leaves, and only a store and a
+reduction can leave together. Three or four events at one edge, and a push
+with three, cannot occur.
+
+A collector empties after sending pass 3, and by then each of its twelve
+operand slots has been full for the pass that used it, so all stay full
+until the next allocation. A slot can be left empty with the collector
+empty only by a reset that cuts an op. In the first cycle after the reset
+edge, the streams, EX2, the write queue and the issue register are all
+clear and no other access asks for a bank, so the read that the mutant adds
+is granted at once. The slot is full two cycles later, before any op can
+reach the partition, and the read is neither refused nor counted by
+CONFLICTS. The check's proof starts from a state of all zeros, in which the
+slot is empty, so it could not set this mutant aside.
+
+8. Open Items
 =============
 
 - ``design.json`` allows twelve bench runs and lists twelve. The directed
-  runs can join existing entries as lists without changing those runs, for
-  example ``+test=latency,transfer_latency,backlog,backlog_xlane``,
-  ``+test=loads,load_order,load_war``, ``+test=reset,reset_load`` and
-  ``+test=backpressure,store_held``. They add about 2,400 cycles.
+  runs join existing entries as lists, and a new run must do the same.
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is

@@ -6,10 +6,11 @@
 import argparse
 import os
 import sys
-from collections import deque
+from collections import Counter, deque
 
 import oban_model
-from oban_model import Op, ModelError, VALU, STORE, REDUCE, BRANCH, op_word, pack_pass
+from oban_model import (Op, ModelError, VALU, STORE, REDUCE, BRANCH, EMPTY, FULL, op_word,
+                        pack_pass)
 from driver import Driver, Architecture, load_tag
 from gen_cases import (valu, store, reduce, xlane, branch, cfg_write, cfg_read, start,
                        in_word, exp_word, STORE_BOUND, BRANCH_BOUND)
@@ -63,6 +64,8 @@ class Sender(Driver):
         self.store_record = []
         self.branch_record = []
         self.misses = []
+        self.slots = [{} for _ in range(4)]
+        self.case_events = [Counter() for _ in range(4)]
 
     # stimulus with conditions
     def op(self, word, gap=0, data=None, when=None):
@@ -117,11 +120,91 @@ class Sender(Driver):
             else:
                 self.load_reg(*item)
         head = self.loads[0] if self.loads else None
+        queues = [(list(p.wq), list(p.load_started)) for p in self.unit.parts]
+        states = [self.partition_state(p) for p in self.unit.parts]
         ev = super().tick()
+        for s, (before, started) in enumerate(queues):
+            self.track_slots(s, before, started)
+            self.track_queues(s, states[s])
         ins = self.inputs[-1]
         if head is not None and ins['ld_valid'] and (ins['ld_tag'], ins['ld_data']) == head:
             self.sent.append((self.cycle - 1, head[0], head[1]))
         return ev
+
+    # write-queue slots
+    # The RTL keeps each entry in the lowest slot that was free in the cycle
+    # of its push, so the slot of every model entry follows from the order.
+    def track_slots(self, s, before, started):
+        part = self.unit.parts[s]
+        slots = self.slots[s]
+        events = self.case_events[s]
+        if not self.rst_n or not part.wq and not before:
+            slots.clear()
+            return
+        after = {id(e) for e in part.wq}
+        busy = {slots[id(e)] for e in before}
+        writable = [e for e in before if e[4] or started[e[0]]]
+        for e in before:
+            slot = slots[id(e)]
+            if id(e) in after:
+                events['slot %d waits' % slot] += 1
+            elif e[0] & 1:
+                events['odd wave written from slot %d' % slot] += 1
+        if len(writable) > 1:
+            oldest = slots[id(writable[0])]
+            events['slot %d oldest of %d writable' % (oldest, len(writable))] += 1
+        for e in before:
+            if id(e) not in after:
+                del slots[id(e)]
+        for e in part.wq:
+            if id(e) not in slots:
+                slot = min(k for k in range(4) if k not in busy)
+                slots[id(e)] = slot
+                busy.add(slot)
+
+    # op queue, streams and collectors
+    def partition_state(self, part):
+        heads = part.sst[:1] + part.rst[:1] + ([part.iss] if part.iss is not None else [])
+        held = []
+        for c in part.coll:
+            held.append((c, c.op, [list(row) for row in c.state] if c.op is not None else None))
+        return {'iss': part.iss, 'opq': list(part.opq), 'rst': list(part.rst),
+                'passes': [(x, x.next_pass) for x in heads], 'started': list(part.load_started),
+                'held': held, 'ex2': part.ex2}
+
+    def track_queues(self, s, state):
+        part = self.unit.parts[s]
+        events = self.case_events[s]
+        if not self.rst_n:
+            return
+        iss = state['iss']
+        leaving = Counter(x.wave for x, p in state['passes']
+                          if x.kind in (STORE, REDUCE) and p == 3 and x.next_pass == 4)
+        for w in range(8):
+            if state['started'][w] and not part.load_started[w] and part.load_written[w] == 0:
+                leaving[w] += 1
+        if iss is not None and iss.kind == VALU and iss in part.opq:
+            events['VALU pushed into entry %d, %d leaving'
+                   % (part.opq.index(iss), leaving[iss.wave])] += 1
+        for k, x in enumerate(state['opq']):
+            if x not in part.opq and x.nsrc == 3 and x.src[0] % 4 == 0 and x.src[2] % 4 == 0:
+                events['entry %d allocated, sources 0 and 2 in bank 0 at pass 0' % k] += 1
+        ex2 = state['ex2']
+        for c, (held, op, rows) in enumerate(state['held']):
+            if op is None or ex2 is None or ex2[0].cmp or ex2[0] is op or part.coll[c] is not held:
+                continue
+            p = ex2[1]
+            if ((ex2[0].wave, ex2[0].dst) == (op.wave, op.src[2]) and op.nsrc == 3
+                    and (op.src[2] + p) % 4 == 0 and rows[p][2] == EMPTY
+                    and held.state[p][2] == FULL):
+                events['collector %d source 2 forwarded in bank 0' % c] += 1
+        rst = state['rst']
+        if len(rst) > 1 and rst[0] not in part.rst and len({x.wave for x in rst[:2]}) > 1:
+            events['reduction stream pops with %d entries of two waves' % len(rst)] += 1
+
+    def event_summary(self, s):
+        events = self.case_events[s]
+        return ', '.join('%s %d' % (k, events[k]) for k in sorted(events))
 
     def pending(self):
         return bool(self.held_ops or self.held_loads or self.ops or self.cur is not None
@@ -247,6 +330,23 @@ def fill(d, regs):
     for s, w, r in regs:
         d.load_reg(s, w, r, d.random_reg())
     d.drain()
+
+
+def accept_all(d):
+    while d.held_ops or d.ops or d.cur is not None:
+        d.tick()
+
+
+def release(d, pauses):
+    """Send the held returns LOAD by LOAD, with a pause after each."""
+    for key, pause in pauses:
+        sent = d.sent_count(key)
+        d.ld_idle = 0.0
+        while d.sent_count(key) < sent + 4:
+            d.tick()
+        d.ld_idle = 1.0
+        d.run(pause)
+    d.ld_idle = 0.0
 
 
 def planned_branch(d, s, w, scalar, tag):
@@ -493,6 +593,192 @@ def run_reset_stale(d, notes):
     reset_between_passes(d, notes, False)
 
 
+def run_write_queue(d, notes):
+    start(d)
+    fill(d, [(0, w, r) for w in (1, 3) for r in range(4)])
+
+    # A chain holds wave 1, so the first three returns of its LOAD wait in
+    # write-queue slots 0 to 2 and the cross-lane results of wave 3 pass
+    # through slot 3. When the LOAD starts, the result then in slot 3 waits
+    # behind the three older returns. The gap sets that meeting.
+    for gap in (0, 2, 4, 6, 8, 10):
+        for k in range(3):
+            d.op(valu(0, 1, ADD3, 8 + k, 7 + k if k else 0, 1, 2))
+        d.load_reg(0, 1, 5, d.random_reg())
+        d.op(xlane(0, 3, 16 - gap % 3, 9, 1), gap=gap)
+        d.op(valu(0, 1, ADD, 6, 5, 10))
+        d.op(store(0, 1, 6))
+        d.op(store(0, 3, 9))
+        d.drain()
+        d.op(store(0, 1, 5))
+        d.drain()
+    notes.append('events in SIMD0: %s' % d.event_summary(0))
+    events = d.case_events[0]
+    if not (events['slot 3 waits'] and events['odd wave written from slot 3']
+            and any(events['slot 2 oldest of %d writable' % n] for n in (2, 3, 4))):
+        raise ModelError('no result waits in slot 3 behind writable returns')
+
+
+def run_xlane_waits(d, notes):
+    start(d)
+    fill(d, [(0, 2, 1), (1, 0, 1), (1, 0, 2)] + [(2, 0, r) for r in range(4)])
+
+    # The sender holds back the returns of a LOAD, so the cross-lane op
+    # behind it and the ops behind that wait longer than their booking.
+    def held_load(s, w, reg, ops, hold):
+        d.ld_idle = 1.0
+        first = len(d.accepted)
+        d.load_reg(s, w, reg, d.random_reg())
+        for word in ops:
+            d.op(word)
+        accept_all(d)
+        t0 = d.cycle
+        d.run(hold)
+        d.ld_idle = 0.0
+        d.drain()
+        notes.append('SIMD%d: %d ops accepted from edge %d, returns held to cycle %d'
+                     % (s, len(ops) + 1, d.accepted[first][0], t0 + hold))
+
+    # SIMD0: two stores in the store stream, one behind the cross-lane op of
+    # its wave and one of another wave, when that op ends
+    held_load(0, 1, 5, [xlane(0, 1, 3, 9, 5), store(0, 1, 9), store(0, 2, 1)], 8)
+    d.op(store(0, 1, 5))
+    d.drain()
+
+    # SIMD2: four VALU ops of wave 0 fill the op queue behind a cross-lane op
+    # of their wave, and each counts it until its last result is written
+    held_load(2, 0, 5, [xlane(2, 0, 7, 9, 5)] +
+              [valu(2, 0, ADD, 10 + k, 9, k) for k in range(4)], 12)
+    for k in range(4):
+        d.op(store(2, 0, 10 + k))
+    d.drain()
+
+    # SIMD1: a cross-lane op right behind a VALU op of its wave, with both
+    # held by a LOAD, so that the ops after them wait in the partition. The
+    # cross-lane op may start only once the VALU op has left EX2.
+    for src, pattern in ((8, 1), (9, 6)):
+        held_load(1, 0, 4, [valu(1, 0, ADD3, src, 4, 1, 2), xlane(1, 0, pattern, 12, src),
+                            valu(1, 0, ADD, 13, 12, 1), store(1, 0, 13)], 30)
+
+
+def run_queue_order(d, notes):
+    start(d)
+    fill(d, [(0, w, r) for w in range(4) for r in (0, 1, 2, 4)])
+    tag = 220
+
+    # reduction stream of three waves, the head held by its LOAD
+    d.ld_idle = 1.0
+    d.load_reg(0, 0, 5, d.random_reg())
+    for w in range(3):
+        d.op(reduce(0, w, w, 20 + w, 5 if w == 0 else w))
+    accept_all(d)
+    d.run(10)
+    d.ld_idle = 0.0
+    d.drain()
+    for w in range(3):
+        d.op(planned_branch(d, 0, w, 20 + w, tag + w))
+    d.drain()
+
+    # A store and a reduction of wave 0 start together once their LOAD is
+    # written and leave at one edge. A VALU op of the wave reaches the
+    # partition near that edge, behind another that waits for them.
+    for offset in range(10, 18):
+        d.ld_idle = 1.0
+        d.load_reg(0, 0, 6, d.random_reg())
+        d.op(store(0, 0, 1))
+        d.op(reduce(0, 0, 3, 23, 2))
+        d.op(valu(0, 0, ADD, 9, 6, 1))
+        accept_all(d)
+        d.run(4)
+        released = d.cycle
+        d.ld_idle = 0.0
+        d.op(valu(0, 0, ADD, 10, 9, 1), when=lambda s, t=released + offset: s.cycle >= t)
+        d.op(store(0, 0, 10))
+        d.drain()
+        d.op(planned_branch(d, 0, 0, 23, tag + offset))
+        d.drain()
+
+    # Three VALU ops of wave 1 and one of wave 2 fill the op queue, each
+    # behind a LOAD of its wave. The wave 2 LOAD returns first, so its op
+    # leaves from entry 3 and reads r0 and r4 from bank 0 in one cycle. The
+    # CONFLICTS readback shows the order of those reads.
+    for pause in (0, 8):
+        d.op(cfg_write(2, 0, simd=0))
+        d.ld_idle = 1.0
+        d.load_reg(0, 2, 7, d.random_reg())
+        d.load_reg(0, 1, 7, d.random_reg())
+        for k in range(3):
+            d.op(valu(0, 1, ADD, 8 + k, 7, k))
+        d.op(valu(0, 2, ADD3, 12, 0, 1, 4))
+        accept_all(d)
+        d.run(4)
+        release(d, [(load_tag(0, 2, 7, 0) >> 2, pause)])
+        d.drain()
+        d.op(cfg_read(2, simd=0))
+        for w, r in ((1, 8), (1, 9), (1, 10), (2, 12)):
+            d.op(store(0, w, r))
+        d.drain()
+
+    # Ops of waves 2, 0 and 3 wait for their LOADs, returned in that order.
+    # The wave 0 op takes collector 1 while collector 0 holds wave 2 and
+    # then wave 3, so the next wave 0 op follows it into collector 1 and
+    # takes its source 2 in bank 0 from EX2. The wave 3 op writes bank 0
+    # next, so a read of that source would be refused twice, which the
+    # CONFLICTS readback shows.
+    for pause in range(0, 6):
+        d.op(cfg_write(2, 0, simd=0))
+        d.ld_idle = 1.0
+        d.load_reg(0, 2, 8, d.random_reg())
+        d.load_reg(0, 0, 8, d.random_reg())
+        d.load_reg(0, 3, 8, d.random_reg())
+        d.op(valu(0, 2, ADD3, 13, 0, 1, 2))
+        d.op(valu(0, 0, ADD3, 5, 0, 1, 2))
+        d.op(valu(0, 3, ADD3, 12, 0, 1, 2))
+        d.op(valu(0, 0, ADD3, 6, 0, 1, 5))
+        accept_all(d)
+        d.run(4)
+        release(d, [(load_tag(0, 2, 8, 0) >> 2, pause), (load_tag(0, 0, 8, 0) >> 2, 0)])
+        d.drain()
+        d.op(cfg_read(2, simd=0))
+        d.op(store(0, 0, 6))
+        d.drain()
+    notes.append('events in SIMD0: %s' % d.event_summary(0))
+    events = d.case_events[0]
+    for case in ('VALU pushed into entry 1, 2 leaving',
+                 'entry 3 allocated, sources 0 and 2 in bank 0 at pass 0',
+                 'collector 1 source 2 forwarded in bank 0',
+                 'reduction stream pops with 3 entries of two waves'):
+        if not events[case]:
+            raise ModelError('case not reached: %s' % case)
+
+
+def run_crossbar_held(d, notes):
+    start(d)
+    fill(d, [(2, 0, r) for r in range(3)])
+
+    # A LOAD of wave 1 holds a cross-lane op while a VALU op and a reduction
+    # of its result, both of wave 0 in the same SIMD, run as booked. The
+    # sender returns the LOAD after a delay, which moves the cross-lane
+    # passes on xo_ against the reduction passes right behind them.
+    tag = 200
+    for delay in range(2, 10):
+        d.ld_idle = 1.0
+        accepted = len(d.accepted)
+        d.load_reg(2, 1, 4, d.random_reg())
+        d.op(xlane(2, 1, 16, 8 + (delay & 3), 4))
+        d.op(valu(2, 0, ADD3, 7, 0, 1, 2))
+        d.op(reduce(2, 0, delay % 5, 6, 7))
+        while len(d.accepted) < accepted + 2:
+            d.tick()
+        d.run(delay)
+        d.ld_idle = 0.0
+        d.drain()
+        d.op(planned_branch(d, 2, 0, 6, tag))
+        d.op(store(2, 1, 8 + (delay & 3)))
+        d.drain()
+        tag += 1
+
+
 # --------------------------------------------------------------------------
 # Runs that the testbench must fail
 # --------------------------------------------------------------------------
@@ -528,6 +814,10 @@ RUNS = {
     'load_war': (run_load_war, FLAG_ARCH, 34, 'check'),
     'store_held': (run_store_held, FLAG_ARCH, 35, 'check'),
     'reset_load': (run_reset_load, FLAG_ARCH, 36, 'check'),
+    'write_queue': (run_write_queue, FLAG_ARCH, 41, 'check'),
+    'xlane_waits': (run_xlane_waits, FLAG_ARCH, 42, 'check'),
+    'crossbar_held': (run_crossbar_held, FLAG_ARCH, 43, 'check'),
+    'queue_order': (run_queue_order, FLAG_ARCH, 44, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),
