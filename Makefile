@@ -26,6 +26,7 @@ rtl/files.f: rtl/oban_simd.f rtl/oban_cu.f
 # --------------------------------------------------------------------------
 cases:
 	python3 model/gen_cases.py
+	python3 model/directed.py
 
 bench: rtl/files.f
 	tb/run.sh

@@ -55,8 +55,8 @@ from the platform is copied into the repository.
 | Command | What it does |
 |---|---|
 | `make check` | The test command that CI runs: `signoff` lock, design, bench and mutants on both levels, `signoff --early` on both levels, the partition flow through placement, the floorplan and scan check, the rebank check and the four-state reset simulation |
-| `make bench` | Builds the testbench with Verilator and runs its 12 runs |
-| `make cases` | Regenerates the test cases from the reference model |
+| `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the three runs that must fail |
+| `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
 | `make check-scan check-vt check-clock flat-timing` | The project's own checks of scan shift, SLVT share, clock skew and flat timing, for what `signoff` does not measure |
