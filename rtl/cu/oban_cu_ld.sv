@@ -42,6 +42,7 @@ module oban_cu_ld (
   logic [1:0]        tail;
   logic [2:0]        count;
   logic [3:0][267:0] entries;
+  logic [3:0][1:0]   entry_simd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,7 +75,8 @@ module oban_cu_ld (
       entry <= {in_tag, in_data};
     end
 
-    assign entries[e] = entry;
+    assign entries[e]    = entry;
+    assign entry_simd[e] = entry[267:266];
   end
 
   // One-hot head, so the 268-bit read is an AND-OR over flop outputs
@@ -108,10 +110,10 @@ module oban_cu_ld (
     next_simd = in_tag[11:10];
     for (int e = 0; e < 4; e++) begin
       if (head[e] && (count != 3'd0)) begin
-        stay_simd = entries[e][267:266];
+        stay_simd = entry_simd[e];
       end
       if (second[e] && (count > 3'd1)) begin
-        next_simd = entries[e][267:266];
+        next_simd = entry_simd[e];
       end
     end
     stay_valid = (count != 3'd0) | in_valid;
