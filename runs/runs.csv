@@ -32,3 +32,15 @@ floorplan,oban_cu,floorplan_simd_abstract_grid,,,,,,,"abstract from the partitio
 floorplan,oban_cu,floorplan_simd_abstract,,,,,,11095.2,"M5 pattern starts at its first strap of either net; every supply shape connected; check_floorplan PASS"
 place,oban_cu,place_pairs_simd_abstract,-443.7,-44067.1,6.4,,,12909.4,"reducers in pair channels; abstract of the partition floorplan, die 263.748 x 673.380; chains by region; legal, 81784 cells; check_floorplan PASS"
 cts,oban_simd,cts_branch_chains,39.4,0.0,8.0,,,8952.5,"make simd-cts: 33 lockup latches, 1420 hold buffers; SS and FF repaired after the SDC is read again; skew 182.6 ps at SS (check_clock)"
+global_route,oban_simd,grt_adjust_030,,,,17697,,,"10 passes at layer adjustment 0.3; overflow over the touching SRAM columns"
+global_route,oban_simd,grt_adjust_015,,,,1713,,,"10 passes at layer adjustment 0.15"
+global_route,oban_simd,grt_channel_buffers,7.1,0.0,-13.7,678,,9394.5,"746 channel buffers; 10 passes; overflow left at the channel mouths"
+place,oban_simd,place_two_rows,40.7,0.0,-0.1,,,8234.5,"52808-cell netlist; banks 1 and 3 at the north edge, ports over the whole edge"
+cts,oban_simd,cts_two_rows,38.5,0.0,1.7,,,8733.7,"52808-cell netlist on the two-row floorplan; 33 lockup latches"
+global_route,oban_simd,grt_two_rows,,,,12058,,,"2 passes: overflow only in the north macro band; port nets with pins above macros and write-queue nets between north channels; the 50-pass run was stopped after 18 extra passes"
+synth,oban_simd,synth_load_op,,,,,,,"54179 cells (10231 flops) with the LOAD op, lane booking and oldest-writable write queue"
+synth,oban_cu,synth_load_op,,,,,,,"62336 cells (15560 flops) without the spine store register, with lane booking and LOAD issue"
+floorplan,oban_simd,channel_pins,,,,,,,"die 240.084 x 156.060; 929 ports above the four channels; 8 channels closed to global placement by soft blockages"
+global_place,oban_simd,channel_pins,-304.0,-16336.6,1.3,,,8441.5,"54179-cell netlist; worst path issue_op -> streams -> arbiter -> op-queue counters"
+scan,oban_simd,channel_pins,-320.0,-19056.8,6.3,,,8440.9,"16 chains of 639 to 640 flops; 33 clock branch changes"
+place,oban_simd,channel_pins,43.6,0.0,6.5,,,8467.2,"repair_timing with SS and FF; channels empty but for buffers"

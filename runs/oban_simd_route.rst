@@ -1,0 +1,201 @@
+oban_simd clock tree and routing
+================================
+
+1. Clock tree
+-------------
+
+``make simd-cts`` builds the tree on the placed partition (52,808 cells,
+10,137 scan flops, 33 clock gates, 16 ``fakeram_256x64``). The SRAM clock
+pins are taken off before the tree and each is joined afterwards to the leaf
+net of the nearest ungated register. The constraints are read again after
+``set ::clock_tree_built 1``, so that the port budgets count from the mean
+register arrival, and setup and hold are repaired with SS and FF loaded.
+
+The earlier trial reported 305 ps of skew and needed 5,142 hold buffers. The
+tree report and the skew path show where the 305 ps comes from::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 33 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 2016 sinks.
+     364.30 source latency u_opqueue/above_source[29]_reg/CLK ^
+     -97.57 target latency .../gen_source[2].gen_bank[2].u_slot_gate.u_icg/CLK ^
+
+The tree builder counts every clock gate as a macro sink and clocks the 33
+gates from a short tree of their own, while the free registers sit six
+buffers deep. The 305 ps is the distance between a gate's clock pin and a
+register, that is the clock gating check of the gate's enable, not a skew
+between registers. The registers themselves spread over about 120 ps at SS.
+The hold repair of the trial saw about the same number of failing endpoints
+as the present run (2,072 against 2,347). The SRAM inputs need 50 ps of hold,
+and the input ports count from the mean arrival, so most of these endpoints
+are real. The trial fixed them with chains of ``BUFx2`` only, since the
+platform's delay cells (``HB*xp67``) are barred by the ``*xp*`` dont-use
+pattern.
+
+The following changes were made:
+
+- the delay cells are freed for hold repair alone and barred again after it,
+- every register branch (the free registers and each clock gate's flops) is
+  measured on a sample of its flops, and a chain of ``BUFx4`` ahead of the
+  gate, or ahead of the register tree's root buffer, lifts its middle
+  latency to the latest branch (28 buffers),
+- the SRAMs join an ungated leaf only, since the earlier script could hang
+  one on a gated leaf.
+
+The following table compares the trial with the present tree. Latencies are
+at SS on placement parasitics, sampled on 12 flops of each of the 34 branches
+(``build/oban_simd/reports/clock_balance.rpt``).
+
+=============================== ============= ==============
+Figure                          trial         present
+=============================== ============= ==============
+report_clock_skew (setup)       304.7 ps      334.4 ps
+register latency, SS            not measured  379 to 486 ps
+branch middles, SS              not measured  426 to 454 ps
+failing hold endpoints          2,072         2,347
+hold buffers                    5,142         1,420
+lockup latches                  6,583         33
+cell area                       10,369.7 um2  8,952.5 um2
+WNS / hold after repair (ps)    0.0 / +7.8    +39.4 / +8.0
+=============================== ============= ==============
+
+``report_clock_skew`` still reads the gate pins against the registers, so
+its figure stays near 300 ps. The balance step brought the branch middles
+from 399 to 444 ps down to a spread of 29 ps, but the spread inside a gated
+tree (up to 100 ps on the collector slot gates) is left as the builder made
+it.
+
+2. Scan lockups
+---------------
+
+The chains are stitched by clock branch and then by position, which gives
+33 changes of branch. The first run of ``cts.tcl`` found only 7, because the
+chain walk stopped wherever placement repair had put a buffer on a flop
+output or on a ``scan_in`` port. The walk in ``flow/lib/scan.tcl`` now
+follows buffers and reports the length of each chain::
+
+    chain 0: 633 flops walked
+    ...
+    chain 15: 634 flops walked
+    lockup latches 33
+
+Each lockup is a ``DLLx1_ASAP7_75t_L`` named ``lockup_<chain>_<n>``, clocked
+from the leaf of the flop before it. They are latches, so sign-off's
+structure check needs them listed under ``[[allow]]`` (section 5).
+
+3. Global route
+---------------
+
+Global routing uses M2 to M5 for signals and M4 to M5 for clocks. The first
+run never finished. ``scan_en`` is held low in ``func.sdc``, so no repair had
+buffered it::
+
+    [WARNING GRT-0281] Net scan_en has a large fanout of 10142 terminals.
+
+The global-route stage now lifts that case analysis for one ``repair_design``
+(481 buffers on ``scan_en`` and ``test_mode``) and sets it again. The next
+run spent its passes dropping the double-spacing rules of the tree's root
+nets two at a time (``GRT-0273``), so those rules are now taken off before
+routing.
+
+The congestion map of a 10-pass run showed where the remaining overflow
+lay. The following table gives the overflow per 20 um of width and 20 um of
+height (H only, the rows below y = 100 um; above it nothing overflows).
+
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+y (um)  0     20    40    60    80    100   120   140   160   180   200   220
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+80      79    43    230   174   10    97    240   48    262   68    0     42
+60      3     0     381   354   1     324   330   1     194   150   0     0
+40      0     0     668   684   0     640   612   0     62    49    0     0
+20      0     0     546   529   0     564   560   0     269   253   0     0
+0       0     0     666   627   0     113   97    0     636   637     0   0
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Nearly all of it (9,787 of 10,637 markers) lies in gcells of zero capacity
+over the three pairs of touching SRAM columns (x = 43 to 77, 103 to 137,
+163 to 197 um). The SRAM LEF blocks M1 to M4 over the whole macro, so below
+the macro tops a channel has no horizontal tracks to its neighbour. 645
+nets have pins in two channels (collector logic, ``bank_read_data``, the
+bank address buffers and 75 gated clock leaves). Each needs a U-shaped
+route out of one channel and into the other, which pattern routing never
+builds and maze routing reached only after dozens of passes of 60 to 90 s.
+
+The first change tried was a ``BUFx4`` placed 3 um above the macro tops in
+each channel with loads away from a net's driver (746 buffers on the 645
+nets), so that every piece of the net is an L, together with a layer
+adjustment of 0.15 on M2 to M5 in place of 0.3. The following table gives
+the overflow left after the first passes.
+
+============================== ============= ===============
+Run                            passes        total overflow
+============================== ============= ===============
+adjustment 0.3                 10            17,697
+adjustment 0.15                10            1,713
+0.15, channel buffers          10            678
+============================== ============= ===============
+
+The buffers treat the symptom. The cause is the floorplan: two macros
+stacked at the south edge close M1 to M4 between neighbouring channels for
+84 um. The buffers were dropped, and the adjustment of 0.15 was kept.
+
+4. Two Rows of Macros
+---------------------
+
+Banks 0 and 2 of every slice now stand at the south edge and banks 1 and 3
+at the north edge, flipped (R180, MX) so that their address and clock pins
+face the middle. The strip between the rows is open from one slice to the
+next. On the 52,808-cell netlist, placement gave WNS +40.7 ps and the tree
++38.5 ps with hold +1.7 ps. Global routing still needed extra passes, so a
+two-pass run on the tree's database wrote the congestion map. The
+following table gives its overflow per 20 um square (H and V together).
+
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+y (um)  0     20    40    60    80    100   120   140   160   180   200   220
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+140     963   0     1141  1153  0     1342  1879  0     1317  989   0     999
+120     0     0     221   168   0     360   336   0     210   203   0     0
+100     0     0     202   175   0     30    31    0     95    91    0     0
+40      0     0     0     0     0     0     4     0     1     0     0     0
+20      0     0     0     0     0     2     1     0     0     0     0     0
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The whole of the 12,058 lies in the north macro band, over the macro
+columns. The nets named most often show two causes::
+
+    y >= 140 um: xo_data 2123, wb_data 2054, so_data 1942, iss_op 1069, scan_in 589
+    y <  140 um: u_writeq/* 1484, write-queue clock leaves 59 to 62 each
+
+Ports stood above the macros, and a pin there has no horizontal track
+below it down to the macro's foot. The write queue had been placed in the
+north channels, and its nets from one channel to the next could not cross
+the macros. The ports now stand above the channels only, with the control
+ports at the inner ends of the two middle channels, and each channel
+carries a soft blockage, so that global placement keeps logic out of it
+and the legalizer can still put buffers there.
+
+5. Present Netlist
+------------------
+
+The RTL with the LOAD op and lane booking gives 54,179 cells (10,231
+flops), so the die grows to 240.084 x 156.060 um. The worst path at global
+placement runs from the issue register through the streams and the bank
+arbiter to the op queue's order counters (-304 ps), and repair closes it.
+
+======================= ========= ========== ======== ============
+Stage                   WNS (ps)  TNS (ps)   hold     area (um2)
+======================= ========= ========== ======== ============
+global placement        -304.0    -16,336.6  +1.3     8,441.5
+scan stitching          -320.0    -19,056.8  +6.3     8,440.9
+after repair_timing     +43.6     0.0        +6.5     8,467.2
+======================= ========= ========== ======== ============
+
+The chains are 639 to 640 flops with 33 changes of clock branch. The
+channels hold only scattered buffers (``runs/oban_simd_place.png``).
+
+6. Not Reached
+--------------
+
+The clock tree and global route of the present netlist were running when
+this record was written, and their figures are not in it. Detailed
+routing, fill, GDS and the views were not reached. The skew figure of
+section 1 belongs to the first floorplan.

@@ -11,32 +11,33 @@ logic. Ops and load returns enter on the west edge and stores leave east.
 
 <img src="runs/oban_simd_place.png" width="420" alt="placed oban_simd partition">
 
-The placed partition: 16 VRF macros in four lane slices at the south edge,
-collectors in the slice channels, lanes and control along the port edge
-(north).
+The placed partition: 16 VRF macros in two rows, banks 0 and 2 at the south
+edge and banks 1 and 3 at the north (port) edge, with the collectors, lanes,
+write queue and control in the open strip between the rows and the ports
+above the four lane-slice channels.
 
 ## Targets and results
 
 The table gives each target against the measured figure and the run behind
 it. Figures are from the runs recorded in `runs/` on the RTL of commit
-`350282c`, which is unchanged at the commit that lands this table. Timing
+`8b3bcf6`, which is unchanged at the commit that lands this table. Timing
 figures rest on the typical-only SRAM models and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sustained rate, 2 collectors, 3-source mix | at least 24 lane ops/cycle | 31.70 (model), 31.39 (RTL) | `model/rate.py`, bench `workload` |
-| Store latency, worst case | at most 8 cycles | 8 | bench `latency` |
-| Reduction to branch, worst case | at most 17 cycles | 15 | bench `latency` |
-| Bench runs, cycle-exact against the model | all pass | 12 of 12 | `make bench`, `signoff --only bench` |
-| Partition WNS at SS after placement (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +43.9 ps | `runs/oban_simd_place.rst` |
-| Partition cells, 2 collectors | estimate 28,000, ceiling 84,000 | 52,808 | `runs/oban_simd_synth.rst` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 61,950 | `runs/oban_cu_synth.rst` |
-| Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_floorplan.rst` |
-| SLVT share of cells | at most 32% | 0.2% (partition, placed) | `runs/oban_simd_place.rst` |
+| Sustained rate, 2 collectors, 3-source mix | at least 24 lane ops/cycle | 27.15 SIMDs in turn, 14.46 SIMD at random (model); 26.46 (RTL) | `model/rate.py`, bench `workload` |
+| Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
+| Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
+| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs) | `make bench`, `signoff --only bench` |
+| Partition WNS at SS after placement (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +43.6 ps | `runs/oban_simd_route.rst` section 5 |
+| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 62,336 | `runs/runs.csv` row `synth_load_op` |
+| Partition utilization at the start | 53% | 52.8% | `runs/oban_simd_route.rst` section 5 |
+| SLVT share of cells | at most 32% | 0.2% (partition, first floorplan) | `runs/oban_simd_place.rst` |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 29, 20 | `signoff --only mutants` |
-| Coverage of lines and branches | 90% | passed on both levels | `signoff --only coverage` |
-| Die outline | about twice as tall as wide | 263.7 x 673.4 um (2.55) | `runs/oban_cu_floorplan.rst` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 30, 17 | `signoff --only mutants` |
+| Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
+| Die outline | about twice as tall as wide | 263.748 x 679.860 um (2.58) | top floorplan of the present netlist |
 | Routing, GDS, views, full sign-off | SIGNOFF PASS | not reached | |
 
 The design is **not signed off**. What is closed and what is open is listed
@@ -73,17 +74,21 @@ Build results go to `build/`, which is never committed.
 ## Status
 
 Closed: the specification, the RTL of both levels, the reference model and
-the testbench (all 12 runs cycle-exact), coverage and mutants on both
-levels, early sign-off of the constraints on both levels, the partition flow
-through placement with timing met, and the top-level synthesis and
-floorplan with its channel, pin, orientation, scan and rebank checks.
+the testbench with directed runs for the review cases of design review
+R14 to R17, mutants on both levels, early sign-off of the constraints on
+both levels, the partition flow through placement with timing met on the
+two-row floorplan, and the top-level synthesis and floorplan with its
+channel, pin, orientation, scan and rebank checks.
 
 Open, each with its figure in `signoff/pending` or in the design review
-(`doc/design_review.rst`, W5 to W7):
+(`doc/design_review.rst`, W5, W7 and W8):
 
-- The top's own logic is 61,950 cells against a ceiling of 42,000.
-- The top's middle channel cannot hold the logic assigned to it (170%
-  density), and two top-level paths are not register to register.
-- The partition's clock tree is built; routing, GDS, the views, the top's
-  placement, clock tree and routing, and full `signoff` runs of both levels
-  have not been reached. RTL freeze has not been declared.
+- With the SIMD of each op drawn at random the sustained rate is 14.46 lane
+  ops per cycle against 24 (27.15 with the SIMDs in turn).
+- The top's own logic is 62,336 cells against a ceiling of 42,000.
+- The top has not been placed with the present RTL and the reducers in the
+  pair channels.
+- The partition's clock tree and global route on the present netlist,
+  detailed routing, GDS, the views, the top's clock tree and routing, and
+  full `signoff` runs of both levels have not been reached. RTL freeze has
+  not been declared.
