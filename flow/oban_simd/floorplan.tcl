@@ -159,8 +159,10 @@ tapcell -distance $tap_distance \
 # Every port is on M5 at the north edge, above the channels only, since a
 # pin above a macro has no horizontal track below it down to the macro's
 # foot. A bus of the lane datapath has its bits above their own slice's
-# channel. clk is at the middle, and the control and test ports take every
-# third track at the inner ends of the two middle channels. Tracks under
+# channel. clk is at the inner end of the east middle channel, the nearest
+# point to the middle that a channel offers, and the control and test
+# ports take every third track at the inner ends of the two middle
+# channels. Tracks under
 # the M5 supply straps are skipped.
 set layer [[ord::get_db_tech] findLayer $pin_layer]
 set track_pitch [expr {[$layer getPitch] / double($dbu)}]
@@ -239,10 +241,6 @@ foreach term [$block getBTerms] {
 }
 set control [lsort -dictionary $control]
 
-set middle [expr {$core_width / 2}]
-set clk_track [lindex [tracks_between [expr {$middle - 0.5}] $middle] end]
-place_pin -pin_name clk -layer $pin_layer -location [list $clk_track $die_height] \
-  -pin_size $pin_size -force_to_die_boundary
 set west_control [lrange $control 0 [expr {[llength $control] / 2 - 1}]]
 set east_control [lrange $control [expr {[llength $control] / 2}] end]
 
@@ -257,9 +255,11 @@ for {set slice 0} {$slice < $slices} {incr slice} {
     set tracks [lrange $tracks 0 end-$span]
     spread_pins $west_control $inner
   } elseif {$slice == [lindex $middle_slices 1]} {
+    place_pin -pin_name clk -layer $pin_layer -location [list [lindex $tracks 0] $die_height] \
+      -pin_size $pin_size -force_to_die_boundary
     set span [expr {3 * [llength $east_control]}]
-    set inner [lrange $tracks 0 [expr {$span - 1}]]
-    set tracks [lrange $tracks $span end]
+    set inner [lrange $tracks 3 [expr {$span + 2}]]
+    set tracks [lrange $tracks [expr {$span + 3}] end]
     spread_pins $east_control $inner
   }
   set names {}
