@@ -92,8 +92,10 @@ the testbench run or flow run that covers it. Runs are named by their
 ================================
 
 The specification and RTL were reviewed again in the same way once both
-levels had passed their testbench. The findings below changed the design,
-and each fix is in the specification, the reference model and the RTL.
+levels had passed their testbench. The findings R14 to R17 below changed
+the design, and each fix is in the specification, the reference model and
+the RTL. R18 was found by a global routing run and changed the partition
+floorplan.
 
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | ID  | Failing case                     | Severity | Fix                                | Covered by             |
@@ -147,6 +149,16 @@ and each fix is in the specification, the reference model and the RTL.
 |     |                                  |          | unit free of deadlock              |                        |
 |     |                                  |          | (specification 5.2, 5.7, 5.9;      |                        |
 |     |                                  |          | interface 3.1, 4, 5.2).            |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| R18 | The plan's partition floorplan   | serious  | Banks 0 and 2 stand at the south   | ``runs/oban_simd_``    |
+|     | stacks two macros per column at  |          | edge and banks 1 and 3 at the      | ``route.rst``          |
+|     | the south edge. M1 to M4 are     |          | north edge, so the strip between   |                        |
+|     | closed over the macros, so a net |          | the rows is open across the        |                        |
+|     | from one slice channel to the    |          | partition. Ports stand above the   |                        |
+|     | next has no path below the macro |          | channels only, the clock at the    |                        |
+|     | tops for 84 um, and global       |          | inner end of a middle channel, and |                        |
+|     | routing left 1,713 gcells of     |          | the channels are closed to global  |                        |
+|     | overflow after 10 passes.        |          | placement (specification 7.2).     |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 
 3. Known Weaknesses

@@ -44,3 +44,4 @@ floorplan,oban_simd,channel_pins,,,,,,,"die 240.084 x 156.060; 929 ports above t
 global_place,oban_simd,channel_pins,-304.0,-16336.6,1.3,,,8441.5,"54179-cell netlist; worst path issue_op -> streams -> arbiter -> op-queue counters"
 scan,oban_simd,channel_pins,-320.0,-19056.8,6.3,,,8440.9,"16 chains of 639 to 640 flops; 33 clock branch changes"
 place,oban_simd,channel_pins,43.6,0.0,6.5,,,8467.2,"repair_timing with SS and FF; channels empty but for buffers"
+global_route,oban_simd,grt_channel_pins,,,,61,,,"54179-cell netlist; 2 passes left 574, 50 extra passes left 61, all on clk (pin above the middle macro pair); stage stopped on overflow"
