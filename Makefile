@@ -6,6 +6,7 @@ SHELL    := /bin/bash
 SIGNOFF  ?= signoff
 
 .PHONY: all check bench cases function function-simd function-cu early early-simd early-cu
+.PHONY: views views-simd views-cu signoff signoff-simd signoff-cu signoff-checks
 
 all: check
 
@@ -59,3 +60,41 @@ check: rtl/files.f
 	$(MAKE) check-floorplan SIMD_CHECK_DB=build/oban_simd/scan.odb
 	$(MAKE) check-rebank
 	$(MAKE) check-xprop
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level,
+# copied together into one folder a level.
+VIEWS_DIR ?= build/views
+
+views: views-simd views-cu
+
+views-simd: simd-views simd-gds
+	mkdir -p $(VIEWS_DIR)/oban_simd
+	cp build/oban_simd/final.gds build/oban_simd/final.v build/oban_simd/final.spef \
+	  build/oban_simd/views/oban_simd.lef build/oban_simd/views/oban_simd_ss.lib \
+	  build/oban_simd/views/oban_simd_tt.lib build/oban_simd/views/oban_simd_ff.lib \
+	  constraints/oban_simd/func.sdc constraints/oban_simd/shift.sdc $(VIEWS_DIR)/oban_simd/
+
+views-cu: build/oban_cu/final.odb build/oban_cu/final.gds
+	mkdir -p $(VIEWS_DIR)/oban_cu
+	cp build/oban_cu/final.gds build/oban_cu/final.v build/oban_cu/final.spef \
+	  constraints/oban_cu/func.sdc constraints/oban_cu/shift.sdc $(VIEWS_DIR)/oban_cu/
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+# Both levels from their final databases, then the project's own checks.
+# A level or check that cannot be built fails the target.
+signoff: signoff-simd signoff-cu signoff-checks
+
+signoff-simd: simd-signoff
+
+signoff-cu: views-simd build/oban_cu/final.odb build/oban_cu/final.gds
+	$(SIGNOFF) run signoff/oban_cu.toml -j 8 --out build/signoff/oban_cu_full
+
+signoff-checks: signoff-simd signoff-cu
+	$(MAKE) check-scan SCAN_SIMD_DB=build/oban_simd/final.odb SCAN_CU_DB=build/oban_cu/final.odb
+	$(MAKE) check-vt check-clock flat-timing check-rebank check-xprop
+	$(MAKE) check-floorplan SIMD_CHECK_DB=build/oban_simd/final.odb CU_CHECK_DB=build/oban_cu/final.odb

@@ -192,10 +192,49 @@ after repair_timing     +43.6     0.0        +6.5     8,467.2
 The chains are 639 to 640 flops with 33 changes of clock branch. The
 channels hold only scattered buffers (``runs/oban_simd_place.png``).
 
-6. Not Reached
+Global routing of this placement after its tree ran all 50 extra passes
+and stopped on 61 gcells of overflow, all on ``clk``::
+
+    M4   772218   241983   30.87%   2 / 0 / 52
+    M5   760250   117008   15.39%   0 / 1 /  9
+
+The clock pin stood above the middle pair of macros, and the first buffer
+of the tree's balance chain stood in the channel beside them, so the only
+path between them was a U below the macro row. The clock pin now stands at
+the inner end of the east middle channel, 18 um from the middle.
+
+6. Clock Pin in a Channel
+-------------------------
+
+The following table gives the run with the clock pin moved, on the same
+netlist.
+
+======================= ========= ========== ======== ============ ==========
+Stage                   WNS (ps)  TNS (ps)   hold     area (um2)   overflow
+======================= ========= ========== ======== ============ ==========
+after repair_timing     +36.9     0.0        +8.0     8,416.1
+clock tree              +37.1     0.0        +3.7     9,017.3
+global route            +38.1     0.0        +7.9     9,191.1      0
+======================= ========= ========== ======== ============ ==========
+
+Global routing reached no overflow after 11 extra passes, and the
+incremental route after repair on its parasitics was clean. The tree and
+global route took 54 minutes on 8 threads. ``check_clock`` on the tree
+gives 119.4 ps of skew at SS and 89.5 ps at FF against the project's bar of
+62 ps (182.6 and 114.5 ps on the first floorplan). The SRAM clock pins
+arrive 31 to 55 ps after the register mean at FF::
+
+    CHECK_CLOCK FAIL: oban_simd ss, insertion 302.5 to 421.9 ps (mean 356.9), skew 119.4 ps
+    CHECK_CLOCK FAIL: oban_simd ff, insertion 170.8 to 260.3 ps (mean 205.9), skew 89.5 ps
+
+The extra passes come from a few port nets whose buffers legalization put
+in the channel beside their pin's channel (``wb_data[68]`` at x = 79 um
+with its input buffer at x = 42 um, for example). A step that keeps the
+cells of port nets in their pin's column of channels was tried on the
+tree's database (11 cells moved, none left outside) and is not yet part of
+the flow.
+
+7. Not Reached
 --------------
 
-The clock tree and global route of the present netlist were running when
-this record was written, and their figures are not in it. Detailed
-routing, fill, GDS and the views were not reached. The skew figure of
-section 1 belongs to the first floorplan.
+DETAIL_ROUTE

@@ -45,3 +45,7 @@ global_place,oban_simd,channel_pins,-304.0,-16336.6,1.3,,,8441.5,"54179-cell net
 scan,oban_simd,channel_pins,-320.0,-19056.8,6.3,,,8440.9,"16 chains of 639 to 640 flops; 33 clock branch changes"
 place,oban_simd,channel_pins,43.6,0.0,6.5,,,8467.2,"repair_timing with SS and FF; channels empty but for buffers"
 global_route,oban_simd,grt_channel_pins,,,,61,,,"54179-cell netlist; 2 passes left 574, 50 extra passes left 61, all on clk (pin above the middle macro pair); stage stopped on overflow"
+place,oban_simd,channel_pins_clk,36.9,0.0,8.0,,,8416.1,"clk pin at the inner end of the east middle channel; scan -240.5 before repair"
+scan_check,oban_simd,channel_pins,,,,,,,"make check-scan-simd on scan.odb: CHECK_SCAN PASS, 16 chains of 639 to 640 flops, 10231 flops shifted over 768 cycles, no buffer removed by hand"
+cts,oban_simd,channel_pins_clk,37.1,0.0,3.7,,,9017.3,"33 lockup latches; check_clock skew 119.4 ps SS and 89.5 ps FF against 62; SRAM clocks 31 to 55 ps after the register mean at FF"
+global_route,oban_simd,channel_pins_clk,38.1,0.0,7.9,0,,9191.1,"no overflow after 11 extra passes; repair on global-route parasitics and incremental route clean; 54 min for tree and global route on 8 threads"

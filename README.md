@@ -59,7 +59,10 @@ from the platform is copied into the repository.
 | `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the three runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
+| `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing, fill, GDS and the views for the top |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
+| `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`; the top's part fails until the top is routed |
+| `make signoff` | Both levels from their final databases through `signoff`, then the project's own checks; fails until the top is routed |
 | `make check-scan check-vt check-clock flat-timing` | The project's own checks of scan shift, SLVT share, clock skew and flat timing, for what `signoff` does not measure |
 
 Build results go to `build/`, which is never committed.
