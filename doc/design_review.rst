@@ -190,27 +190,23 @@ accepted as stated.
 |     | class of the next op, so a store | (rate)   | assume the worst class.            | ``workload``           |
 |     | booking also holds VALU ops.     |          |                                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W5  | The top's logic does not fit the | serious  | Changed: each reducer stands in    | Top placement trial,   |
-|     | middle channel: crossbar,        |          | its SIMD's pair channel            | ``runs/oban_cu_``      |
-|     | reducers and branch compare need |          | (specification 7.3). The middle    | ``floorplan.rst``;     |
-|     | 4,836 um2 of cells.              |          | channel (2,851 um2 of rows) would  | open until the top is  |
-|     |                                  |          | have needed 170% density. The      | placed with the        |
-|     |                                  |          | trial placed legally with its      | present RTL            |
-|     |                                  |          | worst paths elsewhere (W6). The    |                        |
-|     |                                  |          | reducer paths of SIMD 1 and 2      |                        |
-|     |                                  |          | cross their partition and are not  |                        |
-|     |                                  |          | yet timed on the present RTL.      |                        |
+| W5  | The top's logic does not fit the | serious  | Changed: each reducer stands in    | Top placement of the   |
+|     | middle channel: crossbar,        |          | its SIMD's pair channel            | present RTL, ``runs/`` |
+|     | reducers and branch compare need |          | (specification 7.3). The middle    | ``oban_cu_place.rst``  |
+|     | 4,836 um2 of cells.              |          | channel (2,372 um2 of rows) would  |                        |
+|     |                                  |          | have needed 204% density; what     |                        |
+|     |                                  |          | stays there fills 83%. The         |                        |
+|     |                                  |          | placement is legal, and the        |                        |
+|     |                                  |          | reducer inputs of SIMD 1 and 2,    |                        |
+|     |                                  |          | which cross their partition, have  |                        |
+|     |                                  |          | +337 ps of slack at SS.            |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W6  | Two top-level paths are not      | serious  | Fixed in the RTL, with no change   | Top placement, to be   |
-|     | register to register: the        |          | of cycle. The load-return head's   | repeated               |
-|     | load-return head and the east    |          | target SIMD is a one-hot register, |                        |
-|     | ``st_valid`` path.               |          | so its pop is a few gates from     |                        |
-|     |                                  |          | flops. ``st_valid`` has its own    |                        |
-|     |                                  |          | port flop, takes the raw ``rst_n`` |                        |
-|     |                                  |          | in its last gate and the other     |                        |
-|     |                                  |          | reset stages from one flop, and    |                        |
-|     |                                  |          | the east data register loads       |                        |
-|     |                                  |          | through a clock gate.              |                        |
+| W6  | Two top-level paths are not      | serious  | Fixed in the RTL, with no change   | Top placement of the   |
+|     | register to register: the        |          | of cycle. The load-return head's   | present RTL            |
+|     | load-return head and the east    |          | target SIMD is a one-hot register  |                        |
+|     | ``st_valid`` path.               |          | (+20.3 ps at SS after placement),  |                        |
+|     |                                  |          | and ``st_valid`` has its own port  |                        |
+|     |                                  |          | flop (+501.7 ps to the port).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | W7  | The top's own logic is 61,950    | serious  | Open. The per-SIMD eight-pass      | ``signoff`` size,      |
 |     | cells, over the ceiling of       |          | store FIFOs (needed for the store  | ``runs/oban_cu_``      |

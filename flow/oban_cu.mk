@@ -13,6 +13,11 @@ CU_RTL_LIST     ?= rtl/files.f
 SIMD_VIEW_LEF   := build/oban_simd/views/oban_simd.lef
 SIMD_EARLY_LEF  := $(CU_BUILD)/simd_early/oban_simd.lef
 SIMD_LEF        ?= $(if $(wildcard $(SIMD_VIEW_LEF)),$(SIMD_VIEW_LEF),$(SIMD_EARLY_LEF))
+
+# The partition's timing views likewise, else budget views from its abstract.
+SIMD_VIEW_LIBS  := $(foreach corner,ss ff,build/oban_simd/views/oban_simd_$(corner).lib)
+SIMD_EARLY_LIBS := $(foreach corner,ss ff,$(CU_BUILD)/simd_early/oban_simd_$(corner).lib)
+SIMD_LIBS       ?= $(if $(wildcard $(SIMD_VIEW_LIBS)),$(SIMD_VIEW_LIBS),$(SIMD_EARLY_LIBS))
 MACRO_LIST_DIR  ?= build/platform
 CU_CHECK_DB     ?= $(CU_BUILD)/pdn.odb
 SIMD_CHECK_DB   ?= build/oban_simd/place.odb
@@ -56,7 +61,7 @@ cu-force:
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-$(CU_BUILD)/synth.hash: cu-force $(CU_RTL_LIST)
+$(CU_BUILD)/synth.hash: cu-force $(CU_RTL_LIST) $(CU_MACROS)
 	$(call cu_hash,$(CU_FLOW) flow/oban_cu/synth.tcl $(CU_RTL_FILES) $(CU_MACROS),$(CU_RTL_LIST))
 
 $(CU_BUILD)/synth.v: $(CU_BUILD)/synth.hash
@@ -69,6 +74,10 @@ $(CU_BUILD)/synth.v: $(CU_BUILD)/synth.hash
 $(SIMD_EARLY_LEF): build/oban_simd/pdn.odb flow/oban_cu/abstract.tcl
 	@mkdir -p $(@D)
 	$(call cu_run,abstract,$(OPENROAD) -no_init -exit flow/oban_cu/abstract.tcl,$@)
+
+$(CU_BUILD)/simd_early/oban_simd_%.lib: $(SIMD_LEF) flow/oban_cu/budget.tcl flow/oban_cu/setup.tcl
+	@mkdir -p $(@D)
+	$(call cu_run,budget_$*,env BUDGET_CORNER=$* BUDGET_LIB=$@ tclsh flow/oban_cu/budget.tcl,$@)
 
 CU_FLOORPLAN_TCL := flow/oban_cu/floorplan.tcl flow/oban_cu/scan.tcl flow/oban_cu/pins.tcl \
                     flow/oban_cu/fences.tcl
@@ -89,9 +98,9 @@ $(CU_BUILD)/pdn.odb: $(CU_BUILD)/pdn.hash $(CU_BUILD)/floorplan.odb
 # --------------------------------------------------------------------------
 # Placement, clock tree, routing
 # --------------------------------------------------------------------------
-$(CU_BUILD)/place.hash: cu-force
+$(CU_BUILD)/place.hash: cu-force $(SIMD_LIBS)
 	$(call cu_hash,$(CU_FLOW) flow/oban_cu/place.tcl flow/oban_cu/scan.tcl flow/oban_cu/pins.tcl \
-	  flow/oban_cu/fences.tcl $(CU_SDC) $(CU_BUILD)/pdn.odb,)
+	  flow/oban_cu/fences.tcl $(CU_SDC) $(SIMD_LIBS) $(CU_BUILD)/pdn.odb,$(SIMD_LIBS))
 
 $(CU_BUILD)/placed.odb: $(CU_BUILD)/place.hash $(CU_BUILD)/pdn.odb
 	$(call cu_run,place,$(OPENROAD) -no_init -exit flow/oban_cu/place.tcl,$@)
@@ -116,7 +125,13 @@ $(CU_BUILD)/floorplan.png: $(CU_BUILD)/pdn.odb flow/oban_cu/picture.tcl flow/oba
 	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/picture.log 2>&1
 	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/picture.txt $@
 
-.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-route cu-picture
+# The same picture of the placement
+$(CU_BUILD)/place.png: $(CU_BUILD)/placed.odb flow/oban_cu/picture.tcl flow/oban_cu/picture.py
+	PICTURE_DB=$< PICTURE_SHAPES=$(CU_BUILD)/place_picture.txt \
+	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/place_picture.log 2>&1
+	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/place_picture.txt $@
+
+.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-route cu-picture cu-place-picture
 cu-synth: $(CU_BUILD)/synth.v
 cu-floorplan: $(CU_BUILD)/floorplan.odb $(CU_BUILD)/pdn.odb
 cu-pdn: $(CU_BUILD)/pdn.odb
@@ -124,6 +139,7 @@ cu-place: $(CU_BUILD)/placed.odb
 cu-cts: $(CU_BUILD)/cts.odb
 cu-route: $(CU_BUILD)/final.odb
 cu-picture: $(CU_BUILD)/floorplan.png
+cu-place-picture: $(CU_BUILD)/place.png
 
 # --------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -49,3 +49,5 @@ place,oban_simd,channel_pins_clk,36.9,0.0,8.0,,,8416.1,"clk pin at the inner end
 scan_check,oban_simd,channel_pins,,,,,,,"make check-scan-simd on scan.odb: CHECK_SCAN PASS, 16 chains of 639 to 640 flops, 10231 flops shifted over 768 cycles, no buffer removed by hand"
 cts,oban_simd,channel_pins_clk,37.1,0.0,3.7,,,9017.3,"33 lockup latches; check_clock skew 119.4 ps SS and 89.5 ps FF against 62; SRAM clocks 31 to 55 ps after the register mean at FF"
 global_route,oban_simd,channel_pins_clk,38.1,0.0,7.9,0,,9191.1,"no overflow after 11 extra passes; repair on global-route parasitics and incremental route clean; 54 min for tree and global route on 8 threads"
+place,oban_cu,place_flood,,,,,,,"present RTL; 22152 repair buffers on 4809 nets, 23644 cells moved off macros; detailed placement stopped after 30 min"
+place,oban_cu,place_fenced_wb,-431.4,-63900.0,6.5,,,,"u_wb0 and u_wb3 fenced, fences on rows only, legal before repair, M6/M7 wire model, budget view of the partition; 81123 cells legal; cu-place 16 min 19 s"

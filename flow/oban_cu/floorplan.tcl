@@ -166,13 +166,19 @@ foreach inst $srf_insts {
   set srf_low  [expr {min($srf_low, [um [[$inst getBBox] yMin]] - [lindex $srf_halo 1])}]
   set srf_high [expr {max($srf_high, [um [[$inst getBBox] yMax]] + [lindex $srf_halo 3])}]
 }
+# Each fence covers rows only. Rows stop one row halo short of every
+# macro, and the cells that global placement left in that band, 9,186 in
+# one trial, were all moved to the band's edge and piled up there for the
+# legaliser.
+lassign $row_halo halo_x halo_y
 set partition_right [expr {$partition_x + $simd_width}]
-set fence(west_north) [list 0.0 $srf_high $partition_x $die_height]
-set fence(west_south) [list 0.0 0.0 $partition_x $srf_low]
+set fence(west_north) [list 0.0 $srf_high [expr {$partition_x - $halo_x}] $die_height]
+set fence(west_south) [list 0.0 0.0 [expr {$partition_x - $halo_x}] $srf_low]
 dict for {name span} $channels {
-  set fence($name) [list $partition_x [lindex $span 0] $partition_right [lindex $span 1]]
+  set fence($name) [list $partition_x [expr {[lindex $span 0] + $halo_y}] \
+                         $partition_right [expr {[lindex $span 1] - $halo_y}]]
 }
-set fence(east)       [list $partition_right 0.0 $die_width $die_height]
+set fence(east)       [list [expr {$partition_right + $halo_x}] 0.0 $die_width $die_height]
 
 set block [ord::get_db_block]
 foreach {channel patterns} $region_units {

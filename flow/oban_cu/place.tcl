@@ -7,6 +7,7 @@ source flow/oban_cu/fences.tcl
 source flow/lib/scan.tcl
 source flow/oban_cu/scan.tcl
 source flow/oban_cu/pins.tcl
+source flow/lib/stage.tcl
 set_thread_count $threads
 read_db $build/pdn.odb
 read_cu_libs
@@ -36,7 +37,10 @@ remove_fences
 # --------------------------------------------------------------------------
 # Ports and electrical repair
 # --------------------------------------------------------------------------
+# The cells are made legal before the repair, so that it sees the wires of
+# the final rows, and the later legalisations only place the new buffers.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+legalise_cu
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
@@ -59,5 +63,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+file mkdir $build/reports
+report_worst_paths $build/reports/place_paths.rpt 1000
 
 write_db $build/placed.odb

@@ -25,11 +25,15 @@ set macros                {fakeregfile_128x64}
 set timing_macros         {fakeregfile_128x64 fakeram_256x64}
 
 # Partition views from the partition flow. Its Liberty, one file a corner,
-# is read where it exists; until then the partition has no timing arcs.
+# is read where it exists, else the budget view of budget.tcl. Without
+# either the partition has no timing arcs and its ports are ideal.
 set partition_lef         [env_or SIMD_LEF build/oban_simd/views/oban_simd.lef]
 set partition_libs        [dict create]
 foreach corner $corner_names {
   set path [env_or SIMD_LIB_[string toupper $corner] build/oban_simd/views/oban_simd_$corner.lib]
+  if {![file exists $path]} {
+    set path $build/simd_early/oban_simd_$corner.lib
+  }
   if {[file exists $path]} {
     dict set partition_libs $corner $path
   }
@@ -133,18 +137,21 @@ set srf_orient            R0
 
 # Top units by fence, as instance name patterns. The SRF column splits the
 # west channel: the op path lies north of it, reset, load return and branch
-# output south of it. The write-back muxes of u_simd1 and u_simd2 sit at
-# their port edges in the middle channel; those of u_simd0 and u_simd3 stay
-# unfenced and go to the channels that their port edges face. The middle
-# channel holds 2,851 um2 of rows, and the crossbar, the reducers and the
-# branch compare need 4,836 um2, so the reducers of the north pair and of
-# the south pair go to their pair channels.
+# output south of it. Each write-back mux sits at its partition's port edge,
+# those of u_simd1 and u_simd2 in the middle channel and those of u_simd0
+# and u_simd3 in the pair channels. The middle channel holds 2,372 um2 of
+# rows, and the crossbar, the reducers and the branch compare need
+# 4,836 um2, so the reducers of the north pair and of the south pair go to
+# their pair channels. What stays in the middle fills 83% of its rows.
+# A unit without a fence is kept out of every fence, which leaves it only
+# the north and south edge channels. Unfenced, u_wb0 and u_wb3 were split
+# between both die edges, and their 680 um nets took 12,164 repair buffers.
 set region_units          {
   west_north  {u_op_in u_seq u_book u_cfg}
   west_south  {u_reset u_ld u_br_out}
-  pair_north  {u_red0 u_red1}
+  pair_north  {u_red0 u_red1 u_wb0}
   middle      {u_xbar u_br_cmp u_wb1 u_wb2}
-  pair_south  {u_red2 u_red3}
+  pair_south  {u_red2 u_red3 u_wb3}
   east        {u_store}
 }
 
@@ -188,7 +195,11 @@ set min_layer             M2
 set max_layer             M7
 set clock_layers          M4-M7
 set clock_layer           M5
-set signal_rc_layers      {M4 M5}
+# A net that is long enough to need repeaters crosses a partition, whose
+# abstract blocks M1 to M5, so it runs on M6 and M7. On one global
+# placement, M4 and M5 led to 7,659 repair buffers (4,899 over the
+# partitions) against 5,579 (3,438) with M6 and M7.
+set signal_rc_layers      {M6 M7}
 set place_density         0.70
 set port_buffer           BUFx4_ASAP7_75t_R
 set legalise_displacement {80 30}
