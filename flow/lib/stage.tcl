@@ -106,8 +106,156 @@ proc macro_insts {} {
   return $found
 }
 
-# Every macro inside the die, on the manufacturing grid and on the flow's
-# placement grid, and clear of every other macro.
+# Channels of the partition: the gaps between the columns of macros whose
+# pins face each other, as {x0 x1 y0 y1} in database units, halos left out.
+proc macro_channels {} {
+  set boxes {}
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [$box yMin] [$box yMax] [$inst getOrient]]
+  }
+  set channels {}
+  foreach west $boxes {
+    lassign $west wx0 wx1 wy0 wy1 orient
+    if {$orient ni {MY R180}} continue
+    set best ""
+    foreach east $boxes {
+      lassign $east ex0 ex1 ey0 ey1 east_orient
+      if {$east_orient ni {R0 MX} || $ey0 != $wy0 || $ex0 < $wx1} continue
+      if {$best eq "" || $ex0 < [lindex $best 0]} {
+        set best $east
+      }
+    }
+    if {$best ne ""} {
+      lappend channels [list $wx1 [lindex $best 0] $wy0 $wy1]
+    }
+  }
+  return $channels
+}
+
+# A cell on a port net that legalization or repair left in a channel off to
+# the side of its pin reaches the pin only by a U below the macros, which
+# global routing finds late or never. Such cells are moved to the pin's
+# column of channels and legalized there. Returns the number found, and
+# moves them unless apply is 0.
+proc port_cells_to_channels {{apply 1}} {
+  set block [ord::get_db_block]
+  set channels [macro_channels]
+  set moved 0
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+    if {!$found} continue
+    set home ""
+    foreach channel $channels {
+      lassign $channel x0 x1
+      if {$pin_x >= $x0 && $pin_x <= $x1} {
+        set home $channel
+      }
+    }
+    if {$home eq ""} continue
+    lassign $home x0 x1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+      set box [$inst getBBox]
+      set inside 0
+      foreach channel $channels {
+        lassign $channel cx0 cx1 cy0 cy1
+        if {[$box xMin] < $cx1 && [$box xMax] > $cx0 && [$box yMin] < $cy1 && [$box yMax] > $cy0} {
+          set inside [expr {$cx0 == $x0 ? 1 : -1}]
+        }
+      }
+      if {$inside >= 0} continue
+      set width [[$inst getMaster] getWidth]
+      set x [expr {max($x0, min($pin_x, $x1 - $width))}]
+      if {$apply} {
+        $inst setLocation $x [$box yMin]
+      }
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Detailed placement with the cells on port nets kept in their pin's channel
+proc legalize_cells {} {
+  set moved [port_cells_to_channels]
+  detailed_placement
+  set round 0
+  while {[port_cells_to_channels 0] && [incr round] <= 3} {
+    port_cells_to_channels
+    detailed_placement
+  }
+  puts "legalize: $moved port-net cells moved to their pin's channel,\
+    [port_cells_to_channels 0] outside it after legalization"
+}
+
+# Signal pins of a macro that no track of their layer's preferred direction
+# crosses near the pin's middle
+proc macro_pins_off_track {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set width [$box getDX]
+  set height [$box getDY]
+  set orient [$inst getOrient]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} continue
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} continue
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] left bottom right top
+        switch $orient {
+          R0   {set xs [list $left $right]; set ys [list $bottom $top]}
+          MX   {set xs [list $left $right]; set ys [list [expr {$height - $top}] [expr {$height - $bottom}]]}
+          MY   {set xs [list [expr {$width - $right}] [expr {$width - $left}]]; set ys [list $bottom $top]}
+          R180 {set xs [list [expr {$width - $right}] [expr {$width - $left}]]
+                set ys [list [expr {$height - $top}] [expr {$height - $bottom}]]}
+          default {
+            incr off
+            continue
+          }
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          lassign [$grid getGridPatternY 0] origin count step
+          lassign $ys low high
+          set low [expr {$y0 + $low}]
+          set high [expr {$y0 + $high}]
+        } else {
+          lassign [$grid getGridPatternX 0] origin count step
+          lassign $xs low high
+          set low [expr {$x0 + $low}]
+          set high [expr {$x0 + $high}]
+        }
+        # The track must cross the middle half of the pin, not its edge.
+        set margin [expr {($high - $low) / 4}]
+        set low [expr {$low + $margin}]
+        set high [expr {$high - $margin}]
+        set track [expr {$origin + int(ceil(($low - $origin) / double($step))) * $step}]
+        if {$track > $high} {
+          incr off
+        }
+      }
+    }
+  }
+  return $off
+}
+
+# Every macro inside the die, on the manufacturing grid, on the flow's
+# placement grid in x, with every signal pin crossed by a track of its
+# layer, and clear of every other macro. A pin between tracks has no access
+# point for the detailed router (DRT-0418), which then fails on the pin's
+# nets (DRT-0255).
 proc require_legal_macros {grid_x grid_y} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -133,8 +281,12 @@ proc require_legal_macros {grid_x grid_y} {
     if {$x % $manufacturing || $y % $manufacturing} {
       lappend errors "$name is off the manufacturing grid"
     }
-    if {($x - [$core xMin]) % $step_x || ($y - [$core yMin]) % $step_y} {
-      lappend errors "$name at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) is off the ${grid_x} x ${grid_y} um grid"
+    if {($x - [$core xMin]) % $step_x} {
+      lappend errors "$name at x [expr {$x / double($dbu)}] is off the ${grid_x} um grid"
+    }
+    set off_track [macro_pins_off_track $inst]
+    if {$off_track} {
+      lappend errors "$name has $off_track signal pins between tracks"
     }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&

@@ -172,14 +172,14 @@ foreach iterm $sram_clocks {
 }
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+legalize_cells
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Scan lockups
 # --------------------------------------------------------------------------
 insert_lockup_latches $scan_in_port $scan_chains $lockup_latch $build/reports/lockup_latches.rpt
-detailed_placement
+legalize_cells
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew_before_repair.rpt
 report_stage $build cts_tree
@@ -192,7 +192,7 @@ report_stage $build cts_tree
 read_constraints $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-detailed_placement
+legalize_cells
 estimate_parasitics -placement
 
 # The SRAM inputs need 50 ps of hold at every corner. The platform's delay
@@ -206,7 +206,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 if {[llength $delay_cells]} {
   set_dont_use $delay_cells
 }
-detailed_placement
+legalize_cells
 check_placement -verbose
 estimate_parasitics -placement
 

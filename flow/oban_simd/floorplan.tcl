@@ -97,6 +97,15 @@ foreach inst [macro_insts] {
   }
   set y [expr {$north ? $north_y : $edge_margin}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+
+  # Nudged within one M4 pitch, up at the south edge and down at the north
+  # edge, until every pin lies on a track.
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x_dbu y_dbu
+  set step [expr {$north ? -1 : 1}]
+  for {set nudge 0} {$nudge < 48 && [macro_pins_off_track $inst]} {incr nudge} {
+    $inst setLocation $x_dbu [expr {$y_dbu + $step * ($nudge + 1)}]
+  }
   $inst setPlacementStatus FIRM
 }
 require_legal_macros $grid_x $grid_y

@@ -23,7 +23,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+legalize_cells
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
@@ -80,7 +80,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $delay_cells
 
 global_route -start_incremental
-detailed_placement
+legalize_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt \
   -allow_congestion -congestion_iterations [env_or SIMD_CONGESTION_ITERATIONS 50]

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # Electrical repair
 # --------------------------------------------------------------------------
 repair_design
-detailed_placement
+legalize_cells
 estimate_parasitics -placement
 report_stage $build repair
 save_stage $build repair
@@ -26,7 +26,7 @@ save_stage $build repair
 # --------------------------------------------------------------------------
 # Both corners are loaded, so sizing for setup at SS is held to FF's limits.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+legalize_cells
 check_placement -verbose
 estimate_parasitics -placement
 
