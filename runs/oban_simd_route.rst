@@ -234,7 +234,31 @@ cells of port nets in their pin's column of channels was tried on the
 tree's database (11 cells moved, none left outside) and is not yet part of
 the flow.
 
-7. Not Reached
+7. Detailed Route
+-----------------
+
+The first detailed route on this database stopped after 6 minutes, at 20%
+of its first pass::
+
+    [WARNING DRT-0418] Term u_vrf.u_bank1/u_ram3/rd_out[9] has no pins on routing grid
+    [ERROR DRT-0255] Maze Route cannot find path of net bank_read_data\[927\] in worker of routeBox ( 159600 143640 ) ( 163590 147630 ).
+    Error: route.tcl, 34 DRT-0255
+
+Every failing route box (36 of them, on 28 bank data nets and 6 clock
+leaves) lay on a macro pin edge, and DRT-0418 had reported 139 of the 141
+signal pins of every macro off the routing grid. The macros stood on the
+0.27 um row grid, while their M4 pins are 24 nm tall at a 48 nm track
+pitch (tracks at 12 nm + 48 nm k), so no track crossed them. Each macro is
+now nudged by at most one M4 pitch until a track crosses the middle half
+of every signal pin: the south row moves up 12 nm to 0.282 um and the
+north row down 24 nm to 113.646 um. The macro legality check of the flow
+now counts pins off track, and on the previous floorplan it reports 138 a
+macro.
+
+The same run keeps cells on port nets in their pin's column of channels
+(section 6).
+
+8. Not Reached
 --------------
 
 DETAIL_ROUTE

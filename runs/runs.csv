@@ -51,3 +51,4 @@ cts,oban_simd,channel_pins_clk,37.1,0.0,3.7,,,9017.3,"33 lockup latches; check_c
 global_route,oban_simd,channel_pins_clk,38.1,0.0,7.9,0,,9191.1,"no overflow after 11 extra passes; repair on global-route parasitics and incremental route clean; 54 min for tree and global route on 8 threads"
 place,oban_cu,place_flood,,,,,,,"present RTL; 22152 repair buffers on 4809 nets, 23644 cells moved off macros; detailed placement stopped after 30 min"
 place,oban_cu,place_fenced_wb,-431.4,-63900.0,6.5,,,,"u_wb0 and u_wb3 fenced, fences on rows only, legal before repair, M6/M7 wire model, budget view of the partition; 81123 cells legal; cu-place 16 min 19 s"
+route,oban_simd,route_offtrack,,,,,,,"detailed route stopped at 20% with DRT-0255 (no path) on 28 bank_read_data/bank_write_data nets at the macro pin edges; DRT-0418: 139 of 141 pins of every macro off the M4 tracks"
