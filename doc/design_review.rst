@@ -95,7 +95,8 @@ The specification and RTL were reviewed again in the same way once both
 levels had passed their testbench. The findings R14 to R17 below changed
 the design, and each fix is in the specification, the reference model and
 the RTL. R18 was found by a global routing run and changed the partition
-floorplan.
+floorplan. R19 was found by the first placement of the top and changed only
+the top's RTL.
 
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | ID  | Failing case                     | Severity | Fix                                | Covered by             |
@@ -159,6 +160,21 @@ floorplan.
 |     | tops for 84 um, and global       |          | inner end of a middle channel, and |                        |
 |     | routing left 1,713 gcells of     |          | the channels are closed to global  |                        |
 |     | overflow after 10 passes.        |          | placement (specification 7.2).     |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| R19 | The first placement of the top   | serious  | Retimed, with no change of         | ``runs/oban_cu_``      |
+|     | (SS, budget view) misses by up   |          | cycles. The booking counts each    | ``place.rst``; every   |
+|     | to 431 ps on paths that are not  |          | SIMD's reductions in flight and    | testbench run against  |
+|     | register to register with a      |          | keeps a copy of each SRF write     | the unchanged model    |
+|     | small mux. The reducer's SRF     |          | flag, loaded an edge early. The    |                        |
+|     | write reaches ``op_ready``       |          | store selects are registers set a  |                        |
+|     | through 29 cells across about    |          | cycle ahead for both values of     |                        |
+|     | 300 um, ``so_valid`` reaches the |          | ``so_valid``. The branch unit      |                        |
+|     | store FIFO pointers through 17   |          | reads the SRF and captures the     |                        |
+|     | cells, and the op input register |          | wave result at every push. The     |                        |
+|     | reaches the branch operands and  |          | crossbar loads the op's fields     |                        |
+|     | the crossbar's source select     |          | one edge after issue               |                        |
+|     | through about 23.                |          | (specification 4.3, 4.5, 4.8,      |                        |
+|     |                                  |          | 4.10). Placement is not yet rerun. |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 
 3. Known Weaknesses

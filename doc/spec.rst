@@ -128,8 +128,8 @@ The lone cases below run without bank conflicts and with ``st_ready`` high.
 
 A lone store therefore takes 6 cycles and a lone reduction resolves in 13.
 The partition's ``so_`` register feeds the east output register directly,
-through wire and one AND-OR, within the 625 ps that the port budget gives
-the top (section 8).
+through wire, a 4:1 AND-OR and one OR, within the 625 ps that the port budget
+gives the top (section 8).
 
 3.2 VALU Pipeline
 -----------------
@@ -247,6 +247,13 @@ neither overflow a queue nor miss a bound.
 8. No configuration read is in flight, and the readback queue holds at most
    one entry.
 
+The count of rule 5 is kept in the booking logic beside ``op_ready``. It
+steps up for a REDUCE in the op input register and down at each SRF write,
+which the booking takes from its own copy of the reducer's write flag. The
+copy is loaded from the reducer's partial result register one edge ahead of
+the write, so the freed slot shows in ``op_ready`` in the same cycle as
+before.
+
 The booking counters are nominal schedules and never wait for the real ops.
 Each counts edges from the current edge and steps down by one at every edge,
 to no lower than zero. ``P[s]`` is the edge at which the last op booked into
@@ -323,9 +330,12 @@ edge), ``ld_credit`` is set at the next edge and one credit is paid.
 ------------
 
 An XLANE op is issued only when no other is in flight, so the crossbar holds
-one op. The source arrives as four ``xo_`` passes with ``xo_xlane`` high from
-the op's SIMD. Each pass is taken into the top's ``xo_`` input register and
-stored in a 1024-bit buffer at the edge after that. From the cycle after the
+one op. The crossbar becomes busy at the issue edge and loads the op's SIMD,
+wave, pattern and destination one edge later, from a copy held for that
+edge, which is several cycles before its first source pass. The source
+arrives as four ``xo_`` passes with ``xo_xlane`` high from the op's SIMD.
+Each pass is taken into the top's ``xo_`` input register and stored in a
+1024-bit buffer at the edge after that. From the cycle after the
 fourth pass is stored, the crossbar sends result pass 0, then 1, 2 and 3, one
 per cycle, to the ``wb_`` output register of that SIMD with ``wb_xlane``
 high, in every cycle in which the SIMD has a write-queue credit. A result
@@ -366,10 +376,12 @@ allow, so a later reduction to the same scalar can never reach it.
   is taken: the table slots of its SIMD's reducer that hold a reduction to its
   wave and scalar and are not freed in that cycle.
 - If the wait set is empty, the operand is the reducer's wave result when a
-  matching slot is freed in that cycle, and otherwise the SRF is read in that
-  cycle (only the op input register reads the SRF, so the read port is never
-  contended). The operand is stored at the push, or, for an SRF read, at the
-  edge after it.
+  matching slot is freed in that cycle, and otherwise the SRF row read in that
+  cycle. The SRF of the branch's SIMD is read and that SIMD's wave result is
+  captured for every branch in the op input register, and the wait set only
+  chooses which of them is kept (only the op input register reads the SRF,
+  so the read port is never contended). The operand is stored at the push,
+  or, for an SRF read, at the edge after it.
 - A slot leaves every wait set when it is freed. An entry whose last slot is
   freed in cycle *t* stores the reducer's wave result at edge *t*\ +1.
 
@@ -413,6 +425,14 @@ next edge. The order FIFO is popped when the fourth pass of its head has been
 loaded into the east output register. ``st_mask`` is expanded from
 ``so_mask``, four byte enables per thread, before the register, so
 ``st_valid``, ``st_data`` and ``st_mask`` all come straight from flops.
+
+Every select of the east stage is a register. The head of the order FIFO is
+kept one-hot, and each SIMD's FIFO keeps its read select and an occupied
+flag. Their next values are prepared a cycle ahead for both values of
+``so_valid``, which then only picks one of them, gates the FIFO's push and
+enters the load enable of the east output register. ``so_data`` and
+``so_mask`` pass one AND gate and a 4:1 OR to the register, and the passes
+from the FIFOs join them in a last OR.
 
 4.11 Top-Level Cycle Rules
 --------------------------

@@ -153,8 +153,7 @@ module oban_cu (
   // --------------------------------------------------------------------------
   logic       branch_room1;
   logic       branch_room2;
-  logic [3:0] reduce_room1;
-  logic [3:0] reduce_room2;
+  logic [3:0] reduce_write_next;
   logic       config_room;
   logic       east_valid;
   logic       east_last;
@@ -186,8 +185,7 @@ module oban_cu (
     .queue_room2  (queue_room2),
     .branch_room1 (branch_room1),
     .branch_room2 (branch_room2),
-    .reduce_room1 (reduce_room1),
-    .reduce_room2 (reduce_room2),
+    .reduce_write (reduce_write_next),
     .config_room  (config_room)
   );
 
@@ -379,8 +377,7 @@ module oban_cu (
     .srf_address  (srf_write_address[0]),
     .srf_data     (srf_write_data[0]),
     .srf_mask     (srf_write_mask[0]),
-    .room1        (reduce_room1[0]),
-    .room2        (reduce_room2[0])
+    .write_next   (reduce_write_next[0])
   );
 
   oban_cu_reducer u_red1 (
@@ -405,8 +402,7 @@ module oban_cu (
     .srf_address  (srf_write_address[1]),
     .srf_data     (srf_write_data[1]),
     .srf_mask     (srf_write_mask[1]),
-    .room1        (reduce_room1[1]),
-    .room2        (reduce_room2[1])
+    .write_next   (reduce_write_next[1])
   );
 
   oban_cu_reducer u_red2 (
@@ -431,8 +427,7 @@ module oban_cu (
     .srf_address  (srf_write_address[2]),
     .srf_data     (srf_write_data[2]),
     .srf_mask     (srf_write_mask[2]),
-    .room1        (reduce_room1[2]),
-    .room2        (reduce_room2[2])
+    .write_next   (reduce_write_next[2])
   );
 
   oban_cu_reducer u_red3 (
@@ -457,8 +452,7 @@ module oban_cu (
     .srf_address  (srf_write_address[3]),
     .srf_data     (srf_write_data[3]),
     .srf_mask     (srf_write_mask[3]),
-    .room1        (reduce_room1[3]),
-    .room2        (reduce_room2[3])
+    .write_next   (reduce_write_next[3])
   );
 
   oban_srf u_srf0 (

@@ -38,9 +38,10 @@ module oban_cu_book (
   input  logic [3:0] queue_room2,
   input  logic       branch_room1,
   input  logic       branch_room2,
-  input  logic [3:0] reduce_room1,
-  input  logic [3:0] reduce_room2,
-  input  logic       config_room
+  input  logic       config_room,
+
+  // Reducer SRF writes at the coming edge
+  input  logic [3:0] reduce_write
 );
 
   localparam logic [3:0] CLASS_VALU   = 4'd1;
@@ -173,6 +174,39 @@ module oban_cu_book (
       owed_next[s]  = owed_now[s] - 5'(load_sent[s]);
       owed_ok[s]    = owed_next[s] <= 5'd12;
       owed_tight[s] = owed_next[s] <= 5'd8;
+    end
+  end
+
+  // Reductions in flight per SIMD, from acceptance until the SRF write. The
+  // count and a copy of each reducer's SRF write are kept here, because the
+  // reducers sit in the pair channels, too far from op_ready for logic.
+  logic [3:0][2:0] flight;
+  logic [3:0]      writing;
+  logic [3:0]      reduce_fill;
+  logic [3:0]      reduce_room1;
+  logic [3:0]      reduce_room2;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      reduce_fill[s]  = opin_reduce & (opin_simd == 2'(s));
+      reduce_room1[s] = (flight[s] <= 3'd2)
+                      | ((flight[s] == 3'd3) & ~(reduce_fill[s] & ~writing[s]))
+                      | ((flight[s] == 3'd4) & writing[s] & ~reduce_fill[s]);
+      reduce_room2[s] = (flight[s] <= 3'd1)
+                      | ((flight[s] == 3'd2) & ~(reduce_fill[s] & ~writing[s]))
+                      | ((flight[s] == 3'd3) & writing[s] & ~reduce_fill[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight  <= '0;
+      writing <= '0;
+    end else begin
+      writing <= reduce_write;
+      for (int s = 0; s < 4; s++) begin
+        flight[s] <= flight[s] + {2'd0, reduce_fill[s]} - {2'd0, writing[s]};
+      end
     end
   end
 

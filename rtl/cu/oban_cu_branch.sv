@@ -82,6 +82,9 @@ module oban_cu_branch
   // The wait set leaves out a slot freed in this cycle. When such a slot
   // matches and no other does, the wave result is taken on the bypass,
   // because the SRF read sampled at the coming edge would see the old value.
+  // The match crosses the channels from the reducers, so it only sets the
+  // one-bit source flags. The SRF is read and the wave result captured at
+  // every push, and the flags decide which of them is kept.
   logic [3:0] op_wait;
   logic       op_hit;
   logic       op_bypass;
@@ -96,7 +99,7 @@ module oban_cu_branch
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      srf_read[s] = op_read & (op_simd == 2'(s));
+      srf_read[s] = push & (op_simd == 2'(s));
     end
   end
 
@@ -186,7 +189,7 @@ module oban_cu_branch
       end else begin
         waits[i]   <= waits[i] & ~freed[entries[i][48:47]];
       end
-      if (op_bypass && (tail == 2'(i))) begin
+      if (push && (tail == 2'(i))) begin
         operands[i] <= result[op_simd];
       end else if (returned[i]) begin
         operands[i] <= read_value;

@@ -35,9 +35,8 @@ module oban_cu_reducer
   output logic [63:0]  srf_data,
   output logic [63:0]  srf_mask,
 
-  // Room after the coming edge
-  output logic         room1,
-  output logic         room2
+  // SRF write at the coming edge, for the booking's copy
+  output logic         write_next
 );
 
   localparam logic [2:0] ROP_ADD = 3'd0;
@@ -115,22 +114,6 @@ module oban_cu_reducer
       match[i] = slot_valid[i] & (slot_wave[i] == query_wave) & (slot_scalar[i] == query_scalar);
     end
   end
-
-  logic [2:0] occupied;
-  logic       grows;
-  logic       shrinks;
-
-  always_comb begin
-    occupied = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      occupied = occupied + {2'd0, slot_valid[i]};
-    end
-  end
-
-  assign grows   = fill & ~result_valid;
-  assign shrinks = result_valid & ~fill;
-  assign room1   = (occupied <= 3'd2) | ((occupied == 3'd3) & ~grows) | ((occupied == 3'd4) & shrinks);
-  assign room2   = (occupied <= 3'd1) | ((occupied == 3'd2) & ~grows) | ((occupied == 3'd3) & shrinks);
 
   // --------------------------------------------------------------------------
   // Reduction
@@ -236,13 +219,15 @@ module oban_cu_reducer
   logic [31:0] partial_low;
   logic [31:0] partial_high;
 
+  assign write_next = partial_valid & partial_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
       result_valid  <= 1'b0;
     end else begin
       partial_valid <= pass_in;
-      result_valid  <= partial_valid & partial_last;
+      result_valid  <= write_next;
     end
   end
 

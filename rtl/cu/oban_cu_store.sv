@@ -36,7 +36,10 @@ module oban_cu_store (
   // --------------------------------------------------------------------------
   logic [3:0]        fifo_valid;
   logic [3:0][263:0] fifo_pass;
-  logic [3:0]        take;
+  logic [3:0]        serve_select;
+  logic              east_free;
+
+  assign east_free = ~east_valid | st_ready;
 
   oban_cu_store_lane u_lane0 (
     .clk        (clk),
@@ -46,9 +49,10 @@ module oban_cu_store (
     .so_valid   (so_valid[0]),
     .so_data    (so_data[0]),
     .so_mask    (so_mask[0]),
+    .serve      (serve_select[0]),
+    .east_free  (east_free),
     .fifo_valid (fifo_valid[0]),
-    .fifo_pass  (fifo_pass[0]),
-    .take       (take[0])
+    .fifo_pass  (fifo_pass[0])
   );
 
   oban_cu_store_lane u_lane1 (
@@ -59,9 +63,10 @@ module oban_cu_store (
     .so_valid   (so_valid[1]),
     .so_data    (so_data[1]),
     .so_mask    (so_mask[1]),
+    .serve      (serve_select[1]),
+    .east_free  (east_free),
     .fifo_valid (fifo_valid[1]),
-    .fifo_pass  (fifo_pass[1]),
-    .take       (take[1])
+    .fifo_pass  (fifo_pass[1])
   );
 
   oban_cu_store_lane u_lane2 (
@@ -72,9 +77,10 @@ module oban_cu_store (
     .so_valid   (so_valid[2]),
     .so_data    (so_data[2]),
     .so_mask    (so_mask[2]),
+    .serve      (serve_select[2]),
+    .east_free  (east_free),
     .fifo_valid (fifo_valid[2]),
-    .fifo_pass  (fifo_pass[2]),
-    .take       (take[2])
+    .fifo_pass  (fifo_pass[2])
   );
 
   oban_cu_store_lane u_lane3 (
@@ -85,9 +91,10 @@ module oban_cu_store (
     .so_valid   (so_valid[3]),
     .so_data    (so_data[3]),
     .so_mask    (so_mask[3]),
+    .serve      (serve_select[3]),
+    .east_free  (east_free),
     .fifo_valid (fifo_valid[3]),
-    .fifo_pass  (fifo_pass[3]),
-    .take       (take[3])
+    .fifo_pass  (fifo_pass[3])
   );
 
   // --------------------------------------------------------------------------
@@ -102,31 +109,23 @@ module oban_cu_store (
   logic            load;
   logic            order_pop;
 
-  logic [3:0]      serve_select;
-  logic [3:0]      next_valid;
+  logic [3:0]      fifo_select;
+  logic [3:0]      bypass_select;
   logic            available;
 
   assign order_valid = order_head != order_tail;
   assign serve       = order[order_head[2:0]];
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      serve_select[s] = order_valid & (serve == 2'(s));
-      next_valid[s]   = fifo_valid[s] | so_valid[s];
-    end
-  end
+  // serve_select is the one-hot decode of the order head, kept as a register
+  // so that the lanes and the east register select straight from flops
+  assign fifo_select   = serve_select & fifo_valid;
+  assign bypass_select = serve_select & ~fifo_valid;
 
   // The east register takes a pass when it is empty or is being taken at the
   // coming edge, so st_ready reaches only the load enable.
-  assign available = |(serve_select & next_valid);
-  assign load      = available & (~east_valid | st_ready);
+  assign available = (|fifo_select) | (|(serve_select & so_valid));
+  assign load      = available & east_free;
   assign order_pop = load & (pass == 2'd3);
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      take[s] = load & serve_select[s];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,6 +142,25 @@ module oban_cu_store (
   always_ff @(posedge clk) begin
     if (push) begin
       order[order_tail[2:0]] <= push_simd;
+    end
+  end
+
+  // Head select after the coming edge, for both values of the pop
+  logic [3:0] order_second;
+  logic [3:0] push_select;
+  logic [3:0] select_popped;
+  logic [3:0] select_kept;
+
+  assign order_second  = order_head + 4'd1;
+  assign push_select   = push ? 4'(1 << push_simd) : 4'd0;
+  assign select_popped = (order_second == order_tail) ? push_select : 4'(1 << order[order_second[2:0]]);
+  assign select_kept   = order_valid ? serve_select : push_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve_select <= 4'd0;
+    end else begin
+      serve_select <= order_pop ? select_popped : select_kept;
     end
   end
 
@@ -164,18 +182,23 @@ module oban_cu_store (
   end
 
   // A SIMD's FIFO goes first, else its so_ register, which thus reaches the
-  // east register through one AND-OR. The register loads through a clock
-  // gate, so st_ready does not fan out to its inputs.
+  // east register through a 4:1 AND-OR and one OR. The register loads
+  // through a clock gate, so st_ready does not fan out to its inputs.
+  logic [263:0] east_fifo;
+  logic [263:0] east_bypass;
   logic [263:0] east_next;
   logic         east_clk;
 
   always_comb begin
-    east_next = '0;
+    east_fifo   = '0;
+    east_bypass = '0;
     for (int s = 0; s < 4; s++) begin
-      east_next = east_next | ({264{serve_select[s] & ~fifo_valid[s]}} & {so_mask[s], so_data[s]});
-      east_next = east_next | ({264{serve_select[s] & fifo_valid[s]}} & fifo_pass[s]);
+      east_fifo   = east_fifo | ({264{fifo_select[s]}} & fifo_pass[s]);
+      east_bypass = east_bypass | ({264{bypass_select[s]}} & {so_mask[s], so_data[s]});
     end
   end
+
+  assign east_next = east_fifo | east_bypass;
 
   oban_clock_gate u_east_gate (
     .clk       (clk),

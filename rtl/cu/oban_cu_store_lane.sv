@@ -13,10 +13,13 @@ module oban_cu_store_lane (
   input  logic [255:0] so_data,
   input  logic [7:0]   so_mask,
 
+  // East output register
+  input  logic         serve,
+  input  logic         east_free,
+
   // FIFO head towards the east output register
   output logic         fifo_valid,
-  output logic [263:0] fifo_pass,
-  input  logic         take
+  output logic [263:0] fifo_pass
 );
 
   // --------------------------------------------------------------------------
@@ -33,25 +36,44 @@ module oban_cu_store_lane (
   logic [7:0]        tail;
   logic [3:0]        count;
   logic [7:0]        read_select;
-  logic              empty;
+  logic              occupied;
   logic              push;
 
-  assign empty = read_select == 8'd0;
-  assign push  = so_valid & ~(take & empty);
+  // so_valid comes from the partition port with most of the cycle spent,
+  // so every next state is prepared for both of its values from flops and
+  // st_ready. so_valid then only selects, and it gates the push enable.
+  logic       take_idle;
+  logic       take_busy;
+  logic       several;
+  logic [7:0] head_turned;
 
-  // take follows st_ready, so the next state is prepared for both of its
-  // values and take only selects.
-  logic [7:0] head_taken;
-  logic [3:0] count_held;
-  logic [3:0] count_taken;
-  logic [7:0] select_held;
-  logic [7:0] select_taken;
+  assign take_idle   = serve & east_free & occupied;
+  assign take_busy   = serve & east_free;
+  assign several     = count > 4'd1;
+  assign head_turned = {head[6:0], head[7]};
+  assign push        = so_valid & ~(take_busy & ~occupied);
 
-  assign head_taken   = empty ? head : {head[6:0], head[7]};
-  assign count_held   = count + {3'd0, so_valid};
-  assign count_taken  = empty ? count : count - 4'd1 + {3'd0, so_valid};
-  assign select_held  = (count_held != 4'd0) ? head : 8'd0;
-  assign select_taken = (count_taken != 4'd0) ? head_taken : 8'd0;
+  // Next state without a pass from so_
+  logic [7:0] head_idle;
+  logic [3:0] count_idle;
+  logic [7:0] select_idle;
+  logic       occupied_idle;
+
+  assign head_idle     = take_idle ? head_turned : head;
+  assign count_idle    = take_idle ? count - 4'd1 : count;
+  assign select_idle   = take_idle ? (several ? head_turned : 8'd0) : read_select;
+  assign occupied_idle = take_idle ? several : occupied;
+
+  // Next state with a pass from so_, which bypasses an empty FIFO
+  logic [7:0] head_busy;
+  logic [3:0] count_busy;
+  logic [7:0] select_busy;
+  logic       occupied_busy;
+
+  assign head_busy     = (take_busy & occupied) ? head_turned : head;
+  assign count_busy    = take_busy ? count : count + 4'd1;
+  assign select_busy   = take_busy ? (occupied ? head_turned : 8'd0) : head;
+  assign occupied_busy = ~take_busy | occupied;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,10 +81,12 @@ module oban_cu_store_lane (
       tail        <= 8'd1;
       count       <= 4'd0;
       read_select <= 8'd0;
+      occupied    <= 1'b0;
     end else begin
-      head        <= take ? head_taken : head;
-      count       <= take ? count_taken : count_held;
-      read_select <= take ? select_taken : select_held;
+      head        <= so_valid ? head_busy : head_idle;
+      count       <= so_valid ? count_busy : count_idle;
+      read_select <= so_valid ? select_busy : select_idle;
+      occupied    <= so_valid ? occupied_busy : occupied_idle;
       if (push) begin
         tail <= {tail[6:0], tail[7]};
       end
@@ -95,6 +119,6 @@ module oban_cu_store_lane (
     end
   end
 
-  assign fifo_valid = ~empty;
+  assign fifo_valid = occupied;
 
 endmodule

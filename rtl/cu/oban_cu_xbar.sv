@@ -38,8 +38,12 @@ module oban_cu_xbar (
   logic [1:0] source_pass;
   logic       store;
   logic       last_sent;
+  logic       started;
 
-  assign store     = busy & source_valid[simd] & source_xlane[simd];
+  // The op's SIMD is loaded one edge after issue, so no pass is stored in
+  // the cycle before. This also keeps an unknown SIMD out of the store
+  // enable after reset.
+  assign store     = busy & ~started & source_valid[simd] & source_xlane[simd];
   assign last_sent = sent & (pass == 2'd3);
   assign request   = source_full;
 
@@ -68,13 +72,38 @@ module oban_cu_xbar (
     end
   end
 
+  // The issue decision reaches here late in its cycle, so the op's fields
+  // are held for one edge and loaded at the next. The first source pass
+  // comes several cycles after that, and no pass of the previous op is left.
+  logic [1:0] started_simd;
+  logic [2:0] started_wave;
+  logic [4:0] started_pattern;
+  logic [4:0] started_dst;
+  logic [7:0] started_select;
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      simd    <= start_simd;
-      wave    <= start_wave;
-      pattern <= start_pattern;
-      dst     <= start_dst;
-      select  <= start_select;
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    started_simd    <= start_simd;
+    started_wave    <= start_wave;
+    started_pattern <= start_pattern;
+    started_dst     <= start_dst;
+    started_select  <= start_select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (started) begin
+      simd    <= started_simd;
+      wave    <= started_wave;
+      pattern <= started_pattern;
+      dst     <= started_dst;
+      select  <= started_select;
     end
   end
 
@@ -86,9 +115,9 @@ module oban_cu_xbar (
   logic [3:0]        source_select;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (started) begin
       for (int s = 0; s < 4; s++) begin
-        source_select[s] <= start_simd == 2'(s);
+        source_select[s] <= started_simd == 2'(s);
       end
     end
   end
