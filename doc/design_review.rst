@@ -174,7 +174,11 @@ the top's RTL.
 |     | reaches the branch operands and  |          | crossbar loads the op's fields     |                        |
 |     | the crossbar's source select     |          | one edge after issue               |                        |
 |     | through about 23.                |          | (specification 4.3, 4.5, 4.8,      |                        |
-|     |                                  |          | 4.10). Placement is not yet rerun. |                        |
+|     |                                  |          | 4.10). Placed again: -303.2 ps,    |                        |
+|     |                                  |          | left on the reducer's slot table   |                        |
+|     |                                  |          | into ``op_ready`` and on           |                        |
+|     |                                  |          | ``so_valid`` into the store order  |                        |
+|     |                                  |          | (-76 ps); open.                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 
 3. Known Weaknesses

@@ -83,13 +83,31 @@ data registers. The load-return head's registers have +20.3 ps and the
 ``st_valid`` port +501.7 ps from its flop (design review W6). The reducer
 inputs of SIMD 1 and SIMD 2, which cross their own partition, have +337 ps.
 
-4. Open Points
+4. Retimed RTL
 --------------
 
-- Two paths need RTL changes: the reducer's SRF write reaches ``op_ready``
-  through 29 cells across about 300 um, and ``so_`` enters the store
-  FIFOs' pointer logic without a register, which the budget of section 8
-  of the specification does not allow.
+The RTL retimed for design review R19 maps to 60,650 cells (62,336
+before). Placed the same way, it gives WNS -303.2 ps and TNS -9.59 ns
+(-431.4 ps and -63.9 ns before), with hold +6.5 ps. Besides the scan
+paths, 13 endpoints fail::
+
+    slack_ps depth  startpoint                 endpoint
+      -303.2    30  u_red1/head[1]_reg/QN      u_book/op_ready_reg/D
+       -75.9    11  u_simd3/so_valid           u_store/serve_select[2]_reg/D
+       -61.4    12  u_simd3/so_valid           u_store/order_head[1]_reg/D
+       -28.9    10  u_simd3/so_valid           u_store/st_valid_reg/D
+
+The reducer's slot table still reaches ``op_ready`` through its head
+pointer, and ``so_valid`` still passes about 11 cells to the store-order
+registers, where a 2:1 choice was intended. Both need a further RTL
+change. The placement stage runs no timing repair, so the smaller misses
+are not yet final.
+
+5. Open Points
+--------------
+
+- Two paths still need RTL changes (section 4): the reducer's slot table
+  into ``op_ready`` and ``so_valid`` into the store-order registers.
 - The scan paths between partitions and to ``scan_out`` are timed here
   because the flow leaves ``scan_en`` free; sign-off holds it by case
   analysis in the functional mode.

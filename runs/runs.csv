@@ -52,3 +52,7 @@ global_route,oban_simd,channel_pins_clk,38.1,0.0,7.9,0,,9191.1,"no overflow afte
 place,oban_cu,place_flood,,,,,,,"present RTL; 22152 repair buffers on 4809 nets, 23644 cells moved off macros; detailed placement stopped after 30 min"
 place,oban_cu,place_fenced_wb,-431.4,-63900.0,6.5,,,,"u_wb0 and u_wb3 fenced, fences on rows only, legal before repair, M6/M7 wire model, budget view of the partition; 81123 cells legal; cu-place 16 min 19 s"
 route,oban_simd,route_offtrack,,,,,,,"detailed route stopped at 20% with DRT-0255 (no path) on 28 bank_read_data/bank_write_data nets at the macro pin edges; DRT-0418: 139 of 141 pins of every macro off the M4 tracks"
+synth,oban_cu,synth_r19,,,,,,,"60650 cells (15608 flops) with the retimed store selects, reduction count, branch operands and crossbar fields (design review R19)"
+place,oban_cu,place_r19,-303.2,-9588.4,6.5,,,,"retimed RTL; 13 failing endpoints besides scan: u_red1/head -> u_book/op_ready (30 cells), so_valid -> store serve_select and order_head (-76 to -15 ps, 11 cells), st_valid_reg -28.9; cu-place 34 min on a loaded machine"
+place,oban_simd,macros_on_tracks,40.3,0.0,5.8,,,8453.0,"macros nudged onto the M4 tracks; port-net cells kept in their pin's channel (1 moved)"
+cts,oban_simd,macros_on_tracks,35.3,0.0,7.9,,,9024.1,"33 lockup latches; SS and FF repaired after the SDC is read again"

@@ -19,9 +19,11 @@ above the four lane-slice channels.
 ## Targets and results
 
 The table gives each target against the measured figure and the run behind
-it. Figures are from the runs recorded in `runs/` on the RTL of commit
-`8b3bcf6`, which is unchanged at the commit that lands this table. Timing
-figures rest on the typical-only SRAM models and are estimates.
+it. Figures are from the runs recorded in `runs/`. The RTL at the commit
+that lands this table is that of `b15b1dc`. The partition's RTL has not
+changed since `8b3bcf6`, and the top placement ran on the top's RTL before
+the retiming of design review R19. Timing figures rest on the typical-only
+SRAM models and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -29,10 +31,13 @@ figures rest on the typical-only SRAM models and are estimates.
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
 | Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs) | `make bench`, `signoff --only bench` |
-| Partition WNS at SS after placement (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +43.6 ps | `runs/oban_simd_route.rst` section 5 |
+| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +36.9 ps placed, +37.1 ps after the tree, +38.1 ps at global route | `runs/oban_simd_route.rst` section 6 |
+| Partition global route on M2 to M5 | no overflow | 0 after 11 extra passes | `runs/oban_simd_route.rst` section 6 |
+| Partition clock skew (project's bar) | at most 62 ps | 119.4 ps SS, 89.5 ps FF | `make check-clock-simd` |
+| Top WNS at SS after placement (budget view of the partition, before timing repair) | no worse than -62 ps | -303.2 ps with the retimed RTL of R19 (-431.4 ps before) | `runs/oban_cu_place.rst` |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 62,336 | `runs/runs.csv` row `synth_load_op` |
-| Partition utilization at the start | 53% | 52.8% | `runs/oban_simd_route.rst` section 5 |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650 | `runs/runs.csv` row `synth_r19` |
+| Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
 | SLVT share of cells | at most 32% | 0.2% (partition, first floorplan) | `runs/oban_simd_place.rst` |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 30, 17 | `signoff --only mutants` |
@@ -88,10 +93,12 @@ Open, each with its figure in `signoff/pending` or in the design review
 
 - With the SIMD of each op drawn at random the sustained rate is 14.46 lane
   ops per cycle against 24 (27.15 with the SIMDs in turn).
-- The top's own logic is 62,336 cells against a ceiling of 42,000.
-- The top has not been placed with the present RTL and the reducers in the
-  pair channels.
-- The partition's clock tree and global route on the present netlist,
-  detailed routing, GDS, the views, the top's clock tree and routing, and
-  full `signoff` runs of both levels have not been reached. RTL freeze has
-  not been declared.
+- The top's own logic is 60,650 cells against a ceiling of 42,000.
+- The top is placed legally and misses by 303 ps after the retiming of
+  R19; the reducer's slot table into `op_ready` and `so_valid` into the
+  store order still need RTL changes.
+- The partition's detailed route stopped on macro pins off the M4 tracks;
+  the rerun with the macros on the tracks had not finished at this commit.
+  GDS, the views, the top's clock tree and routing, and full `signoff`
+  runs of both levels have not been reached. RTL freeze has not been
+  declared.
