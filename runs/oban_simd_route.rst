@@ -256,7 +256,19 @@ now counts pins off track, and on the previous floorplan it reports 138 a
 macro.
 
 The same run keeps cells on port nets in their pin's column of channels
-(section 6).
+(section 6). The following table gives its figures at SS.
+
+======================= ========= ========== ======== ============ ==========
+Stage                   WNS (ps)  TNS (ps)   hold     area (um2)   overflow
+======================= ========= ========== ======== ============ ==========
+after repair_timing     +40.3     0.0        +5.8     8,453.0
+clock tree              +35.3     0.0        +7.9     9,024.1
+global route            +37.6     0.0        +8.0     9,204.5      0
+======================= ========= ========== ======== ============ ==========
+
+Global routing now needs 4 extra passes instead of 11. The step on port
+nets moved 1 cell at placement and 1 after the tree. The detailed route
+reported no pin off the routing grid (no DRT-0418).
 
 8. Not Reached
 --------------

@@ -56,3 +56,4 @@ synth,oban_cu,synth_r19,,,,,,,"60650 cells (15608 flops) with the retimed store 
 place,oban_cu,place_r19,-303.2,-9588.4,6.5,,,,"retimed RTL; 13 failing endpoints besides scan: u_red1/head -> u_book/op_ready (30 cells), so_valid -> store serve_select and order_head (-76 to -15 ps, 11 cells), st_valid_reg -28.9; cu-place 34 min on a loaded machine"
 place,oban_simd,macros_on_tracks,40.3,0.0,5.8,,,8453.0,"macros nudged onto the M4 tracks; port-net cells kept in their pin's channel (1 moved)"
 cts,oban_simd,macros_on_tracks,35.3,0.0,7.9,,,9024.1,"33 lockup latches; SS and FF repaired after the SDC is read again"
+global_route,oban_simd,macros_on_tracks,37.6,0.0,8.0,0,,9204.5,"no overflow after 4 extra passes (11 before the port-net step); repair and incremental route clean"
