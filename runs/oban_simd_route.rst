@@ -270,7 +270,22 @@ Global routing now needs 4 extra passes instead of 11. The step on port
 nets moved 1 cell at placement and 1 after the tree. The detailed route
 reported no pin off the routing grid (no DRT-0418).
 
+The detailed route of that database no longer reports pins off the grid,
+but its first pass again failed in 36 route boxes, all at three of the
+eight macro pin edges (x = 16.7, 43.3 and 163.3 um), 12 boxes each::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term u_vrf.u_bank0/u_ram0/rd_out[0]
+    Failed to find a path between pin u_vrf.u_bank0/u_ram0/rd_out[0] and source aps:
+    ( 616 31 3 ) (Idx) / ( 19950 348 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net bank_read_data\[0\] in worker of routeBox ( 15960 0 ) ( 19950 3990 ).
+
+In each failing box the pin edge lies within 0.8 um of the box boundary,
+and two of the three columns have an M5 strap, with its via stack down to
+the M2 rails at every row, between the pin edge and the boundary. That
+cause is a guess and was not tested.
+
 8. Not Reached
 --------------
 
-DETAIL_ROUTE
+Fill, GDS, DEF, the views and the partition's ``signoff`` run were not
+reached, and nothing here was checked against sign-off's extraction.
