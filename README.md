@@ -31,8 +31,9 @@ SRAM models and are estimates.
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
 | Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs) | `make bench`, `signoff --only bench` |
-| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +36.9 ps placed, +37.1 ps after the tree, +38.1 ps at global route | `runs/oban_simd_route.rst` section 6 |
-| Partition global route on M2 to M5 | no overflow | 0 after 11 extra passes | `runs/oban_simd_route.rst` section 6 |
+| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.3 ps placed, +35.3 ps after the tree, +37.6 ps at global route | `runs/oban_simd_route.rst` section 7 |
+| Partition global route on M2 to M5 | no overflow | 0 after 4 extra passes | `runs/oban_simd_route.rst` section 7 |
+| Partition detailed route | no violation | stops in its first pass (DRT-0255 at three macro pin edges) | `runs/oban_simd_route.rst` section 7 |
 | Partition clock skew (project's bar) | at most 62 ps | 119.4 ps SS, 89.5 ps FF | `make check-clock-simd` |
 | Top WNS at SS after placement (budget view of the partition, before timing repair) | no worse than -62 ps | -303.2 ps with the retimed RTL of R19 (-431.4 ps before) | `runs/oban_cu_place.rst` |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
@@ -97,8 +98,8 @@ Open, each with its figure in `signoff/pending` or in the design review
 - The top is placed legally and misses by 303 ps after the retiming of
   R19; the reducer's slot table into `op_ready` and `so_valid` into the
   store order still need RTL changes.
-- The partition's detailed route stopped on macro pins off the M4 tracks;
-  the rerun with the macros on the tracks had not finished at this commit.
-  GDS, the views, the top's clock tree and routing, and full `signoff`
-  runs of both levels have not been reached. RTL freeze has not been
-  declared.
+- The partition's detailed route fails in its first pass (DRT-0255) in 36
+  route boxes at three macro pin edges, now that its macros are on the M4
+  tracks (`runs/oban_simd_route.rst` section 7). GDS, the views, the top's
+  clock tree and routing, and full `signoff` runs of both levels have not
+  been reached. RTL freeze has not been declared.
