@@ -266,7 +266,9 @@ clock tree              +35.3     0.0        +7.9     9,024.1
 global route            +37.6     0.0        +8.0     9,204.5      0
 ======================= ========= ========== ======== ============ ==========
 
-Global routing now needs 4 extra passes instead of 11. The step on port
+``check_clock`` on this tree gives 107.3 ps of skew at SS (insertion 294.7
+to 402.0 ps) and 74.2 ps at FF, still over the 62 ps bar. Global routing
+now needs 4 extra passes instead of 11. The step on port
 nets moved 1 cell at placement and 1 after the tree. The detailed route
 reported no pin off the routing grid (no DRT-0418).
 

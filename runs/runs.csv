@@ -58,3 +58,4 @@ place,oban_simd,macros_on_tracks,40.3,0.0,5.8,,,8453.0,"macros nudged onto the M
 cts,oban_simd,macros_on_tracks,35.3,0.0,7.9,,,9024.1,"33 lockup latches; SS and FF repaired after the SDC is read again"
 global_route,oban_simd,macros_on_tracks,37.6,0.0,8.0,0,,9204.5,"no overflow after 4 extra passes (11 before the port-net step); repair and incremental route clean"
 route,oban_simd,route_on_tracks,,,,,,,"no DRT-0418 now; still DRT-0255 in 36 route boxes at three macro pin edges (x = 16.7, 43.3 and 163.3 um) on bank data nets, with DRT-0419 (track off a pin's centre); cause not yet found"
+clock_check,oban_simd,macros_on_tracks,,,,,,,"make check-clock-simd on cts.odb: skew 107.3 ps SS (insertion 294.7 to 402.0), 74.2 ps FF, against 62: FAIL"

@@ -34,7 +34,7 @@ SRAM models and are estimates.
 | Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.3 ps placed, +35.3 ps after the tree, +37.6 ps at global route | `runs/oban_simd_route.rst` section 7 |
 | Partition global route on M2 to M5 | no overflow | 0 after 4 extra passes | `runs/oban_simd_route.rst` section 7 |
 | Partition detailed route | no violation | stops in its first pass (DRT-0255 at three macro pin edges) | `runs/oban_simd_route.rst` section 7 |
-| Partition clock skew (project's bar) | at most 62 ps | 119.4 ps SS, 89.5 ps FF | `make check-clock-simd` |
+| Partition clock skew (project's bar) | at most 62 ps | 107.3 ps SS, 74.2 ps FF | `make check-clock-simd` |
 | Top WNS at SS after placement (budget view of the partition, before timing repair) | no worse than -62 ps | -303.2 ps with the retimed RTL of R19 (-431.4 ps before) | `runs/oban_cu_place.rst` |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650 | `runs/runs.csv` row `synth_r19` |
