@@ -485,3 +485,7 @@ slot is empty, so it could not set this mutant aside.
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is
   not simulated (section 5).
+- The top-level testbench runs in Verilator only, which has two states. In
+  Icarus 13 it fails on the RTL of every commit tried, so it gives no
+  four-state check; the short four-state reset simulation is
+  ``tb/xprop_tb.sv`` (``make check-xprop``).
