@@ -237,12 +237,13 @@ proc macro_pins_off_track {inst} {
           set low [expr {$x0 + $low}]
           set high [expr {$x0 + $high}]
         }
-        # The track must cross the middle half of the pin, not its edge.
-        set margin [expr {($high - $low) / 4}]
-        set low [expr {$low + $margin}]
-        set high [expr {$high - $margin}]
-        set track [expr {$origin + int(ceil(($low - $origin) / double($step))) * $step}]
-        if {$track > $high} {
+        # The track must pass through the centre of the pin. The macro's
+        # pins are squares of one wire width, so a track that only crosses
+        # one gives no planar access point (DRT-0419): the router then
+        # needs a via on the pin, which the guides of a pin gcell on M4
+        # alone do not allow (DRT-0255).
+        set centre2 [expr {$low + $high - 2 * $origin}]
+        if {$centre2 % (2 * $step) != 0} {
           incr off
         }
       }
@@ -252,10 +253,11 @@ proc macro_pins_off_track {inst} {
 }
 
 # Every macro inside the die, on the manufacturing grid, on the flow's
-# placement grid in x, with every signal pin crossed by a track of its
-# layer, and clear of every other macro. A pin between tracks has no access
-# point for the detailed router (DRT-0418), which then fails on the pin's
-# nets (DRT-0255).
+# placement grid in x, with a track of its layer through the centre of every
+# signal pin, and clear of every other macro. A pin between tracks has no
+# access point for the detailed router (DRT-0418), and a pin that a track
+# only crosses has no planar one (DRT-0419); either makes the router fail on
+# the pin's nets (DRT-0255).
 proc require_legal_macros {grid_x grid_y} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -286,7 +288,7 @@ proc require_legal_macros {grid_x grid_y} {
     }
     set off_track [macro_pins_off_track $inst]
     if {$off_track} {
-      lappend errors "$name has $off_track signal pins between tracks"
+      lappend errors "$name has $off_track signal pins with no track through their centre"
     }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&

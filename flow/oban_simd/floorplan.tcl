@@ -99,7 +99,7 @@ foreach inst [macro_insts] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 
   # Nudged within one M4 pitch, up at the south edge and down at the north
-  # edge, until every pin lies on a track.
+  # edge, until a track passes through the centre of every pin.
   $inst setPlacementStatus PLACED
   lassign [$inst getLocation] x_dbu y_dbu
   set step [expr {$north ? -1 : 1}]
