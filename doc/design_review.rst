@@ -95,7 +95,7 @@ The specification and RTL were reviewed again in the same way once both
 levels had passed their testbench. The findings R14 to R17 below changed
 the design, and each fix is in the specification, the reference model and
 the RTL. R18 was found by a global routing run and changed the partition
-floorplan. R19 was found by the first placement of the top and changed only
+floorplan. R19 and R20 were found by placements of the top and changed only
 the top's RTL.
 
 +-----+----------------------------------+----------+------------------------------------+------------------------+
@@ -179,6 +179,16 @@ the top's RTL.
 |     |                                  |          | into ``op_ready`` and on           |                        |
 |     |                                  |          | ``so_valid`` into the store order  |                        |
 |     |                                  |          | (-76 ps); open.                    |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| R20 | The placed top (SS, budget view, | serious  | Retimed, with no change of cycles: | every testbench run    |
+|     | no repair) misses by 303 ps from |          | each reducer registers its         | against the unchanged  |
+|     | a reducer's head pointer to      |          | ``freed`` one-hot, decoded an edge | model                  |
+|     | ``op_ready``: the slot-release   |          | early from the SRF write at the    |                        |
+|     | one-hot is decoded from the head |          | coming edge and the head after it. |                        |
+|     | (4 cells, 228 ps), crosses the   |          | The store-order miss comes from    |                        |
+|     | channels to the branch queue,    |          | the budget view's 625 ps at the    |                        |
+|     | whose room reaches ``op_ready``  |          | partition port and is judged on    |                        |
+|     | in 30 cells.                     |          | the partition's own views.         |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 
 3. Known Weaknesses

@@ -108,9 +108,22 @@ module oban_cu_reducer
     end
   end
 
+  // The slot at the head is freed in the cycle of its SRF write. The one-hot
+  // crosses the channels to the branch unit, whose queue room reaches
+  // op_ready, so it leaves a register: it is decoded a cycle early from the
+  // write at the coming edge and the head after it (design review R20).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        freed[i] <= write_next & ((head + {1'b0, result_valid}) == 2'(i));
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      freed[i] = result_valid & (head == 2'(i));
       match[i] = slot_valid[i] & (slot_wave[i] == query_wave) & (slot_scalar[i] == query_scalar);
     end
   end
