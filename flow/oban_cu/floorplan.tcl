@@ -6,6 +6,7 @@ source flow/oban_cu/setup.tcl
 source flow/lib/scan.tcl
 source flow/oban_cu/scan.tcl
 source flow/oban_cu/pins.tcl
+source flow/lib/stage.tcl
 set_thread_count $threads
 
 proc um {value} {
@@ -110,6 +111,9 @@ foreach {orient name y} $placements {
     error "partition instance $name not found"
   }
   place_macro -macro_name $name -location [list $partition_x $y] -orientation $orient -exact
+  if {[macro_pins_off_track $inst]} {
+    error "$name: [macro_pins_off_track $inst] pins with no track through their centre"
+  }
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst {*}[lmap side $partition_halo {dbu $side}]
 }
@@ -140,6 +144,17 @@ foreach inst [lsort -command {apply {{a b} {
     expr {$ia - $ib}}}} $srf_insts] {
   place_macro -macro_name [$inst getName] -location [list $srf_x $srf_y] \
     -orientation $srf_orient -exact
+  # Moved down by less than one M4 pitch until a track passes through the
+  # centre of every pin: the pins are squares of one wire width, and a pin
+  # that a track only crosses has no planar access point (DRT-0419).
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x_dbu y_dbu
+  for {set nudge 0} {$nudge < 48 && [macro_pins_off_track $inst]} {incr nudge} {
+    $inst setLocation $x_dbu [expr {$y_dbu - $nudge - 1}]
+  }
+  if {[macro_pins_off_track $inst]} {
+    error "[$inst getName]: no position within one M4 pitch puts a track through every pin"
+  }
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst {*}[lmap side $srf_halo {dbu $side}]
   set srf_y [snap_down [expr {$srf_y - $srf_gap - $srf_height}] $grid_y]
