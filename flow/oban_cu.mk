@@ -90,7 +90,8 @@ $(CU_BUILD)/floorplan.odb: $(CU_BUILD)/floorplan.hash $(CU_BUILD)/synth.v $(SIMD
 	$(call cu_run,floorplan,$(OPENROAD) -no_init -exit flow/oban_cu/floorplan.tcl,$@)
 
 $(CU_BUILD)/pdn.hash: cu-force
-	$(call cu_hash,$(CU_FLOW) flow/oban_cu/pdn.tcl $(CU_BUILD)/floorplan.odb,)
+	$(call cu_hash,$(CU_FLOW) flow/oban_cu/pdn.tcl flow/oban_cu/bumps.tcl scripts/bump_sources.tcl \
+	  signoff/oban_cu.power.toml $(CU_BUILD)/floorplan.odb,)
 
 $(CU_BUILD)/pdn.odb: $(CU_BUILD)/pdn.hash $(CU_BUILD)/floorplan.odb
 	$(call cu_run,pdn,$(OPENROAD) -no_init -exit flow/oban_cu/pdn.tcl,$@)

@@ -2,7 +2,7 @@
 # oban_cu.toml : sign-off configuration of the OBAN-CU top level
 # ==========================================================================
 
-include = "signoff/oban_cu.limits.toml"
+include = ["signoff/oban_cu.limits.toml", "signoff/oban_cu.power.toml"]
 design  = "design.json"
 patience = 4
 

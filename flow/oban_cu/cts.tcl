@@ -32,12 +32,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # --------------------------------------------------------------------------
 # Tree
 # --------------------------------------------------------------------------
+# Without -dont_use_dummy_load the builder stops on its balancing loads
+# (CTS-0118, no physical master for INVx5_ASAP7_75t_R).
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -balance_levels \
-  -repair_clock_nets
+  -dont_use_dummy_load
 
 # Each SRF clock pin joins the leaf net of the nearest register.
 set registers {}
@@ -61,6 +62,8 @@ foreach {iterm net} $srf_clock_pins {
   $iterm connect [[$best findITerm CLK] getNet]
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 legalise_cu
 
 # --------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/oban_cu/setup.tcl
+source flow/oban_cu/bumps.tcl
 set_thread_count $threads
 read_db $build/floorplan.odb
 
@@ -80,7 +81,14 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing \
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
+# M9 follows the bump plan (flow/oban_cu/bumps.tcl): a strap of each rail
+# under each pad column, and a second one 12.5 um east of it.
+set m9_first  [expr {[lindex [dict get $bump_origin VDD] 0] - $m9_width / 2.0}]
+set m9_gap    [expr {[lindex [dict get $bump_origin VSS] 0] - [lindex [dict get $bump_origin VDD] 0] - $m9_width}]
+foreach offset [list $m9_first [expr {$m9_first + $m9_second}]] {
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_gap \
+    -pitch [expr {2 * $bump_stagger}] -offset $offset -starts_with POWER
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -110,4 +118,52 @@ pdngen
 foreach net [list $power_net $ground_net] {
   check_power_grid -net $net -floorplanning
 }
+
+# Every feed point of every pad lies on an M9 strap of the pad's rail, and
+# signoff/oban_cu.power.toml gives the same points.
+set die [[ord::get_db_block] getDieArea]
+set pads [bump_pads [um [$die xMax]] [um [$die yMax]]]
+set strap_boxes [dict create]
+foreach net [list $power_net $ground_net] {
+  dict set strap_boxes $net {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      dict lappend strap_boxes $net [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
+    }
+  }
+}
+set off_strap 0
+set expected {}
+foreach pad $pads {
+  lassign $pad net x y
+  foreach point [bump_feeds $x $y] {
+    lassign $point px py
+    set found 0
+    foreach box [dict get $strap_boxes $net] {
+      lassign $box x0 y0 x1 y1
+      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      puts "ERROR: feed point ($px, $py) of a $net pad lies on no M9 strap of $net"
+      incr off_strap
+    }
+  }
+}
+set committed signoff/oban_cu.power.toml
+set generated [exec tclsh scripts/bump_sources.tcl [um [$die xMax]] [um [$die yMax]]]
+set handle [open $committed]
+set text [read $handle]
+close $handle
+if {[string trim $text] ne [string trim $generated]} {
+  puts "ERROR: $committed differs from scripts/bump_sources.tcl on this die"
+  incr off_strap
+}
+if {$off_strap} {
+  exit 1
+}
+puts [format "bumps: %d pads, every feed point on its rail's M9 strap" [llength $pads]]
 write_db $build/pdn.odb
