@@ -286,8 +286,102 @@ and two of the three columns have an M5 strap, with its via stack down to
 the M2 rails at every row, between the pin edge and the boundary. That
 cause is a guess and was not tested.
 
-8. Not Reached
---------------
+8. Track Through the Pin Centre
+-------------------------------
 
-Fill, GDS, DEF, the views and the partition's ``signoff`` run were not
-reached, and nothing here was checked against sign-off's extraction.
+The pin access report of the failing route gave the cause::
+
+    #macroGenAp            = 6672
+    #macroValidPlanarAp    = 0
+    #macroValidViaAp       = 1112
+
+The SRAM pins are 24 nm squares on M4. A track crossed each pin but 6 nm
+off its centre, so no pin had a planar access point, and every pin needed
+a via to M3 or M5 on the pin. Where the global route guide of the pin's
+gcell held M4 alone, as on the nets of the six failing macros
+(``bank_read_data[0]``: one M4 guide from 16.53 to 38.19 um), the maze
+route found no path; where the guide also held M3 or M5 it did.
+
+The macro check of the flow now asks for a track through the centre of
+every pin (``macro_pins_off_track``); on the previous global-route
+database it reports 138 pins a macro. The south macros move up 6 nm to
+0.288 um and the north macros down 6 nm to 113.640 um. Moved so on that
+database, the macros had 1,112 planar access points and none by via, and
+a detailed route (6 threads) passed the point of the earlier failure with
+no DRT-0255; it was stopped after its first pass (32,208 violations in
+39 minutes).
+
+The whole flow then ran again from the floorplan, on 8 threads. The
+following table gives its figures at SS, with the flow's own parasitics.
+
+======================= ========= ========== ======== ============ ==========
+Stage                   WNS (ps)  TNS (ps)   hold     area (um2)   overflow
+======================= ========= ========== ======== ============ ==========
+after repair_timing     +40.4     0.0        +6.0     8,431.9
+clock tree              +37.3     0.0        +8.0     9,009.0
+global route            +37.8     0.0        +8.0     9,184.5      0
+======================= ========= ========== ======== ============ ==========
+
+``check_clock`` on the new tree gives 113.2 ps of skew at SS (registers
+297.2 to 410.4 ps) and 82.5 ps at FF, over the 62 ps bar.
+
+The detailed route took 2 h 28 min on 8 threads and ended with no
+violation. Its violations after each pass were::
+
+    32,580  6,422  5,813  341  113  93  64  ...  11  9  9  9  5  0
+
+The routed partition has 651,791 um of signal wire (M2 127,833, M3
+274,961, M4 182,132, M5 66,863) and 811,670 vias. After extraction with
+the platform's rules the flow reads WNS +184.5 ps at SS; read back from
+the SPEF in a separate session, the worst hold is -1.7 ps at FF, on an
+SRAM write-data pin.
+
+``make check-scan-simd`` on the routed database passes: 16 chains of 639
+to 640 flops, all 10,231 scan flops shifted over 768 cycles.
+
+9. First Sign-off Run
+---------------------
+
+``signoff run signoff/oban_simd.toml`` on the routed database, before any
+ECO, ended in 40 minutes (-j 8)::
+
+    SIGNOFF FAIL oban_simd (not signed off): 23 passed; failed: structure,
+    slack, clocks, electrical, record; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults
+
+- Passed: lock, placement, size, design, grid, macros, crossings,
+  coverage, rtl, parasitics, corners, lvs, equiv, bench, exceptions,
+  constrained, sdc, routing, power (104.68 mW), gatesim, ir, drc and
+  mutants. ``drc`` ran the deck on 80 of the die's 400 windows and did not
+  judge 18,880 markers in 12 rules that stock blocks break too.
+- ``structure`` failed on the 33 lockup latches and the 30 unread bits of
+  ``cfg_wdata``. Both are now listed under ``[[allow]]`` with their
+  reasons, and ``--only structure`` then passes (7 of 7).
+- ``electrical`` failed on slew: 60 pins over 320 ps at SS, the worst the
+  clock pins of lockup latches (``lockup_2_5/CLK``, 360.8 ps), which stand
+  at a chain's crossing far from the leaf cluster that clocks them, and
+  on 7 ports that meet logic with no buffer (``scan_en``, ``test_mode``
+  and five scan inputs), which placement's port buffering skipped.
+- ``clocks`` failed on clock slew at the sinks at TT: 45 of 10,264 pins
+  over 60 ps, the worst ``lockup_2_5/CLK`` at 347.5 ps. Read with the
+  flow's parasitics at SS, the 33 lockup latches lead (111 to 361 ps),
+  followed by flops of ``u_execute/ex1_operand`` at about 120 ps.
+- ``slack`` failed in the shift mode only: hold from ``scan_en`` to 5
+  scan-enable pins, -49.6 ps at SS, -34.8 ps at TT and -22.1 ps at FF.
+  Every functional check of setup and hold passed; the worst setup slack
+  was +35.4 ps.
+- ``record`` failed because ``runs/signoff.csv`` has no row yet; a run
+  with ``--record`` writes it.
+
+``flow/oban_simd/eco.tcl`` is the ECO stage for these misses: a buffer at
+each unbuffered input, a clock buffer beside each lockup latch, slew
+repair against 300 ps, and hold repair with the scan controls free. It
+works on the routed database with its unchanged cells locked and routes
+again only the nets of new, resized or moved cells.
+
+10. Not Reached
+---------------
+
+The ECO's result, its GDS, the views written from it and the sign-off run
+on it are recorded in the README's status once they exist; nothing of
+them had ended when this section was written.

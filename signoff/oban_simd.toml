@@ -7,8 +7,8 @@ design  = "designs/oban_simd.json"
 
 [files]
 synth = "build/oban_simd/synth.v"
-odb   = "build/oban_simd/final.odb"
-gds   = "build/oban_simd/final.gds"
+odb   = "build/oban_simd/eco.odb"
+gds   = "build/oban_simd/eco.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -66,3 +66,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "scan lockup latches (DLLx1), one where a chain passes from one clock branch to another, inserted after the clock tree by flow/lib/scan.tcl; transparent on the low phase, they hold the data for the next branch's edge"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration write bus is 32 bits at every unit; the partition's one writable register (its collector setting) takes bits 1 and 0, and bits 31 to 2 are read by no register"

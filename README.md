@@ -19,11 +19,10 @@ above the four lane-slice channels.
 ## Targets and results
 
 The table gives each target against the measured figure and the run behind
-it. Figures are from the runs recorded in `runs/`. The RTL at the commit
-that lands this table is that of `b15b1dc`. The partition's RTL has not
-changed since `8b3bcf6`, and the top placement ran on the top's RTL before
-the retiming of design review R19. Timing figures rest on the typical-only
-SRAM models and are estimates.
+it. Figures are from the runs recorded in `runs/`. The partition's RTL has
+not changed since `8b3bcf6`; the top's last change is design review R20.
+The partition was routed from the floorplan on the flow of `02e59b4`.
+Timing figures rest on the typical-only SRAM models and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -31,11 +30,11 @@ SRAM models and are estimates.
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
 | Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs) | `make bench`, `signoff --only bench` |
-| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.3 ps placed, +35.3 ps after the tree, +37.6 ps at global route | `runs/oban_simd_route.rst` section 7 |
-| Partition global route on M2 to M5 | no overflow | 0 after 4 extra passes | `runs/oban_simd_route.rst` section 7 |
-| Partition detailed route | no violation | stops in its first pass (DRT-0255 at three macro pin edges) | `runs/oban_simd_route.rst` section 7 |
-| Partition clock skew (project's bar) | at most 62 ps | 107.3 ps SS, 74.2 ps FF | `make check-clock-simd` |
-| Top WNS at SS after placement (budget view of the partition, before timing repair) | no worse than -62 ps | -303.2 ps with the retimed RTL of R19 (-431.4 ps before) | `runs/oban_cu_place.rst` |
+| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup and hold in the functional mode pass at SS, TT and FF on the routed database | `runs/oban_simd_route.rst` sections 8 and 9 |
+| Partition global route on M2 to M5 | no overflow | 0 | `runs/oban_simd_route.rst` section 8 |
+| Partition detailed route | no violation | 0 after 20 passes (2 h 28 min on 8 threads); sign-off's `routing` passes | `runs/oban_simd_route.rst` sections 8 and 9 |
+| Partition clock skew (project's bar) | at most 62 ps | 113.2 ps SS, 82.5 ps FF | `make check-clock-simd`, `runs/oban_simd_route.rst` section 8 |
+| Top WNS at SS after placement (budget view of the partition, before timing repair) | no worse than -62 ps | -205.3 ps functional with R20 (-303.2 ps after R19, -431.4 ps before) | `runs/oban_cu_cts.rst` section 2 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650 | `runs/runs.csv` row `synth_r19` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
@@ -44,7 +43,8 @@ SRAM models and are estimates.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 30, 17 | `signoff --only mutants` |
 | Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
 | Die outline | about twice as tall as wide | 263.748 x 679.860 um (2.58) | top floorplan of the present netlist |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | not reached | |
+| Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, routed database | `make check-scan-simd`, `runs/oban_simd_route.rst` section 8 |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition routed, GDS and views written, first sign-off run open (section 9); top not routed | `runs/oban_simd_route.rst`, `runs/oban_cu_cts.rst` |
 
 The design is **not signed off**. What is closed and what is open is listed
 below and in `signoff/pending`.
@@ -65,7 +65,7 @@ from the platform is copied into the repository.
 | `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the three runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
-| `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing, fill, GDS and the views for the top |
+| `make simd-route simd-eco simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), the ECO on the routed database (`eco.odb`, which is signed off), its GDS and the views for the top |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`; the top's part fails until the top is routed |
 | `make signoff` | Both levels from their final databases through `signoff`, then the project's own checks; fails until the top is routed |
@@ -95,11 +95,16 @@ Open, each with its figure in `signoff/pending` or in the design review
 - With the SIMD of each op drawn at random the sustained rate is 14.46 lane
   ops per cycle against 24 (27.15 with the SIMDs in turn).
 - The top's own logic is 60,650 cells against a ceiling of 42,000.
-- The top is placed legally and misses by 303 ps after the retiming of
-  R19; the reducer's slot table into `op_ready` and `so_valid` into the
-  store order still need RTL changes.
-- The partition's detailed route fails in its first pass (DRT-0255) in 36
-  route boxes at three macro pin edges, now that its macros are on the M4
-  tracks (`runs/oban_simd_route.rst` section 7). GDS, the views, the top's
-  clock tree and routing, and full `signoff` runs of both levels have not
-  been reached. RTL freeze has not been declared.
+- The partition routes with no violation once a track passes through the
+  centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its first
+  `signoff` run (section 9) failed on lockup-latch clock slew, seven
+  unbuffered scan and test ports, and hold from `scan_en` in the shift
+  mode; the ECO stage (`make simd-eco`) is written for the first two and
+  does not repair the shift-mode hold. Clock skew is 113.2 ps against the
+  project's bar of 62 ps.
+- The top's clock tree trials (budget views) gave register arrivals from
+  339 to 953 ps and were stopped (`runs/oban_cu_cts.rst`); the top needs
+  its own trunk and the partition's views before its tree, routing and
+  `signoff` can run.
+- Flat timing, the top's scan shift and the SLVT share at the top wait for
+  the routed top. RTL freeze has not been declared.
