@@ -24,7 +24,7 @@ simd-cts:          $(SIMD_BUILD)/cts.odb
 simd-global-route: $(SIMD_BUILD)/global_route.odb
 simd-route:        $(SIMD_BUILD)/final.odb
 simd-eco:          $(SIMD_BUILD)/eco.odb
-simd-gds:          $(SIMD_BUILD)/eco.gds
+simd-gds:          $(SIMD_BUILD)/final.gds
 simd-views:        $(SIMD_VIEWS)/oban_simd.lef $(foreach corner,ss tt ff,$(SIMD_VIEWS)/oban_simd_$(corner).lib)
 simd-route-image:  $(SIMD_BUILD)/route.png
 platform-macros:   $(PLATFORM_BUILD)/macros.txt
@@ -80,11 +80,11 @@ $(SIMD_BUILD)/route.inputs: simd-force $(SIMD_BUILD)/global_route.odb
 $(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/final.odb
 	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
-$(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/eco.def
-	$(call content_stamp,$(SIMD_BUILD)/eco.def $(SIMD_GDS_FILES))
+$(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/final.def
+	$(call content_stamp,$(SIMD_BUILD)/final.def $(SIMD_GDS_FILES))
 
-$(SIMD_VIEWS)/views.inputs: simd-force $(SIMD_BUILD)/eco.odb
-	$(call content_stamp,$(SIMD_BUILD)/eco.odb $(SIMD_BUILD)/eco.spef flow/oban_simd/views.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
+$(SIMD_VIEWS)/views.inputs: simd-force $(SIMD_BUILD)/final.odb
+	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/views.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
 # --------------------------------------------------------------------------
 # Stages
@@ -136,9 +136,10 @@ $(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/route.inputs $(SIMD_BUILD)/global_route.o
 
 $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_BUILD)/final.odb
 
-# The ECO on the routed database (flow/oban_simd/eco.tcl) gives the
-# database that is signed off and handed to the top: eco.odb, its DEF,
-# netlist and parasitics.
+# The ECO on the routed database (flow/oban_simd/eco.tcl) writes eco.odb,
+# its DEF, netlist and parasitics. Its first run stopped in detailed
+# routing (DRT-1231), so the GDS, the views and sign-off still read the
+# routed database (final.odb).
 $(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs $(SIMD_BUILD)/final.odb
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/eco.tcl,$(SIMD_BUILD)/eco.log)
 	@head -n 1 $(SIMD_BUILD)/reports/eco.rpt
@@ -161,9 +162,9 @@ $(SIMD_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(SIMD_LEF_FILES) --reference-dir $(SIMD_BUILD)
 
-$(SIMD_BUILD)/eco.gds: $(SIMD_BUILD)/gds.inputs $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt
+$(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/gds.inputs $(SIMD_BUILD)/final.def $(SIMD_BUILD)/klayout.lyt
 	$(call simd_run,env GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=oban_simd \
-	  -rd in_def=$(SIMD_BUILD)/eco.def -rd in_files="$(SIMD_GDS_FILES)" -rd seal_file= \
+	  -rd in_def=$(SIMD_BUILD)/final.def -rd in_files="$(SIMD_GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(SIMD_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(SIMD_BUILD)/gds.log)
 	@grep -E "ERROR|WARN" $(SIMD_BUILD)/gds.log | head -n 20 || true
@@ -173,22 +174,22 @@ $(SIMD_BUILD)/eco.gds: $(SIMD_BUILD)/gds.inputs $(SIMD_BUILD)/eco.def $(SIMD_BUI
 # --------------------------------------------------------------------------
 # One session a corner, since with several corners loaded every view gets
 # the slow clock-to-output.
-$(SIMD_VIEWS)/oban_simd.lef $(SIMD_VIEWS)/oban_simd_ss.lib &: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/eco.odb
+$(SIMD_VIEWS)/oban_simd.lef $(SIMD_VIEWS)/oban_simd_ss.lib &: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/final.odb
 	$(call simd_run,env VIEW_CORNER=ss openroad -no_init -exit flow/oban_simd/views.tcl,$(SIMD_VIEWS)/views_ss.log)
 
-$(SIMD_VIEWS)/oban_simd_tt.lib: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/eco.odb
+$(SIMD_VIEWS)/oban_simd_tt.lib: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/final.odb
 	$(call simd_run,env VIEW_CORNER=tt openroad -no_init -exit flow/oban_simd/views.tcl,$(SIMD_VIEWS)/views_tt.log)
 
-$(SIMD_VIEWS)/oban_simd_ff.lib: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/eco.odb
+$(SIMD_VIEWS)/oban_simd_ff.lib: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/final.odb
 	$(call simd_run,env VIEW_CORNER=ff openroad -no_init -exit flow/oban_simd/views.tcl,$(SIMD_VIEWS)/views_ff.log)
 
 # --------------------------------------------------------------------------
 # Picture and sign-off
 # --------------------------------------------------------------------------
-$(SIMD_BUILD)/route.png: $(SIMD_BUILD)/eco.gds flow/oban_simd/route_image.py
-	$(call simd_run,klayout -zz -r flow/oban_simd/route_image.py -rd gds=$(SIMD_BUILD)/eco.gds -rd png=$@,$(SIMD_BUILD)/route_image.log)
+$(SIMD_BUILD)/route.png: $(SIMD_BUILD)/final.gds flow/oban_simd/route_image.py
+	$(call simd_run,klayout -zz -r flow/oban_simd/route_image.py -rd gds=$(SIMD_BUILD)/final.gds -rd png=$@,$(SIMD_BUILD)/route_image.log)
 
-simd-signoff: $(SIMD_BUILD)/eco.odb $(SIMD_BUILD)/eco.gds
+simd-signoff: $(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.gds
 	signoff run signoff/oban_simd.toml -j 8 --out $(SIMD_SIGNOFF)
 
 simd-clean:

@@ -373,15 +373,46 @@ ECO, ended in 40 minutes (-j 8)::
 - ``record`` failed because ``runs/signoff.csv`` has no row yet; a run
   with ``--record`` writes it.
 
-``flow/oban_simd/eco.tcl`` is the ECO stage for these misses: a buffer at
-each unbuffered input, a clock buffer beside each lockup latch, slew
-repair against 300 ps, and hold repair with the scan controls free. It
-works on the routed database with its unchanged cells locked and routes
-again only the nets of new, resized or moved cells.
+10. First ECO
+-------------
 
-10. Not Reached
+``flow/oban_simd/eco.tcl`` is the ECO stage for these misses: a buffer at
+each input that drives anything but one buffer or delay cell, a clock buffer
+beside each lockup latch, slew repair against 300 ps, and functional hold
+repair where it fails. It works on the routed database with its unchanged
+cells locked and routes again only the nets of new, resized or moved
+cells. Two earlier starts were stopped: the first buffered every input
+whose single load was a hold delay cell (304 ports), the second also
+buffered the 30 unread ``cfg_wdata`` bits. The third, on 8 threads, gave::
+
+    eco: 7 port buffers, 33 lockup clock buffers
+    [INFO RSZ-0034] Found 25 slew violations.
+    [INFO RSZ-0038] Inserted 43 buffers in 25 nets.
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    eco: 89 new or changed cells, 73 nets to route again
+
+and its detailed route stopped 7 minutes in, at 50% of the first pass::
+
+    [ERROR DRT-1231] Pin u_collectors/gen_collector\[0\].u_collector/gen_source\[1\].gen_bank\[3\].data\[163\]_reg/SE does not have access point
+
+The pin is a scan-enable pin on the ``scan_en`` tree, whose port net the
+stage had cut behind a new buffer. No ``eco.odb`` was written, so the GDS,
+the views and sign-off still read the routed database of section 8.
+
+The shift-mode hold is not repaired by the stage: the functional SDC sets
+its port delays with reference pins, which OpenSTA cannot unset, so one
+session cannot change to the shift constraints; and with the scan controls
+free under the functional constraints, 9,206 endpoints fell inside a 23 ps
+hold margin.
+
+11. Not Reached
 ---------------
 
-The ECO's result, its GDS, the views written from it and the sign-off run
-on it are recorded in the README's status once they exist; nothing of
-them had ended when this section was written.
+The layout picture of the routed partition is ``runs/oban_simd_route.png``
+(``make simd-route-image``).
+
+The ECO's detailed route, its GDS and views, and a sign-off run of the
+ECO database were not reached. The views of section 8's database (SS, TT
+and FF, one session each) and its GDS were written, and were not yet
+read by the top.

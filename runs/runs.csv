@@ -59,3 +59,13 @@ cts,oban_simd,macros_on_tracks,35.3,0.0,7.9,,,9024.1,"33 lockup latches; SS and 
 global_route,oban_simd,macros_on_tracks,37.6,0.0,8.0,0,,9204.5,"no overflow after 4 extra passes (11 before the port-net step); repair and incremental route clean"
 route,oban_simd,route_on_tracks,,,,,,,"no DRT-0418 now; still DRT-0255 in 36 route boxes at three macro pin edges (x = 16.7, 43.3 and 163.3 um) on bank data nets, with DRT-0419 (track off a pin's centre); cause not yet found"
 clock_check,oban_simd,macros_on_tracks,,,,,,,"make check-clock-simd on cts.odb: skew 107.3 ps SS (insertion 294.7 to 402.0), 74.2 ps FF, against 62: FAIL"
+route,oban_simd,drt_pin_centre_trial,,,,,32208,,"macros of the previous GRT database moved 6 nm to put a track through every pin centre: 1112 planar access points, no DRT-0255; stopped after pass 0 (39 min, 6 threads)"
+place,oban_simd,pin_centre,40.4,0.0,6.0,,,8431.9,"flow from the floorplan with a track through every SRAM pin centre; utilization 52.7%"
+cts,oban_simd,pin_centre,37.3,0.0,8.0,,,9009.0,"34 balance buffers; check_clock skew 113.2 ps SS (297.2 to 410.4), 82.5 ps FF"
+global_route,oban_simd,pin_centre,37.8,0.0,8.0,0,,9184.5,"0 overflow"
+route,oban_simd,pin_centre,184.5,0.0,,,0,,"0 violations after 20 passes, 2 h 28 min on 8 threads; 651791 um of wire, 811670 vias; WNS from the flow's extraction; hold -1.7 ps at FF read back from the SPEF"
+signoff,oban_simd,pin_centre,35.4,,-49.6,,,9184.5,"first full signoff run, FAIL: structure (fixed in the configuration), electrical, clocks, slack (shift hold only), record; 23 passed incl. drc, lvs, routing, ir, power 104.68 mW"
+eco,oban_simd,eco_first,,,,,,,"7 port buffers, 33 lockup clock buffers, 43 slew buffers, 1 hold buffer; detailed route stopped with DRT-1231 on a scan-enable pin"
+place,oban_cu,r20,-221.0,-9473.3,6.5,,,,"R20 RTL; functional worst -205.3 ps (u_xbar/simd[0] to u_book/op_ready), before repair, budget view"
+cts,oban_cu,trial_builder,,,,,,,"macro tree of 45 sinks, register arrivals 339 to 953 ps at SS; stopped at hold repair (8105 endpoints)"
+cts,oban_cu,trial_balance,,,,,,,"branch balance asked for 1961 buffers to a partition at 1921.7 ps; stopped"

@@ -77,7 +77,7 @@ proc share {counts} {
 # Levels
 # --------------------------------------------------------------------------
 set_thread_count 4
-set simd_db [setting VT_SIMD_DB build/oban_simd/eco.odb]
+set simd_db [setting VT_SIMD_DB build/oban_simd/final.odb]
 set cu_db   [setting VT_CU_DB build/oban_cu/final.odb]
 set simd    [count_cells $simd_db]
 set cu      [count_cells $cu_db]

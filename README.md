@@ -65,7 +65,8 @@ from the platform is copied into the repository.
 | `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the three runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
-| `make simd-route simd-eco simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), the ECO on the routed database (`eco.odb`, which is signed off), its GDS and the views for the top |
+| `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), its GDS and the views for the top |
+| `make simd-eco` | The ECO on the routed database (`eco.odb`); its first run stopped in detailed routing (DRT-1231), and nothing reads its result yet |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`; the top's part fails until the top is routed |
 | `make signoff` | Both levels from their final databases through `signoff`, then the project's own checks; fails until the top is routed |
@@ -99,8 +100,9 @@ Open, each with its figure in `signoff/pending` or in the design review
   centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its first
   `signoff` run (section 9) failed on lockup-latch clock slew, seven
   unbuffered scan and test ports, and hold from `scan_en` in the shift
-  mode; the ECO stage (`make simd-eco`) is written for the first two and
-  does not repair the shift-mode hold. Clock skew is 113.2 ps against the
+  mode. The ECO stage written for the first two (`make simd-eco`) stopped
+  in its detailed route (DRT-1231, section 10), and does not repair the
+  shift-mode hold. Clock skew is 113.2 ps against the
   project's bar of 62 ps.
 - The top's clock tree trials (budget views) gave register arrivals from
   339 to 953 ps and were stopped (`runs/oban_cu_cts.rst`); the top needs
