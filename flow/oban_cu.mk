@@ -71,53 +71,59 @@ $(CU_BUILD)/synth.v: $(CU_BUILD)/synth.hash
 # --------------------------------------------------------------------------
 # Floorplan and power grid
 # --------------------------------------------------------------------------
-$(SIMD_EARLY_LEF): build/oban_simd/pdn.odb flow/oban_cu/abstract.tcl
+$(CU_BUILD)/simd_early/abstract.hash: cu-force build/oban_simd/pdn.odb
+	$(call cu_hash,build/oban_simd/pdn.odb flow/oban_cu/abstract.tcl $(CU_FLOW),)
+
+$(SIMD_EARLY_LEF): $(CU_BUILD)/simd_early/abstract.hash
 	@mkdir -p $(@D)
 	$(call cu_run,abstract,$(OPENROAD) -no_init -exit flow/oban_cu/abstract.tcl,$@)
 
-$(CU_BUILD)/simd_early/oban_simd_%.lib: $(SIMD_LEF) flow/oban_cu/budget.tcl flow/oban_cu/setup.tcl
+$(CU_BUILD)/simd_early/budget_%.hash: cu-force $(SIMD_LEF)
+	$(call cu_hash,$(SIMD_LEF) flow/oban_cu/budget.tcl $(CU_FLOW),$*)
+
+$(CU_BUILD)/simd_early/oban_simd_%.lib: $(CU_BUILD)/simd_early/budget_%.hash
 	@mkdir -p $(@D)
 	$(call cu_run,budget_$*,env BUDGET_CORNER=$* BUDGET_LIB=$@ tclsh flow/oban_cu/budget.tcl,$@)
 
 CU_FLOORPLAN_TCL := flow/oban_cu/floorplan.tcl flow/oban_cu/scan.tcl flow/oban_cu/pins.tcl \
                     flow/oban_cu/fences.tcl
 
-$(CU_BUILD)/floorplan.hash: cu-force
+$(CU_BUILD)/floorplan.hash: cu-force $(CU_BUILD)/synth.v $(SIMD_LEF)
 	$(call cu_hash,$(CU_FLOW) $(CU_FLOORPLAN_TCL) $(CU_SDC) $(CU_MACROS) $(SIMD_LEF) \
 	  $(CU_BUILD)/synth.v,$(SIMD_LEF))
 
-$(CU_BUILD)/floorplan.odb: $(CU_BUILD)/floorplan.hash $(CU_BUILD)/synth.v $(SIMD_LEF)
+$(CU_BUILD)/floorplan.odb: $(CU_BUILD)/floorplan.hash
 	$(call cu_run,floorplan,$(OPENROAD) -no_init -exit flow/oban_cu/floorplan.tcl,$@)
 
-$(CU_BUILD)/pdn.hash: cu-force
+$(CU_BUILD)/pdn.hash: cu-force $(CU_BUILD)/floorplan.odb
 	$(call cu_hash,$(CU_FLOW) flow/oban_cu/pdn.tcl flow/oban_cu/bumps.tcl scripts/bump_sources.tcl \
 	  signoff/oban_cu.power.toml $(CU_BUILD)/floorplan.odb,)
 
-$(CU_BUILD)/pdn.odb: $(CU_BUILD)/pdn.hash $(CU_BUILD)/floorplan.odb
+$(CU_BUILD)/pdn.odb: $(CU_BUILD)/pdn.hash
 	$(call cu_run,pdn,$(OPENROAD) -no_init -exit flow/oban_cu/pdn.tcl,$@)
 
 # --------------------------------------------------------------------------
 # Placement, clock tree, routing
 # --------------------------------------------------------------------------
-$(CU_BUILD)/place.hash: cu-force $(SIMD_LIBS)
+$(CU_BUILD)/place.hash: cu-force $(SIMD_LIBS) $(CU_BUILD)/pdn.odb
 	$(call cu_hash,$(CU_FLOW) flow/oban_cu/place.tcl flow/oban_cu/scan.tcl flow/oban_cu/pins.tcl \
 	  flow/oban_cu/fences.tcl $(CU_SDC) $(SIMD_LIBS) $(CU_BUILD)/pdn.odb,$(SIMD_LIBS))
 
-$(CU_BUILD)/placed.odb: $(CU_BUILD)/place.hash $(CU_BUILD)/pdn.odb
+$(CU_BUILD)/placed.odb: $(CU_BUILD)/place.hash
 	$(call cu_run,place,$(OPENROAD) -no_init -exit flow/oban_cu/place.tcl,$@)
 
-$(CU_BUILD)/cts.hash: cu-force
+$(CU_BUILD)/cts.hash: cu-force $(CU_BUILD)/placed.odb
 	$(call cu_hash,$(CU_FLOW) flow/oban_cu/cts.tcl flow/oban_cu/fences.tcl $(CU_SDC) \
 	  $(CU_BUILD)/placed.odb,)
 
-$(CU_BUILD)/cts.odb: $(CU_BUILD)/cts.hash $(CU_BUILD)/placed.odb
+$(CU_BUILD)/cts.odb: $(CU_BUILD)/cts.hash
 	$(call cu_run,cts,$(OPENROAD) -no_init -exit flow/oban_cu/cts.tcl,$@)
 
-$(CU_BUILD)/route.hash: cu-force
+$(CU_BUILD)/route.hash: cu-force $(CU_BUILD)/cts.odb
 	$(call cu_hash,$(CU_FLOW) flow/oban_cu/route.tcl flow/oban_cu/fences.tcl $(CU_SDC) \
 	  $(CU_BUILD)/cts.odb,)
 
-$(CU_BUILD)/final.odb: $(CU_BUILD)/route.hash $(CU_BUILD)/cts.odb
+$(CU_BUILD)/final.odb: $(CU_BUILD)/route.hash
 	$(call cu_run,route,$(OPENROAD) -no_init -exit flow/oban_cu/route.tcl,$@)
 
 # Layout picture of the floorplan, by KLayout from the database's shapes

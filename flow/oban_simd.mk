@@ -34,7 +34,10 @@ platform-macros:   $(PLATFORM_BUILD)/macros.txt
 # --------------------------------------------------------------------------
 # A stage's .inputs file holds the hash of its input files' contents and is
 # rewritten only when that hash changes, so a stage runs again only when
-# an input really changed, not when a file was merely touched.
+# an input really changed, not when a file was merely touched. The stamp
+# rule names the upstream outputs, so that make builds them first; the
+# stage rule names only its stamp, so an upstream file rewritten with the
+# same content reruns nothing.
 define content_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
@@ -80,8 +83,8 @@ $(SIMD_BUILD)/route.inputs: simd-force $(SIMD_BUILD)/global_route.odb
 $(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/final.odb
 	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
-$(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/final.def
-	$(call content_stamp,$(SIMD_BUILD)/final.def $(SIMD_GDS_FILES))
+$(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/final.def $(SIMD_BUILD)/klayout.lyt
+	$(call content_stamp,$(SIMD_BUILD)/final.def $(SIMD_BUILD)/klayout.lyt $(SIMD_GDS_FILES))
 
 $(SIMD_VIEWS)/views.inputs: simd-force $(SIMD_BUILD)/final.odb
 	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/views.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
@@ -95,25 +98,25 @@ simd_run = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 
 $(PLATFORM_BUILD)/macros.txt: $(PLATFORM_BUILD)/platform.inputs
 	tclsh scripts/macro_list.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_BUILD)
 
-$(SIMD_BUILD)/synth.v: $(SIMD_BUILD)/synth.inputs $(PLATFORM_BUILD)/macros.txt
+$(SIMD_BUILD)/synth.v: $(SIMD_BUILD)/synth.inputs
 	@test -f $(SIMD_RTL_LIST) || { echo "$(SIMD_RTL_LIST) is missing"; exit 1; }
 	$(call simd_run,yosys -c flow/oban_simd/synth.tcl,$(SIMD_BUILD)/synth.log)
 	@cat $(SIMD_BUILD)/synth_cells.rpt
 
-$(SIMD_BUILD)/pdn.odb: $(SIMD_BUILD)/floorplan.inputs $(SIMD_BUILD)/synth.v
+$(SIMD_BUILD)/pdn.odb: $(SIMD_BUILD)/floorplan.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/floorplan.tcl,$(SIMD_BUILD)/floorplan.log)
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/pdn.tcl,$(SIMD_BUILD)/pdn.log)
 	@cat $(SIMD_BUILD)/reports/floorplan_size.rpt
 
-$(SIMD_BUILD)/global_place.odb: $(SIMD_BUILD)/place.inputs $(SIMD_BUILD)/pdn.odb
+$(SIMD_BUILD)/global_place.odb: $(SIMD_BUILD)/place.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/place.tcl,$(SIMD_BUILD)/place.log)
 	@head -n 1 $(SIMD_BUILD)/reports/global_place.rpt
 
-$(SIMD_BUILD)/scan.odb: $(SIMD_BUILD)/scan.inputs $(SIMD_BUILD)/global_place.odb
+$(SIMD_BUILD)/scan.odb: $(SIMD_BUILD)/scan.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/scan.tcl,$(SIMD_BUILD)/scan.log)
 	@tail -n 1 $(SIMD_BUILD)/reports/scan_chains.rpt
 
-$(SIMD_BUILD)/place.odb: $(SIMD_BUILD)/resize.inputs $(SIMD_BUILD)/scan.odb
+$(SIMD_BUILD)/place.odb: $(SIMD_BUILD)/resize.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/resize.tcl,$(SIMD_BUILD)/resize.log)
 	@head -n 1 $(SIMD_BUILD)/reports/repair.rpt
 	@head -n 1 $(SIMD_BUILD)/reports/place.rpt
@@ -122,15 +125,15 @@ $(SIMD_BUILD)/place.png: $(SIMD_BUILD)/place.odb flow/oban_simd/image.tcl flow/l
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/image.tcl,$(SIMD_BUILD)/image.log)
 	$(call simd_run,klayout -zz -r flow/lib/box_image.py -rd boxes=$(SIMD_BUILD)/place_boxes.txt -rd png=$@,$(SIMD_BUILD)/image.log)
 
-$(SIMD_BUILD)/cts.odb: $(SIMD_BUILD)/cts.inputs $(SIMD_BUILD)/place.odb
+$(SIMD_BUILD)/cts.odb: $(SIMD_BUILD)/cts.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/cts.tcl,$(SIMD_BUILD)/cts.log)
 	@head -n 1 $(SIMD_BUILD)/reports/cts.rpt
 
-$(SIMD_BUILD)/global_route.odb: $(SIMD_BUILD)/global_route.inputs $(SIMD_BUILD)/cts.odb
+$(SIMD_BUILD)/global_route.odb: $(SIMD_BUILD)/global_route.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/grt.tcl,$(SIMD_BUILD)/global_route.log)
 	@head -n 1 $(SIMD_BUILD)/reports/global_route.rpt
 
-$(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/route.inputs $(SIMD_BUILD)/global_route.odb
+$(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/route.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/route.tcl,$(SIMD_BUILD)/route.log)
 	@head -n 1 $(SIMD_BUILD)/reports/final.rpt
 
@@ -140,7 +143,7 @@ $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_B
 # its DEF, netlist and parasitics. Its first run stopped in detailed
 # routing (DRT-1231), so the GDS, the views and sign-off still read the
 # routed database (final.odb).
-$(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs $(SIMD_BUILD)/final.odb
+$(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
 	$(call simd_run,openroad -no_init -exit flow/oban_simd/eco.tcl,$(SIMD_BUILD)/eco.log)
 	@head -n 1 $(SIMD_BUILD)/reports/eco.rpt
 
@@ -162,7 +165,7 @@ $(SIMD_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(SIMD_LEF_FILES) --reference-dir $(SIMD_BUILD)
 
-$(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/gds.inputs $(SIMD_BUILD)/final.def $(SIMD_BUILD)/klayout.lyt
+$(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/gds.inputs
 	$(call simd_run,env GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=oban_simd \
 	  -rd in_def=$(SIMD_BUILD)/final.def -rd in_files="$(SIMD_GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(SIMD_BUILD)/klayout.lyt -rd layer_map= \
@@ -174,13 +177,13 @@ $(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/gds.inputs $(SIMD_BUILD)/final.def $(SIMD
 # --------------------------------------------------------------------------
 # One session a corner, since with several corners loaded every view gets
 # the slow clock-to-output.
-$(SIMD_VIEWS)/oban_simd.lef $(SIMD_VIEWS)/oban_simd_ss.lib &: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/final.odb
+$(SIMD_VIEWS)/oban_simd.lef $(SIMD_VIEWS)/oban_simd_ss.lib &: $(SIMD_VIEWS)/views.inputs
 	$(call simd_run,env VIEW_CORNER=ss openroad -no_init -exit flow/oban_simd/views.tcl,$(SIMD_VIEWS)/views_ss.log)
 
-$(SIMD_VIEWS)/oban_simd_tt.lib: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/final.odb
+$(SIMD_VIEWS)/oban_simd_tt.lib: $(SIMD_VIEWS)/views.inputs
 	$(call simd_run,env VIEW_CORNER=tt openroad -no_init -exit flow/oban_simd/views.tcl,$(SIMD_VIEWS)/views_tt.log)
 
-$(SIMD_VIEWS)/oban_simd_ff.lib: $(SIMD_VIEWS)/views.inputs $(SIMD_BUILD)/final.odb
+$(SIMD_VIEWS)/oban_simd_ff.lib: $(SIMD_VIEWS)/views.inputs
 	$(call simd_run,env VIEW_CORNER=ff openroad -no_init -exit flow/oban_simd/views.tcl,$(SIMD_VIEWS)/views_ff.log)
 
 # --------------------------------------------------------------------------
