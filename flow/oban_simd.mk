@@ -140,11 +140,22 @@ $(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/route.inputs
 $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_BUILD)/final.odb
 
 # The ECO on the routed database (flow/oban_simd/eco.tcl) writes eco.odb,
-# its DEF, netlist and parasitics. Its first run stopped in detailed
-# routing (DRT-1231), so the GDS, the views and sign-off still read the
-# routed database (final.odb).
+# its DEF, netlist and parasitics. A run that finds a pin with no access
+# point in detailed routing lists its net and exits with status 3; the
+# stage is then run again, at most four times in all.
+SIMD_ECO_RUNS ?= 4
+
 $(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
-	$(call simd_run,openroad -no_init -exit flow/oban_simd/eco.tcl,$(SIMD_BUILD)/eco.log)
+	@rm -f $(SIMD_BUILD)/eco_nets.txt $(SIMD_BUILD)/eco_run*.log
+	@run=1; while :; do \
+	  echo "eco run $$run -> $(SIMD_BUILD)/eco_run$$run.log"; \
+	  openroad -no_init -exit flow/oban_simd/eco.tcl > $(SIMD_BUILD)/eco_run$$run.log 2>&1; status=$$?; \
+	  cp $(SIMD_BUILD)/eco_run$$run.log $(SIMD_BUILD)/eco.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$run -ge $(SIMD_ECO_RUNS) ]; then \
+	    tail -n 40 $(SIMD_BUILD)/eco.log; echo "failed: see $(SIMD_BUILD)/eco.log"; exit 1; fi; \
+	  run=$$((run + 1)); \
+	done
 	@head -n 1 $(SIMD_BUILD)/reports/eco.rpt
 
 $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/eco.v $(SIMD_BUILD)/eco.spef: $(SIMD_BUILD)/eco.odb

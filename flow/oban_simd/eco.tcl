@@ -2,18 +2,23 @@
 # eco.tcl  oban_simd ECO on the routed database
 # ==========================================================================
 # The first sign-off run of the routed partition (runs/oban_simd_route.rst,
-# section 8) left three kinds of miss, which this stage mends on the routed
+# section 9) left these misses, which this stage mends on the routed
 # database:
 # - ports that meet logic with no buffer: the scan inputs and scan_en,
 #   which the placement's port buffering skipped under case analysis;
-# - clock slew at the lockup latches, which stand at a chain's crossing,
-#   far from the leaf cluster that clocks them, and at a few data pins;
-# - hold at two SRAM write-data pins in the functional mode (-1.7 ps at
-#   FF with the flow's parasitics).
-# Hold in the shift mode (scan_en to 5 scan-enable pins) is not repaired
-# here; see the note at the repair.
+# - clock slew at the lockup latches, which stood beside the flop after a
+#   chain's crossing, far from the leaf nets of the branch that clocks
+#   them, and at the sinks of a few crowded leaf nets;
+# - slew over the limit on a few data pins;
+# - hold in the shift mode from scan_en to scan-enable pins that the port
+#   drives almost directly.
 # Cells that the stage does not change keep their place, and only the nets
 # of new, resized or moved cells are routed again.
+#
+# Detailed routing can stop on a pin with no access point (DRT-1231), on a
+# net that the stage did not change. The stage then adds that pin's net to
+# $build/eco_nets.txt and exits with status 3; the make rule runs it again,
+# and each run routes the listed nets again with the changed ones.
 
 source flow/oban_simd/setup.tcl
 source flow/lib/stage.tcl
@@ -35,13 +40,39 @@ set_max_transition 300 [current_design]
 
 set eco_buffer  BUFx4_ASAP7_75t_R
 set clock_buffer BUFx4_ASAP7_75t_L
-set masters_before [dict create]
+# Each cell's master and place before the stage, to find what it changed
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 remove_fillers
 global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Nets listed by an earlier run
+# --------------------------------------------------------------------------
+# Nets whose pins had no access point in an earlier run's detailed route.
+# Each is taken off and put back on one of its pins, so that the global
+# router routes it again, and its wires are destroyed below.
+set eco_nets_file $build/eco_nets.txt
+set listed_nets {}
+if {[file exists $eco_nets_file]} {
+  set handle [open $eco_nets_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: listed net $name is not in the design"
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend listed_nets $net
+  }
+  close $handle
+  puts "eco: [llength $listed_nets] nets listed by an earlier run"
+}
 
 # --------------------------------------------------------------------------
 # Port buffers
@@ -84,27 +115,101 @@ foreach bterm [$block getBTerms] {
 }
 
 # --------------------------------------------------------------------------
-# Lockup latch clocks
+# Lockup latches
 # --------------------------------------------------------------------------
-# Each lockup latch gets a clock buffer of its own beside it, driven from
-# its leaf net. The buffer adds about 20 ps to the latch's clock, which
-# only widens its hold margin to the next branch.
-set lockup_buffers 0
+# A lockup latch is clocked by the branch of the flop that launches into
+# it, but scan stitching put it beside the next flop, on the other branch,
+# so the tree reached it over a long wire (up to 361 ps of slew). Each latch
+# moves beside its launching flop and takes that flop's own leaf net; the
+# long wire is now on its data output, which a buffer beside the latch
+# drives to the next flop's scan input.
+set moved_lockups 0
 foreach inst [$block getInsts] {
   if {![string match lockup_* [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  set leaf [$iterm getNet]
-  lassign [$inst getLocation] x y
-  set buffer [new_buffer $clock_buffer eco_lockup_clock_$lockup_buffers $x $y]
-  set net [odb::dbNet_create $block eco_lockup_clk_$lockup_buffers]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  incr lockup_buffers
+  # The launching flop, behind any buffers on the way
+  set net [[$inst findITerm D] getNet]
+  set launch ""
+  for {set depth 0} {$depth < 8 && $launch eq ""} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[$driver findITerm CLK] ne "NULL"} {
+      set launch $driver
+    } elseif {[$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$launch eq ""} {
+    error "eco: [$inst getName] has no launching flop on its D input"
+  }
+  lassign [$launch getLocation] x y
+  $inst setLocation $x $y
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$launch findITerm CLK] getNet]
+  set output [$inst findITerm Q]
+  set far_net [$output getNet]
+  set buffer [new_buffer $eco_buffer eco_lockup_buffer_$moved_lockups $x $y]
+  set near_net [odb::dbNet_create $block eco_lockup_q_$moved_lockups]
+  $output disconnect
+  $output connect $near_net
+  [$buffer findITerm A] connect $near_net
+  [$buffer findITerm Y] connect $far_net
+  incr moved_lockups
 }
-puts "eco: $port_buffers port buffers, $lockup_buffers lockup clock buffers"
+puts "eco: $port_buffers port buffers, $moved_lockups lockup latches moved to their launching flops"
+
+# --------------------------------------------------------------------------
+# Crowded leaf nets
+# --------------------------------------------------------------------------
+# Sign-off allows 60 ps of clock slew at the sinks at TT. A leaf buffer
+# whose sinks see more than $leaf_slew_limit ps at SS (the slow corner's
+# slew is above the typical one's) is sized up, one step at a time, until
+# its sinks are under that or it has the largest size.
+set leaf_slew_limit 70.0
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set crowded [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $leaf_slew_limit} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {![dict exists $crowded $name] || [lindex [dict get $crowded $name] 1] < $slew} {
+    dict set crowded $name [list $cell $slew]
+  }
+}
+set resized_leaves 0
+dict for {name entry} $crowded {
+  lassign $entry cell slew
+  set sinks [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]] -filter "direction==input"]
+  set master [get_property $cell ref_name]
+  set first $master
+  set worst $slew
+  while {$worst > $leaf_slew_limit} {
+    set size [lsearch -exact $clock_sizes $master]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} break
+    set master [lindex $clock_sizes [expr {$size + 1}]]
+    replace_cell $cell $master
+    set worst 0.0
+    foreach sink $sinks {
+      set worst [expr {max($worst, [get_property $sink slew_max])}]
+    }
+  }
+  puts [format "eco: %s %.1f ps, %s to %s, %.1f ps" $name $slew $first $master $worst]
+  if {$master ne $first} {
+    incr resized_leaves
+  }
+}
+puts "eco: $resized_leaves leaf buffers sized up"
 
 # --------------------------------------------------------------------------
 # Electrical and timing repair
@@ -121,6 +226,16 @@ if {[llength $delay_cells]} {
   unset_dont_use $delay_cells
 }
 repair_timing -hold -hold_margin 0 -setup_margin $setup_margin
+
+# Shift-mode hold. The functional and shift SDCs give scan_en the same
+# minimum input delay from the mean clock arrival, the same hold
+# uncertainty and the same derates, and scan_en reaches nothing but
+# scan-enable pins, so with scan_en's case analysis taken off, the
+# functional session times exactly the shift mode's scan_en paths
+# (scan_in to SI is timed in both). Sign-off's shift mode checks the result.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0 -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
 if {[llength $delay_cells]} {
   set_dont_use $delay_cells
 }
@@ -134,8 +249,8 @@ repair_timing -setup -setup_margin $setup_margin
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] &&
-      [dict get $masters_before $name] eq [[$inst getMaster] getName] &&
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -166,13 +281,20 @@ foreach inst $changed {
     }
   }
 }
+foreach net $listed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
 puts "eco: [llength $changed] new or changed cells, $rerouted nets to route again"
 global_route -end_incremental
 
 # --------------------------------------------------------------------------
-# Route and fill
+# Fill and route
 # --------------------------------------------------------------------------
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# Fill goes in ahead of the router, as in the routing stage.
 set fill_masters {}
 foreach cell $fill_cells {
   foreach vt {L R SL} {
@@ -182,6 +304,21 @@ foreach cell $fill_cells {
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
+
+if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    puts "eco: detailed route failed: $message"
+    exit 1
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  set handle [open $eco_nets_file a]
+  puts $handle [$net getName]
+  close $handle
+  puts "eco: $pin_name has no access point; net [$net getName] listed for the next run"
+  exit 3
+}
 
 # extract_parasitics drops the router's patches, so the database and the
 # DEF are written first.
