@@ -140,20 +140,24 @@ $(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/route.inputs
 $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_BUILD)/final.odb
 
 # The ECO on the routed database (flow/oban_simd/eco.tcl) writes eco.odb,
-# its DEF, netlist and parasitics. A run that finds a pin with no access
-# point in detailed routing lists its net and exits with status 3; the
-# stage is then run again, at most four times in all.
+# its DEF, netlist and parasitics. A run whose detailed route stops on a
+# pin with no access point (DRT-1231) is run again with the pin listed in
+# eco_pins.txt, at most four times in all; a pin listed twice fails.
 SIMD_ECO_RUNS ?= 4
 
 $(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
-	@rm -f $(SIMD_BUILD)/eco_nets.txt $(SIMD_BUILD)/eco_run*.log
+	@rm -f $(SIMD_BUILD)/eco_pins.txt $(SIMD_BUILD)/eco_run*.log
 	@run=1; while :; do \
 	  echo "eco run $$run -> $(SIMD_BUILD)/eco_run$$run.log"; \
 	  openroad -no_init -exit flow/oban_simd/eco.tcl > $(SIMD_BUILD)/eco_run$$run.log 2>&1; status=$$?; \
 	  cp $(SIMD_BUILD)/eco_run$$run.log $(SIMD_BUILD)/eco.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$run -ge $(SIMD_ECO_RUNS) ]; then \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(SIMD_BUILD)/eco.log | head -n 1); \
+	  if [ -z "$$pin" ] || [ $$run -ge $(SIMD_ECO_RUNS) ] || \
+	     grep -qxF "$$pin" $(SIMD_BUILD)/eco_pins.txt 2>/dev/null; then \
 	    tail -n 40 $(SIMD_BUILD)/eco.log; echo "failed: see $(SIMD_BUILD)/eco.log"; exit 1; fi; \
+	  echo "$$pin" >> $(SIMD_BUILD)/eco_pins.txt; \
+	  echo "eco: $$pin has no access point; listed for the next run"; \
 	  run=$$((run + 1)); \
 	done
 	@head -n 1 $(SIMD_BUILD)/reports/eco.rpt

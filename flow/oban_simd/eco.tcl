@@ -15,10 +15,10 @@
 # Cells that the stage does not change keep their place, and only the nets
 # of new, resized or moved cells are routed again.
 #
-# Detailed routing can stop on a pin with no access point (DRT-1231), on a
-# net that the stage did not change. The stage then adds that pin's net to
-# $build/eco_nets.txt and exits with status 3; the make rule runs it again,
-# and each run routes the listed nets again with the changed ones.
+# Detailed routing can stop on a pin with no access point (DRT-1231). The
+# make rule then adds the pin to $build/eco_pins.txt and runs the stage
+# again, which routes every net of the listed pins' cells again with the
+# changed ones.
 
 source flow/oban_simd/setup.tcl
 source flow/lib/stage.tcl
@@ -50,28 +50,33 @@ remove_fillers
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
-# Nets listed by an earlier run
+# Pins listed by an earlier run
 # --------------------------------------------------------------------------
-# Nets whose pins had no access point in an earlier run's detailed route.
-# Each is taken off and put back on one of its pins, so that the global
-# router routes it again, and its wires are destroyed below.
-set eco_nets_file $build/eco_nets.txt
+# Pins that had no access point in an earlier run's detailed route. Every
+# net of their cells is taken off and put back on one of its pins, so that
+# the global router routes it again, and its wires are destroyed below.
+set eco_pins_file $build/eco_pins.txt
 set listed_nets {}
-if {[file exists $eco_nets_file]} {
-  set handle [open $eco_nets_file]
-  foreach name [split [string trim [read $handle]] \n] {
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: listed net $name is not in the design"
+if {[file exists $eco_pins_file]} {
+  set handle [open $eco_pins_file]
+  foreach pin_name [split [string trim [read $handle]] \n] {
+    if {$pin_name eq ""} continue
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: listed pin $pin_name is not in the design"
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    lappend listed_nets $net
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || $net in $listed_nets} continue
+      set first [lindex [$net getITerms] 0]
+      $first disconnect
+      $first connect $net
+      lappend listed_nets $net
+    }
   }
   close $handle
-  puts "eco: [llength $listed_nets] nets listed by an earlier run"
+  puts "eco: [llength $listed_nets] nets of listed pins' cells"
 }
 
 # --------------------------------------------------------------------------
@@ -305,20 +310,8 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    puts "eco: detailed route failed: $message"
-    exit 1
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  set handle [open $eco_nets_file a]
-  puts $handle [$net getName]
-  close $handle
-  puts "eco: $pin_name has no access point; net [$net getName] listed for the next run"
-  exit 3
-}
+save_stage $build eco_placed
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
 # extract_parasitics drops the router's patches, so the database and the
 # DEF are written first.
