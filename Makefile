@@ -72,7 +72,7 @@ views: views-simd views-cu
 
 views-simd: simd-views simd-gds
 	mkdir -p $(VIEWS_DIR)/oban_simd
-	cp build/oban_simd/final.gds build/oban_simd/final.v build/oban_simd/final.spef \
+	cp build/oban_simd/eco.gds build/oban_simd/eco.v build/oban_simd/eco.spef \
 	  build/oban_simd/views/oban_simd.lef build/oban_simd/views/oban_simd_ss.lib \
 	  build/oban_simd/views/oban_simd_tt.lib build/oban_simd/views/oban_simd_ff.lib \
 	  constraints/oban_simd/func.sdc constraints/oban_simd/shift.sdc $(VIEWS_DIR)/oban_simd/
@@ -95,6 +95,6 @@ signoff-cu: views-simd build/oban_cu/final.odb build/oban_cu/final.gds
 	$(SIGNOFF) run signoff/oban_cu.toml -j 8 --out build/signoff/oban_cu_full
 
 signoff-checks: signoff-simd signoff-cu
-	$(MAKE) check-scan SCAN_SIMD_DB=build/oban_simd/final.odb SCAN_CU_DB=build/oban_cu/final.odb
+	$(MAKE) check-scan SCAN_SIMD_DB=build/oban_simd/eco.odb SCAN_CU_DB=build/oban_cu/final.odb
 	$(MAKE) check-vt check-clock flat-timing check-rebank check-xprop
-	$(MAKE) check-floorplan SIMD_CHECK_DB=build/oban_simd/final.odb CU_CHECK_DB=build/oban_cu/final.odb
+	$(MAKE) check-floorplan SIMD_CHECK_DB=build/oban_simd/eco.odb CU_CHECK_DB=build/oban_cu/final.odb

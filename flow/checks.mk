@@ -8,7 +8,7 @@ STA             ?= sta
 
 SCAN_SIMD_DB    ?= build/oban_simd/scan.odb
 SCAN_CU_DB      ?= build/oban_cu/placed.odb
-VT_SIMD_DB      ?= build/oban_simd/final.odb
+VT_SIMD_DB      ?= build/oban_simd/eco.odb
 VT_CU_DB        ?= build/oban_cu/final.odb
 CLOCK_SIMD_DB   ?= build/oban_simd/cts.odb
 CLOCK_CU_DB     ?= build/oban_cu/cts.odb

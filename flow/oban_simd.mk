@@ -24,7 +24,7 @@ simd-cts:          $(SIMD_BUILD)/cts.odb
 simd-global-route: $(SIMD_BUILD)/global_route.odb
 simd-route:        $(SIMD_BUILD)/final.odb
 simd-eco:          $(SIMD_BUILD)/eco.odb
-simd-gds:          $(SIMD_BUILD)/final.gds
+simd-gds:          $(SIMD_BUILD)/eco.gds
 simd-views:        $(SIMD_VIEWS)/oban_simd.lef $(foreach corner,ss tt ff,$(SIMD_VIEWS)/oban_simd_$(corner).lib)
 simd-route-image:  $(SIMD_BUILD)/route.png
 platform-macros:   $(PLATFORM_BUILD)/macros.txt
@@ -83,11 +83,11 @@ $(SIMD_BUILD)/route.inputs: simd-force $(SIMD_BUILD)/global_route.odb
 $(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/final.odb
 	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
-$(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/final.def $(SIMD_BUILD)/klayout.lyt
-	$(call content_stamp,$(SIMD_BUILD)/final.def $(SIMD_BUILD)/klayout.lyt $(SIMD_GDS_FILES))
+$(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt
+	$(call content_stamp,$(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt $(SIMD_GDS_FILES))
 
-$(SIMD_VIEWS)/views.inputs: simd-force $(SIMD_BUILD)/final.odb
-	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/views.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
+$(SIMD_VIEWS)/views.inputs: simd-force $(SIMD_BUILD)/eco.odb
+	$(call content_stamp,$(SIMD_BUILD)/eco.odb $(SIMD_BUILD)/eco.spef flow/oban_simd/views.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
 # --------------------------------------------------------------------------
 # Stages
@@ -180,9 +180,9 @@ $(SIMD_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(SIMD_LEF_FILES) --reference-dir $(SIMD_BUILD)
 
-$(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/gds.inputs
+$(SIMD_BUILD)/eco.gds: $(SIMD_BUILD)/gds.inputs
 	$(call simd_run,env GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=oban_simd \
-	  -rd in_def=$(SIMD_BUILD)/final.def -rd in_files="$(SIMD_GDS_FILES)" -rd seal_file= \
+	  -rd in_def=$(SIMD_BUILD)/eco.def -rd in_files="$(SIMD_GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(SIMD_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(SIMD_BUILD)/gds.log)
 	@grep -E "ERROR|WARN" $(SIMD_BUILD)/gds.log | head -n 20 || true
@@ -204,10 +204,10 @@ $(SIMD_VIEWS)/oban_simd_ff.lib: $(SIMD_VIEWS)/views.inputs
 # --------------------------------------------------------------------------
 # Picture and sign-off
 # --------------------------------------------------------------------------
-$(SIMD_BUILD)/route.png: $(SIMD_BUILD)/final.gds flow/oban_simd/route_image.py
-	$(call simd_run,klayout -zz -r flow/oban_simd/route_image.py -rd gds=$(SIMD_BUILD)/final.gds -rd png=$@,$(SIMD_BUILD)/route_image.log)
+$(SIMD_BUILD)/route.png: $(SIMD_BUILD)/eco.gds flow/oban_simd/route_image.py
+	$(call simd_run,klayout -zz -r flow/oban_simd/route_image.py -rd gds=$(SIMD_BUILD)/eco.gds -rd png=$@,$(SIMD_BUILD)/route_image.log)
 
-simd-signoff: $(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.gds
+simd-signoff: $(SIMD_BUILD)/eco.odb $(SIMD_BUILD)/eco.gds
 	signoff run signoff/oban_simd.toml -j 8 --out $(SIMD_SIGNOFF)
 
 simd-clean:

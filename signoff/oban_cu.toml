@@ -57,7 +57,7 @@ model = ["macros/fakeram_256x64.v"]
 [[macro]]
 name = "oban_simd"
 lef  = "build/oban_simd/views/oban_simd.lef"
-gds  = "build/oban_simd/final.gds"
+gds  = "build/oban_simd/eco.gds"
 lib  = { slow = "build/oban_simd/views/oban_simd_ss.lib", typical = "build/oban_simd/views/oban_simd_tt.lib", fast = "build/oban_simd/views/oban_simd_ff.lib" }
 
 # --------------------------------------------------------------------------

@@ -7,8 +7,8 @@ design  = "designs/oban_simd.json"
 
 [files]
 synth = "build/oban_simd/synth.v"
-odb   = "build/oban_simd/final.odb"
-gds   = "build/oban_simd/final.gds"
+odb   = "build/oban_simd/eco.odb"
+gds   = "build/oban_simd/eco.gds"
 
 # --------------------------------------------------------------------------
 # Modes

@@ -13,7 +13,7 @@ file mkdir $views
 # --------------------------------------------------------------------------
 # Design at one corner
 # --------------------------------------------------------------------------
-read_db $build/final.odb
+read_db $build/eco.odb
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 foreach lib [cell_libs $corner] {
@@ -39,7 +39,7 @@ close $view_handle
 
 set ::clock_tree_built 1
 read_constraints $sdc
-read_spef $build/final.spef
+read_spef $build/eco.spef
 
 # --------------------------------------------------------------------------
 # Views
