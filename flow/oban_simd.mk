@@ -80,8 +80,11 @@ $(SIMD_BUILD)/global_route.inputs: simd-force $(SIMD_BUILD)/cts.odb
 $(SIMD_BUILD)/route.inputs: simd-force $(SIMD_BUILD)/global_route.odb
 	$(call content_stamp,$(SIMD_BUILD)/global_route.odb flow/oban_simd/route.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
-$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/final.odb
+$(SIMD_BUILD)/eco_1.inputs: simd-force $(SIMD_BUILD)/final.odb
 	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
+
+$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/eco_1.odb
+	$(call content_stamp,$(SIMD_BUILD)/eco_1.odb $(SIMD_BUILD)/eco_1.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
 $(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt
 	$(call content_stamp,$(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt $(SIMD_GDS_FILES))
@@ -139,28 +142,40 @@ $(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/route.inputs
 
 $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_BUILD)/final.odb
 
-# The ECO on the routed database (flow/oban_simd/eco.tcl) writes eco.odb,
-# its DEF, netlist and parasitics. A run whose detailed route stops on a
-# pin with no access point (DRT-1231) is run again with the pin listed in
-# eco_pins.txt, at most four times in all; a pin listed twice fails.
+# The ECO on the routed database (flow/oban_simd/eco.tcl) runs in two
+# rounds: final.odb to eco_1.odb, then eco_1.odb to eco.odb, the hand-off,
+# each with its DEF, netlist and parasitics. A round whose detailed route
+# stops on a pin with no access point (DRT-1231) is run again with the pin
+# listed, at most four times in all; a pin listed twice fails.
 SIMD_ECO_RUNS ?= 4
 
-$(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
-	@rm -f $(SIMD_BUILD)/eco_pins.txt $(SIMD_BUILD)/eco_run*.log
+# Arguments: the database read, the database written
+define simd_eco_round
+	@rm -f $(SIMD_BUILD)/$(2)_pins.txt $(SIMD_BUILD)/$(2)_run*.log
 	@run=1; while :; do \
-	  echo "eco run $$run -> $(SIMD_BUILD)/eco_run$$run.log"; \
-	  openroad -no_init -exit flow/oban_simd/eco.tcl > $(SIMD_BUILD)/eco_run$$run.log 2>&1; status=$$?; \
-	  cp $(SIMD_BUILD)/eco_run$$run.log $(SIMD_BUILD)/eco.log; \
+	  echo "$(2) run $$run -> $(SIMD_BUILD)/$(2)_run$$run.log"; \
+	  ECO_FROM=$(1) ECO_TO=$(2) openroad -no_init -exit flow/oban_simd/eco.tcl \
+	    > $(SIMD_BUILD)/$(2)_run$$run.log 2>&1; status=$$?; \
+	  cp $(SIMD_BUILD)/$(2)_run$$run.log $(SIMD_BUILD)/$(2).log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(SIMD_BUILD)/eco.log | head -n 1); \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(SIMD_BUILD)/$(2).log | head -n 1); \
 	  if [ -z "$$pin" ] || [ $$run -ge $(SIMD_ECO_RUNS) ] || \
-	     grep -qxF "$$pin" $(SIMD_BUILD)/eco_pins.txt 2>/dev/null; then \
-	    tail -n 40 $(SIMD_BUILD)/eco.log; echo "failed: see $(SIMD_BUILD)/eco.log"; exit 1; fi; \
-	  echo "$$pin" >> $(SIMD_BUILD)/eco_pins.txt; \
-	  echo "eco: $$pin has no access point; listed for the next run"; \
+	     grep -qxF "$$pin" $(SIMD_BUILD)/$(2)_pins.txt 2>/dev/null; then \
+	    tail -n 40 $(SIMD_BUILD)/$(2).log; echo "failed: see $(SIMD_BUILD)/$(2).log"; exit 1; fi; \
+	  echo "$$pin" >> $(SIMD_BUILD)/$(2)_pins.txt; \
+	  echo "$(2): $$pin has no access point; listed for the next run"; \
 	  run=$$((run + 1)); \
 	done
-	@head -n 1 $(SIMD_BUILD)/reports/eco.rpt
+	@head -n 1 $(SIMD_BUILD)/reports/$(2).rpt
+endef
+
+$(SIMD_BUILD)/eco_1.odb: $(SIMD_BUILD)/eco_1.inputs
+	$(call simd_eco_round,final,eco_1)
+
+$(SIMD_BUILD)/eco_1.spef: $(SIMD_BUILD)/eco_1.odb
+
+$(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
+	$(call simd_eco_round,eco_1,eco)
 
 $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/eco.v $(SIMD_BUILD)/eco.spef: $(SIMD_BUILD)/eco.odb
 

@@ -15,8 +15,15 @@
 # Cells that the stage does not change keep their place, and only the nets
 # of new, resized or moved cells are routed again.
 #
+# The stage runs in two rounds. The first reads the routed database
+# (final.odb) and writes eco_1.odb; the second reads that with its own
+# extracted parasitics and writes eco.odb, the partition's hand-off. The
+# first round's timing sees no wire on the nets it changes, so the second
+# repairs what their routes added. Each edit is skipped where it is already
+# made, so the second round changes only what still misses.
+#
 # Detailed routing can stop on a pin with no access point (DRT-1231). The
-# make rule then adds the pin to $build/eco_pins.txt and runs the stage
+# make rule then adds the pin to the round's pin list and runs the round
 # again, which routes every net of the listed pins' cells again with the
 # changed ones.
 
@@ -25,14 +32,17 @@ source flow/lib/stage.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-open_stage $build final $macros $func_sdc
+set eco_from [env_or ECO_FROM final]
+set eco_to   [env_or ECO_TO eco]
+open_stage $build $eco_from $macros $func_sdc
 set_wire_models $signal_rc $clock_layer
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 apply_dont_use $dont_use
 foreach corner $corner_names {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/$eco_from.spef
 }
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir $build/reports
 
 # Sign-off's slew limit is 320 ps; the stage aims 20 ps below it.
@@ -55,7 +65,7 @@ global_route -start_incremental
 # Pins that had no access point in an earlier run's detailed route. Every
 # net of their cells is taken off and put back on one of its pins, so that
 # the global router routes it again, and its wires are destroyed below.
-set eco_pins_file $build/eco_pins.txt
+set eco_pins_file $build/${eco_to}_pins.txt
 set listed_nets {}
 if {[file exists $eco_pins_file]} {
   set handle [open $eco_pins_file]
@@ -82,8 +92,9 @@ if {[file exists $eco_pins_file]} {
 # --------------------------------------------------------------------------
 # Port buffers
 # --------------------------------------------------------------------------
-# Every input but the clock drives one buffer or delay cell; placement's
-# port buffering skipped the scan inputs, scan_en and test_mode.
+# Every input but the clock drives one buffer or delay cell, and every
+# output is driven by one; placement's port buffering skipped the scan
+# inputs, scan_en and test_mode.
 proc new_buffer {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -119,6 +130,30 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 
+# An output that logic drives, or that shares its net with logic inside, gets
+# a buffer of its own: scan stitching ended chain 15 on so_valid_reg, whose
+# output also feeds an inverter.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[regexp {^(BUF|HB)} [$master getName]]} continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], 0), [[$block getDieArea] xMax] - 1000)}]
+  set y [expr {min(max([$box yMin] - 2000, 0), [[$block getDieArea] yMax] - 2000)}]
+  set buffer [new_buffer $eco_buffer eco_port_buffer_$port_buffers $x $y]
+  set outer [odb::dbNet_create $block eco_port_net_$port_buffers]
+  $bterm disconnect
+  $bterm connect $outer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $outer
+  puts "eco: port [$bterm getName] buffered ([llength $iterms] cells on its net)"
+  incr port_buffers
+}
+
 # --------------------------------------------------------------------------
 # Lockup latches
 # --------------------------------------------------------------------------
@@ -126,8 +161,9 @@ foreach bterm [$block getBTerms] {
 # it, but scan stitching put it beside the next flop, on the other branch,
 # so the tree reached it over a long wire (up to 361 ps of slew). Each latch
 # moves beside its launching flop and takes that flop's own leaf net; the
-# long wire is now on its data output, which a buffer beside the latch
-# drives to the next flop's scan input.
+# long wire is now on its data output, which a chain of buffers, one every
+# $lockup_spacing um along the way, drives to the next flop's scan input.
+set lockup_spacing 40.0
 set moved_lockups 0
 foreach inst [$block getInsts] {
   if {![string match lockup_* [$inst getName]]} continue
@@ -153,19 +189,43 @@ foreach inst [$block getInsts] {
   if {$launch eq ""} {
     error "eco: [$inst getName] has no launching flop on its D input"
   }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq [[$launch findITerm CLK] getNet]} continue
   lassign [$launch getLocation] x y
   $inst setLocation $x $y
-  set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect [[$launch findITerm CLK] getNet]
   set output [$inst findITerm Q]
   set far_net [$output getNet]
-  set buffer [new_buffer $eco_buffer eco_lockup_buffer_$moved_lockups $x $y]
-  set near_net [odb::dbNet_create $block eco_lockup_q_$moved_lockups]
+  # The far end: the scan input that the latch feeds
+  set far_x $x
+  set far_y $y
+  foreach iterm [$far_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] far_x far_y
+    }
+  }
+  set span [expr {abs($far_x - $x) + abs($far_y - $y)}]
+  set count [expr {1 + int($span / ($lockup_spacing * $dbu))}]
+  set net [odb::dbNet_create $block eco_lockup_q_$moved_lockups]
   $output disconnect
-  $output connect $near_net
-  [$buffer findITerm A] connect $near_net
-  [$buffer findITerm Y] connect $far_net
+  $output connect $net
+  for {set i 0} {$i < $count} {incr i} {
+    # Along x first, then y
+    set along [expr {$span * $i / double($count)}]
+    set step_x [expr {min($along, abs($far_x - $x))}]
+    set step_y [expr {$along - $step_x}]
+    set bx [expr {int($x + ($far_x >= $x ? $step_x : -$step_x))}]
+    set by [expr {int($y + ($far_y >= $y ? $step_y : -$step_y))}]
+    set buffer [new_buffer $eco_buffer eco_lockup_buffer_${moved_lockups}_$i $bx $by]
+    [$buffer findITerm A] connect $net
+    if {$i == $count - 1} {
+      set net $far_net
+    } else {
+      set net [odb::dbNet_create $block eco_lockup_q_${moved_lockups}_$i]
+    }
+    [$buffer findITerm Y] connect $net
+  }
   incr moved_lockups
 }
 puts "eco: $port_buffers port buffers, $moved_lockups lockup latches moved to their launching flops"
@@ -230,7 +290,7 @@ set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
 if {[llength $delay_cells]} {
   unset_dont_use $delay_cells
 }
-repair_timing -hold -hold_margin 0 -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -skip_buffer_removal
 
 # Shift-mode hold. The functional and shift SDCs give scan_en the same
 # minimum input delay from the mean clock arrival, the same hold
@@ -239,12 +299,14 @@ repair_timing -hold -hold_margin 0 -setup_margin $setup_margin
 # functional session times exactly the shift mode's scan_en paths
 # (scan_in to SI is timed in both). Sign-off's shift mode checks the result.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0 -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 if {[llength $delay_cells]} {
   set_dont_use $delay_cells
 }
-repair_timing -setup -setup_margin $setup_margin
+# Buffer removal is skipped: it took away a port's buffer (scan_out[15])
+# in the first run of the stage.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 # --------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -310,14 +372,14 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-save_stage $build eco_placed
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+save_stage $build ${eco_to}_placed
+detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1
 
 # extract_parasitics drops the router's patches, so the database and the
 # DEF are written first.
-save_stage $build eco
-write_def $build/eco.def
-write_verilog $build/eco.v
+save_stage $build $eco_to
+write_def $build/$eco_to.def
+write_verilog $build/$eco_to.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-report_stage $build eco
+write_spef $build/$eco_to.spef
+report_stage $build $eco_to
