@@ -112,19 +112,56 @@ $(CU_BUILD)/place.hash: cu-force $(SIMD_LIBS) $(CU_BUILD)/pdn.odb
 $(CU_BUILD)/placed.odb: $(CU_BUILD)/place.hash
 	$(call cu_run,place,$(OPENROAD) -no_init -exit flow/oban_cu/place.tcl,$@)
 
-$(CU_BUILD)/cts.hash: cu-force $(CU_BUILD)/placed.odb
-	$(call cu_hash,$(CU_FLOW) flow/oban_cu/cts.tcl flow/oban_cu/fences.tcl $(CU_SDC) \
+$(CU_BUILD)/cts_tree.hash: cu-force $(CU_BUILD)/placed.odb
+	$(call cu_hash,$(CU_FLOW) flow/oban_cu/cts.tcl flow/oban_cu/fences.tcl flow/oban_cu/modes.tcl $(CU_SDC) \
 	  $(CU_BUILD)/placed.odb,)
 
+$(CU_BUILD)/cts_tree.odb: $(CU_BUILD)/cts_tree.hash
+	$(call cu_run,cts_tree,$(OPENROAD) -no_init -exit flow/oban_cu/cts.tcl,$@)
+
+$(CU_BUILD)/cts.hash: cu-force $(CU_BUILD)/cts_tree.odb
+	$(call cu_hash,$(CU_FLOW) flow/oban_cu/balance.tcl flow/oban_cu/fences.tcl flow/oban_cu/modes.tcl $(CU_SDC) \
+	  $(CU_BUILD)/cts_tree.odb,)
+
 $(CU_BUILD)/cts.odb: $(CU_BUILD)/cts.hash
-	$(call cu_run,cts,$(OPENROAD) -no_init -exit flow/oban_cu/cts.tcl,$@)
+	$(call cu_run,cts,$(OPENROAD) -no_init -exit flow/oban_cu/balance.tcl,$@)
 
 $(CU_BUILD)/route.hash: cu-force $(CU_BUILD)/cts.odb
-	$(call cu_hash,$(CU_FLOW) flow/oban_cu/route.tcl flow/oban_cu/fences.tcl $(CU_SDC) \
+	$(call cu_hash,$(CU_FLOW) flow/oban_cu/route.tcl flow/oban_cu/fences.tcl flow/oban_cu/modes.tcl $(CU_SDC) \
 	  $(CU_BUILD)/cts.odb,)
 
 $(CU_BUILD)/final.odb: $(CU_BUILD)/route.hash
 	$(call cu_run,route,$(OPENROAD) -no_init -exit flow/oban_cu/route.tcl,$@)
+
+$(CU_BUILD)/final.def $(CU_BUILD)/final.v $(CU_BUILD)/final.spef: $(CU_BUILD)/final.odb
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+# KLayout streams the DEF with the platform's layer map and merges the
+# cells' GDS and the partition's own GDS. The platform has no layout of the
+# SRF macro (fakeregfile_128x64) nor of the partition's SRAM
+# (fakeram_256x64); both stay empty cells, black boxes to sign-off.
+CU_SIMD_GDS  ?= build/oban_simd/final.gds
+CU_GDS_FILES  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                $(CU_SIMD_GDS)
+CU_LEF_FILES  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(SIMD_LEF))
+
+$(CU_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CU_LEF_FILES) --reference-dir $(CU_BUILD)
+
+$(CU_BUILD)/gds.hash: cu-force $(CU_BUILD)/final.def $(CU_BUILD)/klayout.lyt $(CU_SIMD_GDS)
+	$(call cu_hash,$(CU_BUILD)/final.def $(CU_BUILD)/klayout.lyt $(CU_GDS_FILES),)
+
+$(CU_BUILD)/final.gds: $(CU_BUILD)/gds.hash
+	$(call cu_run,gds,env GDS_ALLOW_EMPTY='fakeram_256x64|fakeregfile_128x64' klayout -zz \
+	  -rd design_name=oban_cu -rd in_def=$(CU_BUILD)/final.def -rd in_files="$(CU_GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(CU_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$@)
+	@grep -E "ERROR|WARN" $(CU_BUILD)/gds.log | head -n 20 || true
 
 # Layout picture of the floorplan, by KLayout from the database's shapes
 $(CU_BUILD)/floorplan.png: $(CU_BUILD)/pdn.odb flow/oban_cu/picture.tcl flow/oban_cu/picture.py
@@ -138,13 +175,14 @@ $(CU_BUILD)/place.png: $(CU_BUILD)/placed.odb flow/oban_cu/picture.tcl flow/oban
 	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/place_picture.log 2>&1
 	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/place_picture.txt $@
 
-.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-route cu-picture cu-place-picture
+.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-route cu-gds cu-picture cu-place-picture
 cu-synth: $(CU_BUILD)/synth.v
 cu-floorplan: $(CU_BUILD)/floorplan.odb $(CU_BUILD)/pdn.odb
 cu-pdn: $(CU_BUILD)/pdn.odb
 cu-place: $(CU_BUILD)/placed.odb
 cu-cts: $(CU_BUILD)/cts.odb
 cu-route: $(CU_BUILD)/final.odb
+cu-gds: $(CU_BUILD)/final.gds
 cu-picture: $(CU_BUILD)/floorplan.png
 cu-place-picture: $(CU_BUILD)/place.png
 

@@ -1,48 +1,80 @@
 # ==========================================================================
-# route.tcl  Global and detailed routing on M2 to M7
+# route.tcl  Global and detailed routing of the top on M2 to M7
 # ==========================================================================
+# Global route, timing repair on its parasitics, fill, detailed route, and
+# the final database with its DEF, netlist and parasitics. The partitions
+# hold M1 to M5 of their area; the top's nets cross them on M6 and M7.
 
 source flow/oban_cu/setup.tcl
 source flow/oban_cu/fences.tcl
-set_thread_count $threads
+source flow/oban_cu/modes.tcl
+set_thread_count [env_or CU_ROUTE_THREADS 8]
 read_db $build/cts.odb
 read_cu_libs
 set ::clock_tree_built 1
 read_cu_sdc
+hold_test_mode
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set_wire_models $signal_rc_layers $clock_layer
 set_upper_layer_rc
 set_dont_use $dont_use
+file mkdir $build/reports
 
 # --------------------------------------------------------------------------
-# Global route
+# Global route and repair
 # --------------------------------------------------------------------------
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/congestion.rpt
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 legalise_cu
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $build/global_route.odb
 
 # --------------------------------------------------------------------------
-# Detailed route
+# Fill and detailed route
 # --------------------------------------------------------------------------
+# Fill goes in ahead of the router, so that its M1 shapes are routed
+# around. Each Vt needs fill of its own implant.
+set fill_masters {}
+foreach cell $fill_cells {
+  foreach vt {L R SL} {
+    lappend fill_masters [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
 detailed_route \
   -bottom_routing_layer $min_layer \
   -top_routing_layer    $max_layer \
-  -output_drc           $build/route_drc.rpt \
-  -droute_end_iter      64
+  -output_drc           $build/reports/route_drc.rpt \
+  -verbose 1
 
 # --------------------------------------------------------------------------
-# Fill and save
+# Final database
 # --------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+# extract_parasitics drops the router's patches, so the database and the
+# DEF are written first.
 write_db $build/final.odb
+write_def $build/final.def
 write_verilog $build/final.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
