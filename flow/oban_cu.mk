@@ -27,7 +27,10 @@ PYTHON_EXE      ?= python3
 
 CU_OVERRIDES    ?=
 
-export CU_BUILD CU_RTL_LIST SIMD_LEF MACRO_LIST_DIR CU_OVERRIDES
+# Extra passes of the global router against overflow (grt.tcl)
+CU_GRT_PASSES   ?= 0
+
+export CU_BUILD CU_RTL_LIST SIMD_LEF MACRO_LIST_DIR CU_OVERRIDES CU_GRT_PASSES
 
 CU_FLOW      := flow/oban_cu/setup.tcl $(wildcard flow/lib/*.tcl) $(CU_OVERRIDES)
 CU_RTL_FILES := $(CU_RTL_LIST) $(shell find $(dir $(CU_RTL_LIST)) rtl macros -type f \
@@ -126,9 +129,16 @@ $(CU_BUILD)/cts.hash: cu-force $(CU_BUILD)/cts_tree.odb
 $(CU_BUILD)/cts.odb: $(CU_BUILD)/cts.hash
 	$(call cu_run,cts,$(OPENROAD) -no_init -exit flow/oban_cu/balance.tcl,$@)
 
-$(CU_BUILD)/route.hash: cu-force $(CU_BUILD)/cts.odb
+$(CU_BUILD)/grt.hash: cu-force $(CU_BUILD)/cts.odb
+	$(call cu_hash,$(CU_FLOW) flow/oban_cu/grt.tcl flow/oban_cu/fences.tcl flow/oban_cu/modes.tcl $(CU_SDC) \
+	  $(CU_BUILD)/cts.odb,$(CU_GRT_PASSES))
+
+$(CU_BUILD)/global_route.odb: $(CU_BUILD)/grt.hash
+	$(call cu_run,grt,$(OPENROAD) -no_init -exit flow/oban_cu/grt.tcl,$@)
+
+$(CU_BUILD)/route.hash: cu-force $(CU_BUILD)/global_route.odb
 	$(call cu_hash,$(CU_FLOW) flow/oban_cu/route.tcl flow/oban_cu/fences.tcl flow/oban_cu/modes.tcl $(CU_SDC) \
-	  $(CU_BUILD)/cts.odb,)
+	  $(CU_BUILD)/global_route.odb,)
 
 $(CU_BUILD)/final.odb: $(CU_BUILD)/route.hash
 	$(call cu_run,route,$(OPENROAD) -no_init -exit flow/oban_cu/route.tcl,$@)
@@ -175,15 +185,24 @@ $(CU_BUILD)/place.png: $(CU_BUILD)/placed.odb flow/oban_cu/picture.tcl flow/oban
 	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/place_picture.log 2>&1
 	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/place_picture.txt $@
 
-.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-route cu-gds cu-picture cu-place-picture
+# The congested gcells of the last global route over the clock-tree
+# placement, red where a gcell's overflow is 8 or more
+$(CU_BUILD)/congestion.png: $(CU_BUILD)/congestion_shapes.txt flow/oban_cu/picture.tcl flow/oban_cu/picture.py
+	PICTURE_DB=$(CU_BUILD)/cts.odb PICTURE_SHAPES=$(CU_BUILD)/cts_picture.txt \
+	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/cts_picture.log 2>&1
+	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/cts_picture.txt $@ $(CU_BUILD)/congestion_shapes.txt
+
+.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-global-route cu-route cu-gds cu-picture cu-place-picture cu-congestion-picture
 cu-synth: $(CU_BUILD)/synth.v
 cu-floorplan: $(CU_BUILD)/floorplan.odb $(CU_BUILD)/pdn.odb
 cu-pdn: $(CU_BUILD)/pdn.odb
 cu-place: $(CU_BUILD)/placed.odb
 cu-cts: $(CU_BUILD)/cts.odb
+cu-global-route: $(CU_BUILD)/global_route.odb
 cu-route: $(CU_BUILD)/final.odb
 cu-gds: $(CU_BUILD)/final.gds
 cu-picture: $(CU_BUILD)/floorplan.png
+cu-congestion-picture: $(CU_BUILD)/congestion.png
 cu-place-picture: $(CU_BUILD)/place.png
 
 # --------------------------------------------------------------------------

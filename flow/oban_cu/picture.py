@@ -8,6 +8,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 shapes_file, image_file = sys.argv[1], sys.argv[2]
+# An optional third file lists congested gcells: "overflow x0 y0 x1 y1 N"
+overflow_file = sys.argv[3] if len(sys.argv) > 3 else None
 
 # --------------------------------------------------------------------------
 # Shapes
@@ -34,6 +36,8 @@ styles = {
     "pin": (0xff0000, 0),
     "die": (0x000000, 1),
     "label": (0x000000, 0),
+    "overflow_low": (0xffa0a0, 0),
+    "overflow_high": (0xd00000, 0),
 }
 layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(styles)}
 
@@ -65,6 +69,15 @@ with open(shapes_file) as handle:
             top.shapes(layers["die"]).insert(db.Path([db.Point(box.left, box.bottom), db.Point(box.left, box.top),
                                                       db.Point(box.right, box.top), db.Point(box.right, box.bottom),
                                                       db.Point(box.left, box.bottom)], 600))
+
+# Congested gcells, grown so that they show at the picture's scale
+if overflow_file:
+    with open(overflow_file) as handle:
+        for line in handle:
+            kind, x0, y0, x1, y1, overflow = line.split()
+            box = db.Box(int(x0), int(y0), int(x1), int(y1)).enlarged(400, 400)
+            layer = "overflow_high" if int(overflow) >= 8 else "overflow_low"
+            top.shapes(layers[layer]).insert(box)
 
 # --------------------------------------------------------------------------
 # View

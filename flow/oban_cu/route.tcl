@@ -1,15 +1,15 @@
 # ==========================================================================
-# route.tcl  Global and detailed routing of the top on M2 to M7
+# route.tcl  Detailed routing of the top on M2 to M7
 # ==========================================================================
-# Global route, timing repair on its parasitics, fill, detailed route, and
-# the final database with its DEF, netlist and parasitics. The partitions
+# Fill, detailed route on the global route's guides (grt.tcl), and the
+# final database with its DEF, netlist and parasitics. The partitions
 # hold M1 to M5 of their area; the top's nets cross them on M6 and M7.
 
 source flow/oban_cu/setup.tcl
 source flow/oban_cu/fences.tcl
 source flow/oban_cu/modes.tcl
 set_thread_count [env_or CU_ROUTE_THREADS 8]
-read_db $build/cts.odb
+read_db $build/global_route.odb
 read_cu_libs
 set ::clock_tree_built 1
 read_cu_sdc
@@ -20,29 +20,6 @@ set_wire_models $signal_rc_layers $clock_layer
 set_upper_layer_rc
 set_dont_use $dont_use
 file mkdir $build/reports
-
-# --------------------------------------------------------------------------
-# Global route and repair
-# --------------------------------------------------------------------------
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-legalise_cu
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-write_db $build/global_route.odb
 
 # --------------------------------------------------------------------------
 # Fill and detailed route
