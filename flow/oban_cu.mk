@@ -152,7 +152,7 @@ $(CU_BUILD)/final.def $(CU_BUILD)/final.v $(CU_BUILD)/final.spef: $(CU_BUILD)/fi
 # cells' GDS and the partition's own GDS. The platform has no layout of the
 # SRF macro (fakeregfile_128x64) nor of the partition's SRAM
 # (fakeram_256x64); both stay empty cells, black boxes to sign-off.
-CU_SIMD_GDS  ?= build/oban_simd/final.gds
+CU_SIMD_GDS  ?= build/oban_simd/eco.gds
 CU_GDS_FILES  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                 $(CU_SIMD_GDS)
 CU_LEF_FILES  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
