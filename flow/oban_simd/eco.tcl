@@ -189,9 +189,13 @@ foreach inst [$block getInsts] {
   if {$launch eq ""} {
     error "eco: [$inst getName] has no launching flop on its D input"
   }
+  # A latch already beside its launching flop, on that flop's leaf net, was
+  # moved by the first round.
   set clock_pin [$inst findITerm CLK]
-  if {[$clock_pin getNet] eq [[$launch findITerm CLK] getNet]} continue
   lassign [$launch getLocation] x y
+  lassign [$inst getLocation] lx ly
+  if {[$clock_pin getNet] eq [[$launch findITerm CLK] getNet] &&
+      abs($lx - $x) + abs($ly - $y) < 10 * $dbu} continue
   $inst setLocation $x $y
   $clock_pin disconnect
   $clock_pin connect [[$launch findITerm CLK] getNet]
