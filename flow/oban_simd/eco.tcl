@@ -280,6 +280,37 @@ dict for {name entry} $crowded {
 }
 puts "eco: $resized_leaves leaf buffers sized up"
 
+# In the second round, a sink still over the bound on the first round's
+# extracted wires gets a clock buffer of its own beside it: after the
+# first round one register's sink read 116.1 ps at TT behind a leaf buffer
+# already at the largest size.
+set sink_buffers 0
+if {$eco_from ne "final"} {
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $leaf_slew_limit} continue
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $cell_name in the database"
+    }
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set buffer [new_buffer $clock_buffer eco_sink_buffer_$sink_buffers $x $y]
+    set net [odb::dbNet_create $block eco_sink_clk_$sink_buffers]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "eco: %s %.1f ps, own clock buffer" $cell_name $slew]
+    incr sink_buffers
+  }
+}
+puts "eco: $sink_buffers sinks with a clock buffer of their own"
+
 # --------------------------------------------------------------------------
 # Electrical and timing repair
 # --------------------------------------------------------------------------
