@@ -243,6 +243,20 @@ puts "eco: $port_buffers port buffers, $moved_lockups lockup latches moved to th
 # its sinks are under that or it has the largest size.
 set leaf_slew_limit 70.0
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# In the second round the largest size is BUFx12f, and leaf buffers that the
+# first round made BUFx16f go back to it: sign-off's static drop on VSS
+# read 0.523% (at most 0.5%) at clkbuf_leaf_51_clk_regs at BUFx16f. Their
+# sinks that are then over the bound get buffers of their own below.
+if {$eco_from ne "final"} {
+  set clock_sizes [lrange $clock_sizes 0 2]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] &&
+        [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_L"} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      puts "eco: [$inst getName] back to BUFx12f_ASAP7_75t_L"
+    }
+  }
+}
 set crowded [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin direction] ne "input"} continue
