@@ -786,6 +786,16 @@ the four partition clock pins at the middle of each port edge and is balanced
 to the partitions' insertion delay. SRAM clock pins are taken off the macro
 tree and hung on the register tree.
 
+The flow builds the upper tree itself (``flow/oban_cu/cts.tcl``): a root
+buffer at ``clk``; a tap at the centre of each 80 um channel segment of free
+registers, of each cluster of clock gates and beside each partition clock
+pin; and a buffer chain along the channels from the root to each tap, one
+buffer every 100 um at most. The tree builder builds only the trees below
+the taps and the clock gates. Each branch (a tap of free registers, a clock
+gate, or a partition counted at its clock pin plus its insertion delay) is
+then brought to the latest one by a chain of buffers ahead of its tap, gate
+or clock pin (``flow/oban_cu/balance.tcl``).
+
 8. Port Budgets
 ===============
 

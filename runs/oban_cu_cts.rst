@@ -1,10 +1,10 @@
-oban_cu first clock tree trials
-===============================
+oban_cu clock tree
+==================
 
 1. Setting
 ----------
 
-Both trials ran ``make cu-cts`` on a placement of the present top RTL
+The first two trials ran ``make cu-cts`` on a placement of the present top RTL
 (with design review R20), in which the partitions are timed by the budget
 view of ``flow/oban_cu/budget.tcl``. That view has no clock insertion
 delay, so neither trial can balance the top against the partitions. The
@@ -70,8 +70,8 @@ The free registers alone spread over 246 ps and reach the top's flops
 for 1,961 buffers. The trial was stopped there and nothing of it was
 kept.
 
-5. Findings
------------
+5. Findings of the First Two Trials
+-----------------------------------
 
 - The builder's own trees across the 680 um die, through 12 um channels,
   are too deep for the 1,250 ps period, before any balance.
@@ -83,8 +83,76 @@ kept.
   builder confined to the leaf nets below it, before branch balance can
   work.
 
-6. Not Reached
+6. Placement With the Partition's Views
+---------------------------------------
+
+``make cu-place`` on the same RTL, now with the partition's own LEF and its
+SS and FF Liberty views (written from the routed partition, one session a
+corner), gives before the tree::
+
+    worst slack max -168.25
+    worst slack min -36.24
+    tns max -168.25
+
+The one failing path runs from ``rst_n`` to ``u_book/op_ready_reg`` through
+the reset synchroniser's test bypass, which the flow times because its SDC
+leaves ``test_mode`` free. That path exists in the shift mode only, at a
+10 ns clock, so from the tree on the flow holds ``test_mode`` low again
+(``flow/oban_cu/modes.tcl``); ``scan_en`` stays free. The -205.3 ps of
+section 2 came from the budget view.
+
+7. Third Trial: Own Trunk
+------------------------
+
+``flow/oban_cu/cts.tcl`` (stage ``cts_tree``) takes every sink off the port
+net and builds the upper tree itself, as the clocking section of the
+specification asks:
+
+- a root buffer at the clock port, in the west channel beside the middle
+  channel;
+- 31 taps: one at the centre of each 80 um channel segment of free
+  registers, one for each cluster of clock gates, one beside each
+  partition clock pin;
+- a chain along the channels from the root to each tap, a BUFx12f every
+  100 um at most (107 buffers);
+- the tree builder (``clock_tree_synthesis -clk_nets``) below each tap and
+  each of the 41 clock gates only.
+
+``flow/oban_cu/balance.tcl`` (stage ``cts``) measures 66 branches (21 register taps, 41 clock
+gates, 4 partitions) at SS, a
+partition at its clock pin plus the 314.8 ps of insertion that sign-off
+measured on the routed partition, and rebuilds each branch's delay chain
+from the gain its buffers gave in the round before::
+
+    round 0: branch middles 221.7 to 657.4 ps (target 657.4, the east
+             store register's gate)
+    round 1: 460 buffers, furthest branch 39.0 ps from the target
+    round 2: 441 buffers, furthest branch 18.7 ps
+    round 3: 441 buffers, furthest branch 21.3 ps
+
+In round 3 the branch middles lie between 642.8 and 678.7 ps and the
+partitions' registers at 654.3 to 671.2 ps. Register arrivals at the top
+span 566.9 to 745.1 ps; the widest branch is one tap of the middle channel
+(``tap_regs_row_339_1``, 481 registers, 566.9 to 745.1 ps), whose tree the
+builder made uneven. After the SRF clock pins were hung on the nearest
+leaf nets and timing repaired, at SS with placement parasitics::
+
+    worst slack max -53.62
+    worst slack min 10.00
+    tns max -744.61
+
+The worst paths run from the port ``st_ready`` (input delay 560 ps after
+the mean register arrival) to the enables of the store lanes' clock gates,
+which are checked at the gate's clock, about 150 ps before the gated
+registers' own.
+
+A trial placed each gate's delay chain after the gate instead of ahead of
+it. The gate's clock then comes earlier by the chain's delay, and the same
+enables missed by 137.2 ps after repair (357.3 ps before it); that change
+was not kept.
+
+8. Not Reached
 --------------
 
-The top's timing repair after the tree, global and detailed routing, GDS
-and sign-off were not run.
+Global routing is recorded in ``runs/oban_cu_route.rst``. Detailed
+routing, GDS and sign-off of the top were not run.

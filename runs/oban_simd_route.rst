@@ -406,6 +406,63 @@ session cannot change to the shift constraints; and with the scan controls
 free under the functional constraints, 9,206 endpoints fell inside a 23 ps
 hold margin.
 
+11. ECO That Routed
+-------------------
+
+Five changes made the stage route (``make simd-eco`` as of ``779b26c``):
+
+- Each lockup latch moves beside its launching flop, on that flop's leaf
+  net, with a buffer driving the long scan wire; the clock buffer of
+  section 10 would have seen the same long clock wire at its input.
+- A leaf buffer whose sinks read over 70 ps at SS is sized up (18 of them,
+  to BUFx12f or BUFx16f).
+- Shift-mode hold: the functional and shift SDCs give ``scan_en`` the same
+  minimum input delay from the mean clock arrival, the same hold margin
+  and derates, and ``scan_en`` reaches only scan-enable pins, so with its
+  case analysis taken off the functional session times exactly the shift
+  mode's ``scan_en`` paths; hold repair then fixed them.
+- Fill goes in before detailed routing, as in the routing stage.
+- A pin without access point is listed by the make rule from the log,
+  since ``detailed_route``'s error carries only its code, and the next run
+  routes that cell's nets again. The first run stopped on the same pin as
+  in section 10 (``...gen_bank[3].data[163]_reg/SE``, whose net the stage
+  had not changed); the second, with that pin listed, routed with 0
+  violations after 5 passes (2,888 after the first).
+
+Its sign-off (``signoff run signoff/oban_simd.toml -j 8 --record``, started
+on that database) passed shift-mode hold, the lockups' clock slew and the
+seven input ports, and found:
+
+- slew up to 593.8 ps at SS on the scan inputs that the lockups' buffers
+  drive over the long scan wire (11 pins at SS);
+- ``scan_out[15]`` driven by ``so_valid_reg``, whose output also feeds an
+  inverter, with no buffer;
+- 2 functional hold misses at SS (-5.5 ps), 7 at TT and 38 at FF (-23.8
+  ps, ``u_writeq/in_data[249]_reg`` to ``entry_data[505]_reg``), where the
+  stage had timed the nets it changed with no wire;
+- clock slew 116.1 ps at TT on ``u_writeq/entry_reg[3]_reg/CLK`` (2 pins
+  over 60 ps);
+- static drop on VSS 0.523% (at most 0.5%) at ``clkbuf_leaf_51_clk_regs``,
+  which the stage had made BUFx16f.
+
+12. ECO in Two Rounds
+---------------------
+
+The stage now runs twice (``eco_1.odb``, then ``eco.odb``, the hand-off):
+
+- a buffer every 40 um along each lockup's scan wire;
+- a buffer at every output that logic drives;
+- no buffer removal in timing repair;
+- in the second round, on the first round's extracted parasitics: leaf
+  buffers at most BUFx12f (those made BUFx16f go back), and a clock buffer
+  of its own at each sink still over the bound.
+
+A first start of this version skipped all 33 lockups, since on the routed
+database each lockup already hangs on its launching flop's leaf net, far
+from it; a latch now counts as moved only when it stands beside that flop.
+
+ECO_RESULTS_PLACEHOLDER
+
 11. Not Reached
 ---------------
 

@@ -69,3 +69,9 @@ eco,oban_simd,eco_first,,,,,,,"7 port buffers, 33 lockup clock buffers, 43 slew 
 place,oban_cu,r20,-221.0,-9473.3,6.5,,,,"R20 RTL; functional worst -205.3 ps (u_xbar/simd[0] to u_book/op_ready), before repair, budget view"
 cts,oban_cu,trial_builder,,,,,,,"macro tree of 45 sinks, register arrivals 339 to 953 ps at SS; stopped at hold repair (8105 endpoints)"
 cts,oban_cu,trial_balance,,,,,,,"branch balance asked for 1961 buffers to a partition at 1921.7 ps; stopped"
+place,oban_cu,r20_views,-168.3,-168.3,-36.2,,,,"R20 RTL with the partition's own LEF and SS/FF views; one failing path, rst_n through the reset test bypass"
+cts,oban_cu,own_trunk,-53.6,-744.6,10.0,,,,"own trunk, 31 taps, builder below them; 66 branches balanced within 21.3 ps of 657.4 ps with 441 buffers; worst st_ready to store lane gate enables"
+cts,oban_cu,gate_chain_after,-137.2,-2661.0,10.0,,,,"trial: delay chains after the clock gates; store gate enables worse; not kept"
+grt,oban_cu,first_grt,,,,542636,,,"no extra passes; 83613 of the first 20000 gcells' overflow vertical in the east channel (store data to the east register)"
+eco,oban_simd,eco_routed,41.8,0.0,0.2,,0,,"lockups beside their launching flops, 18 leaf buffers sized up, shift hold repaired with scan_en free; DRT-1231 on one SE pin in the first run, 0 violations in the second (5 passes)"
+signoff,oban_simd,eco_first,38.8,,-23.8,,,9194.6,"signoff of that ECO database (--record, row not kept), FAIL: ir (VSS 0.523%), record (pending row); open: electrical (scan wires 593.8 ps, scan_out[15]), slack (func hold -23.8 ps FF), clocks (116.1 ps TT, 2 sinks); 23 passed incl. drc, lvs, routing, power 104.69 mW"

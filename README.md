@@ -30,11 +30,14 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
 | Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs) | `make bench`, `signoff --only bench` |
-| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup and hold in the functional mode pass at SS, TT and FF on the routed database | `runs/oban_simd_route.rst` sections 8 and 9 |
+| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database and +38.8 ps on the first ECO database, whose hold misses by up to 23.8 ps at FF | `runs/oban_simd_route.rst` sections 8, 9 and 11 |
 | Partition global route on M2 to M5 | no overflow | 0 | `runs/oban_simd_route.rst` section 8 |
 | Partition detailed route | no violation | 0 after 20 passes (2 h 28 min on 8 threads); sign-off's `routing` passes | `runs/oban_simd_route.rst` sections 8 and 9 |
 | Partition clock skew (project's bar) | at most 62 ps | 113.2 ps SS, 82.5 ps FF | `make check-clock-simd`, `runs/oban_simd_route.rst` section 8 |
-| Top WNS at SS after placement (budget view of the partition, before timing repair) | no worse than -62 ps | -205.3 ps functional with R20 (-303.2 ps after R19, -431.4 ps before) | `runs/oban_cu_cts.rst` section 2 |
+| Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -168.3 ps, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_cts.rst` sections 2 and 6 |
+| Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
+| Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
+| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel | `runs/oban_cu_route.rst` |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650 | `runs/runs.csv` row `synth_r19` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
@@ -44,7 +47,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
 | Die outline | about twice as tall as wide | 263.748 x 679.860 um (2.58) | top floorplan of the present netlist |
 | Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, routed database | `make check-scan-simd`, `runs/oban_simd_route.rst` section 8 |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition routed, GDS and views written, first sign-off run open (section 9); top not routed | `runs/oban_simd_route.rst`, `runs/oban_cu_cts.rst` |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition routed and its ECO routed with no violation; sign-off of the first ECO database: 23 checks pass (drc, lvs, routing, power 104.69 mW among them), ir fails (0.523% on VSS), electrical, slack and clocks open; top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 11 and 12, `runs/oban_cu_route.rst` |
 
 The design is **not signed off**. What is closed and what is open is listed
 below and in `signoff/pending`.
@@ -65,9 +68,10 @@ from the platform is copied into the repository.
 | `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the three runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
-| `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), its GDS and the views for the top |
-| `make simd-eco` | The ECO on the routed database (`eco.odb`); its first run stopped in detailed routing (DRT-1231), and nothing reads its result yet |
+| `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), the ECO, its GDS and the views for the top |
+| `make simd-eco` | The ECO on the routed database in two rounds (`eco_1.odb`, then `eco.odb`, the partition's hand-off, which GDS, views and sign-off read) |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
+| `make cu-cts cu-global-route` | Top placement, clock tree (own trunk and taps, then branch balance) and global route with its overflow by region; the global route fails on overflow |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`; the top's part fails until the top is routed |
 | `make signoff` | Both levels from their final databases through `signoff`, then the project's own checks; fails until the top is routed |
 | `make check-scan check-vt check-clock flat-timing` | The project's own checks of scan shift, SLVT share, clock skew and flat timing, for what `signoff` does not measure |
@@ -97,16 +101,22 @@ Open, each with its figure in `signoff/pending` or in the design review
   ops per cycle against 24 (27.15 with the SIMDs in turn).
 - The top's own logic is 60,650 cells against a ceiling of 42,000.
 - The partition routes with no violation once a track passes through the
-  centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its first
-  `signoff` run (section 9) failed on lockup-latch clock slew, seven
-  unbuffered scan and test ports, and hold from `scan_en` in the shift
-  mode. The ECO stage written for the first two (`make simd-eco`) stopped
-  in its detailed route (DRT-1231, section 10), and does not repair the
-  shift-mode hold. Clock skew is 113.2 ps against the
-  project's bar of 62 ps.
-- The top's clock tree trials (budget views) gave register arrivals from
-  339 to 953 ps and were stopped (`runs/oban_cu_cts.rst`); the top needs
-  its own trunk and the partition's views before its tree, routing and
-  `signoff` can run.
+  centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its ECO
+  (`make simd-eco`) now routes with no violation and mends the first
+  sign-off's lockup clock slew, unbuffered scan and test ports and
+  shift-mode hold (section 11). Sign-off of that ECO database still fails
+  on static drop (0.523% on VSS against 0.5%) and has open slew on the
+  lockups' scan wires, 38 functional hold misses at FF (-23.8 ps) and 2
+  clock sinks over 60 ps. The ECO now runs in two rounds for these
+  (section 12); the second round's database has not been signed off.
+  Clock skew is 113.2 ps against the project's bar of 62 ps.
+- The top's clock tree now has its own trunk and taps and is balanced to
+  the partitions (`runs/oban_cu_cts.rst` section 7), but the top does not
+  route: its first global route left 542,636 of overflow, most of it in
+  the east channel, where the store lanes' data and the partitions'
+  `so_data` all meet the east output register (`runs/oban_cu_route.rst`,
+  `runs/oban_cu_congestion.png`). That needs an RTL or floorplan change to
+  the store's data path, not yet made, before the top's detailed route,
+  GDS and `signoff` can run.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
