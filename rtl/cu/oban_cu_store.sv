@@ -35,12 +35,16 @@ module oban_cu_store (
   // Per-SIMD lanes
   // --------------------------------------------------------------------------
   logic [3:0]        fifo_valid;
-  logic [3:0][263:0] fifo_pass;
   logic [3:0]        serve_select;
   logic              east_free;
+  logic [263:0]      lane0_pass;
+  logic [263:0]      lane3_pass;
+  logic [263:0]      north_pass;
+  logic [263:0]      south_pass;
 
   assign east_free = ~east_valid | st_ready;
 
+  // North pair
   oban_cu_store_lane u_lane0 (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -52,10 +56,13 @@ module oban_cu_store (
     .serve      (serve_select[0]),
     .east_free  (east_free),
     .fifo_valid (fifo_valid[0]),
-    .fifo_pass  (fifo_pass[0])
+    .chain_in   ('0),
+    .chain_out  (lane0_pass)
   );
 
-  oban_cu_store_lane u_lane1 (
+  oban_cu_store_lane #(
+    .CHAINED (1'b1)
+  ) u_lane1 (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -66,23 +73,11 @@ module oban_cu_store (
     .serve      (serve_select[1]),
     .east_free  (east_free),
     .fifo_valid (fifo_valid[1]),
-    .fifo_pass  (fifo_pass[1])
+    .chain_in   (lane0_pass),
+    .chain_out  (north_pass)
   );
 
-  oban_cu_store_lane u_lane2 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .so_valid   (so_valid[2]),
-    .so_data    (so_data[2]),
-    .so_mask    (so_mask[2]),
-    .serve      (serve_select[2]),
-    .east_free  (east_free),
-    .fifo_valid (fifo_valid[2]),
-    .fifo_pass  (fifo_pass[2])
-  );
-
+  // South pair
   oban_cu_store_lane u_lane3 (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -94,7 +89,25 @@ module oban_cu_store (
     .serve      (serve_select[3]),
     .east_free  (east_free),
     .fifo_valid (fifo_valid[3]),
-    .fifo_pass  (fifo_pass[3])
+    .chain_in   ('0),
+    .chain_out  (lane3_pass)
+  );
+
+  oban_cu_store_lane #(
+    .CHAINED (1'b1)
+  ) u_lane2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .so_valid   (so_valid[2]),
+    .so_data    (so_data[2]),
+    .so_mask    (so_mask[2]),
+    .serve      (serve_select[2]),
+    .east_free  (east_free),
+    .fifo_valid (fifo_valid[2]),
+    .chain_in   (lane3_pass),
+    .chain_out  (south_pass)
   );
 
   // --------------------------------------------------------------------------
@@ -110,16 +123,14 @@ module oban_cu_store (
   logic            order_pop;
 
   logic [3:0]      fifo_select;
-  logic [3:0]      bypass_select;
   logic            available;
 
   assign order_valid = order_head != order_tail;
   assign serve       = order[order_head[2:0]];
 
   // serve_select is the one-hot decode of the order head, kept as a register
-  // so that the lanes and the east register select straight from flops
-  assign fifo_select   = serve_select & fifo_valid;
-  assign bypass_select = serve_select & ~fifo_valid;
+  // so that the lanes select straight from flops
+  assign fifo_select = serve_select & fifo_valid;
 
   // The east register takes a pass when it is empty or is being taken at the
   // coming edge, so st_ready reaches only the load enable.
@@ -181,24 +192,13 @@ module oban_cu_store (
     east_valid <= stages_open & stay_valid;
   end
 
-  // A SIMD's FIFO goes first, else its so_ register, which thus reaches the
-  // east register through a 4:1 AND-OR and one OR. The register loads
+  // Each lane gates its own pass, a SIMD's FIFO ahead of its so_ register,
+  // and the second lane of each pair ORs in the first. The register loads
   // through a clock gate, so st_ready does not fan out to its inputs.
-  logic [263:0] east_fifo;
-  logic [263:0] east_bypass;
   logic [263:0] east_next;
   logic         east_clk;
 
-  always_comb begin
-    east_fifo   = '0;
-    east_bypass = '0;
-    for (int s = 0; s < 4; s++) begin
-      east_fifo   = east_fifo | ({264{fifo_select[s]}} & fifo_pass[s]);
-      east_bypass = east_bypass | ({264{bypass_select[s]}} & {so_mask[s], so_data[s]});
-    end
-  end
-
-  assign east_next = east_fifo | east_bypass;
+  assign east_next = north_pass | south_pass;
 
   oban_clock_gate u_east_gate (
     .clk       (clk),

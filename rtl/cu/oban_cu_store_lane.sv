@@ -2,7 +2,9 @@
 // oban_cu_store_lane.sv : store FIFO of one SIMD
 // ==========================================================================
 
-module oban_cu_store_lane (
+module oban_cu_store_lane #(
+  parameter bit CHAINED = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -17,9 +19,10 @@ module oban_cu_store_lane (
   input  logic         serve,
   input  logic         east_free,
 
-  // FIFO head towards the east output register
+  // Pass towards the east output register
   output logic         fifo_valid,
-  output logic [263:0] fifo_pass
+  input  logic [263:0] chain_in,
+  output logic [263:0] chain_out
 );
 
   // --------------------------------------------------------------------------
@@ -112,6 +115,8 @@ module oban_cu_store_lane (
     assign entries[e] = entry;
   end
 
+  logic [263:0] fifo_pass;
+
   always_comb begin
     fifo_pass = '0;
     for (int e = 0; e < 8; e++) begin
@@ -120,5 +125,26 @@ module oban_cu_store_lane (
   end
 
   assign fifo_valid = occupied;
+
+  // --------------------------------------------------------------------------
+  // Pass towards the east output register
+  // --------------------------------------------------------------------------
+  // The FIFO head is gated by serve alone, because the read select is all
+  // zero while the FIFO is empty.
+  logic         bypass;
+  logic [263:0] lane_pass;
+
+  assign bypass    = serve & ~occupied;
+  assign lane_pass = ({264{serve}} & fifo_pass) | ({264{bypass}} & {so_mask, so_data});
+
+  // The second lane of a pair ORs in the first lane's pass, so one bus per
+  // pair runs along the channel. The first lane is built without the OR,
+  // because hierarchy is kept and a tied-off input would leave 264 gates
+  // with a constant pin.
+  if (CHAINED) begin : g_chained
+    assign chain_out = lane_pass | chain_in;
+  end else begin : g_single
+    assign chain_out = lane_pass;
+  end
 
 endmodule
