@@ -128,8 +128,8 @@ The lone cases below run without bank conflicts and with ``st_ready`` high.
 
 A lone store therefore takes 6 cycles and a lone reduction resolves in 13.
 The partition's ``so_`` register feeds the east output register directly,
-through wire, a 4:1 AND-OR and one OR, within the 625 ps that the port budget
-gives the top (section 8).
+through wire, an AND-OR in its store lane and two ORs, within the 625 ps that
+the port budget gives the top (section 8).
 
 3.2 VALU Pipeline
 -----------------
@@ -430,9 +430,14 @@ Every select of the east stage is a register. The head of the order FIFO is
 kept one-hot, and each SIMD's FIFO keeps its read select and an occupied
 flag. Their next values are prepared a cycle ahead for both values of
 ``so_valid``, which then only picks one of them, gates the FIFO's push and
-enters the load enable of the east output register. ``so_data`` and
-``so_mask`` pass one AND gate and a 4:1 OR to the register, and the passes
-from the FIFOs join them in a last OR.
+enters the load enable of the east output register.
+
+Each store lane gates its own pass. It gives its FIFO head when its SIMD is
+served, or its ``so_`` register when its SIMD is served and its FIFO is
+empty, and zero otherwise. The lanes are chained in pairs along the east
+channel. Lane 1 ORs the pass of lane 0 into its own, and lane 2 that of
+lane 3. The east output register takes the OR of the two pair outputs, so
+one 264-bit bus per pair of lanes crosses the channel.
 
 4.11 Top-Level Cycle Rules
 --------------------------

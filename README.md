@@ -20,7 +20,8 @@ above the four lane-slice channels.
 
 The table gives each target against the measured figure and the run behind
 it. Figures are from the runs recorded in `runs/`. The partition's RTL has
-not changed since `8b3bcf6`; the top's last change is design review R20.
+not changed since `8b3bcf6`; the top's last change chains the store lanes in
+pairs (specification section 4.10), and the top's figures below predate it.
 The partition was routed from the floorplan on the flow of `02e59b4`.
 Timing figures rest on the typical-only SRAM models and are estimates.
 
@@ -115,8 +116,9 @@ Open, each with its figure in `signoff/pending` or in the design review
   route: its first global route left 542,636 of overflow, most of it in
   the east channel, where the store lanes' data and the partitions'
   `so_data` all meet the east output register (`runs/oban_cu_route.rst`,
-  `runs/oban_cu_congestion.png`). That needs an RTL or floorplan change to
-  the store's data path, not yet made, before the top's detailed route,
-  GDS and `signoff` can run.
+  `runs/oban_cu_congestion.png`). The store's data path now crosses that
+  channel once per pair of lanes, two 264-bit buses instead of eight
+  (specification section 4.10). The top has not been placed and routed on
+  this RTL, and its detailed route, GDS and `signoff` wait for that run.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
