@@ -59,8 +59,8 @@ vertical tracks on M3, M5 and M7 before derating. Each lane's FIFO, eight
 entries of 264 bits stacked along the channel, adds its own read multiplexer
 wiring.
 
-3. Findings
------------
+3. Cause
+--------
 
 - The top cannot be routed on this floorplan and RTL: the east channel's
   vertical demand is a multiple of its capacity, and the overflow is not a
@@ -69,12 +69,57 @@ wiring.
   pair instead of once a source: for example an AND-OR that merges the
   lanes of each pair at the pair's end of the channel, with the output
   register between them, or the lanes' FIFO storage in the horizontal
-  channels beside each partition's port edge, where the data arrive. Either
-  is an RTL or floorplan change that has not been made.
+  channels beside each partition's port edge, where the data arrive. The
+  first was made (section 4).
 - The middle and pair channels overflow horizontally as well, at a fifth
   of the east channel's figure.
 
-4. Not Reached
+4. Store Lanes Chained in Pairs
+-------------------------------
+
+The store's RTL now gates each lane's pass inside the lane and chains the
+lanes in pairs along the east channel (lane 0 into lane 1, lane 3 into lane
+2), so the east output register takes the OR of two 264-bit buses instead of
+eight (``cd2df54``). The testbench gives the same results, cycle for cycle,
+and the mutants the same verdicts.
+
+The top was synthesised, placed, given its clock tree and globally routed
+again on that RTL, with the same flow and the partition views of the first
+ECO database (``make cu-global-route`` in a build folder of its own):
+
+========================================== ============ ============
+Figure                                     Before       Chained
+========================================== ============ ============
+Top cells after synthesis                  60,728       62,010
+WNS at SS after placement                  -168.3 ps    -218.8 ps
+Clock branches within (ps) of the target   21.3 of 657  14.0 of 613
+WNS at SS after the tree and repair        -53.6 ps     -44.8 ps
+TNS at SS after the tree and repair        -744.6 ps    -356.3 ps
+Global route overflow, total               542,636      284,173
+Overflow on M3 (vertical)                  216,316      39,032
+East channel, vertical, listed gcells      83,613       28,878
+Middle channel, horizontal, listed gcells  15,305       16,573
+========================================== ============ ============
+
+The worst path after placement is now ``u_xbar/simd[0]_reg`` to
+``u_book/op_ready_reg`` (24 cells), which the tree stage repairs to -44.8
+ps. ``runs/oban_cu_congestion_chained.png`` shows the congested gcells. The
+east channel still overflows beside ``u_simd1`` and ``u_simd2``, where
+lanes 1 and 2 and the east register stand and each lane's FIFO holds eight
+entries of 264 bits along the channel. The middle and pair channels
+overflow horizontally as much as before.
+
+5. Findings
+-----------
+
+- Chaining the store lanes halves the top's overflow, which is still far
+  from zero.
+- What remains is the store FIFOs' own storage and read multiplexers in
+  the east channel, and the horizontal channels' logic (crossbar, reducers
+  and write-back multiplexers). Both need floorplan or RTL work before the
+  top can route.
+
+6. Not Reached
 --------------
 
 Timing repair on the global route, detailed routing, GDS and sign-off of

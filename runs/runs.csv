@@ -75,3 +75,6 @@ cts,oban_cu,gate_chain_after,-137.2,-2661.0,10.0,,,,"trial: delay chains after t
 grt,oban_cu,first_grt,,,,542636,,,"no extra passes; 83613 of the first 20000 gcells' overflow vertical in the east channel (store data to the east register)"
 eco,oban_simd,eco_routed,41.8,0.0,0.2,,0,,"lockups beside their launching flops, 18 leaf buffers sized up, shift hold repaired with scan_en free; DRT-1231 on one SE pin in the first run, 0 violations in the second (5 passes)"
 signoff,oban_simd,eco_first,38.8,,-23.8,,,9194.6,"signoff of that ECO database (--record, row not kept), FAIL: ir (VSS 0.523%), record (pending row); open: electrical (scan wires 593.8 ps, scan_out[15]), slack (func hold -23.8 ps FF), clocks (116.1 ps TT, 2 sinks); 23 passed incl. drc, lvs, routing, power 104.69 mW"
+synth,oban_cu,store_chained,,,,,,,"62010 cells; store lanes gate their own pass and are chained in pairs"
+cts,oban_cu,store_chained,-44.8,-356.3,10.0,,,,"68 branches within 14.0 ps of 613.0 ps with 360 delay buffers; placement worst -218.8 ps (u_xbar/simd[0] to u_book/op_ready)"
+grt,oban_cu,store_chained,,,,284173,,,"no extra passes; M3 overflow 39032 (216316 before); east channel vertical 28878 of the first 20000 gcells"

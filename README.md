@@ -21,7 +21,8 @@ above the four lane-slice channels.
 The table gives each target against the measured figure and the run behind
 it. Figures are from the runs recorded in `runs/`. The partition's RTL has
 not changed since `8b3bcf6`; the top's last change chains the store lanes in
-pairs (specification section 4.10), and the top's figures below predate it.
+pairs (specification section 4.10), and the top's figures below are of the
+RTL before it unless they say otherwise.
 The partition was routed from the floorplan on the flow of `02e59b4`.
 Timing figures rest on the typical-only SRAM models and are estimates.
 
@@ -38,7 +39,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -168.3 ps, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_cts.rst` sections 2 and 6 |
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
-| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel | `runs/oban_cu_route.rst` |
+| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree) | `runs/oban_cu_route.rst` sections 1 and 4 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650 | `runs/runs.csv` row `synth_r19` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
@@ -118,7 +119,9 @@ Open, each with its figure in `signoff/pending` or in the design review
   `so_data` all meet the east output register (`runs/oban_cu_route.rst`,
   `runs/oban_cu_congestion.png`). The store's data path now crosses that
   channel once per pair of lanes, two 264-bit buses instead of eight
-  (specification section 4.10). The top has not been placed and routed on
-  this RTL, and its detailed route, GDS and `signoff` wait for that run.
+  (specification section 4.10), which halves the overflow to 284,173
+  (section 4). The lanes' FIFO storage in the east channel and the
+  horizontal channels' logic still overflow, so the top's detailed route,
+  GDS and `signoff` have not run.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
