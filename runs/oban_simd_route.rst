@@ -461,15 +461,33 @@ A first start of this version skipped all 33 lockups, since on the routed
 database each lockup already hangs on its launching flop's leaf net, far
 from it; a latch now counts as moved only when it stands beside that flop.
 
-ECO_RESULTS_PLACEHOLDER
+The first round was run with the pin of section 11 already listed, as the
+make rule's second run would have it, and routed with 0 violations after 5
+passes (3,907 after the first)::
 
-11. Not Reached
+    eco: 18 port buffers, 33 lockup latches moved to their launching flops
+    eco: 18 leaf buffers sized up
+    [INFO RSZ-0038] Inserted 43 buffers in 24 nets.
+    [INFO RSZ-0032] Inserted 2 hold buffers.       (functional)
+    [INFO RSZ-0032] Inserted 2 hold buffers.       (scan_en free)
+    eco: 245 new or changed cells, 185 nets to route again
+
+The second round, on the first round's extracted parasitics, took six leaf
+buffers back to BUFx12f, gave ten sinks a clock buffer of their own (the
+worst at 202.0 ps at SS, ``u_writeq/entry_data[899]_reg``), inserted 9 slew
+buffers and 43 hold buffers, and found no hold miss after that. Its detailed
+route came down to 1 violation after 7 passes and still had it after 17;
+that run had not ended when this record was written, so ``eco.odb`` of the
+two-round stage, its GDS and views, and its sign-off are not in this record.
+
+13. Not Reached
 ---------------
 
 The layout picture of the routed partition is ``runs/oban_simd_route.png``
-(``make simd-route-image``).
+(``make simd-route-image``, of the database of section 8).
 
-The ECO's detailed route, its GDS and views, and a sign-off run of the
-ECO database were not reached. The views of section 8's database (SS, TT
-and FF, one session each) and its GDS were written, and were not yet
-read by the top.
+The second ECO round's database (``eco.odb``), its GDS, views and sign-off
+were not reached. The views and GDS of the first ECO database (section 11)
+were written, one corner a session, and the top read those views in the
+run of section 4 of ``runs/oban_cu_route.rst``. Flat timing, the scan
+shift on the ECO database and the clock skew check on it were not run.
