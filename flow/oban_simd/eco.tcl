@@ -150,6 +150,13 @@ foreach bterm [$block getBTerms] {
   $bterm connect $outer
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $outer
+  # A net named as its port keeps that name only at the port: write_verilog
+  # would join the inner net to the port by name (a loop through
+  # scan_out[9] in the first two-round database).
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename eco_port_inner_$port_buffers
+    $outer rename [$bterm getName]
+  }
   puts "eco: port [$bterm getName] buffered ([llength $iterms] cells on its net)"
   incr port_buffers
 }
