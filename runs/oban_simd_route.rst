@@ -476,18 +476,38 @@ The second round, on the first round's extracted parasitics, took six leaf
 buffers back to BUFx12f, gave ten sinks a clock buffer of their own (the
 worst at 202.0 ps at SS, ``u_writeq/entry_data[899]_reg``), inserted 9 slew
 buffers and 43 hold buffers, and found no hold miss after that. Its detailed
-route came down to 1 violation after 7 passes and still had it after 17;
-that run had not ended when this record was written, so ``eco.odb`` of the
-two-round stage, its GDS and views, and its sign-off are not in this record.
+route came down to 1 violation after 7 passes and to 0 after 19. The
+stage's own report of ``eco.odb``::
+
+    eco: wns_ps 38.8 tns_ps 0.0 hold_ps 0.1 area_um2 24849.4 utilization 96.6%
+
+Its sign-off (``signoff run signoff/oban_simd.toml -j 8 --record``, read
+up to the gate-level simulation) shows what the second round mended and a
+new fault:
+
+- ``electrical`` and ``clocks`` now pass on every item; only their
+  pending rows are left to remove.
+- ``slack`` has 4 functional hold misses at FF, the worst -5.1 ps
+  (``u_writeq/in_data[29]_reg`` to ``entry_data[285]_reg``, a register
+  that the round gave its own clock buffer); setup passes.
+- ``rtl`` and ``equiv`` fail on a loop through ``scan_out[9]`` and on
+  ``u_execute/ex1_operand[460]_reg``, and ``gatesim`` fails on ``st_data``
+  and ``st_mask`` bits in every test; ``ir`` could not run, since its
+  workload fails on the netlist.
+
+The cause is a name. The net that chain 9's last flop drives, which also
+feeds functional logic through ``load_slew9012``, was named ``scan_out[9]``.
+The first round moved the port to a new net behind a new buffer, and
+``write_verilog`` then joined the inner net to the port by name, so the
+netlist reads the buffer's output back into its input and into that logic.
+The database's connectivity is right, its Verilog is not. The stage now
+renames such an inner net (``0d1af18``); that fix has not been run.
 
 13. Not Reached
 ---------------
 
-The layout picture of the routed partition is ``runs/oban_simd_route.png``
-(``make simd-route-image``, of the database of section 8).
+The layout picture ``runs/oban_simd_route.png`` (``make simd-route-image``)
+is of the two-round ECO database's GDS.
 
-The second ECO round's database (``eco.odb``), its GDS, views and sign-off
-were not reached. The views and GDS of the first ECO database (section 11)
-were written, one corner a session, and the top read those views in the
-run of section 4 of ``runs/oban_cu_route.rst``. Flat timing, the scan
-shift on the ECO database and the clock skew check on it were not run.
+Flat timing, the scan shift on the ECO database and the clock skew check on
+it were not run.

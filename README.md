@@ -49,7 +49,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
 | Die outline | about twice as tall as wide | 263.748 x 679.860 um (2.58) | top floorplan of the present netlist |
 | Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, routed database | `make check-scan-simd`, `runs/oban_simd_route.rst` section 8 |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition routed and its ECO routed with no violation; sign-off of the first ECO database: 23 checks pass (drc, lvs, routing, power 104.69 mW among them), ir fails (0.523% on VSS), electrical, slack and clocks open; top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 11 and 12, `runs/oban_cu_route.rst` |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition and both ECO rounds routed with no violation; on the two-round ECO database electrical, clocks, lvs and routing pass, 4 hold misses at FF (-5.1 ps) stay open, and rtl, equiv and gatesim fail on a net-name fault in its Verilog (fixed in the stage, not yet run); top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 11 and 12, `runs/oban_cu_route.rst` |
 
 The design is **not signed off**. What is closed and what is open is listed
 below and in `signoff/pending`.
@@ -104,13 +104,12 @@ Open, each with its figure in `signoff/pending` or in the design review
 - The top's own logic is 60,650 cells against a ceiling of 42,000.
 - The partition routes with no violation once a track passes through the
   centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its ECO
-  (`make simd-eco`) now routes with no violation and mends the first
-  sign-off's lockup clock slew, unbuffered scan and test ports and
-  shift-mode hold (section 11). Sign-off of that ECO database still fails
-  on static drop (0.523% on VSS against 0.5%) and has open slew on the
-  lockups' scan wires, 38 functional hold misses at FF (-23.8 ps) and 2
-  clock sinks over 60 ps. The ECO now runs in two rounds for these
-  (section 12); the second round's database has not been signed off.
+  (`make simd-eco`) now routes with no violation in two rounds and mends
+  the first sign-off's slew, clock slew, unbuffered ports and shift-mode
+  hold (sections 11 and 12). Its database still has 4 functional hold
+  misses at FF (-5.1 ps), and its Verilog joins an inner net to the port
+  `scan_out[9]` by name, which fails rtl, equiv and gate-level simulation.
+  The stage now renames that net; the fix has not been run.
   Clock skew is 113.2 ps against the project's bar of 62 ps.
 - The top's clock tree now has its own trunk and taps and is balanced to
   the partitions (`runs/oban_cu_cts.rst` section 7), but the top does not
