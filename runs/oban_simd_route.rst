@@ -481,9 +481,14 @@ stage's own report of ``eco.odb``::
 
     eco: wns_ps 38.8 tns_ps 0.0 hold_ps 0.1 area_um2 24849.4 utilization 96.6%
 
-Its sign-off (``signoff run signoff/oban_simd.toml -j 8 --record``, read
-up to the gate-level simulation) shows what the second round mended and a
-new fault:
+Its sign-off (``signoff run signoff/oban_simd.toml -j 8 --record``) shows
+what the second round mended and a new fault::
+
+    SIGNOFF FAIL oban_simd (not signed off): 18 passed; failed: gatesim,
+    equiv, rtl, structure, power, clocks, electrical, record; open: ir,
+    slack
+
+- drc, lvs, routing and mutants pass.
 
 - ``electrical`` and ``clocks`` now pass on every item; only their
   pending rows are left to remove.
@@ -491,9 +496,10 @@ new fault:
   (``u_writeq/in_data[29]_reg`` to ``entry_data[285]_reg``, a register
   that the round gave its own clock buffer); setup passes.
 - ``rtl`` and ``equiv`` fail on a loop through ``scan_out[9]`` and on
-  ``u_execute/ex1_operand[460]_reg``, and ``gatesim`` fails on ``st_data``
-  and ``st_mask`` bits in every test; ``ir`` could not run, since its
-  workload fails on the netlist.
+  ``u_execute/ex1_operand[460]_reg``, ``structure`` on that loop and on
+  drivers that can fight on ``scan_out[9]``, and ``gatesim`` on ``st_data``
+  and ``st_mask`` bits in every test; ``power`` and ``ir`` could not run,
+  since their workload fails on the netlist.
 
 The cause is a name. The net that chain 9's last flop drives, which also
 feeds functional logic through ``load_slew9012``, was named ``scan_out[9]``.

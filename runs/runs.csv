@@ -79,4 +79,4 @@ synth,oban_cu,store_chained,,,,,,,"62010 cells; store lanes gate their own pass 
 cts,oban_cu,store_chained,-44.8,-356.3,10.0,,,,"68 branches within 14.0 ps of 613.0 ps with 360 delay buffers; placement worst -218.8 ps (u_xbar/simd[0] to u_book/op_ready)"
 grt,oban_cu,store_chained,,,,284173,,,"no extra passes; M3 overflow 39032 (216316 before); east channel vertical 28878 of the first 20000 gcells"
 eco,oban_simd,eco_two_rounds,38.8,0.0,0.1,,0,,"round 1: 18 port buffers, 33 lockups moved with buffers every 40 um, 0 violations after 5 passes; round 2: 6 leaf buffers back to BUFx12f, 10 sink buffers, 43 hold buffers, 0 violations after 19 passes"
-signoff,oban_simd,eco_two_rounds,,,-5.1,,,,"electrical and clocks pass; slack open (4 hold misses at FF); rtl, equiv, gatesim fail on the scan_out[9] net name in the Verilog; ir not judged; run read up to gatesim"
+signoff,oban_simd,eco_two_rounds,,,-5.1,,,,"FAIL, 18 passed incl. drc, lvs, routing, mutants; electrical and clocks pass but for their pending rows; slack open (4 hold misses at FF); rtl, equiv, structure, gatesim fail on the scan_out[9] net name in the Verilog; power, ir not judged"
