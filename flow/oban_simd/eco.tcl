@@ -335,18 +335,20 @@ puts "eco: $sink_buffers sinks with a clock buffer of their own"
 # --------------------------------------------------------------------------
 # Electrical and timing repair
 # --------------------------------------------------------------------------
-# Hold is repaired in the functional mode only where it fails. The shift
-# mode's misses (scan_en to scan-enable pins) are not repaired here:
-# OpenSTA cannot unset the reference-pin input delays of the functional
-# SDC, so one session cannot switch to the shift constraints, and with the
-# scan controls free under the functional constraints 9,206 endpoints fell
-# inside a 23 ps margin. The buffer now at scan_en adds delay to them.
+# Functional hold is repaired with the flow's hold margin (setup.tcl).
+# With no margin, the second round's own hold buffers and sink buffers,
+# timed before their wires were routed, left 4 endpoints at FF up to
+# -5.1 ps on the routed result (runs/oban_simd_route.rst, section 12), and
+# hold inside a partition reads a few ps worse in flat timing than alone.
+# The shift mode's misses (scan_en to scan-enable pins) are repaired with
+# no margin below: with the scan controls free under the functional
+# constraints 9,206 endpoints fell inside a 23 ps margin.
 repair_design
 set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
 if {[llength $delay_cells]} {
   unset_dont_use $delay_cells
 }
-repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal
 
 # Shift-mode hold. The functional and shift SDCs give scan_en the same
 # minimum input delay from the mean clock arrival, the same hold
