@@ -3,7 +3,9 @@
 # ==========================================================================
 
 SIMD_BUILD       ?= build/oban_simd
-SIMD_RTL_LIST    ?= rtl/files.f
+# The partition's synthesis reads its own files only, so that a change in
+# the top's RTL leaves the partition's stages as they are.
+SIMD_RTL_LIST    ?= rtl/oban_simd.f
 SIMD_FUNC_SDC    ?= constraints/oban_simd/func.sdc
 SIMD_SHIFT_SDC   ?= constraints/oban_simd/shift.sdc
 PLATFORM_BUILD   ?= build/platform
