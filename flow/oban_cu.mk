@@ -30,7 +30,7 @@ CU_OVERRIDES    ?=
 # Extra passes of the global router against overflow (grt.tcl)
 CU_GRT_PASSES   ?= 0
 
-export CU_BUILD CU_RTL_LIST SIMD_LEF MACRO_LIST_DIR CU_OVERRIDES CU_GRT_PASSES
+export CU_BUILD CU_RTL_LIST SIMD_LEF MACRO_LIST_DIR CU_OVERRIDES CU_GRT_PASSES CHANNEL_DB CHANNEL_REPORT
 
 CU_FLOW      := flow/oban_cu/setup.tcl $(wildcard flow/lib/*.tcl) $(CU_OVERRIDES)
 CU_RTL_FILES := $(CU_RTL_LIST) $(shell find $(dir $(CU_RTL_LIST)) rtl macros -type f \
@@ -192,7 +192,7 @@ $(CU_BUILD)/congestion.png: $(CU_BUILD)/congestion_shapes.txt flow/oban_cu/pictu
 	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/cts_picture.log 2>&1
 	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/cts_picture.txt $@ $(CU_BUILD)/congestion_shapes.txt
 
-.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-global-route cu-route cu-gds cu-picture cu-place-picture cu-congestion-picture
+.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-global-route cu-route cu-gds cu-picture cu-place-picture cu-congestion-picture cu-channel-use
 cu-synth: $(CU_BUILD)/synth.v
 cu-floorplan: $(CU_BUILD)/floorplan.odb $(CU_BUILD)/pdn.odb
 cu-pdn: $(CU_BUILD)/pdn.odb
@@ -204,6 +204,13 @@ cu-gds: $(CU_BUILD)/final.gds
 cu-picture: $(CU_BUILD)/floorplan.png
 cu-congestion-picture: $(CU_BUILD)/congestion.png
 cu-place-picture: $(CU_BUILD)/place.png
+
+# Cell area against row area by channel, on the placed database or on the
+# one named by CHANNEL_DB
+cu-channel-use: $(CU_BUILD)/placed.odb flow/oban_cu/channel_use.tcl
+	$(OPENROAD) -no_init -exit flow/oban_cu/channel_use.tcl > $(CU_BUILD)/channel_use.log 2>&1 || \
+	  { tail -20 $(CU_BUILD)/channel_use.log; exit 1; }
+	@cat $(if $(CHANNEL_REPORT),$(CHANNEL_REPORT),$(CU_BUILD)/reports/channel_use.rpt)
 
 # --------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -109,17 +109,97 @@ lanes 1 and 2 and the east register stand and each lane's FIFO holds eight
 entries of 264 bits along the channel. The middle and pair channels
 overflow horizontally as much as before.
 
-5. Findings
+5. Channel Use and Fences
+-------------------------
+
+Cell area against row area by region (``make cu-channel-use``, with
+``CHANNEL_DB`` set to the clock-tree database of section 4) shows where the
+overflow comes from. The north and south edge channels were empty, and the
+middle channel was nearly full:
+
+=============== ========= ========== ===========
+Region          Rows um2  Cells um2  Utilization
+=============== ========= ========== ===========
+East            7,196     5,044      70.1%
+Middle          2,719     2,313      85.1%
+Pair, north     2,848     1,740      61.1%
+Pair, south     2,848     1,810      63.6%
+West            5,770     2,005      34.7%
+Edges, each     2,421     0          0.0%
+=============== ========= ========== ===========
+
+Three fence trials were placed and globally routed with no extra passes, on
+the same netlist and partition views, each in a build folder of its own
+(the floorplan, power grid and placement stages run by hand, then
+``grt.tcl`` on the placed database, before any clock tree):
+
+=========================================== ========== ============ ==========
+Trial                                       Overflow   Placement    East, vert.
+                                                       WNS (ps)     (listed)
+=========================================== ========== ============ ==========
+Fences of section 4                         228,920    -218.8       27,576
+Branch compare in the west                  222,893    -181.3       21,060
+Store lanes 0 and 3 in the edge channels    202,121    -197.4       20,097
+Both                                        173,272    -177.9       16,132
+Both, east ports on 15% of the edge         200,579    -191.8       21,187
+=========================================== ========== ============ ==========
+
+The lanes of ``u_simd0`` and ``u_simd3`` take their ``so_`` data straight
+over their partitions on M7, so in the edge channels they leave the east
+channel to lanes 1 and 2 and the east register (east 38.3%, edges 48.7% and
+49.0%). The branch compare reads the SRF and drives the west branch port,
+and in the west it takes the middle channel from 85% to 63%. The east ports
+gathered on 15% of the edge gained nothing and were not kept. Both other
+changes are now the flow's fences (``flow/oban_cu/setup.tcl``).
+
+``runs/oban_cu_congestion_fences.png`` shows the best trial's congested
+gcells on its placement. What it leaves (``congestion_regions.rpt``)::
+
+    east_channel                         vertical        16132
+    channel_u_simd2_u_simd1              horizontal       8481
+    over_u_simd2                         horizontal       7484
+    over_u_simd1                         horizontal       7449
+    west_channel                         vertical         6465
+    channel_u_simd3_u_simd2              horizontal       5204
+
+The east overflow lies beside lanes 1 and 2 (y from 220 to 300 um and from
+380 to 460 um), where each lane's 1,050 um2 fills about 70% of the channel
+over 150 um, with its ``so_`` bus entering at one end and its pass leaving
+at the other. The channel has about 525 vertical tracks after the layer
+adjustments. The middle channel's overflow lies
+under the crossbar, and the west channel's beside the SRF column, which the
+branch compare's nets now pass.
+
+6. Router Passes
+----------------
+
+``grt.tcl`` with ``CU_GRT_PASSES=15`` on the clock-tree database of
+section 4 ran its 15 extra passes in a little over two hours,
+then dropped the clock nets' non-default rules and started 15 more, so the
+overflow was not cleared. The router prints no overflow between passes. The
+run was left going at 1 thread and did not finish in this session.
+
+7. Findings
 -----------
 
-- Chaining the store lanes halves the top's overflow, which is still far
-  from zero.
-- What remains is the store FIFOs' own storage and read multiplexers in
-  the east channel, and the horizontal channels' logic (crossbar, reducers
-  and write-back multiplexers). Both need floorplan or RTL work before the
-  top can route.
+- The top's cells take 12,912 um2 after the clock tree in 26,224 um2 of
+  rows (49%), but the channels that the data reach are at 60 to 85%, and
+  the store lanes and the crossbar sit on buses of 256 to 1,024 bits.
+- Better fences take a quarter of the overflow away. The rest is not a
+  matter of router settings or passes.
+- The store path holds 8,448 flops of FIFO at the top, eight passes for
+  each SIMD, because a partition's ``so_`` stream cannot be held. The
+  requirements' estimate for the whole top is 14,000 cells; the store
+  lanes alone are 18,100.
+- The way forward is to keep a waiting store's data in its partition's
+  VRF: the top would grant the partition at the head of the store order,
+  and the partition would read the store's passes only then, so the top
+  needs a skid buffer of a few passes instead of four 8-pass FIFOs. That
+  adds an input to the partition and changes its store read, so the
+  partition must be hardened again and the latency runs repeated. It was
+  not started in this session.
 
-6. Not Reached
+8. Not Reached
 --------------
 
 Timing repair on the global route, detailed routing, GDS and sign-off of

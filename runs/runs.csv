@@ -80,3 +80,9 @@ cts,oban_cu,store_chained,-44.8,-356.3,10.0,,,,"68 branches within 14.0 ps of 61
 grt,oban_cu,store_chained,,,,284173,,,"no extra passes; M3 overflow 39032 (216316 before); east channel vertical 28878 of the first 20000 gcells"
 eco,oban_simd,eco_two_rounds,38.8,0.0,0.1,,0,,"round 1: 18 port buffers, 33 lockups moved with buffers every 40 um, 0 violations after 5 passes; round 2: 6 leaf buffers back to BUFx12f, 10 sink buffers, 43 hold buffers, 0 violations after 19 passes"
 signoff,oban_simd,eco_two_rounds,,,-5.1,,,,"FAIL, 18 passed incl. drc, lvs, routing, mutants; electrical and clocks pass but for their pending rows; slack open (4 hold misses at FF); rtl, equiv, structure, gatesim fail on the scan_out[9] net name in the Verilog; power, ir not judged"
+grt,oban_cu,fences_section4_on_placement,,,,228920,,,"chained store RTL; global route on the placed database, no extra passes; east channel vertical 27576"
+grt,oban_cu,fence_branch_compare_west,-181.3,,,222893,,,"placement WNS; branch compare in the west south fence"
+grt,oban_cu,fence_lanes_edges,-197.4,,,202121,,,"placement WNS; store lanes 0 and 3 in the north and south edge channels"
+grt,oban_cu,fence_lanes_edges_compare_west,-177.9,,,173272,,,"placement WNS; both changes, kept as the flow's fences; east 38.3%, middle 63.3%, edges 48.7% and 49.0% of rows"
+grt,oban_cu,fence_east_ports_15pct,-191.8,,,200579,,,"placement WNS; both changes and east ports on 15% of the edge; not kept"
+grt,oban_cu,store_chained_15_passes,,,,,,,"15 extra router passes on the clock-tree database took a little over two hours and did not clear the overflow; the router started 15 more"

@@ -208,7 +208,8 @@ foreach {channel patterns} $region_units {
   foreach pattern $patterns {
     set matched 0
     foreach inst [$block getInsts] {
-      if {[string match $pattern/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      if {[string match $pattern/* [$inst getName]] && ![[$inst getMaster] isBlock] &&
+          [$inst getGroup] eq "NULL"} {
         $group addInst $inst
         incr matched
       }

@@ -24,6 +24,8 @@ fence_colours = {
     "pair_north": 0xc71585,
     "pair_south": 0x4169e1,
     "east": 0xd2691e,
+    "edge_north": 0xb8860b,
+    "edge_south": 0x008b8b,
     "free": 0x808080,
 }
 styles = {

@@ -135,22 +135,30 @@ set srf_clearance         0.54
 set srf_halo              {1.0 1.0 1.0 1.0}
 set srf_orient            R0
 
-# Top units by fence, as instance name patterns. The SRF column splits the
-# west channel: the op path lies north of it, reset, load return and branch
-# output south of it. Each write-back mux sits at its partition's port edge,
-# those of u_simd1 and u_simd2 in the middle channel and those of u_simd0
-# and u_simd3 in the pair channels. The middle channel holds 2,372 um2 of
-# rows, and the crossbar, the reducers and the branch compare need
-# 4,836 um2, so the reducers of the north pair and of the south pair go to
-# their pair channels. What stays in the middle fills 83% of its rows.
-# A unit without a fence is kept out of every fence, which leaves it only
-# the north and south edge channels. Unfenced, u_wb0 and u_wb3 were split
-# between both die edges, and their 680 um nets took 12,164 repair buffers.
+# Top units by fence, as instance name patterns. A cell joins the first
+# fence whose pattern it matches, so a store lane listed on its own leaves
+# the rest of u_store to the east fence. The SRF column splits the west
+# channel: the op path lies north of it, reset, load return, branch compare
+# and branch output south of it. Each write-back mux sits at its
+# partition's port edge, those of u_simd1 and u_simd2 in the middle channel
+# and those of u_simd0 and u_simd3 in the pair channels. The middle
+# channel's 2,372 um2 of rows cannot also hold the reducers, so those of
+# the north pair and of the south pair go to their pair channels.
+# The store lanes of u_simd0 and u_simd3 stand in the north and south edge
+# channels, over their partitions from their so_ ports, which leaves the
+# east channel to the two middle lanes and the east register. On the
+# chained store RTL this took the global route's overflow on the placement
+# from 228,920 to 173,272 (runs/oban_cu_route.rst, section 5).
+# A unit without a fence is kept out of every fence. Unfenced, u_wb0 and
+# u_wb3 were split between both die edges, and their 680 um nets took
+# 12,164 repair buffers.
 set region_units          {
+  edge_north  {u_store/u_lane0}
+  edge_south  {u_store/u_lane3}
   west_north  {u_op_in u_seq u_book u_cfg}
-  west_south  {u_reset u_ld u_br_out}
+  west_south  {u_reset u_ld u_br_out u_br_cmp}
   pair_north  {u_red0 u_red1 u_wb0}
-  middle      {u_xbar u_br_cmp u_wb1 u_wb2}
+  middle      {u_xbar u_wb1 u_wb2}
   pair_south  {u_red2 u_red3 u_wb3}
   east        {u_store}
 }
