@@ -756,20 +756,25 @@ edge, is at most 12 um. The top's logic lives in these channels.
 +=============================+========+======================================+
 | West, full height           | 12 um  | west ports, op input, sequencer,     |
 |                             |        | load return, configuration, branch   |
-|                             |        | output, the four SRF macros          |
+|                             |        | compare, branch output, the four SRF |
+|                             |        | macros                               |
 +-----------------------------+--------+--------------------------------------+
 | North pair (u_simd0,        | 12 um  | reducers of SIMD 0 and 1, write-back |
 | u_simd1)                    |        | mux of SIMD 0                        |
 +-----------------------------+--------+--------------------------------------+
-| Middle (u_simd1, u_simd2)   | 12 um  | crossbar, branch compare, write-back |
-|                             |        | muxes of SIMD 1 and 2                |
+| Middle (u_simd1, u_simd2)   | 12 um  | crossbar, write-back muxes of SIMD 1 |
+|                             |        | and 2                                |
 +-----------------------------+--------+--------------------------------------+
 | South pair (u_simd2,        | 12 um  | reducers of SIMD 2 and 3, write-back |
 | u_simd3)                    |        | mux of SIMD 3                        |
 +-----------------------------+--------+--------------------------------------+
-| East, full height           | 12 um  | store path, east ports               |
+| East, full height           | 12 um  | store order, store lanes of SIMD 1   |
+|                             |        | and 2, east output register, east    |
+|                             |        | ports                                |
 +-----------------------------+--------+--------------------------------------+
-| North and south edges       | 10 um  | repeaters and wiring                 |
+| North edge                  | 10 um  | store lane of SIMD 0                 |
++-----------------------------+--------+--------------------------------------+
+| South edge                  | 10 um  | store lane of SIMD 3                 |
 +-----------------------------+--------+--------------------------------------+
 
 The middle channel holds 2,372 um2 of rows, and the crossbar, the four
@@ -777,7 +782,11 @@ reducers and the branch compare need 4,836 um2 of cells (design review W5),
 so each reducer stands in the pair channel of its SIMD. The reducers of
 SIMD 1 and SIMD 2 take ``xo_`` across their own partition on M6 and M7.
 Each write-back mux stands at its partition's port edge, so those of SIMD 0
-and SIMD 3 are in the pair channels.
+and SIMD 3 are in the pair channels. The branch compare reads the SRF and
+drives the west branch port, so it stands in the west channel. The store
+lanes of SIMD 0 and SIMD 3 take ``so_`` across their own partition on M7 to
+the edge channels, which leaves the east channel to the two middle lanes
+and the east output register.
 
 The top routes signals on M1 to M7 and crosses the partitions on M6 and M7.
 M8 and M9 carry only power. The top's grid (M6 to M9) feeds the partitions'
