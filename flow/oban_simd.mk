@@ -85,8 +85,11 @@ $(SIMD_BUILD)/route.inputs: simd-force $(SIMD_BUILD)/global_route.odb
 $(SIMD_BUILD)/eco_1.inputs: simd-force $(SIMD_BUILD)/final.odb
 	$(call content_stamp,$(SIMD_BUILD)/final.odb $(SIMD_BUILD)/final.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
-$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/eco_1.odb
+$(SIMD_BUILD)/eco_2.inputs: simd-force $(SIMD_BUILD)/eco_1.odb
 	$(call content_stamp,$(SIMD_BUILD)/eco_1.odb $(SIMD_BUILD)/eco_1.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
+
+$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/eco_2.odb
+	$(call content_stamp,$(SIMD_BUILD)/eco_2.odb $(SIMD_BUILD)/eco_2.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
 $(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt
 	$(call content_stamp,$(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt $(SIMD_GDS_FILES))
@@ -144,11 +147,15 @@ $(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/route.inputs
 
 $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_BUILD)/final.odb
 
-# The ECO on the routed database (flow/oban_simd/eco.tcl) runs in two
-# rounds: final.odb to eco_1.odb, then eco_1.odb to eco.odb, the hand-off,
-# each with its DEF, netlist and parasitics. A round whose detailed route
-# stops on a pin with no access point (DRT-1231) is run again with the pin
-# listed, at most four times in all; a pin listed twice fails.
+# The ECO on the routed database (flow/oban_simd/eco.tcl) runs in three
+# rounds: final.odb to eco_1.odb, eco_1.odb to eco_2.odb, then eco_2.odb to
+# eco.odb, the hand-off, each with its DEF, netlist and parasitics. The
+# stage's later rounds do the same work on what still misses: after two
+# rounds a register behind a clock buffer of the second round missed hold
+# at FF by 1.4 ps, since that buffer's wires were not yet routed when the
+# round repaired hold. A round whose detailed route stops on a pin with no
+# access point (DRT-1231) is run again with the pin listed, at most four
+# times in all; a pin listed twice fails.
 SIMD_ECO_RUNS ?= 4
 
 # Arguments: the database read, the database written
@@ -176,8 +183,13 @@ $(SIMD_BUILD)/eco_1.odb: $(SIMD_BUILD)/eco_1.inputs
 
 $(SIMD_BUILD)/eco_1.spef: $(SIMD_BUILD)/eco_1.odb
 
+$(SIMD_BUILD)/eco_2.odb: $(SIMD_BUILD)/eco_2.inputs
+	$(call simd_eco_round,eco_1,eco_2)
+
+$(SIMD_BUILD)/eco_2.spef: $(SIMD_BUILD)/eco_2.odb
+
 $(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
-	$(call simd_eco_round,eco_1,eco)
+	$(call simd_eco_round,eco_2,eco)
 
 $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/eco.v $(SIMD_BUILD)/eco.spef: $(SIMD_BUILD)/eco.odb
 
