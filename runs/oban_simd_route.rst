@@ -509,11 +509,109 @@ netlist reads the buffer's output back into its input and into that logic.
 The database's connectivity is right, its Verilog is not. The stage now
 renames such an inner net (``0d1af18``); that fix has not been run.
 
-13. Not Reached
+13. ECO Rerun With the Name Fix
+-------------------------------
+
+Both rounds were run again by the make rule (``make simd-eco``) with the
+inner net renamed behind a new port buffer (``0d1af18``) and with the
+functional hold repair at the flow's 10 ps margin (``61a93ae``). The
+partition's synthesis now reads only its own file list
+(``rtl/oban_simd.f``), so the top's store RTL change no longer reruns it;
+the rerun gave a byte-identical netlist.
+
+Round 1 stopped on DRT-1231 at the same scan-enable pin as before, and its
+second run routed with 0 violations after 5 passes (4,065 after the
+first)::
+
+    eco: 18 port buffers, 33 lockup latches moved to their launching flops
+    eco: 18 leaf buffers sized up
+    [INFO RSZ-0038] Inserted 43 buffers in 24 nets.
+    [INFO RSZ-0032] Inserted 144 hold buffers.     (functional, 10 ps margin)
+    [INFO RSZ-0032] Inserted 2 hold buffers.       (scan_en free)
+    eco: 387 new or changed cells, 320 nets to route again
+
+Round 2 took six leaf buffers back to BUFx12f, gave nine sinks a clock
+buffer of their own and inserted 94 hold buffers; its detailed route came
+to 0 violations after 35 passes (967 after the first). Stage report::
+
+    eco: wns_ps 41.4 tns_ps 0.0 hold_ps 8.0 area_um2 24849.4 utilization 96.6%
+
+Its sign-off (``signoff run signoff/oban_simd.toml -j 8 --record``)::
+
+    SIGNOFF FAIL oban_simd (not signed off): 19 passed; failed: gatesim,
+    equiv, rtl, structure, power, clocks, record; open: ir, slack
+
+- rtl, equiv, structure, gatesim and power now pass on every item; each
+  failed only because its pending row had nothing left to cover, and the
+  rows are removed. The name fix works: ``eco_port_buffer_17`` drives
+  ``scan_out[9]`` from ``eco_port_inner_17``.
+- drc, lvs, routing, electrical and mutants pass.
+- ``slack`` misses hold at FF by 2.1 ps in both modes, at
+  ``u_writeq/entry_data[899]_reg`` (D and SI), a register that round 2 gave
+  its own clock buffer. The round's hold repair saw that buffer's wires as
+  estimates.
+- ``clocks`` fails on one sink's slew at TT, 63.5 ps against 60 ps
+  (``u_writeq/entry_data[285]_reg``). The stage sizes leaf buffers against
+  70 ps at SS, on the assumption that SS slew stays above TT slew by that
+  ratio; on this wire-dominated leaf the two are nearly equal, so the
+  stage saw no miss.
+- ``ir`` reads 0.576% on VSS (at most 0.5%) at ``clkbuf_leaf_51_clk_regs``,
+  a BUFx12f among the first round's hold buffers, against 0.523% on the
+  first ECO database.
+- ``record`` fails because this database is not the hand-off; its row was
+  not kept.
+
+14. Third ECO Round
+-------------------
+
+The make rule now runs three rounds (``a1e602e``): the third reads round
+2's database and parasitics and repairs what still misses. Round 2's
+outputs were copied to the ``eco_2`` names that the new rule gives them,
+with the stamp that the rule computes for them, and the third round ran
+from them. It added no clock buffer, inserted 8 hold buffers for 7
+endpoints, and routed with 0 violations after 6 passes::
+
+    eco: wns_ps 41.6 tns_ps 0.0 hold_ps 8.0 area_um2 24849.4 utilization 96.6%
+
+The views, one session a corner, read hold of +7.3 ps at SS, +4.0 ps at TT
+and +5.5 ps at FF (-2.1 ps at FF on the two-round database).
+
+Its sign-off (``signoff run signoff/oban_simd.toml -j 8 --record``, with
+the pending rows of ``a1e602e``)::
+
+    SIGNOFF FAIL oban_simd (not signed off): 19 passed; failed: gatesim,
+    equiv, rtl, structure, power, slack, clocks, record; open: ir
+
+- ``slack`` passes on every item: setup and hold in both modes at every
+  corner. Only its pending row was left, and it is removed.
+- ``rtl``, ``equiv``, ``structure``, ``gatesim`` and ``power`` failed only
+  on their pending rows, which this run still had; they are removed.
+- ``clocks`` still fails on ``u_writeq/entry_data[285]_reg`` (63.5 ps at
+  TT), which the stage cannot see with its SS limit; the fix is to size
+  leaf buffers against TT slew, which reruns every round.
+- ``ir`` reads 0.576% on VSS (at most 0.5%), 4.04 mV at
+  ``clkbuf_leaf_51_clk_regs``, as on the two-round database; VDD passes.
+- ``record`` fails: no row is kept while the partition is not signed off.
+- drc, lvs, routing, electrical, bench and mutants pass.
+
+The project's own checks on this database:
+
+=========================== ======================================= ======
+Check                       Result                                  Status
+=========================== ======================================= ======
+``make check-scan-simd``    16 chains of 639 to 640 flops, 10,231   pass
+                            flops shifted over 768 cycles, 141 s
+``make check-clock-simd``   skew 115.3 ps at SS (297.2 to 412.5     fail
+                            ps), 80.6 ps at FF, against 62 ps
+``make check-vt``           SLVT 0.4% in the partition (0.0% in     pass
+                            the top's unrouted clock-tree
+                            database), against 32%
+=========================== ======================================= ======
+
+15. Not Reached
 ---------------
 
 The layout picture ``runs/oban_simd_route.png`` (``make simd-route-image``)
-is of the two-round ECO database's GDS.
+is of the third round's GDS (``eco.gds``).
 
-Flat timing, the scan shift on the ECO database and the clock skew check on
-it were not run.
+Flat timing needs the routed top.

@@ -86,3 +86,7 @@ grt,oban_cu,fence_lanes_edges,-197.4,,,202121,,,"placement WNS; store lanes 0 an
 grt,oban_cu,fence_lanes_edges_compare_west,-177.9,,,173272,,,"placement WNS; both changes, kept as the flow's fences; east 38.3%, middle 63.3%, edges 48.7% and 49.0% of rows"
 grt,oban_cu,fence_east_ports_15pct,-191.8,,,200579,,,"placement WNS; both changes and east ports on 15% of the edge; not kept"
 grt,oban_cu,store_chained_15_passes,,,,,,,"15 extra router passes on the clock-tree database took a little over two hours and did not clear the overflow; the router started 15 more"
+eco,oban_simd,eco_rerun_name_fix,41.4,0.0,8.0,,0,,"make simd-eco with the inner-net rename and a 10 ps functional hold margin; round 1: 144 + 2 hold buffers, 0 violations after 5 passes on its second run (DRT-1231 on its first); round 2: 9 sink buffers, 94 hold buffers, 0 violations after 35 passes"
+signoff,oban_simd,eco_rerun_name_fix,,,-2.1,,,,"FAIL, 19 passed; rtl, equiv, structure, gatesim, power fail only on their pending rows; slack: hold -2.1 ps at FF behind a round-2 sink buffer; clocks: 63.5 ps TT slew at one sink; ir 0.576% VSS"
+eco,oban_simd,eco_three_rounds,41.6,0.0,8.0,,0,,"round 3 from round 2's database: 0 sink buffers, 8 hold buffers for 7 endpoints, 0 violations after 6 passes"
+signoff,oban_simd,eco_three_rounds,,,,,,,"FAIL, 19 passed incl. drc, lvs, routing, electrical, mutants; slack passes on every item (setup and hold, both modes, every corner); rtl, equiv, structure, gatesim, power fail only on pending rows since removed; clocks: 63.5 ps TT slew at u_writeq/entry_data[285]_reg; ir 0.576% VSS at clkbuf_leaf_51_clk_regs"

@@ -22,7 +22,8 @@ The table gives each target against the measured figure and the run behind
 it. Figures are from the runs recorded in `runs/`. The partition's RTL has
 not changed since `8b3bcf6`; the top's last change chains the store lanes in
 pairs (specification section 4.10), and the top's figures below are of the
-RTL before it unless they say otherwise.
+RTL before it unless they say otherwise. The partition's synthesis reads
+only `rtl/oban_simd.f`.
 The partition was routed from the floorplan on the flow of `02e59b4`.
 Timing figures rest on the typical-only SRAM models and are estimates.
 
@@ -32,24 +33,24 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
 | Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs) | `make bench`, `signoff --only bench` |
-| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database and +38.8 ps on the first ECO database, whose hold misses by up to 23.8 ps at FF | `runs/oban_simd_route.rst` sections 8, 9 and 11 |
+| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the three-round ECO database (`eco.odb`) sign-off's `slack` passes in both modes at every corner (stage report +41.6 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9 and 14 |
 | Partition global route on M2 to M5 | no overflow | 0 | `runs/oban_simd_route.rst` section 8 |
 | Partition detailed route | no violation | 0 after 20 passes (2 h 28 min on 8 threads); sign-off's `routing` passes | `runs/oban_simd_route.rst` sections 8 and 9 |
-| Partition clock skew (project's bar) | at most 62 ps | 113.2 ps SS, 82.5 ps FF | `make check-clock-simd`, `runs/oban_simd_route.rst` section 8 |
+| Partition clock skew (project's bar) | at most 62 ps | 113.2 ps SS, 82.5 ps FF after the tree; 115.3 ps SS, 80.6 ps FF on the ECO database | `make check-clock-simd`, `runs/oban_simd_route.rst` sections 8 and 14 |
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -168.3 ps, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_cts.rst` sections 2 and 6 |
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
-| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree) | `runs/oban_cu_route.rst` sections 1 and 4 |
+| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west | `runs/oban_cu_route.rst` sections 1, 4 and 5 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650 | `runs/runs.csv` row `synth_r19` |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650; 62,010 with the store lanes chained | `runs/runs.csv` rows `synth_r19`, `store_chained` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
-| SLVT share of cells | at most 32% | 0.2% (partition, first floorplan) | `runs/oban_simd_place.rst` |
+| SLVT share of cells | at most 32% | 0.4% in the partition's ECO database, 0.0% in the top's clock-tree database, 0.3% overall | `make check-vt`, `runs/oban_simd_route.rst` section 14 |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 30, 17 | `signoff --only mutants` |
 | Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
 | Die outline | about twice as tall as wide | 263.748 x 679.860 um (2.58) | top floorplan of the present netlist |
-| Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, routed database | `make check-scan-simd`, `runs/oban_simd_route.rst` section 8 |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition and both ECO rounds routed with no violation; on the two-round ECO database electrical, clocks, lvs and routing pass, 4 hold misses at FF (-5.1 ps) stay open, and rtl, equiv and gatesim fail on a net-name fault in its Verilog (fixed in the stage, not yet run); top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 11 and 12, `runs/oban_cu_route.rst` |
+| Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, on the routed and on the ECO database | `make check-scan-simd`, `runs/oban_simd_route.rst` sections 8 and 14 |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: all three ECO rounds route with no violation; on `eco.odb` sign-off passes slack, electrical, drc, lvs, routing, rtl, equiv, gatesim and mutants and fails clocks (one sink at 63.5 ps against 60 ps at TT) and ir (0.576% static drop on VSS against 0.5%, at a leaf clock buffer); top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 13 and 14, `runs/oban_cu_route.rst` |
 
 The design is **not signed off**. What is closed and what is open is listed
 below and in `signoff/pending`.
@@ -104,23 +105,24 @@ Open, each with its figure in `signoff/pending` or in the design review
 - The top's own logic is 60,650 cells against a ceiling of 42,000.
 - The partition routes with no violation once a track passes through the
   centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its ECO
-  (`make simd-eco`) now routes with no violation in two rounds and mends
-  the first sign-off's slew, clock slew, unbuffered ports and shift-mode
-  hold (sections 11 and 12). Its database still has 4 functional hold
-  misses at FF (-5.1 ps), and its Verilog joins an inner net to the port
-  `scan_out[9]` by name, which fails rtl, equiv and gate-level simulation.
-  The stage now renames that net; the fix has not been run.
-  Clock skew is 113.2 ps against the project's bar of 62 ps.
-- The top's clock tree now has its own trunk and taps and is balanced to
-  the partitions (`runs/oban_cu_cts.rst` section 7), but the top does not
-  route: its first global route left 542,636 of overflow, most of it in
-  the east channel, where the store lanes' data and the partitions'
-  `so_data` all meet the east output register (`runs/oban_cu_route.rst`,
-  `runs/oban_cu_congestion.png`). The store's data path now crosses that
-  channel once per pair of lanes, two 264-bit buses instead of eight
-  (specification section 4.10), which halves the overflow to 284,173
-  (section 4). The lanes' FIFO storage in the east channel and the
-  horizontal channels' logic still overflow, so the top's detailed route,
-  GDS and `signoff` have not run.
+  (`make simd-eco`) runs in three rounds, each routed with no violation,
+  and its hand-off `eco.odb` passes sign-off's slack in both modes, the
+  electrical checks, drc, lvs, rtl, equiv and gate-level simulation
+  (sections 13 and 14). It is not signed off: one sink's clock slew reads
+  63.5 ps at TT against 60 ps, and the static drop on VSS reads 0.576% against 0.5% at a leaf clock buffer. Clock skew is 115.3 ps at SS
+  against the project's bar of 62 ps.
+- The top's clock tree has its own trunk and taps and is balanced to the
+  partitions (`runs/oban_cu_cts.rst` section 7), but the top does not
+  route. Chaining the store lanes in pairs halved the first global route's
+  overflow to 284,173 (`runs/oban_cu_route.rst` section 4). Moving the
+  store lanes of SIMD 0 and 3 to the edge channels and the branch compare
+  to the west took the overflow on the placement from 228,920 to 173,272
+  (section 5, `runs/oban_cu_congestion_fences.png`), and 15 extra router
+  passes did not clear the overflow (section 6). The channels that the data
+  reach are 61 to 65% full of cells on 256- to 1,024-bit buses, and the
+  store's per-SIMD FIFOs alone are 8,448 flops. Section 7 gives the
+  architecture change that the top needs (a waiting store's data kept in
+  its partition's VRF). The top's detailed route, GDS and `signoff` have
+  not run.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
