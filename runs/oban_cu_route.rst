@@ -176,8 +176,8 @@ branch compare's nets now pass.
 ``grt.tcl`` with ``CU_GRT_PASSES=15`` on the clock-tree database of
 section 4 ran its 15 extra passes in a little over two hours,
 then dropped the clock nets' non-default rules and started 15 more, so the
-overflow was not cleared. The router prints no overflow between passes. The
-run was left going at 1 thread and did not finish in this session.
+overflow was not cleared. The router prints no overflow between passes.
+The run was stopped during the second 15.
 
 7. Findings
 -----------
