@@ -75,6 +75,7 @@ from the platform is copied into the repository.
 | `make simd-eco` | The ECO on the routed database in two rounds (`eco_1.odb`, then `eco.odb`, the partition's hand-off, which GDS, views and sign-off read) |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
 | `make cu-cts cu-global-route` | Top placement, clock tree (own trunk and taps, then branch balance) and global route with its overflow by region; the global route fails on overflow |
+| `make cu-channel-use` | Cell area against row area by top channel, on the placed database or on the one that `CHANNEL_DB` names |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`; the top's part fails until the top is routed |
 | `make signoff` | Both levels from their final databases through `signoff`, then the project's own checks; fails until the top is routed |
 | `make check-scan check-vt check-clock flat-timing` | The project's own checks of scan shift, SLVT share, clock skew and flat timing, for what `signoff` does not measure |
