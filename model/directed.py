@@ -23,8 +23,14 @@ LOAD = getattr(oban_model, 'LOAD', None)
 
 FLAG_LATENCY = 1
 FLAG_ARCH = 4
+FLAG_STORE = 8
+FLAG_DRAIN = 16
 
 ADD, ADD3, MOV, CMPLT = 1, 3, 0, 22
+
+# the testbench's store pass checks, in edges after acceptance
+STORE_FIRST = 5
+STORE_AT_TOP = 12
 
 # returns of r5, SIMD0 wave 0, by the register part of their tag
 R5_KEY = load_tag(0, 0, 5, 0) >> 2
@@ -66,6 +72,7 @@ class Sender(Driver):
         self.misses = []
         self.slots = [{} for _ in range(4)]
         self.case_events = [Counter() for _ in range(4)]
+        self.fault = None
 
     # stimulus with conditions
     def op(self, word, gap=0, data=None, when=None):
@@ -320,6 +327,41 @@ def transfer_latencies(d):
             elif op.cls == BRANCH:
                 branch_pairs.append((last_reduce.get((op.simd, op.wave, op.scalar)), t + 1))
     return stores, branches
+
+
+# --------------------------------------------------------------------------
+# Store passes at the east port, as the testbench checks them
+# --------------------------------------------------------------------------
+
+def east_faults(d, drain):
+    faults = []
+    edges = deque()
+    taken = 0
+    watch = False
+    acc = dict(d.accepted)
+    for t, (ins, exp) in enumerate(zip(d.inputs, d.expect)):
+        valid = exp['st_valid']
+        if watch and valid and (not edges or t < edges[0] + STORE_FIRST):
+            faults.append('STORE STALE cycle %d' % t)
+        if ins['rst_n'] and ins['st_ready'] and not valid and taken:
+            faults.append('STORE GAP cycle %d after pass %d of the store accepted at edge %d'
+                          % (t, taken - 1, edges[0]))
+        if drain and ins['rst_n'] and not valid and edges and t >= edges[0] + STORE_AT_TOP:
+            faults.append('STORE DRAIN cycle %d with pass %d of the store accepted at edge %d owed'
+                          % (t, taken, edges[0]))
+        if not ins['rst_n']:
+            watch = True
+            edges.clear()
+            taken = 0
+            continue
+        if valid and ins['st_ready'] and edges:
+            taken += 1
+            if taken == 4:
+                edges.popleft()
+                taken = 0
+        if t + 1 in acc and Op(acc[t + 1]).cls == STORE:
+            edges.append(t + 1)
+    return faults
 
 
 # --------------------------------------------------------------------------
@@ -800,6 +842,59 @@ def run_bad_latency(d, notes):
     case(d, [planned_branch(d, 2, 1, 3, 5)])
 
 
+def transfers(d):
+    return [t for t, (ins, exp) in enumerate(zip(d.inputs, d.expect))
+            if exp['st_valid'] and ins['st_ready'] and ins['rst_n']]
+
+
+def two_held(d):
+    """Two stores held for 40 cycles, then taken at every edge."""
+    start(d)
+    fill(d, [(1, 0, r) for r in range(2)] + [(2, 1, 3)])
+    t0 = d.cycle
+    d.st_ready = lambda t: t < t0 or t >= t0 + 40
+    case(d, [valu(1, 0, ADD, 4, 0, 1), store(1, 0, 4), store(2, 1, 3)])
+    d.st_ready = lambda t: 1
+
+
+def run_bad_gap(d, notes):
+    two_held(d)
+    d.fault = transfers(d)[1]
+
+
+def run_bad_drain(d, notes):
+    two_held(d)
+    d.fault = transfers(d)[4]
+
+
+def run_bad_stale(d, notes):
+    start(d)
+    fill(d, [(s, 0, 1) for s in range(4)])
+    d.st_ready = lambda t: 0
+    for s in range(4):
+        d.op(store(s, 0, 1))
+    accept_all(d)
+    d.run(20)
+    d.fault = d.cycle + 2
+    d.cut(4, True)
+    d.st_ready = lambda t: 1
+    fill(d, [(3, 0, 2)])
+    case(d, [store(3, 0, 2)])
+
+
+def run_bad_order(d, notes):
+    start(d)
+    fill(d, [(s, 0, 1) for s in range(4)])
+    d.ld_idle = 1.0
+    d.load_reg(0, 0, 5, d.random_reg())
+    for s, r in ((0, 5), (1, 1), (2, 1)):
+        d.op(store(s, 0, r))
+    accept_all(d)
+    d.run(20)
+    d.ld_idle = 0.0
+    d.drain()
+
+
 # --------------------------------------------------------------------------
 # Run table and vector files
 # --------------------------------------------------------------------------
@@ -821,6 +916,10 @@ RUNS = {
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),
+    'bad_gap': (run_bad_gap, FLAG_ARCH | FLAG_STORE, 49, 'bad'),
+    'bad_stale': (run_bad_stale, FLAG_ARCH | FLAG_STORE, 50, 'bad'),
+    'bad_drain': (run_bad_drain, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 51, 'bad'),
+    'bad_order': (run_bad_order, FLAG_ARCH | FLAG_STORE, 52, 'bad'),
 }
 
 
@@ -834,7 +933,8 @@ def write_run(root, name, d, flags, note=None):
         'in.hex': ['%097x' % in_word(ins) for ins in d.inputs],
         'exp.hex': ['%078x' % exp_word(exp) for exp in d.expect],
         'meta.hex': ['%08x' % value for value in
-                     (len(d.inputs), flags, len(d.store_record), len(d.branch_record))],
+                     (len(d.inputs), flags, len(d.store_record), len(d.branch_record))]
+                    + (['%08x' % d.fault] if d.fault is not None else []),
         'arch.hex': arch,
     }
     for part, lines in files.items():
@@ -869,6 +969,11 @@ def generate(name, root):
         data, mask = d.store_record[0]
         d.store_record[0] = (data ^ 1, mask)
         note = '// architectural store 0 pass 0 has bit 0 inverted, so this run must fail'
+    elif name == 'bad_order':
+        d.store_record[0:8] = d.store_record[4:8] + d.store_record[0:4]
+        note = '// architectural stores 0 and 1 are swapped, so this run must fail'
+    elif d.fault is not None:
+        note = '// the testbench inverts st_valid in cycle %d, so this run must fail' % d.fault
     write_run(root, name, d, flags, note)
 
     lines = ['%-17s %5d cycles  %4d ops  %3d stores  %3d branches'
@@ -890,6 +995,10 @@ def generate(name, root):
                          % (a, b, b - a))
         if worst_store > STORE_BOUND or worst_branch > BRANCH_BOUND:
             lines.append('  model: BOUND MISSED')
+            failed = True
+    if flags & FLAG_STORE:
+        for fault in east_faults(d, flags & FLAG_DRAIN):
+            lines.append('  model: ' + fault)
             failed = True
     for miss in d.misses:
         lines.append('  model: ARCH MISMATCH ' + miss)

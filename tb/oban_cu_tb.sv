@@ -27,10 +27,19 @@ module oban_cu_tb;
   localparam int FLAG_LATENCY = 0;
   localparam int FLAG_WORKLOAD = 1;
   localparam int FLAG_ARCH = 2;
+  localparam int FLAG_STORE = 3;
+  localparam int FLAG_DRAIN = 4;
 
   localparam int STORE_BOUND = 8;
   localparam int BRANCH_BOUND = 17;
   localparam real LANE_OPS_BOUND = 24.0;
+
+  // A store's pass 0 reaches the east register 5 edges after its acceptance
+  // at the earliest. Under the bound's conditions all four passes have left
+  // the partition 11 edges after it, so from the twelfth the top can send a
+  // pass at every edge.
+  localparam int STORE_FIRST = 5;
+  localparam int STORE_AT_TOP = 12;
 
   // ------------------------------------------------------------------------
   // Ports
@@ -99,12 +108,18 @@ module oban_cu_tb;
   logic [IN_BITS-1:0]   in_mem   [MAX_CYCLES];
   logic [EXP_BITS-1:0]  exp_mem  [MAX_CYCLES];
   logic [ARCH_BITS-1:0] arch_mem [MAX_ARCH];
-  logic [31:0]          meta     [4];
+  logic [31:0]          meta     [5];
 
   string test;
   int    ncycles;
   int    flags;
+  int    fault_cycle;
   bit    loaded = 1'b0;
+
+  // st_valid as the checks see it. A run that must fail can name one cycle
+  // in meta word 4 in which it is inverted, as if the unit had dropped or
+  // added a pass there.
+  logic  st_seen;
 
   function automatic bit readable(string path);
     int fd;
@@ -159,8 +174,8 @@ module oban_cu_tb;
     if (br_valid !== e[EXP_BR_VALID]) begin
       report(cyc, "br_valid", 256'(e[EXP_BR_VALID]), 256'(br_valid));
     end
-    if (st_valid !== e[EXP_ST_VALID]) begin
-      report(cyc, "st_valid", 256'(e[EXP_ST_VALID]), 256'(st_valid));
+    if (st_seen !== e[EXP_ST_VALID]) begin
+      report(cyc, "st_valid", 256'(e[EXP_ST_VALID]), 256'(st_seen));
     end
     if (e[EXP_BR_VALID] && br_data !== e[303:288]) begin
       report(cyc, "br_data", 256'(e[303:288]), 256'(br_data));
@@ -220,7 +235,7 @@ module oban_cu_tb;
     int value;
     int red;
     int simd;
-    if (st_valid && st_ready && rst_n) begin
+    if (st_seen && st_ready && rst_n) begin
       if (store_transfers % 4 == 0 && store_edges.size() > 0) begin
         store_count++;
         if (cyc + 1 - store_edges[0] > store_worst) begin
@@ -267,7 +282,12 @@ module oban_cu_tb;
     simd = op_data[91:90];
     wave = op_data[89:87];
     case (cls)
-      4'd2: store_edges.push_back(edge_index);
+      4'd2: begin
+        store_edges.push_back(edge_index);
+        if (flags[FLAG_STORE]) begin
+          east_edges.push_back(edge_index);
+        end
+      end
       4'd3: last_reduce[simd][wave][op_data[81:77]] = edge_index;
       4'd5: begin
         branch_reduce.push_back(last_reduce[simd][wave][op_data[86:82]]);
@@ -318,7 +338,7 @@ module oban_cu_tb;
       taken_count = 0;
       return;
     end
-    if (st_valid && st_ready) begin
+    if (st_seen && st_ready) begin
       taken[taken_count] = {st_mask, st_data};
       taken_count++;
       if (taken_count == 4) begin
@@ -346,6 +366,71 @@ module oban_cu_tb;
                     ARCH_BITS'(br_data));
       end
       arch_branch_next++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Store passes at the east port
+  // ------------------------------------------------------------------------
+  // Stores leave in acceptance order, so the pass on the port always belongs
+  // to the oldest store accepted since the last reset that has not left.
+  // These checks rest on the port rules alone and not on the model's trace.
+  int east_edges[$];
+  int east_taken = 0;
+  bit east_watch = 1'b0;
+  int east_stores = 0;
+  int east_gaps = 0;
+  int east_stale = 0;
+  int east_idle = 0;
+
+  task automatic east_report(string line);
+    if (east_gaps + east_stale + east_idle <= MAX_REPORTS) begin
+      $display("%s", line);
+    end
+  endtask
+
+  task automatic east_observe(int cyc);
+    // pass with no store owed
+    if (east_watch && st_seen &&
+        (east_edges.size() == 0 || cyc < east_edges[0] + STORE_FIRST)) begin
+      east_stale++;
+      if (east_edges.size() == 0) begin
+        east_report($sformatf("STORE STALE cycle %0d: st_valid high with no store owed", cyc));
+      end else begin
+        east_report({$sformatf("STORE STALE cycle %0d: st_valid high %0d cycles ", cyc,
+                               cyc - east_edges[0]),
+                     $sformatf("after the store accepted at edge %0d", east_edges[0])});
+      end
+    end
+
+    // passes 1 to 3 right behind pass 0
+    if (rst_n && st_ready && !st_seen && east_taken != 0) begin
+      east_gaps++;
+      east_report({$sformatf("STORE GAP cycle %0d: st_valid low with st_ready high ", cyc),
+                   $sformatf("after pass %0d of the store accepted at edge %0d", east_taken - 1,
+                             east_edges[0])});
+    end
+
+    // a store with every pass at the top keeps the port busy
+    if (flags[FLAG_DRAIN] && rst_n && !st_seen && east_edges.size() > 0 &&
+        cyc >= east_edges[0] + STORE_AT_TOP) begin
+      east_idle++;
+      east_report({$sformatf("STORE DRAIN cycle %0d: st_valid low with pass %0d ", cyc,
+                             east_taken),
+                   $sformatf("of the store accepted at edge %0d owed", east_edges[0])});
+    end
+
+    if (!rst_n) begin
+      east_watch = 1'b1;
+      east_edges.delete();
+      east_taken = 0;
+    end else if (st_seen && st_ready && east_edges.size() > 0) begin
+      east_taken++;
+      if (east_taken == 4) begin
+        void'(east_edges.pop_front());
+        east_taken = 0;
+        east_stores++;
+      end
     end
   endtask
 
@@ -392,6 +477,7 @@ module oban_cu_tb;
     $readmemh({dir, "/meta.hex"}, meta);
     ncycles = int'(meta[0]);
     flags = int'(meta[1]);
+    fault_cycle = int'(meta[4]);
     if (ncycles < 2 || ncycles > MAX_CYCLES) begin
       $display("run %s: bad cycle count %0d in %s/meta.hex", name, ncycles, dir);
       return 1'b0;
@@ -425,6 +511,13 @@ module oban_cu_tb;
     arch_branch_next = 0;
     arch_misses = 0;
     taken_count = 0;
+    east_edges.delete();
+    east_taken = 0;
+    east_watch = 1'b0;
+    east_stores = 0;
+    east_gaps = 0;
+    east_stale = 0;
+    east_idle = 0;
     forget();
   endtask
 
@@ -443,6 +536,7 @@ module oban_cu_tb;
       if (cyc > 0 || !first) begin
         @(negedge clk);
       end
+      st_seen = st_valid ^ (fault_cycle > 0 && cyc == fault_cycle);
       check(cyc);
       if (mismatches > MAX_REPORTS) begin
         break;
@@ -451,6 +545,9 @@ module oban_cu_tb;
       observe(cyc);
       if (flags[FLAG_ARCH]) begin
         arch_observe(cyc);
+      end
+      if (flags[FLAG_STORE]) begin
+        east_observe(cyc);
       end
       if (!rst_n) begin
         forget();
@@ -499,6 +596,13 @@ module oban_cu_tb;
       end
       if (arch_misses > 0) begin
         $display("run %s: %0d architectural mismatches", name, arch_misses);
+        run_failed = 1'b1;
+      end
+    end
+    if (flags[FLAG_STORE]) begin
+      $display("east port: %0d stores, %0d gaps, %0d stale passes, %0d idle with a store due",
+               east_stores, east_gaps, east_stale, east_idle);
+      if (east_gaps + east_stale + east_idle > 0) begin
         run_failed = 1'b1;
       end
     end

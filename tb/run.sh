@@ -21,6 +21,10 @@ declare -A failing=(
   [bad_store]='^MISMATCH '
   [bad_arch]='^ARCH MISMATCH '
   [bad_latency]='^latency bound missed'
+  [bad_gap]='^STORE GAP '
+  [bad_stale]='^STORE STALE '
+  [bad_drain]='^STORE DRAIN '
+  [bad_order]='^ARCH MISMATCH '
 )
 
 # Runs of a sender that breaks an interface rule on purpose. Their result is
@@ -185,7 +189,7 @@ for run in "${runs[@]}" "${!failing[@]}" "${shows[@]}"; do
     status=1
   fi
   printf '%-17s %8s %8.2f  %s\n' "$run" "${cycles:--}" "$seconds" "$result"
-  { grep '^FIGURE \|^MISMATCH\|^ARCH MISMATCH\|^latency' "$log" | grep -v '^FIGURE cycles' \
+  { grep '^FIGURE \|^MISMATCH\|^ARCH MISMATCH\|^latency\|^STORE ' "$log" | grep -v '^FIGURE cycles' \
       | head -n 5 | sed 's/^/    /'; } || true
 done
 printf 'all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
