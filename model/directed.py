@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import random
 import sys
 from collections import Counter, deque
 
@@ -27,6 +28,7 @@ FLAG_STORE = 8
 FLAG_DRAIN = 16
 
 ADD, ADD3, MOV, CMPLT = 1, 3, 0, 22
+SUB, XOR, ANDOR, SHLADD, MIN3, MED3 = 2, 6, 7, 11, 16, 18
 
 # the testbench's store pass checks, in edges after acceptance
 STORE_FIRST = 5
@@ -72,6 +74,8 @@ class Sender(Driver):
         self.misses = []
         self.slots = [{} for _ in range(4)]
         self.case_events = [Counter() for _ in range(4)]
+        self.so_cycles = [[] for _ in range(4)]
+        self.order_depth = 0
         self.fault = None
 
     # stimulus with conditions
@@ -136,6 +140,10 @@ class Sender(Driver):
         ins = self.inputs[-1]
         if head is not None and ins['ld_valid'] and (ins['ld_tag'], ins['ld_data']) == head:
             self.sent.append((self.cycle - 1, head[0], head[1]))
+        for s, part in enumerate(self.unit.parts):
+            if part.so is not None:
+                self.so_cycles[s].append(self.cycle)
+        self.order_depth = max(self.order_depth, len(self.unit.order))
         return ev
 
     # write-queue slots
@@ -822,6 +830,112 @@ def run_crossbar_held(d, notes):
 
 
 # --------------------------------------------------------------------------
+# Store path under back-pressure
+# --------------------------------------------------------------------------
+
+def ready_table(rng, segments):
+    """st_ready by cycle: held low or high, drawn at random, or in bursts."""
+    table = []
+    for kind, length, arg in segments:
+        if kind == 'low':
+            table += [0] * length
+        elif kind == 'high':
+            table += [1] * length
+        elif kind == 'random':
+            table += [int(rng.random() < arg) for _ in range(length)]
+        else:
+            burst = []
+            level = 0
+            while len(burst) < length:
+                burst += [level] * rng.randint(1, arg)
+                level ^= 1
+            table += burst[:length]
+    return table
+
+
+def follow(d, table, repeat=False):
+    t0 = d.cycle
+    if repeat:
+        d.st_ready = lambda t: table[(t - t0) % len(table)]
+    else:
+        d.st_ready = lambda t: table[t - t0] if t - t0 < len(table) else 1
+
+
+def around(d, rng, s, w, r, compares=0.0, regs=6):
+    """A store of r with r written just before and just after it.
+
+    A compare may stand on either side as well, so that the lane mask
+    changes right before and right after the store. Sources are drawn from
+    the first regs registers.
+    """
+    ops = []
+    if rng.random() < compares:
+        ops.append(valu(s, w, rng.randrange(20, 28), 0, *rng.sample(range(regs), 2)))
+    opcode = rng.choice((ADD3, ANDOR, SHLADD, ADD, SUB, XOR, MIN3, MED3))
+    ops.append(valu(s, w, opcode, r, *[rng.randrange(regs) for _ in range(3)]))
+    ops.append(store(s, w, r))
+    if rng.random() < compares:
+        ops.append(valu(s, w, rng.randrange(20, 28), 0, *rng.sample(range(regs), 2)))
+    opcode = rng.choice((ADD, ADD3, XOR, MOV))
+    ops.append(valu(s, w, opcode, r, *[rng.randrange(regs) for _ in range(3)]))
+    for word in ops:
+        d.op(word)
+
+
+def east_events(d):
+    return ('%d cycles with a pass held for st_ready, %d passes from the store FIFOs, '
+            'order FIFO %d deep at most' % (d.unit.events['east pass held'],
+                                           d.unit.events['east pass from the store FIFO'],
+                                           d.order_depth))
+
+
+def run_store_stress(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in range(4) for r in range(6)])
+    rng = random.Random(51)
+
+    # Stalls of 100 cycles and more alternate with random readiness, while
+    # every SIMD stores from four waves.
+    segments = [('low', 160, None), ('high', 40, None), ('random', 240, 0.5),
+                ('low', 120, None), ('random', 240, 0.2), ('low', 220, None),
+                ('bursts', 300, 12), ('random', 200, 0.8), ('low', 100, None),
+                ('bursts', 300, 4), ('low', 140, None)]
+    follow(d, ready_table(rng, segments), repeat=True)
+    stores = 176
+    for k in range(stores):
+        around(d, rng, k & 3, rng.randrange(4), rng.randrange(6), compares=0.2)
+    d.drain()
+    d.st_ready = lambda t: 1
+    notes.append('%d stores under a %d-cycle st_ready pattern played in a loop, %s'
+                 % (stores, sum(n for _, n, _ in segments), east_events(d)))
+
+
+def run_store_release(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in range(4) for r in range(6)])
+    rng = random.Random(54)
+
+    # Each stall lets five stores wait. They are released at once, in short
+    # bursts that cut a store, or at random, and every store accepted 12
+    # edges or more earlier must then keep the port busy.
+    shapes = (('released at once', [('low', 100, None), ('high', 40, None)]),
+              ('released in bursts of 1, 2 and 3 cycles',
+               [('low', 150, None), ('high', 1, None), ('low', 10, None), ('high', 2, None),
+                ('low', 10, None), ('high', 3, None), ('low', 10, None)]),
+              ('released at random', [('low', 200, None), ('random', 120, 0.5)]),
+              ('stalls of up to 20 cycles', [('bursts', 400, 20)]))
+    for label, segments in shapes:
+        follow(d, ready_table(rng, segments))
+        t0 = d.cycle
+        for k in range(16):
+            around(d, rng, k & 3, rng.randrange(4), rng.randrange(6))
+        d.drain()
+        d.st_ready = lambda t: 1
+        notes.append('%s: 16 stores from cycle %d to %d' % (label, t0, d.cycle))
+    notes.append(east_events(d))
+
+
+# --------------------------------------------------------------------------
 # Runs that the testbench must fail
 # --------------------------------------------------------------------------
 
@@ -913,6 +1027,8 @@ RUNS = {
     'xlane_waits': (run_xlane_waits, FLAG_ARCH, 42, 'check'),
     'crossbar_held': (run_crossbar_held, FLAG_ARCH, 43, 'check'),
     'queue_order': (run_queue_order, FLAG_ARCH, 44, 'check'),
+    'store_stress': (run_store_stress, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 45, 'check'),
+    'store_release': (run_store_release, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 48, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),
