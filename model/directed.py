@@ -910,6 +910,77 @@ def run_store_stress(d, notes):
                  % (stores, sum(n for _, n, _ in segments), east_events(d)))
 
 
+def run_store_skew(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in (0, 1) for r in range(6)])
+    rng = random.Random(52)
+
+    # Stores of SIMD0 to SIMD3 are accepted in that order, and their sources
+    # become ready in the opposite order. The sender holds the returns of
+    # three LOADs and sends them in LOAD order, SIMD2's first, with a pause
+    # after each. SIMD2's store waits for an ADD3 that reads its LOAD, and
+    # SIMD3's waits for nothing. Every stored register is written again
+    # right after its store.
+    def skewed(label, table, pause):
+        follow(d, table)
+        d.ld_idle = 1.0
+        first = len(d.accepted)
+        t0 = d.cycle
+        for s, w in ((2, 0), (1, 1), (0, 0)):
+            d.load_reg(s, w, 5, d.random_reg())
+        d.op(valu(2, 0, ADD3, 10, 5, 1, 2))
+        targets = ((0, 0, 5), (1, 1, 5), (2, 0, 10), (3, 1, 1))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        for s, w, r in targets:
+            d.op(valu(s, w, ADD, r, 2, 3))
+        accept_all(d)
+        d.run(6)
+        release(d, [(load_tag(s, w, 5, 0) >> 2, pause) for s, w in ((2, 0), (1, 1), (0, 0))])
+        d.drain()
+        ready = [next(t for t in d.so_cycles[s] if t > t0) for s in range(4)]
+        notes.append('%s: stores accepted from edge %d, first passes in so_ of SIMD0 to '
+                     'SIMD3 at cycles %s' % (label, d.accepted[first + 4][0],
+                                             ' '.join(map(str, ready))))
+        if not ready[3] < ready[2] < ready[1] < ready[0]:
+            raise ModelError('%s: sources not ready in the opposite order (%s)' % (label, ready))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        d.drain()
+
+    for pause in (4, 10):
+        skewed('st_ready high, pause %d' % pause, [1], pause)
+        skewed('st_ready low for 120 cycles, pause %d' % pause,
+               ready_table(rng, [('low', 120, None)]), pause)
+        skewed('st_ready at random, pause %d' % pause,
+               ready_table(rng, [('random', 400, 0.5)]), pause)
+
+    # The same with chains of VALU ops, the longest in SIMD0. Booking holds
+    # each store back until the chain ahead of it can meet the bound, so
+    # these sources become ready in acceptance order, which is reported.
+    for label, table in (('chains, st_ready high', [1]),
+                         ('chains, st_ready low for 100 cycles',
+                          ready_table(rng, [('low', 100, None)]))):
+        follow(d, table)
+        t0 = d.cycle
+        for length, s in ((6, 0), (4, 1), (2, 2)):
+            for k in range(length):
+                d.op(valu(s, 1, ADD3, 8 + k, 7 + k if k else 0, 1, 2))
+        targets = ((0, 1, 13), (1, 1, 11), (2, 1, 9), (3, 0, 2))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        for s, w, r in targets:
+            d.op(valu(s, w, ADD, r, 4, 5))
+        d.drain()
+        ready = [next(t for t in d.so_cycles[s] if t > t0) for s in range(4)]
+        notes.append('%s: first passes in so_ of SIMD0 to SIMD3 at cycles %s'
+                     % (label, ' '.join(map(str, ready))))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        d.drain()
+    d.st_ready = lambda t: 1
+
+
 def run_store_release(d, notes):
     start(d)
     fill(d, [(s, w, r) for s in range(4) for w in range(4) for r in range(6)])
@@ -1028,6 +1099,7 @@ RUNS = {
     'crossbar_held': (run_crossbar_held, FLAG_ARCH, 43, 'check'),
     'queue_order': (run_queue_order, FLAG_ARCH, 44, 'check'),
     'store_stress': (run_store_stress, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 45, 'check'),
+    'store_skew': (run_store_skew, FLAG_ARCH | FLAG_STORE, 46, 'check'),
     'store_release': (run_store_release, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 48, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
