@@ -981,6 +981,101 @@ def run_store_skew(d, notes):
     d.st_ready = lambda t: 1
 
 
+def take_passes(d, count):
+    """Let the load-store unit take count passes of the store on the port."""
+    d.st_ready = lambda t: 1
+    while len(d.st_pass) < count:
+        d.tick()
+    d.st_ready = lambda t: 0
+
+
+def drop_ops(d):
+    """The sender withdraws the ops it has not had accepted."""
+    d.held_ops.clear()
+    d.ops.clear()
+    d.cur = None
+
+
+def run_store_reset(d, notes):
+    start(d)
+    regs = [(s, w, r) for s in range(4) for w in (0, 1) for r in range(4)]
+    rng = random.Random(53)
+
+    def again(targets, after):
+        fill(d, regs)
+        follow(d, after)
+        for s, w, r in targets:
+            around(d, rng, s, w, r, regs=4)
+        d.drain()
+        d.st_ready = lambda t: 1
+
+    # Five stores wait for st_ready when the reset comes, the head store cut
+    # after none to three of its passes. A second store of SIMD0 closes the
+    # west port, so the fifth has no write after it. The program after the
+    # reset writes its registers again and stores them.
+    def held(label, taken, low, during, after):
+        fill(d, regs)
+        d.st_ready = lambda t: 0
+        for s, w, r in ((0, 0, 1), (1, 1, 2), (2, 0, 3), (3, 1, 0)):
+            around(d, rng, s, w, r, regs=4)
+        d.op(valu(0, 1, ADD3, 2, 0, 1, 3))
+        d.op(store(0, 1, 2))
+        accept_all(d)
+        d.run(24)
+        if taken:
+            take_passes(d, taken)
+            d.run(6)
+        waiting = len(d.arch.stores)
+        d.st_ready = lambda t: during
+        edge = d.cycle
+        d.cut(low, True)
+        again(((3, 0, 1), (2, 1, 2), (1, 0, 3), (0, 1, 0)), after)
+        notes.append('%s: reset at cycle %d for %d cycles, %d stores waiting, the head cut after '
+                     '%d passes' % (label, edge, low, waiting, taken))
+
+    held('one-cycle pulse', 0, 1, 0, [1])
+    held('two passes taken', 2, 4, 0, [1])
+    held('three passes taken, st_ready low for 40 cycles after', 3, 2, 0, [0] * 40)
+    held('one pass taken, st_ready high through the reset', 1, 3, 1, [1])
+
+    # stores still in the partitions
+    # The reset comes two edges after the last store is accepted, before its
+    # passes reach the top.
+    for level in (1, 0):
+        fill(d, regs)
+        d.st_ready = lambda t, level=level: level
+        for s, w, r in ((1, 0, 1), (2, 1, 3), (3, 0, 0), (0, 0, 2)):
+            around(d, rng, s, w, r, regs=4)
+        accept_all(d)
+        d.run(2)
+        edge = d.cycle
+        d.cut(2, True)
+        again(((0, 1, 1), (3, 1, 3)), [1])
+        notes.append('stores in the partitions, st_ready %s: reset at cycle %d'
+                     % ('high' if level else 'low', edge))
+
+    # stores streaming east at random readiness
+    for low in (1, 3):
+        fill(d, regs)
+        follow(d, ready_table(rng, [('random', 600, 0.5)]))
+        for k in range(12):
+            around(d, rng, k & 3, rng.randrange(2), rng.randrange(4), regs=4)
+        n = 0
+        while not (d.st_pass and len(d.arch.stores) >= 2):
+            d.tick()
+            n += 1
+            if n > 2000:
+                raise ModelError('no reset point with two stores owed')
+        edge = d.cycle
+        passes = len(d.st_pass)
+        waiting = len(d.arch.stores)
+        drop_ops(d)
+        d.cut(low, True)
+        again(((2, 0, 0), (1, 1, 1)), [1])
+        notes.append('streaming: reset at cycle %d for %d cycles, %d stores owed, the head cut '
+                     'after %d passes' % (edge, low, waiting, passes))
+
+
 def run_store_release(d, notes):
     start(d)
     fill(d, [(s, w, r) for s in range(4) for w in range(4) for r in range(6)])
@@ -1100,6 +1195,7 @@ RUNS = {
     'queue_order': (run_queue_order, FLAG_ARCH, 44, 'check'),
     'store_stress': (run_store_stress, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 45, 'check'),
     'store_skew': (run_store_skew, FLAG_ARCH | FLAG_STORE, 46, 'check'),
+    'store_reset': (run_store_reset, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 47, 'check'),
     'store_release': (run_store_release, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 48, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
