@@ -1076,6 +1076,30 @@ def run_store_reset(d, notes):
                      'after %d passes' % (edge, low, waiting, passes))
 
 
+def run_store_conflict(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in (0, 1) for r in range(4)])
+    rng = random.Random(55)
+
+    # A VALU op of wave 1 accepted one edge before a store of wave 0 writes
+    # its pass 0 into the bank of the store's pass 3 in the cycle in which
+    # the store stream asks for that bank. Lane write-back goes first, so
+    # the read is refused and pass 3 reaches so_ one edge late.
+    shapes = (('st_ready high', [1]), ('st_ready low for 30 cycles', [0] * 30),
+              ('st_ready at random', ready_table(rng, [('random', 800, 0.7)])))
+    for label, table in shapes:
+        adjacent = 0
+        for s in range(4):
+            for r in range(4):
+                follow(d, table)
+                edges = case(d, [valu(s, 1, ADD3, 8 + (r + 3) % 4, 0, 1, 2), store(s, 0, r)])
+                adjacent += edges[1] == edges[0] + 1
+        d.st_ready = lambda t: 1
+        notes.append('%s: %d of 16 stores accepted one edge after the VALU op' % (label, adjacent))
+        if not adjacent:
+            raise ModelError('%s: no store right behind its VALU op' % label)
+
+
 def run_store_release(d, notes):
     start(d)
     fill(d, [(s, w, r) for s in range(4) for w in range(4) for r in range(6)])
@@ -1197,6 +1221,7 @@ RUNS = {
     'store_skew': (run_store_skew, FLAG_ARCH | FLAG_STORE, 46, 'check'),
     'store_reset': (run_store_reset, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 47, 'check'),
     'store_release': (run_store_release, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 48, 'check'),
+    'store_conflict': (run_store_conflict, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 53, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),
