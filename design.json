@@ -62,16 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,transfer_latency,backlog,backlog_xlane",
-      "+test=store_order",
+      "+test=store_order,store_skew",
       "+test=lane_mask",
-      "+test=reset,reset_load",
-      "+test=backpressure,store_held",
+      "+test=reset,reset_load,store_reset",
+      "+test=backpressure,store_held,store_release",
       "+test=loads,load_order,load_war,write_queue",
       "+test=crossbar,crossbar_held,xlane_waits",
       "+test=reductions",
       "+test=config",
       "+test=conflicts,queue_order",
-      "+test=mixed"
+      "+test=mixed,store_stress"
     ]
   },
   "spec": "doc/spec.rst",
