@@ -251,3 +251,14 @@ accepted as stated.
 |     |                                  |          | margin, and ``op_ready`` cannot    |                        |
 |     |                                  |          | see the next op's class (W4).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
+| W9  | With ``st_ready`` high, the east | minor    | Open. The OBAN-CU Interface and    | ``store_conflict``     |
+|     | port can idle for a cycle inside |          | Register Manual, section 5.1,      | (fails until then)     |
+|     | a store. A lane write-back       |          | forbids only interleaving, and the |                        |
+|     | refuses the bank read of the     |          | specification (4.3) expects an     |                        |
+|     | store's pass 3, and the east     |          | idle edge in a stream. A           |                        |
+|     | register is fed from ``so_``     |          | load-store unit that counts passes |                        |
+|     | while the SIMD's store FIFO is   |          | is not misled. Whether passes 1 to |                        |
+|     | empty.                           |          | 3 must follow pass 0 at every      |                        |
+|     |                                  |          | ready edge is to be settled before |                        |
+|     |                                  |          | the store path changes.            |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+

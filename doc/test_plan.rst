@@ -13,15 +13,17 @@ The top-level testbench ``tb/oban_cu_tb.sv`` replays per-cycle input vectors
 into ``oban_cu`` and compares every output port in every cycle with the trace
 of the reference model (OBAN-CU Reference Model and Testbench, section 2).
 That compare cannot show a fault that the model shares with the RTL. The
-directed runs in this document therefore carry two checks of their own, which
+directed runs in this document therefore carry checks of their own, which
 rest on the OBAN-CU Specification and the OBAN-CU Interface and Register
 Manual alone:
 
 - the fixed latencies, measured at the ports from transfer edge to transfer
-  edge against the bounds of 8 and 17 cycles, and
+  edge against the bounds of 8 and 17 cycles,
 - the architectural result of every store and branch outcome, computed by an
   untimed reference that applies each op at its acceptance edge and each load
-  in op order (section 2.3).
+  in op order (section 2.4), and
+- the timing of store passes at the east port against the acceptance of
+  their stores (section 2.3).
 
 The directed runs are written by ``python3 model/directed.py`` into
 ``tests/cases/RUN/`` and must be written again after every change of the
@@ -91,14 +93,58 @@ run with an ``ARCH MISMATCH`` line. ``meta.hex`` holds the words below.
 | 0    | Cycles                                                             |
 +------+--------------------------------------------------------------------+
 | 1    | Flags: bit 0 latency figures, bit 1 lane-op figure, bit 2          |
-|      | architectural results                                              |
+|      | architectural results, bit 3 store pass checks, bit 4 drain check  |
 +------+--------------------------------------------------------------------+
 | 2    | Store passes listed in ``arch.hex``                                |
 +------+--------------------------------------------------------------------+
 | 3    | Branch outcomes listed in ``arch.hex``                             |
 +------+--------------------------------------------------------------------+
+| 4    | Cycle in which the testbench inverts ``st_valid`` as it samples    |
+|      | it, only in a run that must fail (section 4)                       |
++------+--------------------------------------------------------------------+
 
-2.3 Senders
+2.3 Store Passes at the East Port
+---------------------------------
+
+Stores leave east in acceptance order (OBAN-CU Interface and Register
+Manual, section 5.1), so the pass on the port always belongs to the oldest
+store accepted since the last reset that has not yet been taken whole. Runs
+with the store flag hold every cycle of the east port to the rules in the
+next table, in which *a* is the acceptance edge of that store. The checks
+read the ports alone and never the model's trace.
+
++-----------------+--------------------------------------------+-------------+
+| Line            | Fails when                                 | Flag        |
++=================+============================================+=============+
+| ``STORE STALE`` | ``st_valid`` is high after the first cycle | store       |
+|                 | with ``rst_n`` low, and no store is owed   |             |
+|                 | or the cycle is before *a* + 5             |             |
++-----------------+--------------------------------------------+-------------+
+| ``STORE GAP``   | ``st_valid`` is low in a cycle with        | store       |
+|                 | ``st_ready`` and ``rst_n`` high after one  |             |
+|                 | to three passes of the store are taken     |             |
++-----------------+--------------------------------------------+-------------+
+| ``STORE DRAIN`` | ``st_valid`` is low with ``rst_n`` high in | drain       |
+|                 | cycle *a* + 12 or later                    |             |
++-----------------+--------------------------------------------+-------------+
+
+Edge *a* + 5 is the earliest at which a store's pass 0 can reach the east
+output register, as for the lone store of the OBAN-CU Specification, section
+3.1. The drain rule rests on the store bound. Under the conditions of section
+3.3 of the Specification a store's pass 0 is in ``so_`` by edge *a* + 6, and
+its last pass by edge *a* + 11, with at most two idle edges where a forwarded
+pass is followed by one from a bank. From cycle *a* + 12 every remaining pass
+of that store is at the top, so the east register is loaded at every edge at
+which it is empty or taken, and ``st_valid`` stays high whether ``st_ready``
+is high or low. The drain flag is therefore left off a run in which a store
+waits for a LOAD. Bank conflicts lie outside those conditions too. The runs
+with the drain flag do meet them (2,756 refused bank requests in
+``store_stress`` alone), and none delays a store that long in the model's
+trace. ``st_data`` and ``st_mask`` of each pass are held to the model and
+the reference as before. The generator applies the same rules to
+the model's trace and reports each miss with the testbench's line.
+
+2.4 Senders
 -----------
 
 The directed op sender offers ops back to back, as the model's sender does,
@@ -115,7 +161,7 @@ so they follow it and come in LOAD order across the unit. The reference then
 writes the register at the LOAD's acceptance. Without the class, returns are
 sent on their own and the reference writes each pass at its delivery edge.
 
-2.4 Run Lists
+2.5 Run Lists
 -------------
 
 ``+test`` takes one run or a comma-separated list, which is played in order
@@ -144,8 +190,8 @@ subset.
 
 Each run below starts from reset with two collectors and fills the registers
 it reads with random load data. The result column gives the outcome on the
-design at the last revision of section 6, and every run is checked against
-the model trace as well.
+design at the last revision of section 6, and for the store runs on the
+present design. Every run is checked against the model trace as well.
 
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | Run              | Case                    | Stimulus                            | Check                 | Result |
@@ -237,17 +283,63 @@ the model trace as well.
 |                  |                         | A dependent op forwarded into       |                       |        |
 |                  |                         | collector 1 from EX2.               |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_stress     | Stores from every SIMD  | ``st_ready`` low for 100 to 220     | Store pass and drain  | pass   |
+|                  | under long              | cycles between random patterns (20, | checks, every store   |        |
+|                  | back-pressure           | 50 and 80% high) and bursts of 1 to | against the reference |        |
+|                  |                         | 4 and 1 to 12 cycles, played in a   |                       |        |
+|                  |                         | loop. 176 stores of four SIMDs and  |                       |        |
+|                  |                         | four waves, each register written   |                       |        |
+|                  |                         | by a VALU op on the edges before    |                       |        |
+|                  |                         | and after its store, with a compare |                       |        |
+|                  |                         | on either side in one store in      |                       |        |
+|                  |                         | five.                               |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_skew       | East order with sources | Stores of SIMD0 to SIMD3 in that    | Store pass checks,    | pass   |
+|                  | ready in reverse        | order. The sender holds LOADs of    | every store against   |        |
+|                  |                         | SIMD2, SIMD1 and SIMD0 and returns  | the reference         |        |
+|                  |                         | them in that order with pauses of 4 |                       |        |
+|                  |                         | and 10 cycles, and SIMD2's store    |                       |        |
+|                  |                         | waits for an ADD3 that reads its    |                       |        |
+|                  |                         | LOAD. ``st_ready`` high, low for    |                       |        |
+|                  |                         | 120 cycles and at random. Then VALU |                       |        |
+|                  |                         | chains of 6, 4 and 2 ops.           |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_reset      | Reset with stores       | Five stores wait when ``rst_n``     | Store pass and drain  | pass   |
+|                  | waiting for             | falls for 1 to 4 cycles, the oldest | checks, every store   |        |
+|                  | ``st_ready``            | cut after 0 to 3 passes, with       | against the reference |        |
+|                  |                         | ``st_ready`` low or high through    |                       |        |
+|                  |                         | the reset. Reset two edges after    |                       |        |
+|                  |                         | the last store is accepted, and     |                       |        |
+|                  |                         | while stores stream at random       |                       |        |
+|                  |                         | readiness. Registers loaded again   |                       |        |
+|                  |                         | and stored after each reset.        |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_release    | Waiting stores after    | Five stores wait through stalls of  | Drain and store pass  | pass   |
+|                  | ``st_ready`` rises      | 100, 150 and 200 cycles and leave   | checks, every store   |        |
+|                  |                         | at once, in bursts of 1, 2 and 3    | against the reference |        |
+|                  |                         | cycles that cut a store, or at      |                       |        |
+|                  |                         | random. Then stalls of up to 20     |                       |        |
+|                  |                         | cycles. Every store written around  |                       |        |
+|                  |                         | as in store_stress.                 |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_conflict   | Store's read refused by | A VALU op of wave 1 one edge before | Store pass and drain  | FAIL   |
+|                  | a lane write-back       | a store of wave 0 in the same SIMD, | checks, every store   |        |
+|                  |                         | its destination in the bank of the  | against the reference |        |
+|                  |                         | store's pass 3, in every SIMD and   |                       |        |
+|                  |                         | bank. ``st_ready`` high, low for 30 |                       |        |
+|                  |                         | cycles and at random.               |                       |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
 
-The last four runs reach states that the booking of the OBAN-CU
-Specification, section 4.3, never lets the other runs reach, because an op
-accepted after a cross-lane op or a chain arrives only once the booked
-schedule has finished. The load sender holds back the returns of a LOAD, as
-slow memory may, so that the ops behind it wait in the partition longer than
-their booking. Where the reached state depends on a few cycles, a run sweeps
-a gap or a release delay over several rounds. ``write_queue`` and
-``queue_order`` track the write-queue slots, op-queue entries, stream pops
-and collector forwards in the model, print how often each case occurred,
-and stop the generator if a case they aim at never occurs.
+The four runs from ``write_queue`` to ``queue_order`` reach states that the
+booking of the OBAN-CU Specification, section 4.3, never lets the other runs
+reach, because an op accepted after a cross-lane op or a chain arrives only
+once the booked schedule has finished. The load sender holds back the returns
+of a LOAD, as slow memory may, so that the ops behind it wait in the partition
+longer than their booking. Where the reached state depends on a few cycles,
+a run sweeps a gap or a release delay over several rounds. ``write_queue``
+and ``queue_order`` track the write-queue slots, op-queue entries, stream
+pops and collector forwards in the model, print how often each case
+occurred, and stop the generator if a case they aim at never occurs.
 
 The op format has no one-source add, so ``backlog`` uses MOV, each reading
 the result of the one before. Two-source ADDs in the same chain meet 13
@@ -265,6 +357,38 @@ FIFO (OBAN-CU Specification, section 4.10), so no pass is left to be read
 after the overwrite. The generator stops unless the overwriting op is
 accepted at least 16 cycles before ``st_ready`` rises, so its write-back
 lands while the store still waits.
+
+The store runs hold ``st_ready`` low for 100 cycles and more, play random
+and bursty patterns, and write each stored register on the edges around its
+store, so a store that took its data or its lane mask at any other point of
+the program would carry another value. While ``st_ready`` is low, rule 4 of
+the OBAN-CU Specification, section 4.3, closes the west port once a SIMD has
+two stores outstanding, so at most five stores wait, and the model's order
+FIFO reaches that depth in ``store_stress``, ``store_reset`` and
+``store_release``. In ``store_skew`` the generator notes the cycle at which
+the first pass of each store reaches ``so_`` and stops unless SIMD3 comes
+first and SIMD0 last. With VALU chains in place of the held LOADs, booking
+holds each store back until the chain ahead of it can meet the bound, so
+those sources become ready in acceptance order, which the run reports.
+``store_skew`` has no drain check, because its oldest stores wait for LOADs.
+
+``store_conflict`` fails on the present design with 16 lines such as
+``STORE GAP cycle 284: st_valid low with st_ready high after pass 2 of the
+store accepted at edge 276``. The VALU op writes its pass 0 into the bank of
+the store's pass 3 in the cycle in which the store stream asks for that bank.
+Lane write-back goes first (OBAN-CU Specification, section 5.4), so pass 3
+reaches ``so_`` one edge late, and the east register, fed straight from
+``so_`` while the store's FIFO is empty, stays empty for one cycle between
+passes 2 and 3 with ``st_ready`` high. It happens in each of the 16 cases with
+``st_ready`` high and in none of the others. The model does the same, so the
+compare with its trace passes, and so do the data, mask and order of every
+store. The same idle cycle occurs in the traces of ``store_order`` (six
+times, the first in cycle 1496), ``lane_mask`` (four), ``conflicts``
+(twelve), ``reductions`` (four) and ``mixed`` (one), which have no store
+flag. The Specification, section 4.3, expects an idle edge inside a
+store's stream, and the Interface and Register Manual, section 5.1, forbids
+only interleaving, so whether the port may idle inside a store is open
+(OBAN-CU Design Review, W9).
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
@@ -292,6 +416,24 @@ accepts the failure only with the reason given below.
 +--------------+-----------------------------------------+------------------------------+
 | bad_latency  | A lone store with ``st_ready`` low for  | ``latency bound missed``     |
 |              | 16 cycles in a latency run              |                              |
++--------------+-----------------------------------------+------------------------------+
+| bad_gap      | Two stores held for 40 cycles. The      | ``STORE GAP``                |
+|              | testbench sees ``st_valid`` low in the  |                              |
+|              | cycle in which the first store's pass 1 |                              |
+|              | is taken                                |                              |
++--------------+-----------------------------------------+------------------------------+
+| bad_stale    | Four stores held when a reset comes.    | ``STORE STALE``              |
+|              | The testbench sees ``st_valid`` high in |                              |
+|              | the third cycle with ``rst_n`` low      |                              |
++--------------+-----------------------------------------+------------------------------+
+| bad_drain    | As bad_gap, with the drain flag. The    | ``STORE DRAIN``              |
+|              | testbench sees ``st_valid`` low in the  |                              |
+|              | cycle in which the second store's pass  |                              |
+|              | 0 is taken                              |                              |
++--------------+-----------------------------------------+------------------------------+
+| bad_order    | A store of SIMD0 held by a LOAD, with   | ``ARCH MISMATCH``            |
+|              | stores of SIMD1 and SIMD2 behind it.    |                              |
+|              | Architectural stores 0 and 1 swapped    |                              |
 +--------------+-----------------------------------------+------------------------------+
 
 5. Sender Rule Demonstration
@@ -420,6 +562,12 @@ running the single run.
 |                              | pop                                          |
 +------------------------------+----------------------------------------------+
 
+``store_skew``, ``store_reset``, ``store_release`` and ``store_stress`` later
+joined the lists of ``store_order``, ``reset``, ``backpressure`` and
+``mixed``. With them the ``oban_cu`` check again caught 30 of 30 and 17 of 20
+in control logic, with the three survivors of section 7.2, and the twelve
+lists took 5.96 s of simulation against the budget of 40 s.
+
 7.2 Listed Survivors
 --------------------
 
@@ -481,6 +629,10 @@ slot is empty, so it could not set this mutant aside.
 
 - ``design.json`` allows twelve bench runs and lists twelve. The directed
   runs join existing entries as lists, and a new run must do the same.
+  ``store_conflict`` is left out, because a failing entry fails the sign-off
+  bench check and stops its mutant check.
+- ``store_conflict`` fails until the rule on idle cycles inside a store is
+  settled (section 3).
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is

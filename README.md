@@ -32,7 +32,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Sustained rate, 2 collectors, 3-source mix | at least 24 lane ops/cycle | 27.15 SIMDs in turn, 14.46 SIMD at random (model); 26.46 (RTL) | `model/rate.py`, bench `workload` |
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
-| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs) | `make bench`, `signoff --only bench` |
+| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs); `store_conflict`, outside the entries, fails on an idle cycle inside a store | `make bench`, `signoff --only bench` |
 | Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the three-round ECO database (`eco.odb`) sign-off's `slack` passes in both modes at every corner (stage report +41.6 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9 and 14 |
 | Partition global route on M2 to M5 | no overflow | 0 | `runs/oban_simd_route.rst` section 8 |
 | Partition detailed route | no violation | 0 after 20 passes (2 h 28 min on 8 threads); sign-off's `routing` passes | `runs/oban_simd_route.rst` sections 8 and 9 |
@@ -68,7 +68,7 @@ from the platform is copied into the repository.
 | Command | What it does |
 |---|---|
 | `make check` | The test command that CI runs: `signoff` lock, design, bench and mutants on both levels, `signoff --early` on both levels, the partition flow through placement, the floorplan and scan check, the rebank check and the four-state reset simulation |
-| `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the three runs that must fail |
+| `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the seven runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
 | `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), the ECO, its GDS and the views for the top |
@@ -99,7 +99,7 @@ two-row floorplan, and the top-level synthesis and floorplan with its
 channel, pin, orientation, scan and rebank checks.
 
 Open, each with its figure in `signoff/pending` or in the design review
-(`doc/design_review.rst`, W5, W7 and W8):
+(`doc/design_review.rst`, W5, W7, W8 and W9):
 
 - With the SIMD of each op drawn at random the sustained rate is 14.46 lane
   ops per cycle against 24 (27.15 with the SIMDs in turn).
@@ -125,5 +125,9 @@ Open, each with its figure in `signoff/pending` or in the design review
   architecture change that the top needs (a waiting store's data kept in
   its partition's VRF). The top's detailed route, GDS and `signoff` have
   not run.
+- With `st_ready` high the east port can idle for one cycle inside a store
+  when a lane write-back delays the store's bank read (design review W9).
+  Whether the port may do so is not settled, and `store_conflict` fails on
+  it meanwhile.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
