@@ -13,7 +13,8 @@ rtl_list=${RTL_LIST:-rtl/files.f}
 runs=(workload latency store_order lane_mask reset backpressure loads crossbar
       reductions config conflicts mixed
       transfer_latency backlog backlog_xlane load_order load_war store_held reset_load
-      write_queue xlane_waits crossbar_held queue_order)
+      write_queue xlane_waits crossbar_held queue_order
+      store_stress store_skew store_reset store_release store_conflict)
 period_ns=1.25
 
 # Runs that must fail, each with the log line that shows why
@@ -21,6 +22,10 @@ declare -A failing=(
   [bad_store]='^MISMATCH '
   [bad_arch]='^ARCH MISMATCH '
   [bad_latency]='^latency bound missed'
+  [bad_gap]='^STORE GAP '
+  [bad_stale]='^STORE STALE '
+  [bad_drain]='^STORE DRAIN '
+  [bad_order]='^ARCH MISMATCH '
 )
 
 # Runs of a sender that breaks an interface rule on purpose. Their result is
@@ -185,7 +190,7 @@ for run in "${runs[@]}" "${!failing[@]}" "${shows[@]}"; do
     status=1
   fi
   printf '%-17s %8s %8.2f  %s\n' "$run" "${cycles:--}" "$seconds" "$result"
-  { grep '^FIGURE \|^MISMATCH\|^ARCH MISMATCH\|^latency' "$log" | grep -v '^FIGURE cycles' \
+  { grep '^FIGURE \|^MISMATCH\|^ARCH MISMATCH\|^latency\|^STORE ' "$log" | grep -v '^FIGURE cycles' \
       | head -n 5 | sed 's/^/    /'; } || true
 done
 printf 'all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
