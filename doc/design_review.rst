@@ -251,14 +251,13 @@ accepted as stated.
 |     |                                  |          | margin, and ``op_ready`` cannot    |                        |
 |     |                                  |          | see the next op's class (W4).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W9  | With ``st_ready`` high, the east | minor    | Open. The OBAN-CU Interface and    | ``store_conflict``     |
-|     | port can idle for a cycle inside |          | Register Manual, section 5.1,      | (fails until then)     |
-|     | a store. A lane write-back       |          | forbids only interleaving, and the |                        |
-|     | refuses the bank read of the     |          | specification (4.3) expects an     |                        |
-|     | store's pass 3, and the east     |          | idle edge in a stream. A           |                        |
-|     | register is fed from ``so_``     |          | load-store unit that counts passes |                        |
-|     | while the SIMD's store FIFO is   |          | is not misled. Whether passes 1 to |                        |
-|     | empty.                           |          | 3 must follow pass 0 at every      |                        |
-|     |                                  |          | ready edge is to be settled before |                        |
-|     |                                  |          | the store path changes.            |                        |
+| W9  | With ``st_ready`` high, the east | serious  | Open. A store leaves east as four  | ``store_conflict``     |
+|     | port can idle for a cycle inside |          | passes back to back, since the     | (fails until fixed)    |
+|     | a store. A lane write-back       |          | port carries no tag, so the RTL    |                        |
+|     | refuses the bank read of the     |          | and the model both break that      |                        |
+|     | store's pass 3, and the east     |          | rule. The store path must hold a   |                        |
+|     | register is fed from ``so_``     |          | late pass's predecessors or keep   |                        |
+|     | while the SIMD's store FIFO is   |          | the stream's bank reads free of    |                        |
+|     | empty.                           |          | write-back, within the store       |                        |
+|     |                                  |          | bound.                             |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+

@@ -308,7 +308,8 @@ guarantees.
   sees the last earlier write by an op of the same wave, and no later op's
   write.
 - Stores leave east in acceptance order, across all partitions and waves,
-  each as four passes in pass order, never interleaved with another store.
+  each as four passes in pass order, back to back at every edge at which
+  ``st_ready`` is high, never interleaved with another store.
 - Branch outcomes and readback leave in acceptance order among branches and
   among configuration reads respectively. A branch outcome always wins the
   branch link over a readback beat in the same cycle.

@@ -126,8 +126,8 @@ Open, each with its figure in `signoff/pending` or in the design review
   its partition's VRF). The top's detailed route, GDS and `signoff` have
   not run.
 - With `st_ready` high the east port can idle for one cycle inside a store
-  when a lane write-back delays the store's bank read (design review W9).
-  Whether the port may do so is not settled, and `store_conflict` fails on
-  it meanwhile.
+  when a lane write-back delays the store's bank read (design review W9),
+  although a store's four passes must leave back to back. The RTL and the
+  model both do so, and `store_conflict` fails on it.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
