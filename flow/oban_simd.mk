@@ -88,8 +88,14 @@ $(SIMD_BUILD)/eco_1.inputs: simd-force $(SIMD_BUILD)/final.odb
 $(SIMD_BUILD)/eco_2.inputs: simd-force $(SIMD_BUILD)/eco_1.odb
 	$(call content_stamp,$(SIMD_BUILD)/eco_1.odb $(SIMD_BUILD)/eco_1.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
-$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/eco_2.odb
+$(SIMD_BUILD)/eco_3.inputs: simd-force $(SIMD_BUILD)/eco_2.odb
 	$(call content_stamp,$(SIMD_BUILD)/eco_2.odb $(SIMD_BUILD)/eco_2.spef flow/oban_simd/eco.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
+
+$(SIMD_BUILD)/eco_4.inputs: simd-force $(SIMD_BUILD)/eco_3.odb
+	$(call content_stamp,$(SIMD_BUILD)/eco_3.odb $(SIMD_BUILD)/eco_3.spef flow/oban_simd/eco_clock.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
+
+$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/eco_4.odb
+	$(call content_stamp,$(SIMD_BUILD)/eco_4.odb $(SIMD_BUILD)/eco_4.spef flow/oban_simd/eco_clock.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
 $(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt
 	$(call content_stamp,$(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt $(SIMD_GDS_FILES))
@@ -149,21 +155,27 @@ $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_B
 
 # The ECO on the routed database (flow/oban_simd/eco.tcl) runs in three
 # rounds: final.odb to eco_1.odb, eco_1.odb to eco_2.odb, then eco_2.odb to
-# eco.odb, the hand-off, each with its DEF, netlist and parasitics. The
-# stage's later rounds do the same work on what still misses: after two
-# rounds a register behind a clock buffer of the second round missed hold
-# at FF by 1.4 ps, since that buffer's wires were not yet routed when the
-# round repaired hold. A round whose detailed route stops on a pin with no
-# access point (DRT-1231) is run again with the pin listed, at most four
-# times in all; a pin listed twice fails.
+# eco_3.odb, each with its DEF, netlist and parasitics. The stage's later
+# rounds do the same work on what still misses: after two rounds a register
+# behind a clock buffer of the second round missed hold at FF by 1.4 ps,
+# since that buffer's wires were not yet routed when the round repaired
+# hold. Two clock rounds (flow/oban_simd/eco_clock.tcl) follow: eco_3.odb
+# to eco_4.odb, then eco_4.odb to eco.odb, the partition's hand-off. They
+# split leaf buffers that clock several SRAMs and judge clock slew at TT.
+# The second repairs what the first's routes added: a leaf net that took a
+# sink buffer was routed again with 105 M2 and 115 M3 segments in place of
+# 28 and 25, and its far sink went from 55.8 to 86.6 ps at TT. A round
+# whose detailed route stops on a pin with no access point (DRT-1231) is
+# run again with the pin listed, at most four times in all; a pin listed
+# twice fails.
 SIMD_ECO_RUNS ?= 4
 
-# Arguments: the database read, the database written
+# Arguments: the database read, the database written, the round's script
 define simd_eco_round
 	@rm -f $(SIMD_BUILD)/$(2)_pins.txt $(SIMD_BUILD)/$(2)_run*.log
 	@run=1; while :; do \
 	  echo "$(2) run $$run -> $(SIMD_BUILD)/$(2)_run$$run.log"; \
-	  ECO_FROM=$(1) ECO_TO=$(2) openroad -no_init -exit flow/oban_simd/eco.tcl \
+	  ECO_FROM=$(1) ECO_TO=$(2) openroad -no_init -exit flow/oban_simd/$(or $(3),eco.tcl) \
 	    > $(SIMD_BUILD)/$(2)_run$$run.log 2>&1; status=$$?; \
 	  cp $(SIMD_BUILD)/$(2)_run$$run.log $(SIMD_BUILD)/$(2).log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
@@ -188,8 +200,18 @@ $(SIMD_BUILD)/eco_2.odb: $(SIMD_BUILD)/eco_2.inputs
 
 $(SIMD_BUILD)/eco_2.spef: $(SIMD_BUILD)/eco_2.odb
 
+$(SIMD_BUILD)/eco_3.odb: $(SIMD_BUILD)/eco_3.inputs
+	$(call simd_eco_round,eco_2,eco_3)
+
+$(SIMD_BUILD)/eco_3.spef: $(SIMD_BUILD)/eco_3.odb
+
+$(SIMD_BUILD)/eco_4.odb: $(SIMD_BUILD)/eco_4.inputs
+	$(call simd_eco_round,eco_3,eco_4,eco_clock.tcl)
+
+$(SIMD_BUILD)/eco_4.spef: $(SIMD_BUILD)/eco_4.odb
+
 $(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
-	$(call simd_eco_round,eco_2,eco)
+	$(call simd_eco_round,eco_4,eco,eco_clock.tcl)
 
 $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/eco.v $(SIMD_BUILD)/eco.spef: $(SIMD_BUILD)/eco.odb
 
