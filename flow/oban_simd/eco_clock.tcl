@@ -228,8 +228,13 @@ foreach entry [lsort -real -decreasing -index 1 $slow_sinks] {
   set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   lassign [$inst getLocation] x y
-  set buffer [new_cell BUFx4_ASAP7_75t_L eco_clock_sink_buffer_$sink_buffers $x $y]
-  set leaf [odb::dbNet_create $block eco_clock_sink_$sink_buffers]
+  # An earlier clock round's buffers hold the first names.
+  set index $sink_buffers
+  while {[$block findInst eco_clock_sink_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [new_cell BUFx4_ASAP7_75t_L eco_clock_sink_buffer_$index $x $y]
+  set leaf [odb::dbNet_create $block eco_clock_sink_$index]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect [$iterm getNet]
   $iterm disconnect
