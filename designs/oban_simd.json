@@ -48,7 +48,6 @@
       "rtl/cu/oban_cu_branch.sv",
       "rtl/cu/oban_cu_br_out.sv",
       "rtl/cu/oban_cu_cfg.sv",
-      "rtl/cu/oban_cu_store_lane.sv",
       "rtl/cu/oban_cu_store.sv",
       "rtl/cu/oban_cu.sv",
       "tb/oban_cu_tb.sv"

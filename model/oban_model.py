@@ -306,6 +306,8 @@ class Partition:
         self.xo = None
         self.so_sched = {}
         self.xo_sched = {}
+        self.grant_in = 0
+        self.grants = 0
         self.wb_in = None
         self.wq = []
         self.lane_mask = [MASK32] * 8
@@ -332,12 +334,13 @@ class Partition:
         return bool(self.iss or self.opq or self.sst or self.rst or self.xst or self.xpend
                     or self.lq or any(self.load_started) or any(c.op for c in self.coll) or self.ex1 or self.ex2 or self.so
                     or self.xo or self.so_sched or self.xo_sched or self.wb_in or self.wq
-                    or self.cfg_in or self.cfg_r or self.iss_credit or self.wb_credit)
+                    or self.cfg_in or self.cfg_r or self.iss_credit or self.wb_credit
+                    or self.grant_in or self.grants)
 
     # ------------------------------------------------------------------
     # One cycle
     # ------------------------------------------------------------------
-    def step(self, t, iss_in, wb_in, cfg_in):
+    def step(self, t, iss_in, wb_in, cfg_in, grant_in=0):
         vrf = self.vrf
         iss = self.iss
         coll = self.coll
@@ -446,8 +449,14 @@ class Partition:
         done_streams = []
 
         # store stream
+        # A store reads its pass 0 only with a grant from the top in hand:
+        # one counted, or one in the grant register in this cycle.
+        store_start = 0
         s_head = head(self.sst, STORE)
-        if s_head is not None and may_start(s_head):
+        if s_head is not None and may_start(s_head) and not (
+                s_head.next_pass > 0 or self.grants > 0 or self.grant_in):
+            self.events['store waits for a grant'] += 1
+        elif s_head is not None and may_start(s_head):
             x = s_head
             p = x.next_pass
             mok = True
@@ -465,6 +474,7 @@ class Partition:
                     edge = t + 1 if r[0] == 'fwd' else t + 2
                     self.so_sched[edge] = (r[1], mbyte)
                     x.started = True
+                    store_start = int(x.next_pass == 0)
                     x.next_pass += 1
                     if x.next_pass == 4:
                         done_streams.append(x)
@@ -722,6 +732,14 @@ class Partition:
             self.seq += 1
             self.iss = POp(iss_in[0], iss_in[1], self.seq)
 
+        # store grants
+        if self.grant_in and not self.sst and not (iss is not None and iss.kind == STORE):
+            self.events['store grant before its store'] += 1
+        self.grants += self.grant_in - store_start
+        if not 0 <= self.grants <= 2:
+            raise ModelError('partition %d store grant count out of range' % self.index)
+        self.grant_in = grant_in
+
         # output registers
         self.so = self.so_sched.pop(t + 1, None)
         xo = self.xo_sched.pop(t + 1, None)
@@ -795,8 +813,9 @@ class Unit:
         self.ld_buf = []
         self.owed = 4
         self.ld_credit = 0
-        self.sfifo = [[] for _ in range(4)]
         self.order = []
+        self.slots = []
+        self.grant_reg = [0] * 4
         self.head_count = 0
         self.east = None
         self.east_last = None
@@ -830,7 +849,7 @@ class Unit:
     def busy(self):
         return bool(self.opin or any(self.seq_q) or any(self.iss_reg) or any(self.wb_reg)
                     or self.xb or self.ld_in or self.ld_buf or self.order
-                    or any(self.sfifo) or self.east or self.bq
+                    or self.slots or any(self.grant_reg) or self.east or self.bq
                     or self.cmp_result or self.br_out or any(r.table for r in self.red)
                     or self.rbq or self.rd_inflight or any(c is not None for c in self.cfg_out)
                     or any(c is not None for c in self.cfg_rsp)
@@ -874,7 +893,7 @@ class Unit:
             iss = self.iss_reg[s]
             wb = self.wb_reg[s]
             cfg = self.cfg_out[s]
-            p.step(t, iss, wb, cfg)
+            p.step(t, iss, wb, cfg, self.grant_reg[s])
 
         # op input steering
         O = self.opin
@@ -1075,35 +1094,62 @@ class Unit:
                 raise ModelError('reducer table overflow')
 
         # store path
+        # The store-order FIFO holds the stores not yet granted. Its head, or
+        # with it empty a STORE in the op input register, is granted when one
+        # of the two four-pass slots of the pass buffer is free before the
+        # coming edge. A slot is taken at the grant and freed at the edge
+        # that loads its fourth pass into the east output register. A SIMD's
+        # passes go to its oldest slot that still expects passes, and the head
+        # slot gives its next pass from the buffer or straight from so_.
         taking = self.east is not None and ins['st_ready'] and rst_n
         east_free = self.east is None or taking
         if taking and self.east_last is not None:
             self.out_st[self.east_last] -= 1
             self.east_last = None
+        so = [pouts[s][2] for s in range(4)]
+        grant = None
+        from_order = False
+        if self.order or (O is not None and O.cls == STORE):
+            if len(self.slots) >= 2:
+                self.events['store waits for a pass-buffer slot'] += 1
+            elif self.order:
+                grant = self.order.pop(0)
+                from_order = True
+                self.events['store granted from the order FIFO'] += 1
+            else:
+                grant = O.simd
         load = None
         last = None
-        # The partition's so_ register feeds the east register and the FIFO.
-        so = [pouts[s][2] for s in range(4)]
-        direct = None
-        if self.order and east_free and port_open:
-            s = self.order[0]
-            if self.sfifo[s]:
-                load = self.sfifo[s].pop(0)
-                self.events['east pass from the store FIFO'] += 1
-            elif so[s] is not None:
-                load = so[s]
-                direct = s
+        if self.slots and east_free and port_open:
+            h = self.slots[0]
+            if len(h['buf']) > self.head_count:
+                load = h['buf'][self.head_count]
+                self.events['east pass from the pass buffer'] += 1
+            elif so[h['simd']] is not None:
+                load = so[h['simd']]
             if load is not None:
                 self.head_count += 1
                 if self.head_count == 4:
-                    self.order.pop(0)
-                    last = s
+                    last = h['simd']
                     self.head_count = 0
+        if sum(x is not None for x in so) > 1:
+            self.events['store passes of two SIMDs arrive together'] += 1
+        if len(self.slots) == 2 and self.slots[0]['simd'] == self.slots[1]['simd']:
+            self.events['both slots hold stores of one SIMD'] += 1
         for s in range(4):
-            if so[s] is not None and direct != s:
-                self.sfifo[s].append(so[s])
-                if len(self.sfifo[s]) > 8:
-                    raise ModelError('store FIFO overflow')
+            if so[s] is None:
+                continue
+            for slot in self.slots:
+                if slot['simd'] == s and len(slot['buf']) < 4:
+                    slot['buf'].append(so[s])
+                    break
+            else:
+                raise ModelError('store pass from SIMD %d with no grant' % s)
+        if last is not None:
+            self.slots.pop(0)
+        if grant is not None:
+            self.slots.append({'simd': grant, 'buf': []})
+        self.grant_reg = [int(grant == s) for s in range(4)]
         if self.east is not None and not taking and port_open:
             self.events['east pass held'] += 1
         if not port_open:
@@ -1121,7 +1167,7 @@ class Unit:
                 self.east = (pack_pass(data), m)
         elif taking:
             self.east = None
-        if O is not None and O.cls == STORE:
+        if O is not None and O.cls == STORE and (grant is None or from_order):
             self.order.append(O.simd)
             if len(self.order) > 8:
                 raise ModelError('store order FIFO overflow')

@@ -28,6 +28,5 @@ rtl/cu/oban_cu_reducer.sv
 rtl/cu/oban_cu_branch.sv
 rtl/cu/oban_cu_br_out.sv
 rtl/cu/oban_cu_cfg.sv
-rtl/cu/oban_cu_store_lane.sv
 rtl/cu/oban_cu_store.sv
 rtl/cu/oban_cu.sv

@@ -11,6 +11,5 @@ cu/oban_cu_reducer.sv
 cu/oban_cu_branch.sv
 cu/oban_cu_br_out.sv
 cu/oban_cu_cfg.sv
-cu/oban_cu_store_lane.sv
 cu/oban_cu_store.sv
 cu/oban_cu.sv

@@ -69,6 +69,10 @@ set_input_delay  {*}$outside -min 0       [get_ports {wb_valid wb_xlane wb_wave[
 set_output_delay {*}$outside -max $budget [get_ports wb_credit]
 set_output_delay {*}$outside -min 0       [get_ports wb_credit]
 
+# store grants from the top
+set_input_delay  {*}$outside -max $budget [get_ports so_grant]
+set_input_delay  {*}$outside -min 0       [get_ports so_grant]
+
 # streaming reads to the store path and the crossbar
 set_output_delay {*}$outside -max $budget [get_ports {so_valid so_data[*] so_mask[*] xo_valid xo_xlane xo_data[*]}]
 set_output_delay {*}$outside -min 0       [get_ports {so_valid so_data[*] so_mask[*] xo_valid xo_xlane xo_data[*]}]

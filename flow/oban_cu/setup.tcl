@@ -136,25 +136,23 @@ set srf_halo              {1.0 1.0 1.0 1.0}
 set srf_orient            R0
 
 # Top units by fence, as instance name patterns. A cell joins the first
-# fence whose pattern it matches, so a store lane listed on its own leaves
-# the rest of u_store to the east fence. The SRF column splits the west
+# fence whose pattern it matches. The SRF column splits the west
 # channel: the op path lies north of it, reset, load return, branch compare
 # and branch output south of it. Each write-back mux sits at its
 # partition's port edge, those of u_simd1 and u_simd2 in the middle channel
 # and those of u_simd0 and u_simd3 in the pair channels. The middle
 # channel's 2,372 um2 of rows cannot also hold the reducers, so those of
 # the north pair and of the south pair go to their pair channels.
-# The store lanes of u_simd0 and u_simd3 stand in the north and south edge
-# channels, over their partitions from their so_ ports, which leaves the
-# east channel to the two middle lanes and the east register. On the
-# chained store RTL this took the global route's overflow on the placement
-# from 228,920 to 173,272 (runs/oban_cu_route.rst, section 5).
+# The store path is one unit in the east channel: the store-order FIFO,
+# the grants, the eight-pass buffer and the east register. Until the store
+# grant it had a store lane of 2,141 flops per SIMD, and those of u_simd0
+# and u_simd3 stood in the north and south edge channels, which took the
+# global route's overflow on the placement from 228,920 to 173,272
+# (runs/oban_cu_route.rst, section 5).
 # A unit without a fence is kept out of every fence. Unfenced, u_wb0 and
 # u_wb3 were split between both die edges, and their 680 um nets took
 # 12,164 repair buffers.
 set region_units          {
-  edge_north  {u_store/u_lane0}
-  edge_south  {u_store/u_lane3}
   west_north  {u_op_in u_seq u_book u_cfg}
   west_south  {u_reset u_ld u_br_out u_br_cmp}
   pair_north  {u_red0 u_red1 u_wb0}

@@ -65,6 +65,7 @@ module oban_cu (
   logic [3:0]        xo_valid;
   logic [3:0]        xo_xlane;
   logic [3:0][255:0] xo_data;
+  logic [3:0]        so_grant;
   logic [3:0]        so_valid;
   logic [3:0][255:0] so_data;
   logic [3:0][7:0]   so_mask;
@@ -578,6 +579,7 @@ module oban_cu (
     .test_mode   (test_mode),
     .push        (opin_store),
     .push_simd   (op[91:90]),
+    .so_grant    (so_grant),
     .so_valid    (so_valid),
     .so_data     (so_data),
     .so_mask     (so_mask),
@@ -617,6 +619,7 @@ module oban_cu (
     .xo_valid   (xo_valid[0]),
     .xo_xlane   (xo_xlane[0]),
     .xo_data    (xo_data[0]),
+    .so_grant   (so_grant[0]),
     .so_valid   (so_valid[0]),
     .so_data    (so_data[0]),
     .so_mask    (so_mask[0]),
@@ -648,6 +651,7 @@ module oban_cu (
     .xo_valid   (xo_valid[1]),
     .xo_xlane   (xo_xlane[1]),
     .xo_data    (xo_data[1]),
+    .so_grant   (so_grant[1]),
     .so_valid   (so_valid[1]),
     .so_data    (so_data[1]),
     .so_mask    (so_mask[1]),
@@ -679,6 +683,7 @@ module oban_cu (
     .xo_valid   (xo_valid[2]),
     .xo_xlane   (xo_xlane[2]),
     .xo_data    (xo_data[2]),
+    .so_grant   (so_grant[2]),
     .so_valid   (so_valid[2]),
     .so_data    (so_data[2]),
     .so_mask    (so_mask[2]),
@@ -710,6 +715,7 @@ module oban_cu (
     .xo_valid   (xo_valid[3]),
     .xo_xlane   (xo_xlane[3]),
     .xo_data    (xo_data[3]),
+    .so_grant   (so_grant[3]),
     .so_valid   (so_valid[3]),
     .so_data    (so_data[3]),
     .so_mask    (so_mask[3]),

@@ -1,5 +1,5 @@
 // ==========================================================================
-// oban_cu_store.sv : store order and east output register
+// oban_cu_store.sv : store order, store grant, pass buffer and east output
 // ==========================================================================
 
 module oban_cu_store (
@@ -14,7 +14,8 @@ module oban_cu_store (
   input  logic              push,
   input  logic [1:0]        push_simd,
 
-  // Partition store streams
+  // Partition store streams: one grant pulse per store, then its four passes
+  output logic [3:0]        so_grant,
   input  logic [3:0]        so_valid,
   input  logic [3:0][255:0] so_data,
   input  logic [3:0][7:0]   so_mask,
@@ -32,146 +33,217 @@ module oban_cu_store (
 );
 
   // --------------------------------------------------------------------------
-  // Per-SIMD lanes
+  // Pass buffer depth
   // --------------------------------------------------------------------------
-  logic [3:0]        fifo_valid;
-  logic [3:0]        serve_select;
-  logic              east_free;
-  logic [263:0]      lane0_pass;
-  logic [263:0]      lane3_pass;
-  logic [263:0]      north_pass;
-  logic [263:0]      south_pass;
-
-  assign east_free = ~east_valid | st_ready;
-
-  // North pair
-  oban_cu_store_lane u_lane0 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .so_valid   (so_valid[0]),
-    .so_data    (so_data[0]),
-    .so_mask    (so_mask[0]),
-    .serve      (serve_select[0]),
-    .east_free  (east_free),
-    .fifo_valid (fifo_valid[0]),
-    .chain_in   ('0),
-    .chain_out  (lane0_pass)
-  );
-
-  oban_cu_store_lane #(
-    .CHAINED (1'b1)
-  ) u_lane1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .so_valid   (so_valid[1]),
-    .so_data    (so_data[1]),
-    .so_mask    (so_mask[1]),
-    .serve      (serve_select[1]),
-    .east_free  (east_free),
-    .fifo_valid (fifo_valid[1]),
-    .chain_in   (lane0_pass),
-    .chain_out  (north_pass)
-  );
-
-  // South pair
-  oban_cu_store_lane u_lane3 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .so_valid   (so_valid[3]),
-    .so_data    (so_data[3]),
-    .so_mask    (so_mask[3]),
-    .serve      (serve_select[3]),
-    .east_free  (east_free),
-    .fifo_valid (fifo_valid[3]),
-    .chain_in   ('0),
-    .chain_out  (lane3_pass)
-  );
-
-  oban_cu_store_lane #(
-    .CHAINED (1'b1)
-  ) u_lane2 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .so_valid   (so_valid[2]),
-    .so_data    (so_data[2]),
-    .so_mask    (so_mask[2]),
-    .serve      (serve_select[2]),
-    .east_free  (east_free),
-    .fifo_valid (fifo_valid[2]),
-    .chain_in   (lane3_pass),
-    .chain_out  (south_pass)
-  );
+  // A store's data waits in its partition's VRF until the top grants it, and
+  // a grant is sent only when the pass buffer has room for the store's four
+  // passes, counting every pass granted and not yet loaded into the east
+  // output register. The buffer is two store slots of four passes, eight
+  // passes in all, and a slot is taken at the grant and freed at the edge
+  // that loads its fourth pass into the east output register.
+  //
+  // The round trip of a slot at full rate: the grant is decided in cycle g
+  // from registers only, so_grant is set at edge g+1, the partition's grant
+  // register at edge g+2, the stream reads pass 0 in cycle g+2 (SRAM at
+  // g+3), so_ holds it at edge g+4 and the east output register takes it at
+  // edge g+5, then passes 1 to 3 at edges g+6 to g+8. The slot is free again
+  // at edge g+8 and can be granted in cycle g+8, whose store loads from edge
+  // g+13. Between those two grants the east register takes one pass a cycle
+  // at edges g+5 to g+12, eight passes: the four of this slot and the four
+  // of the other slot, granted in cycle g+4 at the latest. Eight passes is
+  // therefore the least room that keeps the east port busy in every cycle
+  // while st_ready is high; with four a store would leave a gap of four
+  // cycles after each store.
+  //
+  // Under the booking (specification section 4.3) a store booked into the
+  // east register from edge E is granted by cycle E-5: its slot is freed by
+  // the store two ahead of it, whose last pass is booked by edge E-5, so the
+  // lone and dependent store latencies are those of the partition alone.
+  localparam int SLOTS = 2;
 
   // --------------------------------------------------------------------------
   // Store-order FIFO
   // --------------------------------------------------------------------------
+  // SIMD numbers of the stores accepted and not yet granted, in acceptance
+  // order. A store in the op input register is granted at once when the FIFO
+  // is empty and a slot is free, and is then never pushed.
   logic [7:0][1:0] order;
   logic [3:0]      order_head;
   logic [3:0]      order_tail;
   logic            order_valid;
-  logic [1:0]      serve;
-  logic [1:0]      pass;
-  logic            load;
   logic            order_pop;
+  logic            order_push;
 
-  logic [3:0]      fifo_select;
-  logic            available;
+  logic            candidate;
+  logic [1:0]      candidate_simd;
+  logic            grant;
 
-  assign order_valid = order_head != order_tail;
-  assign serve       = order[order_head[2:0]];
+  // --------------------------------------------------------------------------
+  // Slots
+  // --------------------------------------------------------------------------
+  // Slots are taken in turn (fill) and served in turn (head), so the valid
+  // slots run from head to fill. Each holds its SIMD one-hot and which of
+  // its four passes have arrived, a thermometer since passes come in order.
+  // sent is the one-hot pass number that the head slot loads next.
+  logic [SLOTS-1:0]            slot_valid;
+  logic [SLOTS-1:0][3:0]       slot_owner;
+  logic [SLOTS-1:0][3:0]       slot_full;
+  logic [SLOTS-1:0]            head_select;
+  logic                        fill;
+  logic [3:0]                  sent;
 
-  // serve_select is the one-hot decode of the order head, kept as a register
-  // so that the lanes select straight from flops
-  assign fifo_select = serve_select & fifo_valid;
+  logic [SLOTS-1:0]            receiving;
+  logic [SLOTS-1:0]            take;
+  logic [SLOTS-1:0][3:0]       write;
+  logic [SLOTS-1:0][263:0]     slot_pass;
 
-  // The east register takes a pass when it is empty or is being taken at the
-  // coming edge, so st_ready reaches only the load enable.
-  assign available = (|fifo_select) | (|(serve_select & so_valid));
-  assign load      = available & east_free;
-  assign order_pop = load & (pass == 2'd3);
+  logic [3:0]                  head_owner;
+  logic [3:0]                  head_full;
+  logic                        buffered;
+  logic [3:0]                  bypass_owner;
+  logic                        available;
+  logic                        east_free;
+  logic                        load;
+  logic                        head_done;
+
+  assign east_free = ~east_valid | st_ready;
+
+  // --------------------------------------------------------------------------
+  // Grant
+  // --------------------------------------------------------------------------
+  // The grant is decided from registers alone: a slot freed at the coming
+  // edge is granted in the cycle after, which the depth above allows for.
+  assign order_valid    = order_head != order_tail;
+  assign candidate      = order_valid | push;
+  assign candidate_simd = order_valid ? order[order_head[2:0]] : push_simd;
+  assign grant          = candidate & ~slot_valid[fill];
+  assign order_pop      = grant & order_valid;
+  assign order_push     = push & ~(grant & ~order_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_head <= 4'd0;
       order_tail <= 4'd0;
-      pass       <= 2'd0;
+      so_grant   <= 4'd0;
     end else begin
       order_head <= order_head + {3'd0, order_pop};
-      order_tail <= order_tail + {3'd0, push};
-      pass       <= pass + {1'b0, load};
+      order_tail <= order_tail + {3'd0, order_push};
+      so_grant   <= {4{grant}} & (4'd1 << candidate_simd);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (order_push) begin
       order[order_tail[2:0]] <= push_simd;
     end
   end
 
-  // Head select after the coming edge, for both values of the pop
-  logic [3:0] order_second;
-  logic [3:0] push_select;
-  logic [3:0] select_popped;
-  logic [3:0] select_kept;
+  // --------------------------------------------------------------------------
+  // Passes arriving on so_
+  // --------------------------------------------------------------------------
+  // A SIMD's passes go to its oldest slot that still expects passes. Each
+  // slot's input is the so_ of its SIMD, selected from flops, and a pass is
+  // always written into its entry, also when it goes straight on to the east
+  // register, so st_ready never reaches a write enable.
+  logic [3:0] arrived;
 
-  assign order_second  = order_head + 4'd1;
-  assign push_select   = push ? 4'(1 << push_simd) : 4'd0;
-  assign select_popped = (order_second == order_tail) ? push_select : 4'(1 << order[order_second[2:0]]);
-  assign select_kept   = order_valid ? serve_select : push_select;
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      arrived      = {slot_full[i][2:0], 1'b1};
+      receiving[i] = slot_valid[i] & ~slot_full[i][3] &
+                     ~(~head_select[i] & slot_valid[1 - i] & ~slot_full[1 - i][3] &
+                       (slot_owner[1 - i] == slot_owner[i]));
+      take[i]      = receiving[i] & (|(so_valid & slot_owner[i]));
+      for (int p = 0; p < 4; p++) begin
+        write[i][p] = take[i] & ~slot_full[i][p] & arrived[p];
+      end
+      slot_pass[i] = '0;
+      for (int s = 0; s < 4; s++) begin
+        slot_pass[i] = slot_pass[i] | ({264{slot_owner[i][s]}} & {so_mask[s], so_data[s]});
+      end
+    end
+  end
+
+  logic [SLOTS-1:0][3:0][263:0] entries;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    for (genvar p = 0; p < 4; p++) begin : g_pass
+      logic         entry_clk;
+      logic [263:0] entry;
+
+      oban_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write[i][p]),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= slot_pass[i];
+      end
+
+      assign entries[i][p] = entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // East stage
+  // --------------------------------------------------------------------------
+  // The head slot gives its next pass from the buffer when it has arrived,
+  // else straight from its SIMD's so_ as it arrives. Every select is a few
+  // gates from flops, and so_valid only enters the load enable.
+  always_comb begin
+    head_owner = '0;
+    head_full  = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_owner = head_owner | ({4{head_select[i] & slot_valid[i]}} & slot_owner[i]);
+      head_full  = head_full | ({4{head_select[i] & slot_valid[i]}} & slot_full[i]);
+    end
+  end
+
+  assign buffered     = |(sent & head_full);
+  assign bypass_owner = buffered ? 4'd0 : head_owner;
+  assign available    = buffered | (|(so_valid & bypass_owner));
+  assign load         = available & east_free;
+  assign head_done    = load & sent[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      serve_select <= 4'd0;
+      slot_valid  <= '0;
+      slot_full   <= '0;
+      head_select <= 2'b01;
+      fill        <= 1'b0;
+      sent        <= 4'b0001;
     end else begin
-      serve_select <= order_pop ? select_popped : select_kept;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (grant && (fill == 1'(i))) begin
+          slot_valid[i] <= 1'b1;
+          slot_full[i]  <= 4'd0;
+        end else begin
+          if (head_done && head_select[i]) begin
+            slot_valid[i] <= 1'b0;
+          end
+          slot_full[i] <= slot_full[i] | write[i];
+        end
+      end
+      if (head_done) begin
+        head_select <= {head_select[0], head_select[1]};
+      end
+      if (grant) begin
+        fill <= ~fill;
+      end
+      if (load) begin
+        sent <= {sent[2:0], sent[3]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (grant && (fill == 1'(i))) begin
+        slot_owner[i] <= 4'd1 << candidate_simd;
+      end
     end
   end
 
@@ -192,13 +264,21 @@ module oban_cu_store (
     east_valid <= stages_open & stay_valid;
   end
 
-  // Each lane gates its own pass, a SIMD's FIFO ahead of its so_ register,
-  // and the second lane of each pair ORs in the first. The register loads
-  // through a clock gate, so st_ready does not fan out to its inputs.
+  // The buffer read is an AND-OR over one-hot selects of flops, the head's
+  // so_ comes through its slot input, and the register loads through a clock
+  // gate, so st_ready does not fan out to its inputs.
   logic [263:0] east_next;
   logic         east_clk;
 
-  assign east_next = north_pass | south_pass;
+  always_comb begin
+    east_next = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      east_next = east_next | ({264{head_select[i] & ~buffered}} & slot_pass[i]);
+      for (int p = 0; p < 4; p++) begin
+        east_next = east_next | ({264{head_select[i] & sent[p] & slot_full[i][p]}} & entries[i][p]);
+      end
+    end
+  end
 
   oban_clock_gate u_east_gate (
     .clk       (clk),
@@ -214,8 +294,8 @@ module oban_cu_store (
     for (int j = 0; j < 8; j++) begin
       st_mask[4 * j +: 4] <= {4{east_next[256 + j]}};
     end
-    east_last <= pass == 2'd3;
-    east_simd <= serve;
+    east_last <= sent[3];
+    east_simd <= {head_owner[3] | head_owner[2], head_owner[3] | head_owner[1]};
   end
 
 endmodule

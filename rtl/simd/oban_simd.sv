@@ -26,6 +26,7 @@ module oban_simd
     output logic          xo_valid,
     output logic          xo_xlane,
     output logic [255:0]  xo_data,
+    input  logic          so_grant,
     output logic          so_valid,
     output logic [255:0]  so_data,
     output logic [7:0]    so_mask,
@@ -63,6 +64,18 @@ module oban_simd
 
     always_ff @(posedge clk) begin
         issue_op <= iss_op;
+    end
+
+    // Store grants from the top, one pulse per store, taken into a register
+    // like every other port.
+    logic        store_grant_in;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            store_grant_in <= 1'b0;
+        end else begin
+            store_grant_in <= so_grant;
+        end
     end
 
     logic [1:0]      issue_kind;
@@ -342,6 +355,7 @@ module oban_simd
         .in_load                (issue_load),
         .in_wave                (issue_wave),
         .in_source              (issue_source[0]),
+        .store_grant_in         (store_grant_in),
         .in_stream_present      (in_stream_present),
         .in_stream_count        (in_stream_count),
         .in_stream_leaving      (in_stream_leaving),

@@ -17,6 +17,10 @@ module oban_simd_streams #(
     input  logic                            in_load,
     input  logic [2:0]                      in_wave,
     input  logic [4:0]                      in_source,
+
+    // store grant from the top, registered at the port
+    input  logic                            store_grant_in,
+
     output logic                            in_stream_present,
     output logic [3:0]                      in_stream_count,
     output logic [1:0]                      in_stream_leaving,
@@ -279,6 +283,32 @@ module oban_simd_streams #(
     assign in_stream_leaving = 2'(store_same_wave_leaving) + 2'(reduce_same_wave_leaving) + 2'(load_same_wave_leaving);
 
     // ----------------------------------------------------------------------
+    // Store grants
+    // ----------------------------------------------------------------------
+    // A store reads its pass 0 only with a grant in hand, and its passes 1
+    // to 3 follow without one. The top grants this SIMD's stores in their
+    // acceptance order, which is the order of the store stream, and a grant
+    // may come before its store (the store can wait in the sequencer queue).
+    // The top holds at most two stores granted and not yet sent east, so
+    // the count never exceeds two.
+    logic [1:0] store_grants;
+    logic       store_granted;
+    logic       store_go;
+    logic       store_start;
+
+    assign store_granted = store_grant_in || (store_grants != 2'd0);
+    assign store_go      = store_ready && (store_granted || (store_pass != 2'd0));
+    assign store_start   = store_handled && (store_pass == 2'd0);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            store_grants <= 2'd0;
+        end else begin
+            store_grants <= store_grants + 2'(store_grant_in) - 2'(store_start);
+        end
+    end
+
+    // ----------------------------------------------------------------------
     // Lane writes and compares still owed to a stream read
     // ----------------------------------------------------------------------
     logic store_forward_hit;
@@ -326,8 +356,8 @@ module oban_simd_streams #(
     logic reduce_forward;
     logic reduce_bank_taken;
 
-    assign store_forward  = store_ready && !store_mask_pending && store_forward_hit && !so_pending;
-    assign store_request  = store_ready && !store_mask_pending && !store_forward_hit && !store_write_pending;
+    assign store_forward  = store_go && !store_mask_pending && store_forward_hit && !so_pending;
+    assign store_request  = store_go && !store_mask_pending && !store_forward_hit && !store_write_pending;
     assign store_handled  = store_forward || (store_request && store_grant);
 
     assign reduce_forward    = reduce_ready && reduce_forward_hit && !xo_pending;
