@@ -468,8 +468,11 @@ def run_store_held(d, notes):
     start(d)
     fill(d, [(s, 0, r) for s in range(4) for r in (1, 2, 3, 5)])
 
-    # The overwriting op must be accepted well before st_ready rises, so that
-    # its write-back lands while the store still waits at the top.
+    # The overwriting op must be accepted well before st_ready rises. A store
+    # granted into the top's pass buffer (two stores) has left the VRF, so
+    # the write-back lands while that store still waits at the top; a store
+    # behind those two waits for its grant in the partition, and the
+    # overwrite of its wave waits for it there.
     def held(label, stores, overwrites, low):
         t0 = d.cycle
         first = len(d.accepted)
@@ -496,6 +499,41 @@ def run_store_held(d, notes):
     held('three SIMDs', [store(3, 0, 1)] + [store(s, 0, 5) for s in range(3)],
          [valu(s, 0, ADD3, 5, 5, 1, 2) for s in range(3)] + [store(s, 0, 5) for s in range(3)],
          80)
+
+    # The third store waits for its grant in SIMD2, so the add of its wave,
+    # the reduction of the add's result and the branch outcome all wait for
+    # st_ready to rise, and br_valid shows when the store left the VRF.
+    held('branch behind a store waiting for its grant',
+         [store(3, 0, 1), store(0, 0, 2), store(2, 0, 5)],
+         [valu(2, 0, ADD, 6, 1, 2), reduce(2, 0, 0, 4, 6), branch(2, 0, 4, 6, 21)], 60)
+
+    # A grant that reaches its partition before its store. SIMD0 wave 0
+    # waits for a LOAD whose returns the sender holds back, so its adds fill
+    # the op queue and then the sequencer queue, and the store of the wave
+    # waits behind them in the sequencer queue while the top, with both
+    # slots free, grants it at once. The store of SIMD1 after it is granted
+    # the second slot and waits in the pass buffer behind it.
+    first = len(d.accepted)
+    d.ld_idle = 1.0
+    d.load_reg(0, 0, 7, d.random_reg())
+    for k in range(6):
+        d.op(valu(0, 0, ADD, 8 + k, 1, 2))
+    d.op(store(0, 0, 8))
+    d.op(store(1, 0, 3))
+    n = 0
+    while d.ops or d.cur is not None or d.held_ops:
+        d.tick()
+        n += 1
+        if n > 400:
+            raise ModelError('ops behind the held LOAD never accepted')
+    d.run(40)
+    d.ld_idle = 0.0
+    d.drain()
+    edges = [e for e, _ in d.accepted[first:]]
+    notes.append('grant before its store: ops accepted at edges %s, LOAD returns from edge %d'
+                 % (' '.join(map(str, edges)), d.sent[-4][0] + 1))
+    if not sum(p.events['store grant before its store'] for p in d.unit.parts):
+        raise ModelError('no grant reached its partition before its store')
 
 
 def run_load_order(d, notes):
