@@ -190,12 +190,17 @@ the model trace as well.
 |                  |                         | acceptance of that op.              |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | store_held       | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
-|                  | while its wave          | holds the east port, SIMD0 wave 0   | and mask against the  |        |
-|                  | overwrites the source   | stores r5 and then writes r5 = r1 + | reference             |        |
-|                  |                         | r2. Again with a CMPLT as the next  |                       |        |
-|                  |                         | op, and with SIMD0 to SIMD2 held    |                       |        |
-|                  |                         | behind SIMD3. ``st_ready`` rises    |                       |        |
-|                  |                         | 60 or 80 cycles later.              |                       |        |
+|                  | or in its partition     | holds the east port, SIMD0 wave 0   | and mask against the  |        |
+|                  | while its wave          | stores r5 and then writes r5 = r1 + | reference; the branch |        |
+|                  | overwrites the source;  | r2. Again with a CMPLT as the next  | outcome's cycle shows |        |
+|                  | a grant before its      | op, and with SIMD0 to SIMD2 held    | when the store left   |        |
+|                  | store                   | behind SIMD3. ``st_ready`` rises    | its VRF               |        |
+|                  |                         | 60 or 80 cycles later. A third      |                       |        |
+|                  |                         | store held behind two granted ones, |                       |        |
+|                  |                         | with an add, a reduction and a      |                       |        |
+|                  |                         | branch of its wave behind it. A     |                       |        |
+|                  |                         | store queued behind the adds of a   |                       |        |
+|                  |                         | wave that waits for a held LOAD.    |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | reset_load       | Reset between the       | Returns of r5 (wave 0) cut by       | Store of the new r5   | pass   |
 |                  | passes of a load        | ``rst_n`` after 1, 2 and 3 passes.  | against the reference |        |
@@ -259,12 +264,20 @@ counting stream reads and write-queue writes where the model counts them and
 collector reads otherwise, and no case waits for a load. The CONFLICTS
 readback after each case is held to the model by the compare.
 
-In ``store_held`` the partition reads all four passes of the held store into
-``so_`` whatever ``st_ready`` is, and the top keeps them in the SIMD's store
-FIFO (OBAN-CU Specification, section 4.10), so no pass is left to be read
-after the overwrite. The generator stops unless the overwriting op is
-accepted at least 16 cycles before ``st_ready`` rises, so its write-back
-lands while the store still waits.
+In ``store_held`` the top's pass buffer holds two stores (OBAN-CU
+Specification, section 4.10). A held store that has been granted has left
+its VRF, so the overwrite's write-back lands while the store still waits at
+the top; a store behind two granted ones waits for its grant in its
+partition, and the overwrite of its wave waits there for it. The generator
+stops unless the overwriting op is accepted at least 16 cycles before
+``st_ready`` rises. In the case with a branch, the add, the reduction and
+the branch of the waiting store's wave follow its grant, so ``br_valid``
+shows when the store left the VRF (with the per-SIMD store FIFOs of the
+earlier top the outcome came 54 cycles sooner). In the last case a wave
+waits for a LOAD whose returns the sender holds back, its store queues in
+the sequencer queue behind its adds, and the top grants it at once, so the
+grant reaches the partition before the store; the generator stops if that
+does not happen.
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
