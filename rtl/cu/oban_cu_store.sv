@@ -100,7 +100,6 @@ module oban_cu_store (
   logic [3:0]                  head_owner;
   logic [3:0]                  head_full;
   logic                        buffered;
-  logic [3:0]                  bypass_owner;
   logic                        available;
   logic                        east_free;
   logic                        load;
@@ -203,8 +202,7 @@ module oban_cu_store (
   end
 
   assign buffered     = |(sent & head_full);
-  assign bypass_owner = buffered ? 4'd0 : head_owner;
-  assign available    = buffered | (|(so_valid & bypass_owner));
+  assign available    = buffered | (|(so_valid & head_owner));
   assign load         = available & east_free;
   assign head_done    = load & sent[3];
 
