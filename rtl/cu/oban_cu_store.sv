@@ -144,23 +144,26 @@ module oban_cu_store (
   // slot's input is the so_ of its SIMD, selected from flops, and a pass is
   // always written into its entry, also when it goes straight on to the east
   // register, so st_ready never reaches a write enable.
-  logic [3:0] arrived;
+  // The slot logic is built with generate loops, so that every index is a
+  // constant for the four-state simulator of the reset check.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_input
+    localparam int OTHER = SLOTS - 1 - i;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      arrived      = {slot_full[i][2:0], 1'b1};
-      receiving[i] = slot_valid[i] & ~slot_full[i][3] &
-                     ~(~head_select[i] & slot_valid[1 - i] & ~slot_full[1 - i][3] &
-                       (slot_owner[1 - i] == slot_owner[i]));
-      take[i]      = receiving[i] & (|(so_valid & slot_owner[i]));
-      for (int p = 0; p < 4; p++) begin
-        write[i][p] = take[i] & ~slot_full[i][p] & arrived[p];
-      end
-      slot_pass[i] = '0;
-      for (int s = 0; s < 4; s++) begin
-        slot_pass[i] = slot_pass[i] | ({264{slot_owner[i][s]}} & {so_mask[s], so_data[s]});
-      end
+    logic [3:0]        arrived;
+    logic [3:0][263:0] term;
+
+    assign arrived      = {slot_full[i][2:0], 1'b1};
+    assign receiving[i] = slot_valid[i] & ~slot_full[i][3] &
+                          ~(~head_select[i] & slot_valid[OTHER] & ~slot_full[OTHER][3] &
+                            (slot_owner[OTHER] == slot_owner[i]));
+    assign take[i]      = receiving[i] & (|(so_valid & slot_owner[i]));
+    assign write[i]     = {4{take[i]}} & ~slot_full[i] & arrived;
+
+    for (genvar s = 0; s < 4; s++) begin : g_simd
+      assign term[s] = {264{slot_owner[i][s]}} & {so_mask[s], so_data[s]};
     end
+
+    assign slot_pass[i] = term[0] | term[1] | term[2] | term[3];
   end
 
   logic [SLOTS-1:0][3:0][263:0] entries;
@@ -268,13 +271,23 @@ module oban_cu_store (
   logic [263:0] east_next;
   logic         east_clk;
 
+  logic [SLOTS-1:0][263:0] east_term;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_read
+    logic [4:0][263:0] term;
+
+    for (genvar p = 0; p < 4; p++) begin : g_pass
+      assign term[p] = {264{head_select[i] & sent[p] & slot_full[i][p]}} & entries[i][p];
+    end
+
+    assign term[4]      = {264{head_select[i] & ~buffered}} & slot_pass[i];
+    assign east_term[i] = term[0] | term[1] | term[2] | term[3] | term[4];
+  end
+
   always_comb begin
     east_next = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      east_next = east_next | ({264{head_select[i] & ~buffered}} & slot_pass[i]);
-      for (int p = 0; p < 4; p++) begin
-        east_next = east_next | ({264{head_select[i] & sent[p] & slot_full[i][p]}} & entries[i][p]);
-      end
+      east_next = east_next | east_term[i];
     end
   end
 
