@@ -90,3 +90,5 @@ eco,oban_simd,eco_rerun_name_fix,41.4,0.0,8.0,,0,,"make simd-eco with the inner-
 signoff,oban_simd,eco_rerun_name_fix,,,-2.1,,,,"FAIL, 19 passed; rtl, equiv, structure, gatesim, power fail only on their pending rows; slack: hold -2.1 ps at FF behind a round-2 sink buffer; clocks: 63.5 ps TT slew at one sink; ir 0.576% VSS"
 eco,oban_simd,eco_three_rounds,41.6,0.0,8.0,,0,,"round 3 from round 2's database: 0 sink buffers, 8 hold buffers for 7 endpoints, 0 violations after 6 passes"
 signoff,oban_simd,eco_three_rounds,,,,,,,"FAIL, 19 passed incl. drc, lvs, routing, electrical, mutants; slack passes on every item (setup and hold, both modes, every corner); rtl, equiv, structure, gatesim, power fail only on pending rows since removed; clocks: 63.5 ps TT slew at u_writeq/entry_data[285]_reg; ir 0.576% VSS at clkbuf_leaf_51_clk_regs"
+synth,oban_cu,store_grant,,,,,,6859.6,"49584 cells (9195 flops, 17 clock gates); store grant with a two-slot pass buffer: u_store 6732 cells with 2434 flops and 9 clock gates (u_store and its four lanes 19185 cells with 8863 flops and 33 clock gates on store_chained)"
+synth,oban_simd,store_grant,,,,,,,"54408 cells (10234 flops, 33 clock gates) with the so_grant register and the grant count"
