@@ -51,7 +51,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 30, 17 | `signoff --only mutants` |
 | Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
-| Die outline | about twice as tall as wide | 263.748 x 679.860 um (2.58) | top floorplan of the present netlist |
+| Die outline | about twice as tall as wide | 263.748 x 682.020 um (2.59), 679.860 um before the store grant added two rows to each partition | top floorplan of the present netlist |
 | Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, on the routed and on the ECO database | `make check-scan-simd`, `runs/oban_simd_route.rst` sections 8 and 14 |
 | Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: all three ECO rounds route with no violation; on `eco.odb` sign-off passes slack, electrical, drc, lvs, routing, rtl, equiv, gatesim and mutants and fails clocks (one sink at 63.5 ps against 60 ps at TT) and ir (0.576% static drop on VSS against 0.5%, at a leaf clock buffer); top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 13 and 14, `runs/oban_cu_route.rst` |
 
