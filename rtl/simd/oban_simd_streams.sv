@@ -290,7 +290,8 @@ module oban_simd_streams #(
     // acceptance order, which is the order of the store stream, and a grant
     // may come before its store (the store can wait in the sequencer queue).
     // The top holds at most two stores granted and not yet sent east, so
-    // the count never exceeds two.
+    // the count never exceeds two. (store_grant, without the s, is the bank
+    // arbiter's grant of a store read.)
     logic [1:0] store_grants;
     logic       store_granted;
     logic       store_go;
