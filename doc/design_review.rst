@@ -251,3 +251,14 @@ accepted as stated.
 |     |                                  |          | margin, and ``op_ready`` cannot    |                        |
 |     |                                  |          | see the next op's class (W4).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
+| W9  | With ``st_ready`` high, the east | serious  | Open. A store leaves east as four  | ``store_conflict``     |
+|     | port can idle for a cycle inside |          | passes back to back, since the     | (fails until fixed)    |
+|     | a store. A lane write-back       |          | port carries no tag, so the RTL    |                        |
+|     | refuses the bank read of the     |          | and the model both break that      |                        |
+|     | store's pass 3, and the east     |          | rule. The store path must hold a   |                        |
+|     | register is fed from ``so_``     |          | late pass's predecessors or keep   |                        |
+|     | while the store's slot in the    |          | the stream's bank reads free of    |                        |
+|     | pass buffer has no later pass in |          | write-back, within the store       |                        |
+|     | hand. The store grant left the   |          | bound.                             |                        |
+|     | same 16 idle cycles.             |          |                                    |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+

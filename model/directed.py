@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import random
 import sys
 from collections import Counter, deque
 
@@ -23,8 +24,15 @@ LOAD = getattr(oban_model, 'LOAD', None)
 
 FLAG_LATENCY = 1
 FLAG_ARCH = 4
+FLAG_STORE = 8
+FLAG_DRAIN = 16
 
 ADD, ADD3, MOV, CMPLT = 1, 3, 0, 22
+SUB, XOR, ANDOR, SHLADD, MIN3, MED3 = 2, 6, 7, 11, 16, 18
+
+# the testbench's store pass checks, in edges after acceptance
+STORE_FIRST = 5
+STORE_AT_TOP = 12
 
 # returns of r5, SIMD0 wave 0, by the register part of their tag
 R5_KEY = load_tag(0, 0, 5, 0) >> 2
@@ -66,6 +74,10 @@ class Sender(Driver):
         self.misses = []
         self.slots = [{} for _ in range(4)]
         self.case_events = [Counter() for _ in range(4)]
+        self.so_cycles = [[] for _ in range(4)]
+        self.order_depth = 0
+        self.waiting_depth = 0
+        self.fault = None
 
     # stimulus with conditions
     def op(self, word, gap=0, data=None, when=None):
@@ -129,6 +141,12 @@ class Sender(Driver):
         ins = self.inputs[-1]
         if head is not None and ins['ld_valid'] and (ins['ld_tag'], ins['ld_data']) == head:
             self.sent.append((self.cycle - 1, head[0], head[1]))
+        for s, part in enumerate(self.unit.parts):
+            if part.so is not None:
+                self.so_cycles[s].append(self.cycle)
+        self.order_depth = max(self.order_depth, len(self.unit.order))
+        self.waiting_depth = max(self.waiting_depth,
+                                 len(self.unit.order) + len(self.unit.slots))
         return ev
 
     # write-queue slots
@@ -320,6 +338,41 @@ def transfer_latencies(d):
             elif op.cls == BRANCH:
                 branch_pairs.append((last_reduce.get((op.simd, op.wave, op.scalar)), t + 1))
     return stores, branches
+
+
+# --------------------------------------------------------------------------
+# Store passes at the east port, as the testbench checks them
+# --------------------------------------------------------------------------
+
+def east_faults(d, drain):
+    faults = []
+    edges = deque()
+    taken = 0
+    watch = False
+    acc = dict(d.accepted)
+    for t, (ins, exp) in enumerate(zip(d.inputs, d.expect)):
+        valid = exp['st_valid']
+        if watch and valid and (not edges or t < edges[0] + STORE_FIRST):
+            faults.append('STORE STALE cycle %d' % t)
+        if ins['rst_n'] and ins['st_ready'] and not valid and taken:
+            faults.append('STORE GAP cycle %d after pass %d of the store accepted at edge %d'
+                          % (t, taken - 1, edges[0]))
+        if drain and ins['rst_n'] and not valid and edges and t >= edges[0] + STORE_AT_TOP:
+            faults.append('STORE DRAIN cycle %d with pass %d of the store accepted at edge %d owed'
+                          % (t, taken, edges[0]))
+        if not ins['rst_n']:
+            watch = True
+            edges.clear()
+            taken = 0
+            continue
+        if valid and ins['st_ready'] and edges:
+            taken += 1
+            if taken == 4:
+                edges.popleft()
+                taken = 0
+        if t + 1 in acc and Op(acc[t + 1]).cls == STORE:
+            edges.append(t + 1)
+    return faults
 
 
 # --------------------------------------------------------------------------
@@ -818,6 +871,309 @@ def run_crossbar_held(d, notes):
 
 
 # --------------------------------------------------------------------------
+# Store path under back-pressure
+# --------------------------------------------------------------------------
+
+def ready_table(rng, segments):
+    """st_ready by cycle: held low or high, drawn at random, or in bursts."""
+    table = []
+    for kind, length, arg in segments:
+        if kind == 'low':
+            table += [0] * length
+        elif kind == 'high':
+            table += [1] * length
+        elif kind == 'random':
+            table += [int(rng.random() < arg) for _ in range(length)]
+        else:
+            burst = []
+            level = 0
+            while len(burst) < length:
+                burst += [level] * rng.randint(1, arg)
+                level ^= 1
+            table += burst[:length]
+    return table
+
+
+def follow(d, table, repeat=False):
+    t0 = d.cycle
+    if repeat:
+        d.st_ready = lambda t: table[(t - t0) % len(table)]
+    else:
+        d.st_ready = lambda t: table[t - t0] if t - t0 < len(table) else 1
+
+
+def around(d, rng, s, w, r, compares=0.0, regs=6):
+    """A store of r with r written just before and just after it.
+
+    A compare may stand on either side as well, so that the lane mask
+    changes right before and right after the store. Sources are drawn from
+    the first regs registers.
+    """
+    ops = []
+    if rng.random() < compares:
+        ops.append(valu(s, w, rng.randrange(20, 28), 0, *rng.sample(range(regs), 2)))
+    opcode = rng.choice((ADD3, ANDOR, SHLADD, ADD, SUB, XOR, MIN3, MED3))
+    ops.append(valu(s, w, opcode, r, *[rng.randrange(regs) for _ in range(3)]))
+    ops.append(store(s, w, r))
+    if rng.random() < compares:
+        ops.append(valu(s, w, rng.randrange(20, 28), 0, *rng.sample(range(regs), 2)))
+    opcode = rng.choice((ADD, ADD3, XOR, MOV))
+    ops.append(valu(s, w, opcode, r, *[rng.randrange(regs) for _ in range(3)]))
+    for word in ops:
+        d.op(word)
+
+
+def east_events(d):
+    return ('%d cycles with a pass held for st_ready, %d passes from the pass buffer, '
+            '%d stores waiting at the top at most, %d of them ungranted in the order FIFO'
+            % (d.unit.events['east pass held'], d.unit.events['east pass from the pass buffer'],
+               d.waiting_depth, d.order_depth))
+
+
+def run_store_stress(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in range(4) for r in range(6)])
+    rng = random.Random(51)
+
+    # Stalls of 100 cycles and more alternate with random readiness, while
+    # every SIMD stores from four waves.
+    segments = [('low', 160, None), ('high', 40, None), ('random', 240, 0.5),
+                ('low', 120, None), ('random', 240, 0.2), ('low', 220, None),
+                ('bursts', 300, 12), ('random', 200, 0.8), ('low', 100, None),
+                ('bursts', 300, 4), ('low', 140, None)]
+    follow(d, ready_table(rng, segments), repeat=True)
+    stores = 176
+    for k in range(stores):
+        around(d, rng, k & 3, rng.randrange(4), rng.randrange(6), compares=0.2)
+    d.drain()
+    d.st_ready = lambda t: 1
+    notes.append('%d stores under a %d-cycle st_ready pattern played in a loop, %s'
+                 % (stores, sum(n for _, n, _ in segments), east_events(d)))
+
+
+def run_store_skew(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in (0, 1) for r in range(6)])
+    rng = random.Random(52)
+
+    # Stores of SIMD0 to SIMD3 are accepted in that order, and their sources
+    # become ready in the opposite order. The sender holds the returns of
+    # three LOADs and sends them in LOAD order, SIMD2's first, with a pause
+    # after each. SIMD2's store waits for an ADD3 that reads its LOAD, and
+    # SIMD3's waits for nothing. Every stored register is written again
+    # right after its store.
+    # Only the two stores granted into the pass buffer can read their VRF,
+    # so SIMD1's store must reach so_ ahead of SIMD0's, and SIMD3's must
+    # wait for its grant with its source ready.
+    def skewed(label, table, pause):
+        follow(d, table)
+        d.ld_idle = 1.0
+        first = len(d.accepted)
+        t0 = d.cycle
+        waits = d.unit.parts[3].events['store waits for a grant']
+        for s, w in ((2, 0), (1, 1), (0, 0)):
+            d.load_reg(s, w, 5, d.random_reg())
+        d.op(valu(2, 0, ADD3, 10, 5, 1, 2))
+        targets = ((0, 0, 5), (1, 1, 5), (2, 0, 10), (3, 1, 1))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        for s, w, r in targets:
+            d.op(valu(s, w, ADD, r, 2, 3))
+        accept_all(d)
+        d.run(6)
+        release(d, [(load_tag(s, w, 5, 0) >> 2, pause) for s, w in ((2, 0), (1, 1), (0, 0))])
+        d.drain()
+        ready = [next(t for t in d.so_cycles[s] if t > t0) for s in range(4)]
+        notes.append('%s: stores accepted from edge %d, first passes in so_ of SIMD0 to '
+                     'SIMD3 at cycles %s' % (label, d.accepted[first + 4][0],
+                                             ' '.join(map(str, ready))))
+        waits = d.unit.parts[3].events['store waits for a grant'] - waits
+        notes.append('%s: SIMD3 store waited %d cycles for its grant' % (label, waits))
+        if not (ready[1] < ready[0] and waits):
+            raise ModelError('%s: sources not ready in the opposite order (%s, %d)'
+                             % (label, ready, waits))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        d.drain()
+
+    for pause in (4, 10):
+        skewed('st_ready high, pause %d' % pause, [1], pause)
+        skewed('st_ready low for 120 cycles, pause %d' % pause,
+               ready_table(rng, [('low', 120, None)]), pause)
+        skewed('st_ready at random, pause %d' % pause,
+               ready_table(rng, [('random', 400, 0.5)]), pause)
+
+    # The same with chains of VALU ops, the longest in SIMD0. Booking holds
+    # each store back until the chain ahead of it can meet the bound, so
+    # these sources become ready in acceptance order, which is reported.
+    for label, table in (('chains, st_ready high', [1]),
+                         ('chains, st_ready low for 100 cycles',
+                          ready_table(rng, [('low', 100, None)]))):
+        follow(d, table)
+        t0 = d.cycle
+        for length, s in ((6, 0), (4, 1), (2, 2)):
+            for k in range(length):
+                d.op(valu(s, 1, ADD3, 8 + k, 7 + k if k else 0, 1, 2))
+        targets = ((0, 1, 13), (1, 1, 11), (2, 1, 9), (3, 0, 2))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        for s, w, r in targets:
+            d.op(valu(s, w, ADD, r, 4, 5))
+        d.drain()
+        ready = [next(t for t in d.so_cycles[s] if t > t0) for s in range(4)]
+        notes.append('%s: first passes in so_ of SIMD0 to SIMD3 at cycles %s'
+                     % (label, ' '.join(map(str, ready))))
+        for s, w, r in targets:
+            d.op(store(s, w, r))
+        d.drain()
+    d.st_ready = lambda t: 1
+
+
+def take_passes(d, count):
+    """Let the load-store unit take count passes of the store on the port."""
+    d.st_ready = lambda t: 1
+    while len(d.st_pass) < count:
+        d.tick()
+    d.st_ready = lambda t: 0
+
+
+def drop_ops(d):
+    """The sender withdraws the ops it has not had accepted."""
+    d.held_ops.clear()
+    d.ops.clear()
+    d.cur = None
+
+
+def run_store_reset(d, notes):
+    start(d)
+    regs = [(s, w, r) for s in range(4) for w in (0, 1) for r in range(4)]
+    rng = random.Random(53)
+
+    def again(targets, after):
+        fill(d, regs)
+        follow(d, after)
+        for s, w, r in targets:
+            around(d, rng, s, w, r, regs=4)
+        d.drain()
+        d.st_ready = lambda t: 1
+
+    # Five stores wait for st_ready when the reset comes, the head store cut
+    # after none to three of its passes. A second store of SIMD0 closes the
+    # west port, so the fifth has no write after it. The program after the
+    # reset writes its registers again and stores them.
+    def held(label, taken, low, during, after):
+        fill(d, regs)
+        d.st_ready = lambda t: 0
+        for s, w, r in ((0, 0, 1), (1, 1, 2), (2, 0, 3), (3, 1, 0)):
+            around(d, rng, s, w, r, regs=4)
+        d.op(valu(0, 1, ADD3, 2, 0, 1, 3))
+        d.op(store(0, 1, 2))
+        accept_all(d)
+        d.run(24)
+        if taken:
+            take_passes(d, taken)
+            d.run(6)
+        waiting = len(d.arch.stores)
+        d.st_ready = lambda t: during
+        edge = d.cycle
+        d.cut(low, True)
+        again(((3, 0, 1), (2, 1, 2), (1, 0, 3), (0, 1, 0)), after)
+        notes.append('%s: reset at cycle %d for %d cycles, %d stores waiting, the head cut after '
+                     '%d passes' % (label, edge, low, waiting, taken))
+
+    held('one-cycle pulse', 0, 1, 0, [1])
+    held('two passes taken', 2, 4, 0, [1])
+    held('three passes taken, st_ready low for 40 cycles after', 3, 2, 0, [0] * 40)
+    held('one pass taken, st_ready high through the reset', 1, 3, 1, [1])
+
+    # stores still in the partitions
+    # The reset comes two edges after the last store is accepted, before its
+    # passes reach the top.
+    for level in (1, 0):
+        fill(d, regs)
+        d.st_ready = lambda t, level=level: level
+        for s, w, r in ((1, 0, 1), (2, 1, 3), (3, 0, 0), (0, 0, 2)):
+            around(d, rng, s, w, r, regs=4)
+        accept_all(d)
+        d.run(2)
+        edge = d.cycle
+        d.cut(2, True)
+        again(((0, 1, 1), (3, 1, 3)), [1])
+        notes.append('stores in the partitions, st_ready %s: reset at cycle %d'
+                     % ('high' if level else 'low', edge))
+
+    # stores streaming east at random readiness
+    for low in (1, 3):
+        fill(d, regs)
+        follow(d, ready_table(rng, [('random', 600, 0.5)]))
+        for k in range(12):
+            around(d, rng, k & 3, rng.randrange(2), rng.randrange(4), regs=4)
+        n = 0
+        while not (d.st_pass and len(d.arch.stores) >= 2):
+            d.tick()
+            n += 1
+            if n > 2000:
+                raise ModelError('no reset point with two stores owed')
+        edge = d.cycle
+        passes = len(d.st_pass)
+        waiting = len(d.arch.stores)
+        drop_ops(d)
+        d.cut(low, True)
+        again(((2, 0, 0), (1, 1, 1)), [1])
+        notes.append('streaming: reset at cycle %d for %d cycles, %d stores owed, the head cut '
+                     'after %d passes' % (edge, low, waiting, passes))
+
+
+def run_store_conflict(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in (0, 1) for r in range(4)])
+    rng = random.Random(55)
+
+    # A VALU op of wave 1 accepted one edge before a store of wave 0 writes
+    # its pass 0 into the bank of the store's pass 3 in the cycle in which
+    # the store stream asks for that bank. Lane write-back goes first, so
+    # the read is refused and pass 3 reaches so_ one edge late.
+    shapes = (('st_ready high', [1]), ('st_ready low for 30 cycles', [0] * 30),
+              ('st_ready at random', ready_table(rng, [('random', 800, 0.7)])))
+    for label, table in shapes:
+        adjacent = 0
+        for s in range(4):
+            for r in range(4):
+                follow(d, table)
+                edges = case(d, [valu(s, 1, ADD3, 8 + (r + 3) % 4, 0, 1, 2), store(s, 0, r)])
+                adjacent += edges[1] == edges[0] + 1
+        d.st_ready = lambda t: 1
+        notes.append('%s: %d of 16 stores accepted one edge after the VALU op' % (label, adjacent))
+        if not adjacent:
+            raise ModelError('%s: no store right behind its VALU op' % label)
+
+
+def run_store_release(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in range(4) for r in range(6)])
+    rng = random.Random(54)
+
+    # Each stall lets five stores wait. They are released at once, in short
+    # bursts that cut a store, or at random, and every store accepted 12
+    # edges or more earlier must then keep the port busy.
+    shapes = (('released at once', [('low', 100, None), ('high', 40, None)]),
+              ('released in bursts of 1, 2 and 3 cycles',
+               [('low', 150, None), ('high', 1, None), ('low', 10, None), ('high', 2, None),
+                ('low', 10, None), ('high', 3, None), ('low', 10, None)]),
+              ('released at random', [('low', 200, None), ('random', 120, 0.5)]),
+              ('stalls of up to 20 cycles', [('bursts', 400, 20)]))
+    for label, segments in shapes:
+        follow(d, ready_table(rng, segments))
+        t0 = d.cycle
+        for k in range(16):
+            around(d, rng, k & 3, rng.randrange(4), rng.randrange(6))
+        d.drain()
+        d.st_ready = lambda t: 1
+        notes.append('%s: 16 stores from cycle %d to %d' % (label, t0, d.cycle))
+    notes.append(east_events(d))
+
+
+# --------------------------------------------------------------------------
 # Runs that the testbench must fail
 # --------------------------------------------------------------------------
 
@@ -838,6 +1194,59 @@ def run_bad_latency(d, notes):
     case(d, [planned_branch(d, 2, 1, 3, 5)])
 
 
+def transfers(d):
+    return [t for t, (ins, exp) in enumerate(zip(d.inputs, d.expect))
+            if exp['st_valid'] and ins['st_ready'] and ins['rst_n']]
+
+
+def two_held(d):
+    """Two stores held for 40 cycles, then taken at every edge."""
+    start(d)
+    fill(d, [(1, 0, r) for r in range(2)] + [(2, 1, 3)])
+    t0 = d.cycle
+    d.st_ready = lambda t: t < t0 or t >= t0 + 40
+    case(d, [valu(1, 0, ADD, 4, 0, 1), store(1, 0, 4), store(2, 1, 3)])
+    d.st_ready = lambda t: 1
+
+
+def run_bad_gap(d, notes):
+    two_held(d)
+    d.fault = transfers(d)[1]
+
+
+def run_bad_drain(d, notes):
+    two_held(d)
+    d.fault = transfers(d)[4]
+
+
+def run_bad_stale(d, notes):
+    start(d)
+    fill(d, [(s, 0, 1) for s in range(4)])
+    d.st_ready = lambda t: 0
+    for s in range(4):
+        d.op(store(s, 0, 1))
+    accept_all(d)
+    d.run(20)
+    d.fault = d.cycle + 2
+    d.cut(4, True)
+    d.st_ready = lambda t: 1
+    fill(d, [(3, 0, 2)])
+    case(d, [store(3, 0, 2)])
+
+
+def run_bad_order(d, notes):
+    start(d)
+    fill(d, [(s, 0, 1) for s in range(4)])
+    d.ld_idle = 1.0
+    d.load_reg(0, 0, 5, d.random_reg())
+    for s, r in ((0, 5), (1, 1), (2, 1)):
+        d.op(store(s, 0, r))
+    accept_all(d)
+    d.run(20)
+    d.ld_idle = 0.0
+    d.drain()
+
+
 # --------------------------------------------------------------------------
 # Run table and vector files
 # --------------------------------------------------------------------------
@@ -856,9 +1265,18 @@ RUNS = {
     'xlane_waits': (run_xlane_waits, FLAG_ARCH, 42, 'check'),
     'crossbar_held': (run_crossbar_held, FLAG_ARCH, 43, 'check'),
     'queue_order': (run_queue_order, FLAG_ARCH, 44, 'check'),
+    'store_stress': (run_store_stress, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 45, 'check'),
+    'store_skew': (run_store_skew, FLAG_ARCH | FLAG_STORE, 46, 'check'),
+    'store_reset': (run_store_reset, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 47, 'check'),
+    'store_release': (run_store_release, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 48, 'check'),
+    'store_conflict': (run_store_conflict, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 53, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),
+    'bad_gap': (run_bad_gap, FLAG_ARCH | FLAG_STORE, 49, 'bad'),
+    'bad_stale': (run_bad_stale, FLAG_ARCH | FLAG_STORE, 50, 'bad'),
+    'bad_drain': (run_bad_drain, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 51, 'bad'),
+    'bad_order': (run_bad_order, FLAG_ARCH | FLAG_STORE, 52, 'bad'),
 }
 
 
@@ -872,7 +1290,8 @@ def write_run(root, name, d, flags, note=None):
         'in.hex': ['%097x' % in_word(ins) for ins in d.inputs],
         'exp.hex': ['%078x' % exp_word(exp) for exp in d.expect],
         'meta.hex': ['%08x' % value for value in
-                     (len(d.inputs), flags, len(d.store_record), len(d.branch_record))],
+                     (len(d.inputs), flags, len(d.store_record), len(d.branch_record))]
+                    + (['%08x' % d.fault] if d.fault is not None else []),
         'arch.hex': arch,
     }
     for part, lines in files.items():
@@ -907,6 +1326,11 @@ def generate(name, root):
         data, mask = d.store_record[0]
         d.store_record[0] = (data ^ 1, mask)
         note = '// architectural store 0 pass 0 has bit 0 inverted, so this run must fail'
+    elif name == 'bad_order':
+        d.store_record[0:8] = d.store_record[4:8] + d.store_record[0:4]
+        note = '// architectural stores 0 and 1 are swapped, so this run must fail'
+    elif d.fault is not None:
+        note = '// the testbench inverts st_valid in cycle %d, so this run must fail' % d.fault
     write_run(root, name, d, flags, note)
 
     lines = ['%-17s %5d cycles  %4d ops  %3d stores  %3d branches'
@@ -928,6 +1352,10 @@ def generate(name, root):
                          % (a, b, b - a))
         if worst_store > STORE_BOUND or worst_branch > BRANCH_BOUND:
             lines.append('  model: BOUND MISSED')
+            failed = True
+    if flags & FLAG_STORE:
+        for fault in east_faults(d, flags & FLAG_DRAIN):
+            lines.append('  model: ' + fault)
             failed = True
     for miss in d.misses:
         lines.append('  model: ARCH MISMATCH ' + miss)
