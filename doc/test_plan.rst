@@ -588,7 +588,10 @@ running the single run.
 joined the lists of ``store_order``, ``reset``, ``backpressure`` and
 ``mixed``. With them the ``oban_cu`` check again caught 30 of 30 and 17 of 20
 in control logic, with the three survivors of section 7.2, and the twelve
-lists took 5.96 s of simulation against the budget of 40 s.
+lists took 5.96 s of simulation against the budget of 40 s. On the store
+grant the scores are unchanged at both levels (``oban_cu`` 30 of 30 and 17
+of 20, ``oban_simd`` 30 of 30 and 19 of 20), with the survivors of section
+7.2, and the twelve lists took 5.09 s.
 
 7.2 Listed Survivors
 --------------------
