@@ -481,9 +481,8 @@ registers, so each path between the two is register to register.
 +-------------+-------+-----+-------------------------------------------------+
 | xo_data     | 256   | out | Pass data                                       |
 +-------------+-------+-----+-------------------------------------------------+
-| so_grant    | 1     | in  | Store grant: a one-cycle pulse per store, in    |
-|             |       |     | the SIMD's store order, which lets the oldest   |
-|             |       |     | store not yet granted read its passes           |
+| so_grant    | 1     | in  | Store grant, a one-cycle pulse that lets the    |
+|             |       |     | oldest store not yet granted read its passes    |
 +-------------+-------+-----+-------------------------------------------------+
 | so_valid    | 1     | out | One pass of store data                          |
 +-------------+-------+-----+-------------------------------------------------+
@@ -507,11 +506,10 @@ LOADs use no op-queue credit, and the top limits them as section 4.3 of the
 specification states.
 
 A store reads its four passes onto ``so_`` only with a grant. The top sends
-one ``so_grant`` pulse per store, in the order in which the SIMD's stores
-were accepted, when its pass buffer has room for the four passes; the
-pulse can come before the store's ``iss_valid``. The partition counts the
-grants it has not used (at most two) and starts its oldest store with one.
-With the store accepted at edge 0 and the buffer free, ``so_grant`` is high
-in cycle 1, with ``iss_valid``, and the pass 0 of a lone store is on ``so_``
-in cycle 4. The partition starts with no grant, and the top sends none
-while the unit is in reset.
+one ``so_grant`` pulse per store, in the SIMD's acceptance order, when its
+pass buffer has room for the four passes. The pulse can come before the
+store's ``iss_valid``. The partition counts its unused grants (at most two)
+and starts its oldest store with one. For a lone store accepted at edge 0
+with the buffer free, ``so_grant`` is high in cycle 1 together with
+``iss_valid``, and pass 0 is on ``so_`` in cycle 4. The partition starts
+with no grant, and the top sends none while the unit is in reset.

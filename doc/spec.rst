@@ -130,8 +130,8 @@ The lone cases below run without bank conflicts and with ``st_ready`` high.
 
 A lone store therefore takes 6 cycles and a lone reduction resolves in 13.
 The store is granted in cycle 0, while it is in the op input register
-(section 4.10), so its grant reaches the partition's grant register at
-edge 2 with the op and the store reads pass 0 in cycle 2 as it would without
+(section 4.10). Its grant reaches the partition's grant register at edge 2
+together with the op, and pass 0 is read in cycle 2 as it would be without
 a grant. The partition's ``so_`` register feeds the east output register
 directly, through wire, the AND-OR that selects the SIMD of a pass-buffer
 slot and the AND-OR into the east output register, within the 625 ps that
@@ -155,8 +155,8 @@ east output register at edge 8, and the load-store unit takes it at edge 9,
 ``xo_`` at edge 7, raises ``br_valid`` in cycle 15, and its outcome is taken
 at edge 16, 15 cycles after its acceptance. A compare followed by a store of
 the same wave forwards the new lane mask from EX1, which gives the same 8
-cycles. The dependent store is granted in cycle 1, so its grant is in hand
-from cycle 3, well before it can read pass 0.
+cycles. The dependent store is granted in cycle 1 and holds its grant from
+cycle 3, well before it can read pass 0.
 
 3.3 Conditions of the Bounds
 ----------------------------
@@ -172,13 +172,13 @@ A bank conflict is a cycle in which a bank refuses a request because another
 access of higher priority takes it (section 5.4): a collector read, a stream
 read or a write-queue write.
 
-The store grant (section 4.10) never delays a store booked under these
-conditions past its booking: a store booked into the east output register
-from edge *E* is granted by cycle *E* - 5, because the slot it takes is
-freed by the store two ahead of it, whose last pass is booked into the east
-register by edge *E* - 5. A store that waits for its grant holds the later
-ops of its wave no longer than the booking allows for, since ``op_ready``
-holds every op back until the east booking has fallen to at most 8.
+Under these conditions the store grant (section 4.10) never delays a store
+beyond its booking. A store booked into the east output register from edge
+*E* takes the slot freed by the store two ahead of it, whose last pass is
+booked into the east register by edge *E* - 5, and is therefore granted by
+cycle *E* - 5. A store that waits for its grant holds the later ops of its
+wave no longer than the booking allows, because ``op_ready`` holds every op
+back until the east booking has fallen to at most 8.
 
 Slot booking (section 4.3) holds ``op_ready`` low whenever one more store or
 reduction, accepted at the next edge, could miss its bound. It books the east
@@ -429,57 +429,70 @@ for reads only.
 4.10 Store Path
 ---------------
 
-A store's data waits in its partition's VRF until the top grants the store,
-and the top grants it only when a pass buffer beside the east output
-register has room for its four passes. The store path holds the store-order
-FIFO, the store grant registers, the pass buffer and the east output
+A store's data waits in its partition's VRF until the top grants the store.
+The top grants a store only when the pass buffer beside the east output
+register has room for its four passes. The store path contains the
+store-order FIFO, the grant registers, the pass buffer and the east output
 register.
 
-The store-order FIFO holds the SIMD numbers of the stores accepted and not
-yet granted, in acceptance order (eight entries, two stores per SIMD at most
-under op_ready rule 4). The pass buffer is two slots of four passes of 264
-bits (``so_data`` and ``so_mask``), eight passes in all. A slot is taken at a
-grant and freed at the edge that loads its fourth pass into the east output
-register. Slots are taken and served in turn, so the valid slots hold
+The store-order FIFO holds the SIMD numbers of the stores that are accepted
+and not yet granted, in acceptance order. It has eight entries, because
+op_ready rule 4 allows at most two stores per SIMD. The pass buffer is two
+slots of four 264-bit passes (``so_data`` and ``so_mask``). A slot is taken
+at a grant and freed at the edge that loads its fourth pass into the east
+output register. Slots are taken and served in turn, which keeps the
 granted stores in acceptance order.
 
-In each cycle the candidate for a grant is the head of the order FIFO, or,
-with the FIFO empty, a STORE in the op input register. It is granted when
-the next slot is free, judged from registers only, so a slot freed at an
-edge is granted in the cycle after it. The grant takes the slot, pops the
-FIFO (a STORE in the op input register that is granted is not pushed), and
-sets the ``so_grant`` output register of the candidate's SIMD for one cycle.
-A STORE in the op input register that is not granted is pushed into the
-FIFO at the next edge. At most one store is granted per cycle. The grant
-registers reset with the units, so no store is granted while the unit is in
-reset.
+In each cycle the candidate for a grant is the head of the store-order FIFO
+or, with the FIFO empty, a STORE in the op input register. The candidate is
+granted when the next slot is free. This is judged from registers only, and
+a slot freed at an edge is granted in the cycle after it. A grant takes the
+slot, pops the FIFO and sets the ``so_grant`` register of the candidate's
+SIMD for one cycle. A STORE in the op input register is pushed into the FIFO
+at the next edge unless it is granted at once. At most one store is granted
+per cycle. The grant registers are reset with the unit, and no store is
+granted during reset.
 
-A SIMD's passes arrive on its ``so_`` register and go to its oldest slot that
-still expects passes, at the slot's next pass position. Each slot's input is
-the ``so_`` of its SIMD, selected one-hot from flops, and a pass is written
-into its entry even when it goes on to the east register at once, so
-``st_ready`` reaches no write enable. The head slot gives its next pass from
-the buffer when that pass has arrived, else straight from its SIMD's ``so_``
-register as it arrives, and the pass is loaded into the east output register
-when that register is empty or is being taken by the load-store unit at the
-coming edge. ``st_mask`` is expanded from ``so_mask``, four byte enables per
-thread, before the register, so ``st_valid``, ``st_data`` and ``st_mask`` all
-come straight from flops.
+A SIMD's passes arrive on its ``so_`` register and are written into its
+oldest slot that still expects passes, at the slot's next pass position.
+Each slot's input is selected one-hot from flops. A pass is written into its
+entry even when it goes on to the east output register at once, to keep
+``st_ready`` off the write enables. The head slot sends its next pass from
+the buffer when that pass has arrived, or else straight from its SIMD's
+``so_`` register. The pass is loaded into the east output register when that
+register is empty or is being taken by the load-store unit at the coming
+edge. ``st_mask`` is expanded from ``so_mask`` before the register, four byte
+enables per thread, so ``st_valid``, ``st_data`` and ``st_mask`` all come
+straight from flops.
 
-The depth of eight passes is the round trip of a slot at full rate. A slot
-granted in cycle *g* sets ``so_grant`` at edge *g* + 1 and the partition's
-grant register at edge *g* + 2; the store reads pass 0 in cycle *g* + 2, its
-``so_`` holds it at edge *g* + 4, and the east output register takes its
-passes at edges *g* + 5 to *g* + 8. The slot is free again at edge *g* + 8 and
-is granted again in cycle *g* + 8, whose store loads from edge *g* + 13. The
-east register takes a pass at each of the eight edges *g* + 5 to *g* + 12, four
-of this slot and four of the other, so two slots keep the east port busy in
-every cycle while ``st_ready`` is high, and one would leave four idle cycles
+The buffer depth follows from the round trip of a slot at full rate. The
+next table gives it for a slot granted in cycle *g*.
+
++-----------------------+-----------------------------------------------------+
+| Edge                  | Event                                               |
++=======================+=====================================================+
+| *g* + 1               | ``so_grant`` set                                    |
++-----------------------+-----------------------------------------------------+
+| *g* + 2               | grant in the partition's grant register, pass 0     |
+|                       | read in cycle *g* + 2                               |
++-----------------------+-----------------------------------------------------+
+| *g* + 4               | pass 0 in ``so_``                                   |
++-----------------------+-----------------------------------------------------+
+| *g* + 5 to *g* + 8    | passes 0 to 3 loaded into the east output register, |
+|                       | slot freed at *g* + 8                               |
++-----------------------+-----------------------------------------------------+
+| *g* + 13              | pass 0 of the next store in the slot, granted in    |
+|                       | cycle *g* + 8                                       |
++-----------------------+-----------------------------------------------------+
+
+The east output register therefore takes a pass at each of the eight edges
+*g* + 5 to *g* + 12, four from each slot. Two slots keep the east port busy
+while ``st_ready`` is high, and a single slot would leave four idle cycles
 after each store.
 
-Every select of the east stage is a few gates from flops: the head slot is
+Every select of the east stage is a few gates from flops. The head slot is
 kept one-hot, each slot keeps its SIMD one-hot and a thermometer of the
-passes that have arrived, and the pass to send next is a one-hot register.
+passes that have arrived, and the next pass to send is a one-hot register.
 ``so_valid`` enters only the write enables of the entries and the load
 enable of the east output register.
 
@@ -603,17 +616,17 @@ the head of a started stream handles its current pass as follows.
   the lane-mask register when no compare to that wave and pass is
   outstanding. The store waits otherwise.
 
-A store handles its pass 0 only with a grant in hand; passes 1 to 3 follow
-without one. ``so_grant`` is taken into the partition's grant register at
-every edge, and a count of grants not yet used (0 to 2) steps up for each
-grant in that register and down at the edge after each store's pass 0 is
-handled. A grant is in hand in a cycle in which the count is not zero or the
-grant register holds a grant. The top grants a SIMD's stores in their
-acceptance order, which is the order of the store stream, and a grant can
-reach the partition before its store, which may still wait in the sequencer
-queue. The register and the count reset with the partition. A store that
-waits for its grant stays present, so the later VALU ops of its wave wait
-for it and its source register keeps its value until it is read.
+A store handles its pass 0 only with a grant in hand, and passes 1 to 3
+need none. ``so_grant`` is taken into the partition's grant register at
+every edge. A count of unused grants (0 to 2) steps up for each grant in
+that register and down at the edge after each store's pass 0 is handled. A
+grant is in hand in a cycle in which the count is not zero or the grant
+register holds a grant. The top grants a SIMD's stores in acceptance order,
+which is the order of the store stream. A grant can reach the partition
+before its store, which may still wait in the sequencer queue. The register
+and the count are reset with the partition. A store that waits for its grant
+stays present, so the later VALU ops of its wave wait for it and its source
+register keeps its value until it is read.
 
 A pass is only handled when its output register is free at the edge it needs,
 and the reduction stream goes before the cross-lane slot for ``xo_``.
@@ -676,11 +689,11 @@ case that the sections above leave open. *t* is the current cycle.
 - A stream op in the partition issue register is its stream's head in that
   cycle when its stream is empty, and can handle pass 0 then.
 - A STORE or REDUCE stops being present at the edge after its pass 3 is
-  handled.
-- A store grant set in the partition's grant register at edge *t* is in
-  hand from cycle *t*; a store whose pass 0 is handled in cycle *t* uses one
-  grant, counted at edge *t*\ +1. An XLANE stops being present at the edge at which its pass 3
+  handled. An XLANE stops being present at the edge at which its pass 3
   result is written.
+- A grant set in the partition's grant register at edge *t* is in hand from
+  cycle *t*. A store whose pass 0 is handled in cycle *t* uses one grant,
+  counted at edge *t*\ +1.
 - The order counters of an arriving op count the qualifying ops that will
   still be present after the edge at which it arrives in its queue, so an op
   that leaves in the same cycle is not counted. An XLANE's condition on
@@ -718,10 +731,10 @@ following reason. Take the oldest op that has not finished.
 - A VALU, STORE or REDUCE op needs only collectors, banks, the lanes and
   the ``so_`` and ``xo_`` registers, which serve the oldest op first or
   drain on their own. A STORE also needs its grant. The top grants stores in
-  acceptance order, and the slots of the pass buffer are held only by
-  stores older than every store not yet granted, so when the oldest op is a
-  store, every older store has left east, both slots are free and it is
-  granted.
+  acceptance order, and a slot of the pass buffer is held only by a store
+  older than every store not yet granted. When the oldest op is a store,
+  every older store has therefore left east, both slots are free, and the
+  store is granted.
 
 So the oldest op always finishes, and by induction every op does. Without
 LOAD order at the sender, returns of a younger LOAD that waits for an XLANE
@@ -849,11 +862,8 @@ Each write-back mux stands at its partition's port edge, so those of SIMD 0
 and SIMD 3 are in the pair channels. The branch compare reads the SRF and
 drives the west branch port, so it stands in the west channel. The store
 path is one unit in the east channel. Each partition's ``so_`` bus reaches
-the pass buffer there, the buses of SIMD 0 and SIMD 3 across their own
-partition on M6 and M7, and each ``so_grant`` runs back to its partition's
-port edge. Until the store grant each SIMD had an eight-pass store FIFO of
-its own at the top (8,448 flops in all), and those of SIMD 0 and SIMD 3
-stood in the edge channels.
+the pass buffer there, those of SIMD 0 and SIMD 3 across their own partition
+on M6 and M7, and each ``so_grant`` runs back to its partition's port edge.
 
 The top routes signals on M1 to M7 and crosses the partitions on M6 and M7.
 M8 and M9 carry only power. The top's grid (M6 to M9) feeds the partitions'
@@ -886,7 +896,8 @@ and a partition is therefore register to register, with only wire,
 repeaters and at most a small mux. The period is split evenly, so each side
 of a partition port gets 625 ps, the partition's SDC sets 625 ps of external
 delay on every input and output, and the top's paths into and out of the
-partitions are timed by the partitions' Liberty views. The store grant is no
-exception: ``so_grant`` comes from the grant register in the top's store
-path and goes into the partition's grant register, and the partition's
-``so_`` register feeds the pass buffer and the east output register.
+partitions are timed by the partitions' Liberty views. The store grant
+follows the same rule. ``so_grant`` comes from the grant register in the
+top's store path and enters the partition's grant register, and the
+partition's ``so_`` register feeds the pass buffer and the east output
+register.

@@ -236,11 +236,11 @@ present design. Every run is checked against the model trace as well.
 |                  |                         | acceptance of that op.              |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | store_held       | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
-|                  | or in its partition     | holds the east port, SIMD0 wave 0   | and mask against the  |        |
-|                  | while its wave          | stores r5 and then writes r5 = r1 + | reference; the branch |        |
-|                  | overwrites the source;  | r2. Again with a CMPLT as the next  | outcome's cycle shows |        |
-|                  | a grant before its      | op, and with SIMD0 to SIMD2 held    | when the store left   |        |
-|                  | store                   | behind SIMD3. ``st_ready`` rises    | its VRF               |        |
+|                  | or in its partition     | holds the east port, SIMD0 wave 0   | and mask and the      |        |
+|                  | while its wave          | stores r5 and then writes r5 = r1 + | branch outcome        |        |
+|                  | overwrites the source,  | r2. Again with a CMPLT as the next  | against the reference |        |
+|                  | and a grant before its  | op, and with SIMD0 to SIMD2 held    |                       |        |
+|                  | store                   | behind SIMD3. ``st_ready`` rises    |                       |        |
 |                  |                         | 60 or 80 cycles later. A third      |                       |        |
 |                  |                         | store held behind two granted ones, |                       |        |
 |                  |                         | with an add, a reduction and a      |                       |        |
@@ -271,13 +271,14 @@ present design. Every run is checked against the model trace as well.
 |                  |                         | XLANE reading its result and a      |                       |        |
 |                  |                         | dependent ADD and store.            |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| crossbar_held    | Reduction passes on xo_ | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
-|                  | while the crossbar      | wave 1 waiting while a VALU op and  | result and outcome of |        |
-|                  | sends                   | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
+| crossbar_held    | Reduction passes on     | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
+|                  | ``xo_`` while the       | wave 1 waiting while a VALU op and  | result and outcome of |        |
+|                  | crossbar sends          | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
 |                  |                         | 0. The returns are released 2 to 9  | against the reference |        |
 |                  |                         | cycles after the XLANE is accepted, |                       |        |
 |                  |                         | which moves its source passes on    |                       |        |
-|                  |                         | xo_ against the reduction passes.   |                       |        |
+|                  |                         | ``xo_`` against the reduction       |                       |        |
+|                  |                         | passes.                             |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | queue_order      | Op queue, streams and   | Three REDUCEs of three waves behind | Stores and outcomes   | pass   |
 |                  | collectors of SIMD0     | a held LOAD. A STORE and a REDUCE   | against the           |        |
@@ -356,20 +357,19 @@ counting stream reads and write-queue writes where the model counts them and
 collector reads otherwise, and no case waits for a load. The CONFLICTS
 readback after each case is held to the model by the compare.
 
-In ``store_held`` the top's pass buffer holds two stores (OBAN-CU
-Specification, section 4.10). A held store that has been granted has left
-its VRF, so the overwrite's write-back lands while the store still waits at
-the top; a store behind two granted ones waits for its grant in its
-partition, and the overwrite of its wave waits there for it. The generator
-stops unless the overwriting op is accepted at least 16 cycles before
-``st_ready`` rises. In the case with a branch, the add, the reduction and
-the branch of the waiting store's wave follow its grant, so ``br_valid``
-shows when the store left the VRF (with the per-SIMD store FIFOs of the
-earlier top the outcome came 54 cycles sooner). In the last case a wave
-waits for a LOAD whose returns the sender holds back, its store queues in
-the sequencer queue behind its adds, and the top grants it at once, so the
-grant reaches the partition before the store; the generator stops if that
-does not happen.
+In ``store_held`` the pass buffer holds two stores (OBAN-CU Specification,
+section 4.10). A held store that has been granted has left its VRF, and the
+overwrite's write-back lands while the store still waits at the top. A store
+behind two granted ones waits for its grant in its partition, and the
+overwrite of its wave waits there as well. The generator stops unless the
+overwriting op is accepted at least 16 cycles before ``st_ready`` rises. In
+the case with a branch, the add, the reduction and the branch of the waiting
+store's wave follow its grant, so ``br_valid`` shows when the store left the
+VRF. With the per-SIMD store FIFOs of the earlier top the outcome came 54
+cycles sooner. In the last case a wave waits for a LOAD whose returns the
+sender holds back, and its store queues behind its adds in the sequencer
+queue. The top grants the store at once, and the generator stops unless the
+grant reaches the partition before the store.
 
 The store runs hold ``st_ready`` low for 100 cycles and more, play random
 and bursty patterns, and write each stored register on the edges around its

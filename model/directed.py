@@ -376,7 +376,7 @@ def east_faults(d, drain):
 
 
 # --------------------------------------------------------------------------
-# Helpers
+# Common stimulus
 # --------------------------------------------------------------------------
 
 def fill(d, regs):
@@ -522,10 +522,9 @@ def run_store_held(d, notes):
     fill(d, [(s, 0, r) for s in range(4) for r in (1, 2, 3, 5)])
 
     # The overwriting op must be accepted well before st_ready rises. A store
-    # granted into the top's pass buffer (two stores) has left the VRF, so
-    # the write-back lands while that store still waits at the top; a store
-    # behind those two waits for its grant in the partition, and the
-    # overwrite of its wave waits for it there.
+    # granted into the pass buffer has already left its VRF. A store behind
+    # two granted ones waits for its grant in its partition, and the
+    # overwrite of its wave waits there as well.
     def held(label, stores, overwrites, low):
         t0 = d.cycle
         first = len(d.accepted)
@@ -553,19 +552,15 @@ def run_store_held(d, notes):
          [valu(s, 0, ADD3, 5, 5, 1, 2) for s in range(3)] + [store(s, 0, 5) for s in range(3)],
          80)
 
-    # The third store waits for its grant in SIMD2, so the add of its wave,
-    # the reduction of the add's result and the branch outcome all wait for
-    # st_ready to rise, and br_valid shows when the store left the VRF.
+    # add, reduction and branch behind the third store
     held('branch behind a store waiting for its grant',
          [store(3, 0, 1), store(0, 0, 2), store(2, 0, 5)],
          [valu(2, 0, ADD, 6, 1, 2), reduce(2, 0, 0, 4, 6), branch(2, 0, 4, 6, 21)], 60)
 
-    # A grant that reaches its partition before its store. SIMD0 wave 0
-    # waits for a LOAD whose returns the sender holds back, so its adds fill
-    # the op queue and then the sequencer queue, and the store of the wave
-    # waits behind them in the sequencer queue while the top, with both
-    # slots free, grants it at once. The store of SIMD1 after it is granted
-    # the second slot and waits in the pass buffer behind it.
+    # grant before its store
+    # The adds of SIMD0 wave 0 wait for a held LOAD and fill the op queue and
+    # the sequencer queue. The store of the wave queues behind them while the
+    # top, with both slots free, grants it at once.
     first = len(d.accepted)
     d.ld_idle = 1.0
     d.load_reg(0, 0, 7, d.random_reg())
@@ -961,10 +956,9 @@ def run_store_skew(d, notes):
     # three LOADs and sends them in LOAD order, SIMD2's first, with a pause
     # after each. SIMD2's store waits for an ADD3 that reads its LOAD, and
     # SIMD3's waits for nothing. Every stored register is written again
-    # right after its store.
-    # Only the two stores granted into the pass buffer can read their VRF,
-    # so SIMD1's store must reach so_ ahead of SIMD0's, and SIMD3's must
-    # wait for its grant with its source ready.
+    # right after its store. Only the two stores granted into the pass
+    # buffer can read their VRF, which leaves SIMD1's store ahead of SIMD0's
+    # in so_ and SIMD3's waiting for its grant.
     def skewed(label, table, pause):
         follow(d, table)
         d.ld_idle = 1.0

@@ -449,8 +449,7 @@ class Partition:
         done_streams = []
 
         # store stream
-        # A store reads its pass 0 only with a grant from the top in hand:
-        # one counted, or one in the grant register in this cycle.
+        # A grant in the grant register can be used in the same cycle.
         store_start = 0
         s_head = head(self.sst, STORE)
         if s_head is not None and may_start(s_head) and not (
@@ -1094,19 +1093,16 @@ class Unit:
                 raise ModelError('reducer table overflow')
 
         # store path
-        # The store-order FIFO holds the stores not yet granted. Its head, or
-        # with it empty a STORE in the op input register, is granted when one
-        # of the two four-pass slots of the pass buffer is free before the
-        # coming edge. A slot is taken at the grant and freed at the edge
-        # that loads its fourth pass into the east output register. A SIMD's
-        # passes go to its oldest slot that still expects passes, and the head
-        # slot gives its next pass from the buffer or straight from so_.
         taking = self.east is not None and ins['st_ready'] and rst_n
         east_free = self.east is None or taking
         if taking and self.east_last is not None:
             self.out_st[self.east_last] -= 1
             self.east_last = None
         so = [pouts[s][2] for s in range(4)]
+
+        # grant
+        # Slots are counted before the coming edge, so a slot freed at an edge
+        # is granted in the cycle after it.
         grant = None
         from_order = False
         if self.order or (O is not None and O.cls == STORE):
@@ -1118,24 +1114,28 @@ class Unit:
                 self.events['store granted from the order FIFO'] += 1
             else:
                 grant = O.simd
+
+        # next pass of the head slot
         load = None
         last = None
         if self.slots and east_free and port_open:
-            h = self.slots[0]
-            if len(h['buf']) > self.head_count:
-                load = h['buf'][self.head_count]
+            head_slot = self.slots[0]
+            if len(head_slot['buf']) > self.head_count:
+                load = head_slot['buf'][self.head_count]
                 self.events['east pass from the pass buffer'] += 1
-            elif so[h['simd']] is not None:
-                load = so[h['simd']]
+            elif so[head_slot['simd']] is not None:
+                load = so[head_slot['simd']]
             if load is not None:
                 self.head_count += 1
                 if self.head_count == 4:
-                    last = h['simd']
+                    last = head_slot['simd']
                     self.head_count = 0
         if sum(x is not None for x in so) > 1:
             self.events['store passes of two SIMDs arrive together'] += 1
         if len(self.slots) == 2 and self.slots[0]['simd'] == self.slots[1]['simd']:
             self.events['both slots hold stores of one SIMD'] += 1
+
+        # passes into their slots
         for s in range(4):
             if so[s] is None:
                 continue

@@ -143,12 +143,7 @@ set srf_orient            R0
 # and those of u_simd0 and u_simd3 in the pair channels. The middle
 # channel's 2,372 um2 of rows cannot also hold the reducers, so those of
 # the north pair and of the south pair go to their pair channels.
-# The store path is one unit in the east channel: the store-order FIFO,
-# the grants, the eight-pass buffer and the east register. Until the store
-# grant it had a store lane of 2,141 flops per SIMD, and those of u_simd0
-# and u_simd3 stood in the north and south edge channels, which took the
-# global route's overflow on the placement from 228,920 to 173,272
-# (runs/oban_cu_route.rst, section 5).
+# The store path, with its pass buffer, is one unit in the east channel.
 # A unit without a fence is kept out of every fence. Unfenced, u_wb0 and
 # u_wb3 were split between both die edges, and their 680 um nets took
 # 12,164 repair buffers.

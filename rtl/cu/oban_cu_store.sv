@@ -1,5 +1,5 @@
 // ==========================================================================
-// oban_cu_store.sv : store order, store grant, pass buffer and east output
+// oban_cu_store.sv : store grant, pass buffer and east output register
 // ==========================================================================
 
 module oban_cu_store (
@@ -14,7 +14,7 @@ module oban_cu_store (
   input  logic              push,
   input  logic [1:0]        push_simd,
 
-  // Partition store streams: one grant pulse per store, then its four passes
+  // Partition store streams
   output logic [3:0]        so_grant,
   input  logic [3:0]        so_valid,
   input  logic [3:0][255:0] so_data,
@@ -33,40 +33,16 @@ module oban_cu_store (
 );
 
   // --------------------------------------------------------------------------
-  // Pass buffer depth
+  // Pass buffer size
   // --------------------------------------------------------------------------
-  // A store's data waits in its partition's VRF until the top grants it, and
-  // a grant is sent only when the pass buffer has room for the store's four
-  // passes, counting every pass granted and not yet loaded into the east
-  // output register. The buffer is two store slots of four passes, eight
-  // passes in all, and a slot is taken at the grant and freed at the edge
-  // that loads its fourth pass into the east output register.
-  //
-  // The round trip of a slot at full rate: the grant is decided in cycle g
-  // from registers only, so_grant is set at edge g+1, the partition's grant
-  // register at edge g+2, the stream reads pass 0 in cycle g+2 (SRAM at
-  // g+3), so_ holds it at edge g+4 and the east output register takes it at
-  // edge g+5, then passes 1 to 3 at edges g+6 to g+8. The slot is free again
-  // at edge g+8 and can be granted in cycle g+8, whose store loads from edge
-  // g+13. Between those two grants the east register takes one pass a cycle
-  // at edges g+5 to g+12, eight passes: the four of this slot and the four
-  // of the other slot, granted in cycle g+4 at the latest. Eight passes is
-  // therefore the least room that keeps the east port busy in every cycle
-  // while st_ready is high; with four a store would leave a gap of four
-  // cycles after each store.
-  //
-  // Under the booking (specification section 4.3) a store booked into the
-  // east register from edge E is granted by cycle E-5: its slot is freed by
-  // the store two ahead of it, whose last pass is booked by edge E-5, so the
-  // lone and dependent store latencies are those of the partition alone.
+  // A slot is held for eight edges at full rate, so two slots of four passes
+  // are the least that keep the east port busy.
   localparam int SLOTS = 2;
 
   // --------------------------------------------------------------------------
-  // Store-order FIFO
+  // Declarations
   // --------------------------------------------------------------------------
-  // SIMD numbers of the stores accepted and not yet granted, in acceptance
-  // order. A store in the op input register is granted at once when the FIFO
-  // is empty and a slot is free, and is then never pushed.
+  // Store-order FIFO
   logic [7:0][1:0] order;
   logic [3:0]      order_head;
   logic [3:0]      order_tail;
@@ -74,17 +50,12 @@ module oban_cu_store (
   logic            order_pop;
   logic            order_push;
 
+  // Grant candidate
   logic            candidate;
   logic [1:0]      candidate_simd;
   logic            grant;
 
-  // --------------------------------------------------------------------------
-  // Slots
-  // --------------------------------------------------------------------------
-  // Slots are taken in turn (fill) and served in turn (head), so the valid
-  // slots run from head to fill. Each holds its SIMD one-hot and which of
-  // its four passes have arrived, a thermometer since passes come in order.
-  // sent is the one-hot pass number that the head slot loads next.
+  // Slot state
   logic [SLOTS-1:0]            slot_valid;
   logic [SLOTS-1:0][3:0]       slot_owner;
   logic [SLOTS-1:0][3:0]       slot_full;
@@ -92,11 +63,13 @@ module oban_cu_store (
   logic                        fill;
   logic [3:0]                  sent;
 
+  // Slot inputs
   logic [SLOTS-1:0]            receiving;
   logic [SLOTS-1:0]            take;
   logic [SLOTS-1:0][3:0]       write;
   logic [SLOTS-1:0][263:0]     slot_pass;
 
+  // East stage
   logic [3:0]                  head_owner;
   logic [3:0]                  head_full;
   logic                        buffered;
@@ -110,8 +83,9 @@ module oban_cu_store (
   // --------------------------------------------------------------------------
   // Grant
   // --------------------------------------------------------------------------
-  // The grant is decided from registers alone: a slot freed at the coming
-  // edge is granted in the cycle after, which the depth above allows for.
+  // The grant is decided from registers only, and a slot freed at an edge is
+  // granted one cycle later. A store granted straight from the op input
+  // register is never pushed.
   assign order_valid    = order_head != order_tail;
   assign candidate      = order_valid | push;
   assign candidate_simd = order_valid ? order[order_head[2:0]] : push_simd;
@@ -138,20 +112,18 @@ module oban_cu_store (
   end
 
   // --------------------------------------------------------------------------
-  // Passes arriving on so_
+  // Slot inputs
   // --------------------------------------------------------------------------
-  // A SIMD's passes go to its oldest slot that still expects passes. Each
-  // slot's input is the so_ of its SIMD, selected from flops, and a pass is
-  // always written into its entry, also when it goes straight on to the east
-  // register, so st_ready never reaches a write enable.
-  // The slot logic is built with generate loops, so that every index is a
-  // constant for the four-state simulator of the reset check.
+  // A pass is written into its slot even when it goes straight on east, to
+  // keep st_ready off the write enables. Generate loops keep every index
+  // constant for the four-state reset simulation.
   for (genvar i = 0; i < SLOTS; i++) begin : g_input
     localparam int OTHER = SLOTS - 1 - i;
 
     logic [3:0]        arrived;
     logic [3:0][263:0] term;
 
+    // next pass into the oldest open slot
     assign arrived      = {slot_full[i][2:0], 1'b1};
     assign receiving[i] = slot_valid[i] & ~slot_full[i][3] &
                           ~(~head_select[i] & slot_valid[OTHER] & ~slot_full[OTHER][3] &
@@ -159,6 +131,7 @@ module oban_cu_store (
     assign take[i]      = receiving[i] & (|(so_valid & slot_owner[i]));
     assign write[i]     = {4{take[i]}} & ~slot_full[i] & arrived;
 
+    // so_ of the slot's SIMD
     for (genvar s = 0; s < 4; s++) begin : g_simd
       assign term[s] = {264{slot_owner[i][s]}} & {so_mask[s], so_data[s]};
     end
@@ -166,6 +139,7 @@ module oban_cu_store (
     assign slot_pass[i] = term[0] | term[1] | term[2] | term[3];
   end
 
+  // Slot entries
   logic [SLOTS-1:0][3:0][263:0] entries;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
@@ -192,9 +166,8 @@ module oban_cu_store (
   // --------------------------------------------------------------------------
   // East stage
   // --------------------------------------------------------------------------
-  // The head slot gives its next pass from the buffer when it has arrived,
-  // else straight from its SIMD's so_ as it arrives. Every select is a few
-  // gates from flops, and so_valid only enters the load enable.
+  // so_valid enters only the load enable, because it arrives late from the
+  // partition port.
   always_comb begin
     head_owner = '0;
     head_full  = '0;
@@ -209,6 +182,7 @@ module oban_cu_store (
   assign load         = available & east_free;
   assign head_done    = load & sent[3];
 
+  // Slot state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid  <= '0;
@@ -251,11 +225,10 @@ module oban_cu_store (
   // --------------------------------------------------------------------------
   // East output register
   // --------------------------------------------------------------------------
-  // st_valid drops at the first edge at which rst_n is sampled low, which
-  // cuts a store in progress. The raw rst_n crosses the die from the west
-  // edge, so it meets st_valid in the last gate, and the port flop drives
-  // nothing else. The inside copy ignores the raw rst_n, because the unit
-  // resets within three edges of it and nothing leaves meanwhile.
+  // The raw rst_n crosses the die from the west edge, so it meets st_valid
+  // in the last gate, and st_valid drops at the first edge that samples it
+  // low. The inside copy ignores it, because the unit resets within three
+  // edges and nothing leaves meanwhile.
   logic stay_valid;
 
   assign stay_valid = available | (east_valid & ~st_ready);
@@ -265,14 +238,14 @@ module oban_cu_store (
     east_valid <= stages_open & stay_valid;
   end
 
-  // The buffer read is an AND-OR over one-hot selects of flops, the head's
-  // so_ comes through its slot input, and the register loads through a clock
-  // gate, so st_ready does not fan out to its inputs.
+  // The register loads through a clock gate to keep st_ready off its 264
+  // inputs.
   logic [263:0] east_next;
   logic         east_clk;
 
   logic [SLOTS-1:0][263:0] east_term;
 
+  // Head slot read
   for (genvar i = 0; i < SLOTS; i++) begin : g_read
     logic [4:0][263:0] term;
 

@@ -66,8 +66,7 @@ module oban_simd
         issue_op <= iss_op;
     end
 
-    // Store grants from the top, one pulse per store, taken into a register
-    // like every other port.
+    // Store grant register
     logic        store_grant_in;
 
     always_ff @(posedge clk) begin

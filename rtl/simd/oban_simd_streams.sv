@@ -18,7 +18,7 @@ module oban_simd_streams #(
     input  logic [2:0]                      in_wave,
     input  logic [4:0]                      in_source,
 
-    // store grant from the top, registered at the port
+    // store grant register
     input  logic                            store_grant_in,
 
     output logic                            in_stream_present,
@@ -285,27 +285,23 @@ module oban_simd_streams #(
     // ----------------------------------------------------------------------
     // Store grants
     // ----------------------------------------------------------------------
-    // A store reads its pass 0 only with a grant in hand, and its passes 1
-    // to 3 follow without one. The top grants this SIMD's stores in their
-    // acceptance order, which is the order of the store stream, and a grant
-    // may come before its store (the store can wait in the sequencer queue).
-    // The top holds at most two stores granted and not yet sent east, so
-    // the count never exceeds two. (store_grant, without the s, is the bank
-    // arbiter's grant of a store read.)
-    logic [1:0] store_grants;
-    logic       store_granted;
+    // A grant can arrive while its store still waits in the sequencer queue,
+    // so unused grants are counted. At most two are outstanding, because the
+    // top holds two stores granted and not yet sent east.
+    logic [1:0] store_grant_count;
+    logic       store_grant_held;
     logic       store_go;
     logic       store_start;
 
-    assign store_granted = store_grant_in || (store_grants != 2'd0);
-    assign store_go      = store_ready && (store_granted || (store_pass != 2'd0));
-    assign store_start   = store_handled && (store_pass == 2'd0);
+    assign store_grant_held = store_grant_in || (store_grant_count != 2'd0);
+    assign store_go         = store_ready && (store_grant_held || (store_pass != 2'd0));
+    assign store_start      = store_handled && (store_pass == 2'd0);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            store_grants <= 2'd0;
+            store_grant_count <= 2'd0;
         end else begin
-            store_grants <= store_grants + 2'(store_grant_in) - 2'(store_start);
+            store_grant_count <= store_grant_count + 2'(store_grant_in) - 2'(store_start);
         end
     end
 

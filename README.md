@@ -20,13 +20,13 @@ above the four lane-slice channels.
 
 The table gives each target against the measured figure and the run behind
 it. Figures are from the runs recorded in `runs/`. The last change of both
-levels is the store grant (specification section 4.10): the top's per-SIMD
-store FIFOs gave way to a two-slot pass buffer, and the partition gained the
-`so_grant` port, its grant register and a grant count. The partition's
-routed and ECO databases and their sign-off figures below are of its RTL
-before the store grant (unchanged from `8b3bcf6` until then), and the top's
-placement and routing figures are of the chained store lanes, unless they
-say otherwise. The partition's synthesis reads only `rtl/oban_simd.f`.
+levels is the store grant (OBAN-CU Specification, section 4.10). It replaces
+the top's per-SIMD store FIFOs by a two-slot pass buffer and adds the
+`so_grant` port, a grant register and a grant count to the partition.
+Unless stated otherwise, the partition's routed and ECO figures below are of
+its RTL before the store grant (unchanged from `8b3bcf6` until then), and
+the top's placement and routing figures are of the chained store lanes.
+The partition's synthesis reads only `rtl/oban_simd.f`.
 The partition was routed from the floorplan on the flow of `02e59b4`.
 Timing figures rest on the typical-only SRAM models and are estimates.
 
@@ -44,8 +44,8 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
 | Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west | `runs/oban_cu_route.rst` sections 1, 4 and 5 |
-| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179; 54,408 (10,234 flops) with the store grant | `runs/runs.csv` rows `synth_load_op`, `store_grant` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650; 62,010 with the store lanes chained; 49,584 (9,195 flops) with the store grant | `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant` |
+| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,408 (10,234 flops) with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant` |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining | `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
 | SLVT share of cells | at most 32% | 0.4% in the partition's ECO database, 0.0% in the top's clock-tree database, 0.3% overall | `make check-vt`, `runs/oban_simd_route.rst` section 14 |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
@@ -107,8 +107,8 @@ Open, each with its figure in `signoff/pending` or in the design review
 - With the SIMD of each op drawn at random the sustained rate is 14.46 lane
   ops per cycle against 24 (27.15 with the SIMDs in turn).
 - The top's own logic is 49,584 cells against a ceiling of 42,000 (62,010
-  before the store grant). The store path is 6,732 of them with 2,434
-  flops; the four reducers are about 19,000.
+  before the store grant). The store path takes 6,732 of them (2,434 flops)
+  and the four reducers about 19,000.
 - The partition routes with no violation once a track passes through the
   centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its ECO
   (`make simd-eco`) runs in three rounds, each routed with no violation,
@@ -128,14 +128,14 @@ Open, each with its figure in `signoff/pending` or in the design review
   reach are 61 to 65% full of cells on 256- to 1,024-bit buses, and the
   store's per-SIMD FIFOs alone were 8,448 flops. Section 7 gives the
   architecture change that the top needs (a waiting store's data kept in
-  its partition's VRF), which the store grant makes (specification section
-  4.10); the top has not been placed or routed on it, and the partition
-  must be hardened again for its new port. The top's detailed route, GDS
-  and `signoff` have not run.
+  its partition's VRF), and the store grant makes it (OBAN-CU Specification,
+  section 4.10). The top has not been placed or routed on the store grant,
+  and the partition must be hardened again for its new port. The top's
+  detailed route, GDS and `signoff` have not run.
 - With `st_ready` high the east port can idle for one cycle inside a store
-  when a lane write-back delays the store's bank read (design review W9),
-  although a store's four passes must leave back to back. The RTL and the
-  model both do so, with the store grant as before it, and
+  when a lane write-back delays the store's bank read (OBAN-CU Design
+  Review, W9), although a store's four passes must leave back to back. The
+  RTL and the model both do so, with the store grant as before it, and
   `store_conflict` fails on it.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
