@@ -257,7 +257,8 @@ accepted as stated.
 |     | refuses the bank read of the     |          | and the model both break that      |                        |
 |     | store's pass 3, and the east     |          | rule. The store path must hold a   |                        |
 |     | register is fed from ``so_``     |          | late pass's predecessors or keep   |                        |
-|     | while the SIMD's store FIFO is   |          | the stream's bank reads free of    |                        |
-|     | empty.                           |          | write-back, within the store       |                        |
-|     |                                  |          | bound.                             |                        |
+|     | while the store's slot in the    |          | the stream's bank reads free of    |                        |
+|     | pass buffer has no later pass in |          | write-back, within the store       |                        |
+|     | hand. The store grant left the   |          | bound.                             |                        |
+|     | same 16 idle cycles.             |          |                                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+

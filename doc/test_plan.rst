@@ -236,12 +236,17 @@ present design. Every run is checked against the model trace as well.
 |                  |                         | acceptance of that op.              |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | store_held       | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
-|                  | while its wave          | holds the east port, SIMD0 wave 0   | and mask against the  |        |
-|                  | overwrites the source   | stores r5 and then writes r5 = r1 + | reference             |        |
-|                  |                         | r2. Again with a CMPLT as the next  |                       |        |
-|                  |                         | op, and with SIMD0 to SIMD2 held    |                       |        |
-|                  |                         | behind SIMD3. ``st_ready`` rises    |                       |        |
-|                  |                         | 60 or 80 cycles later.              |                       |        |
+|                  | or in its partition     | holds the east port, SIMD0 wave 0   | and mask and the      |        |
+|                  | while its wave          | stores r5 and then writes r5 = r1 + | branch outcome        |        |
+|                  | overwrites the source,  | r2. Again with a CMPLT as the next  | against the reference |        |
+|                  | and a grant before its  | op, and with SIMD0 to SIMD2 held    |                       |        |
+|                  | store                   | behind SIMD3. ``st_ready`` rises    |                       |        |
+|                  |                         | 60 or 80 cycles later. A third      |                       |        |
+|                  |                         | store held behind two granted ones, |                       |        |
+|                  |                         | with an add, a reduction and a      |                       |        |
+|                  |                         | branch of its wave behind it. A     |                       |        |
+|                  |                         | store queued behind the adds of a   |                       |        |
+|                  |                         | wave that waits for a held LOAD.    |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | reset_load       | Reset between the       | Returns of r5 (wave 0) cut by       | Store of the new r5   | pass   |
 |                  | passes of a load        | ``rst_n`` after 1, 2 and 3 passes.  | against the reference |        |
@@ -266,13 +271,14 @@ present design. Every run is checked against the model trace as well.
 |                  |                         | XLANE reading its result and a      |                       |        |
 |                  |                         | dependent ADD and store.            |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| crossbar_held    | Reduction passes on xo_ | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
-|                  | while the crossbar      | wave 1 waiting while a VALU op and  | result and outcome of |        |
-|                  | sends                   | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
+| crossbar_held    | Reduction passes on     | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
+|                  | ``xo_`` while the       | wave 1 waiting while a VALU op and  | result and outcome of |        |
+|                  | crossbar sends          | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
 |                  |                         | 0. The returns are released 2 to 9  | against the reference |        |
 |                  |                         | cycles after the XLANE is accepted, |                       |        |
 |                  |                         | which moves its source passes on    |                       |        |
-|                  |                         | xo_ against the reduction passes.   |                       |        |
+|                  |                         | ``xo_`` against the reduction       |                       |        |
+|                  |                         | passes.                             |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 | queue_order      | Op queue, streams and   | Three REDUCEs of three waves behind | Stores and outcomes   | pass   |
 |                  | collectors of SIMD0     | a held LOAD. A STORE and a REDUCE   | against the           |        |
@@ -351,44 +357,60 @@ counting stream reads and write-queue writes where the model counts them and
 collector reads otherwise, and no case waits for a load. The CONFLICTS
 readback after each case is held to the model by the compare.
 
-In ``store_held`` the partition reads all four passes of the held store into
-``so_`` whatever ``st_ready`` is, and the top keeps them in the SIMD's store
-FIFO (OBAN-CU Specification, section 4.10), so no pass is left to be read
-after the overwrite. The generator stops unless the overwriting op is
-accepted at least 16 cycles before ``st_ready`` rises, so its write-back
-lands while the store still waits.
+In ``store_held`` the pass buffer holds two stores (OBAN-CU Specification,
+section 4.10). A held store that has been granted has left its VRF, and the
+overwrite's write-back lands while the store still waits at the top. A store
+behind two granted ones waits for its grant in its partition, and the
+overwrite of its wave waits there as well. The generator stops unless the
+overwriting op is accepted at least 16 cycles before ``st_ready`` rises. In
+the case with a branch, the add, the reduction and the branch of the waiting
+store's wave follow its grant, so ``br_valid`` shows when the store left the
+VRF. With the per-SIMD store FIFOs of the earlier top the outcome came 54
+cycles sooner. In the last case a wave waits for a LOAD whose returns the
+sender holds back, and its store queues behind its adds in the sequencer
+queue. The top grants the store at once, and the generator stops unless the
+grant reaches the partition before the store.
 
 The store runs hold ``st_ready`` low for 100 cycles and more, play random
 and bursty patterns, and write each stored register on the edges around its
 store, so a store that took its data or its lane mask at any other point of
 the program would carry another value. While ``st_ready`` is low, rule 4 of
 the OBAN-CU Specification, section 4.3, closes the west port once a SIMD has
-two stores outstanding, so at most five stores wait, and the model's order
-FIFO reaches that depth in ``store_stress``, ``store_reset`` and
-``store_release``. In ``store_skew`` the generator notes the cycle at which
-the first pass of each store reaches ``so_`` and stops unless SIMD3 comes
-first and SIMD0 last. With VALU chains in place of the held LOADs, booking
-holds each store back until the chain ahead of it can meet the bound, so
-those sources become ready in acceptance order, which the run reports.
-``store_skew`` has no drain check, because its oldest stores wait for LOADs.
+two stores outstanding, so at most five stores wait. In ``store_stress``,
+``store_reset`` and ``store_release`` the model reaches that depth, with two
+stores granted into the pass buffer and three in the store-order FIFO
+(OBAN-CU Specification, section 4.10).
+
+In ``store_skew`` only the two stores granted into the pass buffer can read
+their VRF, so the stores of SIMD2 and SIMD3 wait in their partitions for a
+slot even though their sources are ready first. The generator notes the
+cycle at which the first pass of each store reaches ``so_`` and stops unless
+SIMD1's pass comes before SIMD0's, so that the second slot fills ahead of
+the head slot, and SIMD3's store waits for its grant with its source ready.
+With VALU chains in place of the held LOADs, booking holds each store back
+until the chain ahead of it can meet the bound, so those sources become
+ready in acceptance order, which the run reports. ``store_skew`` has no
+drain check, because its oldest stores wait for LOADs.
 
 ``store_conflict`` fails on the present design with 16 lines such as
 ``STORE GAP cycle 284: st_valid low with st_ready high after pass 2 of the
 store accepted at edge 276``. The VALU op writes its pass 0 into the bank of
 the store's pass 3 in the cycle in which the store stream asks for that bank.
 Lane write-back goes first (OBAN-CU Specification, section 5.4), so pass 3
-reaches ``so_`` one edge late, and the east register, fed straight from
-``so_`` while the store's FIFO is empty, stays empty for one cycle between
-passes 2 and 3 with ``st_ready`` high. It happens in each of the 16 cases with
-``st_ready`` high and in none of the others. The model does the same, so the
-compare with its trace passes, and so do the data, mask and order of every
-store. The same idle cycle occurs in the traces of ``store_order`` (six
-times, the first in cycle 1496), ``lane_mask`` (four), ``conflicts``
-(twelve), ``reductions`` (four) and ``mixed`` (one), which have no store
-flag. The Specification, section 4.3, expects an idle edge inside a
-store's stream, and the Interface and Register Manual, section 5.1, forbids
-only interleaving, so whether the port may idle inside a store is open
-(OBAN-CU Design Review, W9).
+reaches ``so_`` one edge late. The head slot of the pass buffer has no
+later pass of the store in hand, so the east register, fed straight from
+``so_``, stays empty for one cycle between passes 2 and 3 with ``st_ready``
+high. It happens in each of the 16 cases with ``st_ready`` high and in none
+of the others. The model does the same, so the compare with its trace
+passes, and so do the data, mask and order of every store. The same idle
+cycle occurs in the traces of ``store_order`` (six times, the first in
+cycle 1496), ``lane_mask`` (four), ``conflicts`` (twelve), ``reductions``
+(four) and ``mixed`` (one), which have no store flag. The store grant left
+all of these idle cycles where they were with the per-SIMD store FIFOs.
+The Specification, section 4.3, allows an idle edge inside a store's
+stream, but the Interface and Register Manual, section 5.1, requires the
+four passes back to back at every edge at which ``st_ready`` is high, so
+the RTL and the model break that rule (OBAN-CU Design Review, W9).
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
@@ -566,7 +588,10 @@ running the single run.
 joined the lists of ``store_order``, ``reset``, ``backpressure`` and
 ``mixed``. With them the ``oban_cu`` check again caught 30 of 30 and 17 of 20
 in control logic, with the three survivors of section 7.2, and the twelve
-lists took 5.96 s of simulation against the budget of 40 s.
+lists took 5.96 s of simulation against the budget of 40 s. On the store
+grant the scores are unchanged at both levels (``oban_cu`` 30 of 30 and 17
+of 20, ``oban_simd`` 30 of 30 and 19 of 20), with the survivors of section
+7.2, and the twelve lists took 5.09 s.
 
 7.2 Listed Survivors
 --------------------
@@ -631,8 +656,9 @@ slot is empty, so it could not set this mutant aside.
   runs join existing entries as lists, and a new run must do the same.
   ``store_conflict`` is left out, because a failing entry fails the sign-off
   bench check and stops its mutant check.
-- ``store_conflict`` fails until the rule on idle cycles inside a store is
-  settled (section 3).
+- ``store_conflict`` fails until the store path keeps a store's passes back
+  to back as the OBAN-CU Interface and Register Manual, section 5.1,
+  requires (section 3).
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is

@@ -76,6 +76,7 @@ class Sender(Driver):
         self.case_events = [Counter() for _ in range(4)]
         self.so_cycles = [[] for _ in range(4)]
         self.order_depth = 0
+        self.waiting_depth = 0
         self.fault = None
 
     # stimulus with conditions
@@ -144,6 +145,8 @@ class Sender(Driver):
             if part.so is not None:
                 self.so_cycles[s].append(self.cycle)
         self.order_depth = max(self.order_depth, len(self.unit.order))
+        self.waiting_depth = max(self.waiting_depth,
+                                 len(self.unit.order) + len(self.unit.slots))
         return ev
 
     # write-queue slots
@@ -373,7 +376,7 @@ def east_faults(d, drain):
 
 
 # --------------------------------------------------------------------------
-# Helpers
+# Common stimulus
 # --------------------------------------------------------------------------
 
 def fill(d, regs):
@@ -518,8 +521,10 @@ def run_store_held(d, notes):
     start(d)
     fill(d, [(s, 0, r) for s in range(4) for r in (1, 2, 3, 5)])
 
-    # The overwriting op must be accepted well before st_ready rises, so that
-    # its write-back lands while the store still waits at the top.
+    # The overwriting op must be accepted well before st_ready rises. A store
+    # granted into the pass buffer has already left its VRF. A store behind
+    # two granted ones waits for its grant in its partition, and the
+    # overwrite of its wave waits there as well.
     def held(label, stores, overwrites, low):
         t0 = d.cycle
         first = len(d.accepted)
@@ -546,6 +551,37 @@ def run_store_held(d, notes):
     held('three SIMDs', [store(3, 0, 1)] + [store(s, 0, 5) for s in range(3)],
          [valu(s, 0, ADD3, 5, 5, 1, 2) for s in range(3)] + [store(s, 0, 5) for s in range(3)],
          80)
+
+    # add, reduction and branch behind the third store
+    held('branch behind a store waiting for its grant',
+         [store(3, 0, 1), store(0, 0, 2), store(2, 0, 5)],
+         [valu(2, 0, ADD, 6, 1, 2), reduce(2, 0, 0, 4, 6), branch(2, 0, 4, 6, 21)], 60)
+
+    # grant before its store
+    # The adds of SIMD0 wave 0 wait for a held LOAD and fill the op queue and
+    # the sequencer queue. The store of the wave queues behind them while the
+    # top, with both slots free, grants it at once.
+    first = len(d.accepted)
+    d.ld_idle = 1.0
+    d.load_reg(0, 0, 7, d.random_reg())
+    for k in range(6):
+        d.op(valu(0, 0, ADD, 8 + k, 1, 2))
+    d.op(store(0, 0, 8))
+    d.op(store(1, 0, 3))
+    n = 0
+    while d.ops or d.cur is not None or d.held_ops:
+        d.tick()
+        n += 1
+        if n > 400:
+            raise ModelError('ops behind the held LOAD never accepted')
+    d.run(40)
+    d.ld_idle = 0.0
+    d.drain()
+    edges = [e for e, _ in d.accepted[first:]]
+    notes.append('grant before its store: ops accepted at edges %s, LOAD returns from edge %d'
+                 % (' '.join(map(str, edges)), d.sent[-4][0] + 1))
+    if not sum(p.events['store grant before its store'] for p in d.unit.parts):
+        raise ModelError('no grant reached its partition before its store')
 
 
 def run_load_order(d, notes):
@@ -883,10 +919,10 @@ def around(d, rng, s, w, r, compares=0.0, regs=6):
 
 
 def east_events(d):
-    return ('%d cycles with a pass held for st_ready, %d passes from the store FIFOs, '
-            'order FIFO %d deep at most' % (d.unit.events['east pass held'],
-                                           d.unit.events['east pass from the store FIFO'],
-                                           d.order_depth))
+    return ('%d cycles with a pass held for st_ready, %d passes from the pass buffer, '
+            '%d stores waiting at the top at most, %d of them ungranted in the order FIFO'
+            % (d.unit.events['east pass held'], d.unit.events['east pass from the pass buffer'],
+               d.waiting_depth, d.order_depth))
 
 
 def run_store_stress(d, notes):
@@ -920,12 +956,15 @@ def run_store_skew(d, notes):
     # three LOADs and sends them in LOAD order, SIMD2's first, with a pause
     # after each. SIMD2's store waits for an ADD3 that reads its LOAD, and
     # SIMD3's waits for nothing. Every stored register is written again
-    # right after its store.
+    # right after its store. Only the two stores granted into the pass
+    # buffer can read their VRF, which leaves SIMD1's store ahead of SIMD0's
+    # in so_ and SIMD3's waiting for its grant.
     def skewed(label, table, pause):
         follow(d, table)
         d.ld_idle = 1.0
         first = len(d.accepted)
         t0 = d.cycle
+        waits = d.unit.parts[3].events['store waits for a grant']
         for s, w in ((2, 0), (1, 1), (0, 0)):
             d.load_reg(s, w, 5, d.random_reg())
         d.op(valu(2, 0, ADD3, 10, 5, 1, 2))
@@ -942,8 +981,11 @@ def run_store_skew(d, notes):
         notes.append('%s: stores accepted from edge %d, first passes in so_ of SIMD0 to '
                      'SIMD3 at cycles %s' % (label, d.accepted[first + 4][0],
                                              ' '.join(map(str, ready))))
-        if not ready[3] < ready[2] < ready[1] < ready[0]:
-            raise ModelError('%s: sources not ready in the opposite order (%s)' % (label, ready))
+        waits = d.unit.parts[3].events['store waits for a grant'] - waits
+        notes.append('%s: SIMD3 store waited %d cycles for its grant' % (label, waits))
+        if not (ready[1] < ready[0] and waits):
+            raise ModelError('%s: sources not ready in the opposite order (%s, %d)'
+                             % (label, ready, waits))
         for s, w, r in targets:
             d.op(store(s, w, r))
         d.drain()

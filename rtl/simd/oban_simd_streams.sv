@@ -17,6 +17,10 @@ module oban_simd_streams #(
     input  logic                            in_load,
     input  logic [2:0]                      in_wave,
     input  logic [4:0]                      in_source,
+
+    // store grant register
+    input  logic                            store_grant_in,
+
     output logic                            in_stream_present,
     output logic [3:0]                      in_stream_count,
     output logic [1:0]                      in_stream_leaving,
@@ -279,6 +283,29 @@ module oban_simd_streams #(
     assign in_stream_leaving = 2'(store_same_wave_leaving) + 2'(reduce_same_wave_leaving) + 2'(load_same_wave_leaving);
 
     // ----------------------------------------------------------------------
+    // Store grants
+    // ----------------------------------------------------------------------
+    // A grant can arrive while its store still waits in the sequencer queue,
+    // so unused grants are counted. At most two are outstanding, because the
+    // top holds two stores granted and not yet sent east.
+    logic [1:0] store_grant_count;
+    logic       store_grant_held;
+    logic       store_go;
+    logic       store_start;
+
+    assign store_grant_held = store_grant_in || (store_grant_count != 2'd0);
+    assign store_go         = store_ready && (store_grant_held || (store_pass != 2'd0));
+    assign store_start      = store_handled && (store_pass == 2'd0);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            store_grant_count <= 2'd0;
+        end else begin
+            store_grant_count <= store_grant_count + 2'(store_grant_in) - 2'(store_start);
+        end
+    end
+
+    // ----------------------------------------------------------------------
     // Lane writes and compares still owed to a stream read
     // ----------------------------------------------------------------------
     logic store_forward_hit;
@@ -326,8 +353,8 @@ module oban_simd_streams #(
     logic reduce_forward;
     logic reduce_bank_taken;
 
-    assign store_forward  = store_ready && !store_mask_pending && store_forward_hit && !so_pending;
-    assign store_request  = store_ready && !store_mask_pending && !store_forward_hit && !store_write_pending;
+    assign store_forward  = store_go && !store_mask_pending && store_forward_hit && !so_pending;
+    assign store_request  = store_go && !store_mask_pending && !store_forward_hit && !store_write_pending;
     assign store_handled  = store_forward || (store_request && store_grant);
 
     assign reduce_forward    = reduce_ready && reduce_forward_hit && !xo_pending;

@@ -19,11 +19,14 @@ above the four lane-slice channels.
 ## Targets and results
 
 The table gives each target against the measured figure and the run behind
-it. Figures are from the runs recorded in `runs/`. The partition's RTL has
-not changed since `8b3bcf6`; the top's last change chains the store lanes in
-pairs (specification section 4.10), and the top's figures below are of the
-RTL before it unless they say otherwise. The partition's synthesis reads
-only `rtl/oban_simd.f`.
+it. Figures are from the runs recorded in `runs/`. The last change of both
+levels is the store grant (OBAN-CU Specification, section 4.10). It replaces
+the top's per-SIMD store FIFOs by a two-slot pass buffer and adds the
+`so_grant` port, a grant register and a grant count to the partition.
+Unless stated otherwise, the partition's routed and ECO figures below are of
+its RTL before the store grant (unchanged from `8b3bcf6` until then), and
+the top's placement and routing figures are of the chained store lanes.
+The partition's synthesis reads only `rtl/oban_simd.f`.
 The partition was routed from the floorplan on the flow of `02e59b4`.
 Timing figures rest on the typical-only SRAM models and are estimates.
 
@@ -41,14 +44,14 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
 | Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west | `runs/oban_cu_route.rst` sections 1, 4 and 5 |
-| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,179 | `runs/runs.csv` row `synth_load_op` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 60,650; 62,010 with the store lanes chained | `runs/runs.csv` rows `synth_r19`, `store_chained` |
+| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,408 (10,234 flops) with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant` |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining | `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
 | SLVT share of cells | at most 32% | 0.4% in the partition's ECO database, 0.0% in the top's clock-tree database, 0.3% overall | `make check-vt`, `runs/oban_simd_route.rst` section 14 |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 30, 17 | `signoff --only mutants` |
 | Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
-| Die outline | about twice as tall as wide | 263.748 x 679.860 um (2.58) | top floorplan of the present netlist |
+| Die outline | about twice as tall as wide | 263.748 x 682.020 um (2.59), 679.860 um before the store grant added two rows to each partition | top floorplan of the present netlist |
 | Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, on the routed and on the ECO database | `make check-scan-simd`, `runs/oban_simd_route.rst` sections 8 and 14 |
 | Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: all three ECO rounds route with no violation; on `eco.odb` sign-off passes slack, electrical, drc, lvs, routing, rtl, equiv, gatesim and mutants and fails clocks (one sink at 63.5 ps against 60 ps at TT) and ir (0.576% static drop on VSS against 0.5%, at a leaf clock buffer); top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 13 and 14, `runs/oban_cu_route.rst` |
 
@@ -103,7 +106,9 @@ Open, each with its figure in `signoff/pending` or in the design review
 
 - With the SIMD of each op drawn at random the sustained rate is 14.46 lane
   ops per cycle against 24 (27.15 with the SIMDs in turn).
-- The top's own logic is 60,650 cells against a ceiling of 42,000.
+- The top's own logic is 49,584 cells against a ceiling of 42,000 (62,010
+  before the store grant). The store path takes 6,732 of them (2,434 flops)
+  and the four reducers about 19,000.
 - The partition routes with no violation once a track passes through the
   centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its ECO
   (`make simd-eco`) runs in three rounds, each routed with no violation,
@@ -121,13 +126,16 @@ Open, each with its figure in `signoff/pending` or in the design review
   (section 5, `runs/oban_cu_congestion_fences.png`), and 15 extra router
   passes did not clear the overflow (section 6). The channels that the data
   reach are 61 to 65% full of cells on 256- to 1,024-bit buses, and the
-  store's per-SIMD FIFOs alone are 8,448 flops. Section 7 gives the
+  store's per-SIMD FIFOs alone were 8,448 flops. Section 7 gives the
   architecture change that the top needs (a waiting store's data kept in
-  its partition's VRF). The top's detailed route, GDS and `signoff` have
-  not run.
+  its partition's VRF), and the store grant makes it (OBAN-CU Specification,
+  section 4.10). The top has not been placed or routed on the store grant,
+  and the partition must be hardened again for its new port. The top's
+  detailed route, GDS and `signoff` have not run.
 - With `st_ready` high the east port can idle for one cycle inside a store
-  when a lane write-back delays the store's bank read (design review W9),
-  although a store's four passes must leave back to back. The RTL and the
-  model both do so, and `store_conflict` fails on it.
+  when a lane write-back delays the store's bank read (OBAN-CU Design
+  Review, W9), although a store's four passes must leave back to back. The
+  RTL and the model both do so, with the store grant as before it, and
+  `store_conflict` fails on it.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
