@@ -238,10 +238,11 @@ accepted as stated.
 |     |                                  |          | and ``st_valid`` has its own port  |                        |
 |     |                                  |          | flop (+501.7 ps to the port).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W7  | The top's own logic is 61,950    | serious  | Open. The per-SIMD eight-pass      | ``signoff`` size,      |
-|     | cells, over the ceiling of       |          | store FIFOs (needed for the store  | ``runs/oban_cu_``      |
-|     | 42,000 (1.5 times 28,000).       |          | bound under east back-pressure)    | ``synth.rst``          |
-|     |                                  |          | and the four reducers make up 63%. |                        |
+| W7  | The top's own logic is 61,950    | serious  | Open. The store grant replaced the | ``signoff`` size,      |
+|     | cells, over the ceiling of       |          | per-SIMD eight-pass store FIFOs,   | ``runs/oban_cu_``      |
+|     | 42,000 (1.5 times 28,000).       |          | which brought the top to 49,584    | ``synth.rst``          |
+|     |                                  |          | cells. The four reducers (about    |                        |
+|     |                                  |          | 19,000) are most of the rest.      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | W8  | With the SIMD of each op drawn   | serious  | Open. Lane booking holds           | ``model/rate.py``      |
 |     | at random, the model sustains    |          | ``op_ready`` low in 55% of the     | ``--simd-order``       |

@@ -306,7 +306,9 @@ store or reduction that reads the result of the last VALU op takes its pass 0
 from EX2 two edges after that op's pass 0 enters EX1, so its first output
 pass is booked at *f*. Passes of one stream follow each other with one idle
 edge where a forwarded pass is followed by one from a bank, which the store's
-three extra edges and the reduction's fifth ``xo_`` edge cover. A cross-lane
+three extra edges and the reduction's fifth ``xo_`` edge cover. For a store
+that idle edge reaches the east port, against the rule that a store's four
+passes leave back to back (design review W9). A cross-lane
 op starts reading in cycle *f*, once every older op of its SIMD has left EX2
 and the crossbar is free. Its last result is written 14 cycles later under
 the write-queue credits of section 4.4, and later ops of its wave start after

@@ -199,7 +199,55 @@ The run was stopped during the second 15.
   partition must be hardened again and the latency runs repeated. It was
   not started in this session.
 
-8. Not Reached
+8. Placement With the Store Grant
+---------------------------------
+
+The store grant (specification section 4.10) keeps a waiting store's data
+in its partition's VRF, so the top's store path falls from 8,863 to 2,434
+flops and the top's own logic from 62,010 to 49,584 cells. The top was
+synthesized, floorplanned and placed on it (``make cu-place`` in a clean
+build, with the partition's early abstract from its floorplan, since the
+partition has a new port and is not hardened again), and globally routed on
+the placement as in section 5 (``flow/oban_cu/grt.tcl`` on ``placed.odb``,
+no extra passes). The edge fences of the store lanes are gone with the
+lanes. Placement took 8 minutes and reads WNS -226.8 ps at SS on the early
+views, before any repair::
+
+    Layer    Resource    Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2         471948    234504     49.69%     18 /  1 /  62387
+    M3         758112    312789     41.26%      1 / 28 /  25378
+    M4         656922    263891     40.17%     12 /  1 /  41153
+    M5         674110    225493     33.45%      2 / 19 /  15589
+    M6        1648361    586869     35.60%     20 /  1 /  92109
+    M7        3360445   1133917     33.74%      1 /  7 /  13688
+    Total     7569898   2757463     36.43%     54 / 57 / 250304
+
+The table gives the cell use of each channel on the placement
+(``flow/oban_cu/channel_use.tcl``) against section 5's fenced placement of
+the RTL before the grant.
+
+============ ======== ============== ==============
+Region       Rows um2 Before grant   Store grant
+============ ======== ============== ==============
+east             7220 70%            22.3%
+middle           2719 85%            60.3%
+pair north       2848 61 to 64%      58.9%
+pair south       2848 61 to 64%      62.5%
+west             5794 35%            39.9%
+============ ======== ============== ==============
+
+The east channel is relieved, but the overflow is larger than the 173,272
+of section 5 (whose fences put the two outer store lanes in the edge
+channels). By region, the first 20,000 congested gcells are in the west
+channel (12,451 vertical), the pair and middle channels (4,643 to 6,916
+horizontal) and over the partitions (about 20,000, most of it horizontal
+on M6). M6 has half the resource of M7, since the top's grid takes its M6
+straps over the partitions, and it carries the horizontal crossings of the
+256-bit buses. So the store grant alone does not make the top routable:
+the buses that cross the partitions on M6 and the west channel's vertical
+wiring (load return and issue to every partition) come next.
+
+9. Not Reached
 --------------
 
 Timing repair on the global route, detailed routing, GDS and sign-off of

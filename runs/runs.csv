@@ -92,3 +92,4 @@ eco,oban_simd,eco_three_rounds,41.6,0.0,8.0,,0,,"round 3 from round 2's database
 signoff,oban_simd,eco_three_rounds,,,,,,,"FAIL, 19 passed incl. drc, lvs, routing, electrical, mutants; slack passes on every item (setup and hold, both modes, every corner); rtl, equiv, structure, gatesim, power fail only on pending rows since removed; clocks: 63.5 ps TT slew at u_writeq/entry_data[285]_reg; ir 0.576% VSS at clkbuf_leaf_51_clk_regs"
 synth,oban_cu,store_grant,,,,,,6859.6,"49584 cells (9195 flops, 17 clock gates); store grant with a two-slot pass buffer: u_store 6732 cells with 2434 flops and 9 clock gates (u_store and its four lanes 19185 cells with 8863 flops and 33 clock gates on store_chained)"
 synth,oban_simd,store_grant,,,,,,,"54408 cells (10234 flops, 33 clock gates) with the so_grant register and the grant count"
+grt,oban_cu,store_grant_place,-226.8,,,250304,,,"store grant RTL; placement in a clean build on the partition early abstract; global route on the placement, no extra passes; west channel 12,451 vertical, M6 92,109; channel use east 22.3%, middle 60.3%, pairs 58.9 and 62.5%, west 39.9%"
