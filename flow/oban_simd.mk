@@ -94,8 +94,11 @@ $(SIMD_BUILD)/eco_3.inputs: simd-force $(SIMD_BUILD)/eco_2.odb
 $(SIMD_BUILD)/eco_4.inputs: simd-force $(SIMD_BUILD)/eco_3.odb
 	$(call content_stamp,$(SIMD_BUILD)/eco_3.odb $(SIMD_BUILD)/eco_3.spef flow/oban_simd/eco_clock.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
-$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/eco_4.odb
+$(SIMD_BUILD)/eco_5.inputs: simd-force $(SIMD_BUILD)/eco_4.odb
 	$(call content_stamp,$(SIMD_BUILD)/eco_4.odb $(SIMD_BUILD)/eco_4.spef flow/oban_simd/eco_clock.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
+
+$(SIMD_BUILD)/eco.inputs: simd-force $(SIMD_BUILD)/eco_5.odb
+	$(call content_stamp,$(SIMD_BUILD)/eco_5.odb $(SIMD_BUILD)/eco_5.spef flow/oban_simd/eco_clock.tcl flow/lib/stage.tcl $(SIMD_SETUP) $(SIMD_FUNC_SDC))
 
 $(SIMD_BUILD)/gds.inputs: simd-force $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt
 	$(call content_stamp,$(SIMD_BUILD)/eco.def $(SIMD_BUILD)/klayout.lyt $(SIMD_GDS_FILES))
@@ -159,12 +162,14 @@ $(SIMD_BUILD)/final.def $(SIMD_BUILD)/final.v $(SIMD_BUILD)/final.spef: $(SIMD_B
 # rounds do the same work on what still misses: after two rounds a register
 # behind a clock buffer of the second round missed hold at FF by 1.4 ps,
 # since that buffer's wires were not yet routed when the round repaired
-# hold. Two clock rounds (flow/oban_simd/eco_clock.tcl) follow: eco_3.odb
-# to eco_4.odb, then eco_4.odb to eco.odb, the partition's hand-off. They
-# split leaf buffers that clock several SRAMs and judge clock slew at TT.
-# The second repairs what the first's routes added: a leaf net that took a
-# sink buffer was routed again with 105 M2 and 115 M3 segments in place of
-# 28 and 25, and its far sink went from 55.8 to 86.6 ps at TT. A round
+# hold. Three clock rounds (flow/oban_simd/eco_clock.tcl) follow: eco_3.odb
+# to eco_4.odb, eco_4.odb to eco_5.odb, then eco_5.odb to eco.odb, the
+# partition's hand-off. They split leaf buffers that clock several SRAMs
+# and judge clock slew at TT. Each later one repairs what the routes of the
+# one before added: a leaf net that took a sink buffer was routed again
+# with 105 M2 and 115 M3 segments in place of 28 and 25, and its far sink
+# went from 55.8 to 86.6 ps at TT; that sink's own buffer, timed before its
+# wires were routed, then left hold at FF 15.9 ps short. A round
 # whose detailed route stops on a pin with no access point (DRT-1231) is
 # run again with the pin listed, at most four times in all; a pin listed
 # twice fails.
@@ -210,8 +215,13 @@ $(SIMD_BUILD)/eco_4.odb: $(SIMD_BUILD)/eco_4.inputs
 
 $(SIMD_BUILD)/eco_4.spef: $(SIMD_BUILD)/eco_4.odb
 
+$(SIMD_BUILD)/eco_5.odb: $(SIMD_BUILD)/eco_5.inputs
+	$(call simd_eco_round,eco_4,eco_5,eco_clock.tcl)
+
+$(SIMD_BUILD)/eco_5.spef: $(SIMD_BUILD)/eco_5.odb
+
 $(SIMD_BUILD)/eco.odb: $(SIMD_BUILD)/eco.inputs
-	$(call simd_eco_round,eco_4,eco,eco_clock.tcl)
+	$(call simd_eco_round,eco_5,eco,eco_clock.tcl)
 
 $(SIMD_BUILD)/eco.def $(SIMD_BUILD)/eco.v $(SIMD_BUILD)/eco.spef: $(SIMD_BUILD)/eco.odb
 
