@@ -608,10 +608,133 @@ Check                       Result                                  Status
                             database), against 32%
 =========================== ======================================= ======
 
-15. Not Reached
+15. Clock Rounds
+----------------
+
+Two misses of the three-round database were on the clock leaves. The VSS
+drop of 0.576% sat on one row at ``clkbuf_leaf_51_clk_regs``, a BUFx12f
+that clocks two SRAMs (25 fF a clock pin) and drew 30.8 uW, against 19.8 uW
+for the next leaf buffer. It stands 5 um from both VSS straps, so its
+current runs along the 18 nm rails; the row's drop rose from 0.8 mV to
+4.0 mV over 5 um. The clock slew miss was a wire-dominated leaf that the
+rounds judged at SS against 70 ps, where SS and TT slew are nearly equal.
+
+A new stage script (``flow/oban_simd/eco_clock.tcl``) reads the TT views as
+a third corner. It splits every leaf buffer that clocks more than one SRAM,
+one buffer per SRAM with the sinks nearest to it, and gives a register
+whose clock slew at TT is over 55 ps a clock buffer of its own. It then
+repairs timing and routes as the ECO rounds do. A dry run (``ECO_DRY=1``)
+on the three-round database reported one leaf to split and three sinks
+over the bound. The SRAM clock pins read up to 76.0 ps at TT but are not
+judged by sign-off (10,264 of 10,280 clock pins are).
+
+The first clock round (``eco_3.odb`` to ``eco_4.odb``)::
+
+    eco: clkbuf_leaf_51_clk_regs (BUFx12f_ASAP7_75t_L) split:
+         u_vrf.u_bank3/u_ram0+2 at (49.2, 104.5); u_vrf.u_bank1/u_ram1+5 at (66.0, 101.8)
+    eco: u_writeq/entry_data[285]_reg/CLK 63.5 ps, own clock buffer
+    eco: u_writeq/entry_reg[8]_reg/CLK 59.6 ps, own clock buffer
+    eco: u_writeq/entry_data[668]_reg/CLK 55.8 ps, now 54.3 ps
+    eco: 30 new or changed cells, 57 nets to route again
+    eco_4: wns_ps 41.6 tns_ps 0.0 hold_ps 1.9 area_um2 24849.4 utilization 96.6%
+
+It routed with 0 violations. ``signoff run --only slack,clocks,ir`` on it:
+``slack`` passes all 36 items (hold +2.0 ps at FF, at an SRAM data input
+behind a sibling of the split leaf), ``ir`` passes on both rails, and
+``clocks`` fails at ``u_writeq/entry_data[668]_reg`` with 86.6 ps at TT. The
+sink buffer of ``entry_reg[8]`` hangs on the same leaf net, whose sinks
+span 110 um, so the net was routed again. Its route came back with 105 M2
+and 115 M3 segments in place of 28 and 25 (27.6 fF of wire against 24.2),
+and the far sink's slew rose from 55.8 to 86.6 ps.
+
+So a second clock round (``eco_4.odb`` to ``eco_5.odb``) repairs what the
+first one's routes added, as the third ECO round did for the second. Its
+first run stopped on creating ``eco_clock_sink_buffer_1``, which the first
+clock round had made; a sink buffer now takes the first free name
+(``13dbb22``). The first clock round met no such name, so its database was
+kept and its stamp computed again by hand for the changed script; a clean
+build runs it again. The second clock round::
+
+    eco: u_writeq/entry_data[668]_reg/CLK 86.6 ps, own clock buffer
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    eco: 7 new or changed cells, 7 nets to route again
+    eco_5: wns_ps 41.2 tns_ps 0.0 hold_ps 8.0 area_um2 24849.4 utilization 96.6%
+
+It routed with 0 violations after 2 passes. Its sign-off
+(``signoff run signoff/oban_simd.toml -j 6 --record``, with the pending rows
+of ``oban_simd:ir``, ``oban_simd:clocks`` and ``oban_simd:record`` taken
+out) passed lock, placement, size, structure, design, grid, macros,
+crossings, equiv, lvs, rtl, electrical, parasitics, corners, bench, power,
+exceptions, clocks, constrained, sdc, ir, routing and coverage, and failed
+slack::
+
+    fail hold/func/FF: -0.015946 ns (at least 0), u_writeq/in_data[156]_reg/QN
+         to u_writeq/entry_data[668]_reg/D; 1 of 21712 endpoints miss
+
+The register's new clock buffer hangs on the far end of the rerouted leaf,
+and the round timed it before its wires were routed, so its clock arrives
+later than the repair saw. The run was stopped before drc, gatesim and
+mutants, and a third clock round (``eco_5.odb`` to ``eco.odb``) repairs
+hold on the routed parasitics. It found nothing to split and no sink over
+the bound, inserted 2 hold buffers, and routed with 0 violations after one
+pass::
+
+    eco: wns_ps 41.2 tns_ps 0.0 hold_ps 8.0 area_um2 24849.4 utilization 96.6%
+
+16. Sign-off of the Hand-off
+----------------------------
+
+``signoff run signoff/oban_simd.toml -j 8 --record`` on the third clock
+round's database and its GDS, with the pending rows of ``oban_simd:ir``,
+``oban_simd:clocks`` and ``oban_simd:record`` taken out. Main's RTL by then
+had the store grant, so the run was made in a worktree at ``13dbb22`` (the
+RTL before the grant) with the flow of ``2404898``::
+
+    SIGNOFF PASS oban_simd: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.04119 hold_slack_ns=0.008005 power_mw=104.72
+    cell_area_um2=9232.3 wire_length_um=6.5654e+05 timed_endpoints=54803
+
+Every check that applies passes, slack on all 36 items, clocks on all 10,
+ir on both rails, drc, lvs, routing, gatesim and mutants among them. The
+figures are recorded in ``runs/signoff.csv``. The table gives the misses of
+each database against the hand-off.
+
+=================== =========================== ============================
+Database            Sign-off misses             Figures
+=================== =========================== ============================
+``eco_3``           clocks, ir                  63.5 ps TT slew, VSS 0.576%
+``eco_4``           clocks                      86.6 ps TT slew, hold +2.0 ps
+``eco_5``           slack                       hold -15.9 ps at FF
+``eco`` (hand-off)  none                        hold +8.0 ps, setup +41.2 ps
+=================== =========================== ============================
+
+The project's own checks on the hand-off:
+
+=========================== ======================================= ======
+Check                       Result                                  Status
+=========================== ======================================= ======
+``make check-scan-simd``    16 chains of 639 to 640 flops, 10,231   pass
+                            flops shifted over 768 cycles, 145 s
+``make check-clock-simd``   skew 109.2 ps at SS (297.2 to 406.4     fail
+                            ps), 80.6 ps at FF, against 62 ps
+``make check-vt``           SLVT 0.4% in the partition (0.0% in     pass
+                            the top's unrouted clock-tree
+                            database), against 32%
+=========================== ======================================= ======
+
+The views for the top (``make simd-views``) were not written again from
+this database; those of section 14 are of the three-round one. Each clock
+round that changes a clock net times the change before its wires are
+routed, so the flow needs one more round after it to repair hold on routed
+parasitics. The ECO stage's header comment still speaks of two rounds.
+This hand-off is of the RTL before the store grant: the partition must be
+hardened again for ``so_grant``.
+
+17. Not Reached
 ---------------
 
 The layout picture ``runs/oban_simd_route.png`` (``make simd-route-image``)
-is of the third round's GDS (``eco.gds``).
+is of the hand-off's GDS (``eco.gds``).
 
 Flat timing needs the routed top.

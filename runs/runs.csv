@@ -93,3 +93,9 @@ signoff,oban_simd,eco_three_rounds,,,,,,,"FAIL, 19 passed incl. drc, lvs, routin
 synth,oban_cu,store_grant,,,,,,6859.6,"49584 cells (9195 flops, 17 clock gates); store grant with a two-slot pass buffer: u_store 6732 cells with 2434 flops and 9 clock gates (u_store and its four lanes 19185 cells with 8863 flops and 33 clock gates on store_chained)"
 synth,oban_simd,store_grant,,,,,,,"54408 cells (10234 flops, 33 clock gates) with the so_grant register and the grant count"
 grt,oban_cu,store_grant_place,-226.8,,,250304,,,"store grant RTL; placement in a clean build on the partition early abstract; global route on the placement, no extra passes; west channel 12,451 vertical, M6 92,109; channel use east 22.3%, middle 60.3%, pairs 58.9 and 62.5%, west 39.9%"
+eco,oban_simd,clock_round_1,41.6,0.0,1.9,,0,,"eco_clock.tcl from eco_3: clkbuf_leaf_51_clk_regs split into one leaf per SRAM, 2 sinks over 55 ps at TT given own clock buffers; 30 cells changed, 0 violations"
+signoff,oban_simd,clock_round_1,,,2.0,,,,"--only slack,clocks,ir: slack passes 36 of 36 (hold +2.0 ps FF); ir passes on both rails; clocks fails at u_writeq/entry_data[668]_reg 86.6 ps TT after its leaf net was rerouted"
+eco,oban_simd,clock_round_2,41.2,0.0,8.0,,0,,"eco_clock.tcl from eco_4: own clock buffer for entry_data[668], 6 hold buffers; 0 violations after 2 passes"
+signoff,oban_simd,clock_round_2,,,-15.9,,,,"FAIL on slack only (hold -15.9 ps FF at entry_data[668]_reg/D behind its new clock buffer); clocks and ir pass; stopped before drc, gatesim, mutants"
+eco,oban_simd,clock_round_3,41.2,0.0,8.0,,0,,"eco_clock.tcl from eco_5: nothing to split, no sink over 55 ps at TT, 2 hold buffers; 0 violations after 1 pass"
+signoff,oban_simd,clock_round_3,41.2,,8.0,,0,9232.3,"SIGNOFF PASS, 27 passed, recorded in runs/signoff.csv; RTL before the store grant (13dbb22) with the flow of 2404898"

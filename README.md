@@ -36,10 +36,10 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
 | Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (27 runs); `store_conflict`, outside the entries, fails on an idle cycle inside a store | `make bench`, `signoff --only bench` |
-| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the three-round ECO database (`eco.odb`) sign-off's `slack` passes in both modes at every corner (stage report +41.6 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9 and 14 |
+| Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the hand-off after three ECO and three clock rounds (`eco.odb`) sign-off's `slack` passes all 36 items, both modes at every corner (stage report +41.2 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9, 14 and 15 |
 | Partition global route on M2 to M5 | no overflow | 0 | `runs/oban_simd_route.rst` section 8 |
 | Partition detailed route | no violation | 0 after 20 passes (2 h 28 min on 8 threads); sign-off's `routing` passes | `runs/oban_simd_route.rst` sections 8 and 9 |
-| Partition clock skew (project's bar) | at most 62 ps | 113.2 ps SS, 82.5 ps FF after the tree; 115.3 ps SS, 80.6 ps FF on the ECO database | `make check-clock-simd`, `runs/oban_simd_route.rst` sections 8 and 14 |
+| Partition clock skew (project's bar) | at most 62 ps | 113.2 ps SS, 82.5 ps FF after the tree; 109.2 ps SS, 80.6 ps FF on the signed-off hand-off | `make check-clock-simd`, `runs/oban_simd_route.rst` sections 8 and 16 |
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -168.3 ps, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_cts.rst` sections 2 and 6 |
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
@@ -47,13 +47,13 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,408 (10,234 flops) with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining | `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
-| SLVT share of cells | at most 32% | 0.4% in the partition's ECO database, 0.0% in the top's clock-tree database, 0.3% overall | `make check-vt`, `runs/oban_simd_route.rst` section 14 |
+| SLVT share of cells | at most 32% | 0.4% in the partition's signed-off hand-off, 0.0% in the top's clock-tree database, 0.3% overall | `make check-vt`, `runs/oban_simd_route.rst` section 16 |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 30, 19; top 30, 17 | `signoff --only mutants` |
 | Coverage of lines and branches | 90% | partition 99.7% and 99.4%, top 99.7% and 99.5% | `signoff --only coverage` |
 | Die outline | about twice as tall as wide | 263.748 x 682.020 um (2.59), 679.860 um before the store grant added two rows to each partition | top floorplan of the present netlist |
-| Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, on the routed and on the ECO database | `make check-scan-simd`, `runs/oban_simd_route.rst` sections 8 and 14 |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: all three ECO rounds route with no violation; on `eco.odb` sign-off passes slack, electrical, drc, lvs, routing, rtl, equiv, gatesim and mutants and fails clocks (one sink at 63.5 ps against 60 ps at TT) and ir (0.576% static drop on VSS against 0.5%, at a leaf clock buffer); top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 13 and 14, `runs/oban_cu_route.rst` |
+| Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,231 flops, on the routed database and on the signed-off hand-off | `make check-scan-simd`, `runs/oban_simd_route.rst` sections 8 and 16 |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: **SIGNOFF PASS**, 27 passed, recorded in `runs/signoff.csv`, on the hand-off after three ECO and three clock rounds (setup +41.2 ps, hold +8.0 ps, 104.7 mW), of the RTL before the store grant; its views are of the three-round database; top globally routed with overflow, not detailed-routed | `runs/oban_simd_route.rst` sections 15 and 16, `runs/oban_cu_route.rst` sections 5 to 8 |
 
 The design is **not signed off**. What is closed and what is open is listed
 below and in `signoff/pending`.
@@ -75,7 +75,7 @@ from the platform is copied into the repository.
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
 | `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), the ECO, its GDS and the views for the top |
-| `make simd-eco` | The ECO on the routed database in two rounds (`eco_1.odb`, then `eco.odb`, the partition's hand-off, which GDS, views and sign-off read) |
+| `make simd-eco` | The ECO on the routed database: three ECO rounds (`eco_1.odb` to `eco_3.odb`) and three clock rounds (`eco_4.odb`, `eco_5.odb`, then `eco.odb`, the partition's hand-off, which GDS, views and sign-off read) |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
 | `make cu-cts cu-global-route` | Top placement, clock tree (own trunk and taps, then branch balance) and global route with its overflow by region; the global route fails on overflow |
 | `make cu-channel-use` | Cell area against row area by top channel, on the placed database or on the one that `CHANNEL_DB` names |
@@ -111,12 +111,13 @@ Open, each with its figure in `signoff/pending` or in the design review
   and the four reducers about 19,000.
 - The partition routes with no violation once a track passes through the
   centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its ECO
-  (`make simd-eco`) runs in three rounds, each routed with no violation,
-  and its hand-off `eco.odb` passes sign-off's slack in both modes, the
-  electrical checks, drc, lvs, rtl, equiv and gate-level simulation
-  (sections 13 and 14). It is not signed off: one sink's clock slew reads
-  63.5 ps at TT against 60 ps, and the static drop on VSS reads 0.576% against 0.5% at a leaf clock buffer. Clock skew is 115.3 ps at SS
-  against the project's bar of 62 ps.
+  (`make simd-eco`) runs three ECO rounds and three clock rounds, each
+  routed with no violation, and its hand-off `eco.odb` is signed off
+  (`SIGNOFF PASS`, sections 15 and 16, `runs/signoff.csv`). That hand-off
+  is of the RTL before the store grant, and the partition has not been
+  hardened again with `so_grant`. Its views were not written again from
+  the hand-off. Clock skew is 109.2 ps at SS against the project's bar of
+  62 ps.
 - The top's clock tree has its own trunk and taps and is balanced to the
   partitions (`runs/oban_cu_cts.rst` section 7), but the top does not
   route. Chaining the store lanes in pairs halved the first global route's
