@@ -241,9 +241,10 @@ of section 5 (whose fences put the two outer store lanes in the edge
 channels). By region, the first 20,000 congested gcells are in the west
 channel (12,451 vertical), the pair and middle channels (4,643 to 6,916
 horizontal) and over the partitions (about 20,000, most of it horizontal
-on M6). M6 has half the resource of M7, since the top's grid takes its M6
-straps over the partitions, and it carries the horizontal crossings of the
-256-bit buses. So the store grant alone does not make the top routable:
+on M6). M6 has half the resource of M7 and carries the horizontal
+crossings of the 256-bit buses. Why M6 has so little was not traced: the
+top grid's M6 straps (0.288 um, two every 5.4 um) take about an eighth of
+its tracks, and the partitions' abstracts block nothing above M5. So the store grant alone does not make the top routable:
 the buses that cross the partitions on M6 and the west channel's vertical
 wiring (load return and issue to every partition) come next.
 
