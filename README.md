@@ -43,7 +43,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -168.3 ps, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_cts.rst` sections 2 and 6 |
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
-| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west | `runs/oban_cu_route.rst` sections 1, 4 and 5 |
+| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant | `runs/oban_cu_route.rst` sections 1, 4, 5 and 8 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,408 (10,234 flops) with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining | `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
@@ -130,9 +130,11 @@ Open, each with its figure in `signoff/pending` or in the design review
   store's per-SIMD FIFOs alone were 8,448 flops. Section 7 gives the
   architecture change that the top needs (a waiting store's data kept in
   its partition's VRF), and the store grant makes it (OBAN-CU Specification,
-  section 4.10). The top has not been placed or routed on the store grant,
-  and the partition must be hardened again for its new port. The top's
-  detailed route, GDS and `signoff` have not run.
+  section 4.10). On the store grant the east channel falls to 22% cell use,
+  but the global route on the placement still leaves 250,304 of overflow,
+  in the west channel and on M6 over the partitions (section 8). The
+  partition must be hardened again for its new port. The top's detailed
+  route, GDS and `signoff` have not run.
 - With `st_ready` high the east port can idle for one cycle inside a store
   when a lane write-back delays the store's bank read (OBAN-CU Design
   Review, W9), although a store's four passes must leave back to back. The
