@@ -302,6 +302,7 @@ class Partition:
         self.coll = [Collector() for _ in range(self.num_collectors)]
         self.ex1 = None
         self.ex2 = None
+        self.stall = False
         self.so = None
         self.xo = None
         self.so_sched = {}
@@ -332,7 +333,8 @@ class Partition:
 
     def busy(self):
         return bool(self.iss or self.opq or self.sst or self.rst or self.xst or self.xpend
-                    or self.lq or any(self.load_started) or any(c.op for c in self.coll) or self.ex1 or self.ex2 or self.so
+                    or self.lq or any(self.load_started) or any(c.op for c in self.coll) or self.ex1 or self.ex2
+                    or self.stall or self.so
                     or self.xo or self.so_sched or self.xo_sched or self.wb_in or self.wq
                     or self.cfg_in or self.cfg_r or self.iss_credit or self.wb_credit
                     or self.grant_in or self.grants)
@@ -344,6 +346,7 @@ class Partition:
         vrf = self.vrf
         iss = self.iss
         coll = self.coll
+        stall = self.stall
 
         # outstanding lane writes and compares
         ex2w = None
@@ -379,8 +382,9 @@ class Partition:
         def compare_in_collector(key, own):
             return any(key in cs for cid, cs in coll_c.items() if own is None or cid != id(own))
 
+        # In a stall cycle the lanes hold and EX2 writes nothing.
         taken = {}
-        if ex2w is not None:
+        if ex2w is not None and not stall:
             taken[(ex2w[1] + ex2w[2]) & 3] = 'lane'
 
         # ordering rules
@@ -451,6 +455,7 @@ class Partition:
         # store stream
         # A grant in the grant register can be used in the same cycle.
         store_start = 0
+        store_next = None
         s_head = head(self.sst, STORE)
         if s_head is not None and may_start(s_head) and not (
                 s_head.next_pass > 0 or self.grants > 0 or self.grant_in):
@@ -477,6 +482,8 @@ class Partition:
                     x.next_pass += 1
                     if x.next_pass == 4:
                         done_streams.append(x)
+                    else:
+                        store_next = x
 
         # reduction stream, then the cross-lane slot
         r_head = head(self.rst, REDUCE)
@@ -535,7 +542,7 @@ class Partition:
         ranked = sorted((c for c in coll if c.op is not None), key=lambda c: c.rank)
         disp = None
         for c in ranked:
-            if c.ready():
+            if c.ready() and not stall:
                 disp = c
                 break
         freeing = disp if disp is not None and disp.next_pass == 3 else None
@@ -654,7 +661,7 @@ class Partition:
         if target is not None:
             i = coll.index(target)
             coll[i] = new_coll
-        if self.ex2 is not None and not self.ex2[0].cmp:
+        if self.ex2 is not None and not self.ex2[0].cmp and not stall:
             op, p, val = self.ex2
             vrf[(op.wave, op.dst, p)] = val
         if ex1c is not None:
@@ -663,8 +670,25 @@ class Partition:
                 raise ModelError('compare on unwritten register (simd %d wave %d)' % (self.index, w))
             m = self.lane_mask[w] & ~(0xFF << (8 * p))
             self.lane_mask[w] = m | (byte << (8 * p))
-        self.ex2 = None if self.ex1 is None else (self.ex1[0], self.ex1[1], ex1_result)
-        self.ex1 = new_ex1
+        if stall:
+            self.events['lanes held for a store pass'] += 1
+        else:
+            self.ex2 = None if self.ex1 is None else (self.ex1[0], self.ex1[1], ex1_result)
+            self.ex1 = new_ex1
+
+        # lane stall
+        # A store that has just read a pass keeps the bank of its next pass.
+        # When the lane write that enters EX2 falls in that bank, the lanes
+        # hold for the next cycle, unless that write is the pass itself. A
+        # stall never follows a stall.
+        self.stall = False
+        if (not stall and store_next is not None and self.ex2 is not None
+                and not self.ex2[0].cmp):
+            op, p, _ = self.ex2
+            x = store_next
+            if ((op.dst + p) & 3 == (x.src[0] + x.next_pass) & 3
+                    and (op.wave, op.dst) != (x.wave, x.src[0])):
+                self.stall = True
 
         # write queue
         self.wb_credit = 0

@@ -109,6 +109,7 @@ module oban_simd
     logic [2:0]             ex2_wave;
     logic [4:0]             ex2_dst;
     logic [255:0]           ex2_data;
+    logic                   lane_stall;
     logic                   mask_write;
     logic [1:0]             mask_pass;
     logic [7:0]             mask_bits;
@@ -258,6 +259,7 @@ module oban_simd
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .in_use                (collector_in_use),
+        .lane_stall            (lane_stall),
         .candidate_valid       (candidate_valid),
         .candidate_wave        (candidate_wave),
         .candidate_opcode      (candidate_opcode),
@@ -300,6 +302,9 @@ module oban_simd
     oban_simd_execute u_execute (
         .clk              (clk),
         .reset_n          (reset_n),
+        .scan_en          (scan_en),
+        .test_mode        (test_mode),
+        .lane_stall       (lane_stall),
         .dispatch_valid   (dispatch_valid),
         .dispatch_opcode  (dispatch_opcode),
         .dispatch_compare (dispatch_compare),
@@ -404,6 +409,7 @@ module oban_simd
         .xlane_row              (xlane_row),
         .xlane_grant            (xlane_grant),
         .bank_read_data         (bank_read_data),
+        .lane_stall             (lane_stall),
         .so_valid               (so_valid),
         .so_data                (so_data),
         .so_mask                (so_mask),
@@ -448,6 +454,7 @@ module oban_simd
         .ex2_wave          (ex2_wave),
         .ex2_dst           (ex2_dst),
         .ex2_data          (ex2_data),
+        .lane_stall        (lane_stall),
         .store_request     (store_request),
         .store_bank        (store_bank),
         .store_row         (store_row),

@@ -9,6 +9,7 @@ module oban_simd_arbiter (
     input  logic [2:0]           ex2_wave,
     input  logic [4:0]           ex2_dst,
     input  logic [255:0]         ex2_data,
+    input  logic                 lane_stall,
 
     // streaming reads
     input  logic                 store_request,
@@ -60,7 +61,7 @@ module oban_simd_arbiter (
     // ----------------------------------------------------------------------
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            lane[b]       = ex2_write_bank[b];
+            lane[b]       = ex2_write_bank[b] && !lane_stall;
             store[b]      = store_request && (store_bank == 2'(b));
             reduce[b]     = reduce_request && (reduce_bank == 2'(b));
             xlane[b]      = xlane_request && (xlane_bank == 2'(b));
@@ -101,7 +102,7 @@ module oban_simd_arbiter (
             bank_row[b]        = taken[b] ? taken_row[b] : collector_row[b];
             bank_enable[b]     = taken[b] || collector_request[b];
             bank_write[b]      = lane[b] || queue_win[b];
-            bank_write_data[b] = (ex2_data & {256{ex2_write_bank[b]}}) | (queue_data & {256{ex2_queue_bank[b]}});
+            bank_write_data[b] = (ex2_data & {256{lane[b]}}) | (queue_data & {256{ex2_queue_bank[b] || lane_stall}});
         end
     end
 

@@ -10,6 +10,7 @@ module oban_simd_collectors #(
     input  logic                            scan_en,
     input  logic                            test_mode,
     input  logic [NUM_COLLECTORS-1:0]       in_use,
+    input  logic                            lane_stall,
 
     // oldest eligible op from the op queue
     input  logic                            candidate_valid,
@@ -108,7 +109,7 @@ module oban_simd_collectors #(
             assign ready_older[j] = ready[j] && older[j][c];
         end
 
-        assign dispatch[c] = ready[c] && !(|ready_older);
+        assign dispatch[c] = ready[c] && !(|ready_older) && !lane_stall;
         assign free[c]     = in_use[c] && (!collector_valid[c] || (dispatch[c] && (collector_next_pass[c] == 2'd3)));
     end
 

@@ -7,6 +7,9 @@ module oban_simd_execute
 (
     input  logic               clk,
     input  logic               reset_n,
+    input  logic               scan_en,
+    input  logic               test_mode,
+    input  logic               lane_stall,
 
     // dispatch from the collectors
     input  logic               dispatch_valid,
@@ -40,6 +43,22 @@ module oban_simd_execute
 );
 
     // ----------------------------------------------------------------------
+    // Stage clocks
+    // ----------------------------------------------------------------------
+    // Both stages hold their passes through a stall cycle. Their data loads
+    // through a clock gate to keep the stall off about 1,200 register
+    // inputs.
+    logic stage_clk;
+
+    oban_clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (!lane_stall),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (stage_clk)
+    );
+
+    // ----------------------------------------------------------------------
     // EX1
     // ----------------------------------------------------------------------
     lane_control_t     ex1_control;
@@ -51,13 +70,13 @@ module oban_simd_execute
         if (!reset_n) begin
             ex1_valid <= 1'b0;
             ex1_write <= 1'b0;
-        end else begin
+        end else if (!lane_stall) begin
             ex1_valid <= dispatch_valid;
             ex1_write <= dispatch_valid && !dispatch_compare;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         ex1_control <= decode_lane(dispatch_opcode);
         ex1_wave    <= dispatch_wave;
         ex1_dst     <= dispatch_dst;
@@ -106,7 +125,7 @@ module oban_simd_execute
             ex2_valid      <= 1'b0;
             ex2_write_bank <= 4'b0000;
             ex2_queue_bank <= 4'b1111;
-        end else begin
+        end else if (!lane_stall) begin
             ex2_valid      <= ex1_valid;
             ex2_write_bank <= ex1_write_bank;
             ex2_queue_bank <= ~ex1_write_bank;
@@ -117,7 +136,7 @@ module oban_simd_execute
     logic [7:0][15:0] ex2_high_carried;
     logic [7:0]       ex2_carry_middle;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         ex2_wave         <= ex1_wave;
         ex2_dst          <= ex1_dst;
         ex2_result       <= result;

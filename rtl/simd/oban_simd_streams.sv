@@ -87,6 +87,9 @@ module oban_simd_streams #(
     input  logic                            xlane_grant,
     input  logic [3:0][255:0]               bank_read_data,
 
+    // lanes held for a store pass
+    output logic                            lane_stall,
+
     // partition outputs
     output logic                            so_valid,
     output logic [255:0]                    so_data,
@@ -361,6 +364,33 @@ module oban_simd_streams #(
     assign reduce_request    = reduce_ready && !reduce_forward_hit && !reduce_write_pending;
     assign reduce_bank_taken = reduce_request && reduce_grant;
     assign reduce_handled    = reduce_forward || reduce_bank_taken;
+
+    // ----------------------------------------------------------------------
+    // Lane stall
+    // ----------------------------------------------------------------------
+    // A store that has just read a pass keeps the bank of its next pass, so
+    // that its passes reach so_ back to back. When the lane write that EX1
+    // hands to EX2 falls in that bank, the lanes hold for one cycle instead.
+    // The stall is decided a cycle ahead so that the lanes, the collectors
+    // and the arbiter take it from a flop. It never lasts two cycles, since
+    // the held write is in the bank of the pass the store has just read.
+    logic [3:0] ex1_write_bank;
+    logic [1:0] store_next_bank;
+    logic       stall_next;
+
+    assign ex1_write_bank  = {4{ex1_write}} & (4'b0001 << ex1_bank);
+    assign store_next_bank = store_bank + 2'd1;
+    assign stall_next      = !lane_stall && store_handled && (store_pass != 2'd3) &&
+                             ex1_write_bank[store_next_bank] &&
+                             !((ex1_wave == store_wave) && (ex1_dst == store_source));
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            lane_stall <= 1'b0;
+        end else begin
+            lane_stall <= stall_next;
+        end
+    end
 
     // ----------------------------------------------------------------------
     // Cross-lane slot
