@@ -1125,21 +1125,30 @@ def run_store_conflict(d, notes):
 
     # A VALU op of wave 1 accepted one edge before a store of wave 0 writes
     # its pass 0 into the bank of the store's pass 3 in the cycle in which
-    # the store stream asks for that bank. Lane write-back goes first, so
-    # the read is refused and pass 3 reaches so_ one edge late.
+    # the store stream asks for that bank. The store keeps the bank and the
+    # lanes hold for that cycle, which the run counts.
     shapes = (('st_ready high', [1]), ('st_ready low for 30 cycles', [0] * 30),
               ('st_ready at random', ready_table(rng, [('random', 800, 0.7)])))
     for label, table in shapes:
         adjacent = 0
+        before = lane_holds(d)
         for s in range(4):
             for r in range(4):
                 follow(d, table)
                 edges = case(d, [valu(s, 1, ADD3, 8 + (r + 3) % 4, 0, 1, 2), store(s, 0, r)])
                 adjacent += edges[1] == edges[0] + 1
         d.st_ready = lambda t: 1
-        notes.append('%s: %d of 16 stores accepted one edge after the VALU op' % (label, adjacent))
+        holds = lane_holds(d) - before
+        notes.append('%s: %d of 16 stores accepted one edge after the VALU op, lanes held '
+                     'for a store pass in %d cycles' % (label, adjacent, holds))
         if not adjacent:
             raise ModelError('%s: no store right behind its VALU op' % label)
+        if not holds:
+            raise ModelError('%s: no lane write held for a store pass' % label)
+
+
+def lane_holds(d):
+    return sum(p.events['lanes held for a store pass'] for p in d.unit.parts)
 
 
 def run_store_release(d, notes):
