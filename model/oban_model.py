@@ -1119,6 +1119,8 @@ class Unit:
         # store path
         taking = self.east is not None and ins['st_ready'] and rst_n
         east_free = self.east is None or taking
+        if self.east is None and ins['st_ready'] and port_open and self.head_count:
+            self.events['east idle inside a store'] += 1
         if taking and self.east_last is not None:
             self.out_st[self.east_last] -= 1
             self.east_last = None
