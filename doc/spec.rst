@@ -64,7 +64,9 @@ Clock gates are explicit ``oban_clock_gate`` wrapper instances of the ASAP7
 integrated clock gate. Their test enable is driven by ``scan_en`` or
 ``test_mode``, so every gated register shifts and captures in test. They gate
 the wide storage that loads rarely: collector operand slots, the crossbar
-buffer, the store pass buffer and the load-return buffer.
+buffer, the store pass buffer and the load-return buffer. One more gate
+holds the lane stage registers EX1 and EX2 through a lane stall (section
+5.4).
 
 ``rst_n`` comes from the chip's reset sequencer in the core domain and is
 timed as data. It passes three register stages at the top (section 3.2 of the
@@ -169,8 +171,9 @@ finishes when the load sender has returned its data, which the unit cannot
 schedule, so an op that waits for a LOAD, directly or behind other ops of its
 SIMD, is outside the bounds, as is an op behind a store held by ``st_ready``.
 A bank conflict is a cycle in which a bank refuses a request because another
-access of higher priority takes it (section 5.4): a collector read, a stream
-read or a write-queue write.
+access of higher priority takes it (section 5.4), whether the request is a
+collector read, a stream read, a write-queue write or a lane write-back held
+by a lane stall.
 
 Under these conditions the store grant (section 4.10) never delays a store
 beyond its booking. A store booked into the east output register from edge
@@ -305,12 +308,13 @@ own wave, which must leave its collector before the next can enter one. A
 store or reduction that reads the result of the last VALU op takes its pass 0
 from EX2 two edges after that op's pass 0 enters EX1, so its first output
 pass is booked at *f*. Passes of one stream follow each other with one idle
-edge where a forwarded pass is followed by one from a bank, which the store's
-three extra edges and the reduction's fifth ``xo_`` edge cover. For a store
-that idle edge reaches the east port, against the rule that a store's four
-passes leave back to back (design review W9). A cross-lane
-op starts reading in cycle *f*, once every older op of its SIMD has left EX2
-and the crossbar is free. Its last result is written 14 cycles later under
+edge where the stream forwards a pass and the lane write of the next pass
+reaches EX2 an edge late, which the store's three extra edges and the
+reduction's fifth ``xo_`` edge cover. For a store that idle edge reaches the
+east port, against the rule that a store's four passes leave back to back
+(design review W10). A lane write-back never delays a store's later pass
+(section 5.4). A cross-lane op starts reading in cycle *f*, once every older
+op of its SIMD has left EX2 and the crossbar is free. Its last result is written 14 cycles later under
 the write-queue credits of section 4.4, and later ops of its wave start after
 that.
 
@@ -465,7 +469,9 @@ the buffer when that pass has arrived, or else straight from its SIMD's
 register is empty or is being taken by the load-store unit at the coming
 edge. ``st_mask`` is expanded from ``so_mask`` before the register, four byte
 enables per thread, so ``st_valid``, ``st_data`` and ``st_mask`` all come
-straight from flops.
+straight from flops. The east port stays busy through a store with
+``st_ready`` high only because the partition puts a store's passes on
+``so_`` at consecutive edges once the first has left (section 5.4).
 
 The buffer depth follows from the round trip of a slot at full rate. The
 next table gives it for a slot granted in cycle *g*.
@@ -594,13 +600,27 @@ own op's writes.
 
 Each bank serves one access per cycle, in this order of priority.
 
-1. Lane write-back from EX2.
+1. Lane write-back from EX2, except in a lane stall.
 2. The store stream's read, then the reduction stream's, then the cross-lane
    slot's.
 3. The write queue's oldest entry that may be written (section 5.7).
 4. Collector reads: oldest op first, then lowest pass, then lowest source.
 
 A collector can get several banks in one cycle.
+
+A store that streams keeps the bank of its next pass. When the store handles
+pass *p* < 3 in cycle *t* and the lane write that enters EX2 at edge *t*\ +1
+falls in the bank of pass *p*\ +1, cycle *t*\ +1 is a lane stall, unless that
+write is pass *p*\ +1 of the store's own source, which is then forwarded. In
+a lane stall EX1 and EX2 keep their passes, no collector dispatches and EX2
+writes nothing, so the store's read takes the bank. EX2 writes in the next
+cycle, into the bank of the pass that the store has just read, so a stall
+never follows a stall. A store whose passes are handled in consecutive
+cycles therefore puts them on ``so_`` at consecutive edges, which the east
+port needs (section 4.10). The stall is a register set a cycle ahead, so
+the lanes, the collectors and the arbiter take it a gate or two from a flop.
+A store's pass 0 and the other streams keep their priority below lane
+write-back.
 
 5.5 Streaming Read
 ------------------
@@ -640,8 +660,9 @@ In each cycle the oldest collector whose next pass has every operand sends it
 to EX1. Passes leave a collector in pass order. The 8 lanes compute in EX1
 and register the result in EX2. A compare writes its lane-mask byte at the
 end of EX1 and does nothing in EX2. Every other op writes its pass from EX2
-into bank (*dst* + *p*) mod 4, with first priority, and its value is
-forwarded to collectors and streams in that cycle.
+into bank (*dst* + *p*) mod 4, with first priority except in a lane stall
+(section 5.4), and its value is forwarded to collectors and streams in every
+cycle in which EX2 holds it.
 
 5.7 Write Queue
 ---------------
@@ -696,6 +717,11 @@ case that the sections above leave open. *t* is the current cycle.
 - A grant set in the partition's grant register at edge *t* is in hand from
   cycle *t*. A store whose pass 0 is handled in cycle *t* uses one grant,
   counted at edge *t*\ +1.
+- The lane write that enters EX2 at edge *t*\ +1 is the one in EX1 in cycle
+  *t*. In a lane stall the lane writes in EX1 and EX2 stay outstanding, EX2
+  keeps forwarding, and a compare in EX1 writes its lane-mask byte again at
+  the end of the stall cycle. A collector that would send its pass 3 in a
+  stall cycle is not free in that cycle.
 - The order counters of an arriving op count the qualifying ops that will
   still be present after the edge at which it arrives in its queue, so an op
   that leaves in the same cycle is not counted. An XLANE's condition on
@@ -781,7 +807,9 @@ SIMD's lanes past the point at which a store reading its result would miss
 the store bound, and a registered ``op_ready`` must then hold back every
 class of op. With the SIMDs in turn this happens only for two ops of one
 wave, one op in eight. Without lane booking the same commands gave 31.70
-and 27.02, which did not hold the store bound under a backlog.
+and 27.02, which did not hold the store bound under a backlog. The mix has
+no stores, so the lane stall of section 5.4 never acts in it, and the same
+commands give the same figures with it.
 
 7. Floorplan and Power
 ======================
