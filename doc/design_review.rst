@@ -252,14 +252,24 @@ accepted as stated.
 |     |                                  |          | margin, and ``op_ready`` cannot    |                        |
 |     |                                  |          | see the next op's class (W4).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W9  | With ``st_ready`` high, the east | serious  | Open. A store leaves east as four  | ``store_conflict``     |
-|     | port can idle for a cycle inside |          | passes back to back, since the     | (fails until fixed)    |
-|     | a store. A lane write-back       |          | port carries no tag, so the RTL    |                        |
-|     | refuses the bank read of the     |          | and the model both break that      |                        |
-|     | store's pass 3, and the east     |          | rule. The store path must hold a   |                        |
-|     | register is fed from ``so_``     |          | late pass's predecessors or keep   |                        |
-|     | while the store's slot in the    |          | the stream's bank reads free of    |                        |
-|     | pass buffer has no later pass in |          | write-back, within the store       |                        |
-|     | hand. The store grant left the   |          | bound.                             |                        |
-|     | same 16 idle cycles.             |          |                                    |                        |
+| W9  | With ``st_ready`` high, the east | serious  | Fixed. A store that streams keeps  | ``store_conflict``     |
+|     | port could idle for a cycle      |          | the bank of its next pass, and the | passes in the          |
+|     | inside a store. A lane           |          | lanes hold for one cycle when the  | testbench, with the    |
+|     | write-back refused the bank read |          | lane write entering EX2 falls in   | lanes held in 48       |
+|     | of the store's pass 3, and the   |          | that bank (specification 5.4,      | cycles and no idle     |
+|     | east register was fed from       |          | 5.8). The stall is a register set  | east cycle             |
+|     | ``so_`` while the store's slot   |          | a cycle ahead. The partition's RTL |                        |
+|     | in the pass buffer had no later  |          | changed, its ports did not, and    |                        |
+|     | pass in hand. The store grant    |          | the top is unchanged.              |                        |
+|     | left the same 16 idle cycles.    |          |                                    |                        |
++-----+----------------------------------+----------+------------------------------------+------------------------+
+| W10 | With ``st_ready`` high, the east | serious  | Open. Holding the store's earlier  | ``conflicts``, counted |
+|     | port idles for a cycle inside a  |          | passes at the top would add to the | by the model's         |
+|     | store that forwards a pass from  |          | dependent store's 8 cycles, so the | ``--events`` (east     |
+|     | EX2 while the lane write of its  |          | store stream must start forwarding | idle inside a store)   |
+|     | next pass waits in a collector   |          | only when the writer's remaining   |                        |
+|     | for refused operand reads. The   |          | passes will reach EX2 at           |                        |
+|     | model's trace of ``conflicts``   |          | consecutive edges, within the      |                        |
+|     | has 8 such cycles, in the ops    |          | store bound.                       |                        |
+|     | with two sources in one bank.    |          |                                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+

@@ -328,12 +328,12 @@ present design. Every run is checked against the model trace as well.
 |                  |                         | cycles. Every store written around  |                       |        |
 |                  |                         | as in store_stress.                 |                       |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_conflict   | Store's read refused by | A VALU op of wave 1 one edge before | Store pass and drain  | FAIL   |
-|                  | a lane write-back       | a store of wave 0 in the same SIMD, | checks, every store   |        |
-|                  |                         | its destination in the bank of the  | against the reference |        |
-|                  |                         | store's pass 3, in every SIMD and   |                       |        |
-|                  |                         | bank. ``st_ready`` high, low for 30 |                       |        |
-|                  |                         | cycles and at random.               |                       |        |
+| store_conflict   | Store's read and a lane | A VALU op of wave 1 one edge before | Store pass and drain  | pass   |
+|                  | write-back in one bank  | a store of wave 0 in the same SIMD, | checks, every store   |        |
+|                  |                         | its destination in the bank of the  | against the           |        |
+|                  |                         | store's pass 3, in every SIMD and   | reference, lanes held |        |
+|                  |                         | bank. ``st_ready`` high, low for 30 | for a store pass in   |        |
+|                  |                         | cycles and at random.               | each shape            |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 
 The four runs from ``write_queue`` to ``queue_order`` reach states that the
@@ -392,25 +392,27 @@ until the chain ahead of it can meet the bound, so those sources become
 ready in acceptance order, which the run reports. ``store_skew`` has no
 drain check, because its oldest stores wait for LOADs.
 
-``store_conflict`` fails on the present design with 16 lines such as
+Before the lane stall, ``store_conflict`` failed with 16 lines such as
 ``STORE GAP cycle 284: st_valid low with st_ready high after pass 2 of the
-store accepted at edge 276``. The VALU op writes its pass 0 into the bank of
-the store's pass 3 in the cycle in which the store stream asks for that bank.
-Lane write-back goes first (OBAN-CU Specification, section 5.4), so pass 3
-reaches ``so_`` one edge late. The head slot of the pass buffer has no
-later pass of the store in hand, so the east register, fed straight from
-``so_``, stays empty for one cycle between passes 2 and 3 with ``st_ready``
-high. It happens in each of the 16 cases with ``st_ready`` high and in none
-of the others. The model does the same, so the compare with its trace
-passes, and so do the data, mask and order of every store. The same idle
-cycle occurs in the traces of ``store_order`` (six times, the first in
-cycle 1496), ``lane_mask`` (four), ``conflicts`` (twelve), ``reductions``
-(four) and ``mixed`` (one), which have no store flag. The store grant left
-all of these idle cycles where they were with the per-SIMD store FIFOs.
-The Specification, section 4.3, allows an idle edge inside a store's
-stream, but the Interface and Register Manual, section 5.1, requires the
-four passes back to back at every edge at which ``st_ready`` is high, so
-the RTL and the model break that rule (OBAN-CU Design Review, W9).
+store accepted at edge 276``. The VALU op wrote its pass 0 into the bank of
+the store's pass 3 in the cycle in which the store stream asked for that
+bank. Lane write-back went first, so pass 3 reached ``so_`` one edge late
+while the head slot of the pass buffer had no later pass of the store in
+hand, and the east register stayed empty for one cycle between passes 2 and
+3 with ``st_ready`` high. The model did the same, so only the store pass
+checks caught it (OBAN-CU Design Review, W9). With the lane stall
+(OBAN-CU Specification, section 5.4) the store keeps the bank and the lanes
+hold for that cycle. The generator counts the stalls and stops unless every
+shape has some. It counts 16 in each of the three shapes, and the run
+passes.
+
+The same idle cycle was in the traces of ``store_order`` (six times),
+``lane_mask`` (four), ``conflicts`` (twelve), ``reductions`` (four) and
+``mixed`` (one), which have no store flag. The model counts it as the event
+"east idle inside a store" (``python3 model/gen_cases.py RUN --events``). On
+the lane stall only ``conflicts`` has any, 8 cycles of another cause: a
+store forwards a pass from EX2 while the lane write of its next pass still
+waits in a collector for refused operand reads (OBAN-CU Design Review, W10).
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
@@ -593,6 +595,13 @@ grant the scores are unchanged at both levels (``oban_cu`` 30 of 30 and 17
 of 20, ``oban_simd`` 30 of 30 and 19 of 20), with the survivors of section
 7.2, and the twelve lists took 5.09 s.
 
+On the lane stall, with ``store_conflict`` in the ``conflicts`` list of both
+files, the scores are again ``oban_cu`` 30 of 30 and 17 of 20 and
+``oban_simd`` 30 of 30 and 19 of 20, with the same survivors. The checks
+drew new mutants from the changed RTL. Among them the stall inverted at the
+lane stage clock gate is caught by ``backpressure,store_held`` and the lane
+write bank held at zero in the arbiter by ``config``.
+
 7.2 Listed Survivors
 --------------------
 
@@ -654,11 +663,12 @@ slot is empty, so it could not set this mutant aside.
 
 - ``design.json`` allows twelve bench runs and lists twelve. The directed
   runs join existing entries as lists, and a new run must do the same.
-  ``store_conflict`` is left out, because a failing entry fails the sign-off
-  bench check and stops its mutant check.
-- ``store_conflict`` fails until the store path keeps a store's passes back
-  to back as the OBAN-CU Interface and Register Manual, section 5.1,
-  requires (section 3).
+  ``store_conflict`` joined the ``conflicts`` list of both levels once it
+  passed.
+- The east port can still idle inside a store whose next pass waits for a
+  lane write held in a collector (OBAN-CU Design Review, W10). The model's
+  trace of ``conflicts`` has 8 such cycles, and no run with the store flag
+  reaches the case, so the testbench does not yet fail on it.
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is
