@@ -64,3 +64,86 @@ depend on exact cycle timing found with the model, so a legal timing change
 would leave them passing without reaching those corners. Load returns never
 race ops in the generated programs, so the cases where the order is free are
 not exercised. Only two collectors are tested.
+
+4. Lane Stall
+-------------
+
+With ``st_ready`` high the east port idled for one cycle inside a store
+when a lane write-back from EX2 took the bank of the store's later pass
+(OBAN-CU Design Review, W9). Lane write-back had first priority in every
+bank in the RTL and in the model alike, so the compare with the model's
+trace passed, and only the store pass checks of ``store_conflict`` failed::
+
+    store_conflict        1318     0.09  FAIL
+        STORE GAP cycle 284: st_valid low with st_ready high after pass 2 of the store accepted at edge 276
+
+The partition now holds its lanes for one cycle instead. When the store
+stream has just handled pass *p* < 3 and the lane write in EX1 falls in the
+bank of pass *p* + 1, a stall register is set, and in the next cycle EX1,
+EX2 and dispatch hold, EX2 writes nothing and the store reads the bank
+(OBAN-CU Specification, section 5.4). The arbiter, the collectors and one
+clock gate on the EX1 and EX2 data registers take the stall straight from
+its flop. The change is in ``oban_simd_streams.sv``, ``oban_simd_arbiter.sv``,
+``oban_simd_collectors.sv``, ``oban_simd_execute.sv`` and ``oban_simd.sv``,
+all listed in ``rtl/oban_simd.f``. The partition's ports and the top's RTL
+are unchanged. The model holds its lanes in the same way, and the vectors of
+``store_order``, ``lane_mask``, ``reductions``, ``conflicts``, ``mixed`` and
+``store_conflict`` were written again. The RTL before the change fails all
+six on the new vectors, and ``store_conflict`` joined the ``conflicts`` list
+of both levels::
+
+    store_conflict        1326     0.13  pass
+    run/test=conflicts,queue_order,store_conflict pass BENCH PASS
+
+The figures before and after are given in the next table. Before is the
+store grant (commit ``9149506``), with the mutant and coverage figures
+recorded for it. After is the RTL and vectors of commit ``0732a43``, with
+``make bench``, ``signoff run --only`` of each check on each level, each
+into its own output folder, and the model commands named in the table.
+
+======================================= ================= =================
+Figure                                  Before            After
+======================================= ================= =================
+``make bench``                          27 of 28 runs,    28 of 28 runs,
+                                        7 must-fail runs  7 must-fail runs
+                                        fail              fail
+``store_conflict``                      FAIL, 16 gaps     pass, lanes held
+                                                          in 48 cycles
+East idle inside a store, model         43 in six runs    8, ``conflicts``
+(``--events``)                                            only
+lane_ops_per_cycle (``workload``)       26.46             26.46
+store / branch latency (``latency``     8 / 16            8 / 16
+list)
+``model/rate.py``, in turn / random     27.15 / 14.46     27.15 / 14.46
+``signoff --only bench``, both levels   not run here      15 of 15
+``signoff --only design``, both levels  not run here      14 of 14
+oban_simd mutants, all / control        30 / 19 of 20     30 / 19 of 20
+oban_cu mutants, all / control          30 / 17 of 20     30 / 17 of 20
+oban_simd coverage, lines / branches    99.7% / 99.4%     99.7% / 99.5%
+                                                          (626 of 628,
+                                                          186 of 187)
+oban_cu coverage, lines / branches      99.7% / 99.5%     99.8% / 99.8%
+                                                          (1253 of 1255,
+                                                          407 of 408)
+======================================= ================= =================
+
+The mutant checks drew new mutants from the changed RTL. One inverts the
+stall at the stage clock gate and is caught by ``backpressure,store_held``.
+The survivors are the four of the OBAN-CU Test Plan, section 7.2. The top's check
+took 913 s and the partition's 236 s.
+
+The stall removes every idle cycle inside a store from ``store_conflict``,
+``store_order``, ``lane_mask``, ``reductions`` and ``mixed``, and four of the
+twelve in ``conflicts``. The other 8 have another cause: a store forwards a
+pass while the lane write of its next pass still waits in a collector for
+refused reads (OBAN-CU Design Review, W10).
+
+The partition's synthesis (``flow/oban_simd/synth.tcl``, with its ABC jobs
+run four at a time) gives 54,532 cells with 10,235 flops and 34 clock
+gates, 124 cells, one flop and one clock gate more than with the store
+grant (``runs/runs.csv``, row ``lane_stall``). The partition has not been
+placed, timed or hardened with the stall, so its timing is not measured.
+The stall reaches the arbiter, the dispatch select and the clock gate
+enable one gate after its flop, where the dispatch select already takes the
+collectors' ready flags. Its own input comes from the store's bank grant
+and ends at the flop.
