@@ -248,8 +248,60 @@ its tracks, and the partitions' abstracts block nothing above M5. So the store g
 the buses that cross the partitions on M6 and the west channel's vertical
 wiring (load return and issue to every partition) come next.
 
-9. Not Reached
---------------
+9. M6 Over the Partitions
+-------------------------
+
+The placement of section 8 was rebuilt in a clean build (``make cu-place``
+at ``9149506``) and routed globally again in scratch sessions with the
+settings of ``flow/oban_cu/grt.tcl`` and no extra passes. It reproduced
+250,304 exactly. Further sessions varied one thing each.
+
+The following table gives the router's original M6 and M7 resources (before
+layer adjustments) in each session.
+
+================================================ ========== ==========
+Session                                          M6         M7
+================================================ ========== ==========
+flow's grid and partitions                       2,185,466  4,361,246
+top grid's M6 and M7 straps removed              2,584,353  4,832,165
+straps and the four partitions removed           4,847,819  4,832,165
+================================================ ========== ==========
+
+The partitions take 47% of M6 but nothing of M7, although their abstract
+obstructs only M1 to M5. The congestion report gives a horizontal capacity
+of 4 per gcell (0.57 um) over the partitions against 8 in the channels.
+The cause is a rule of the global router: a layer whose default via is
+longer than 0.8 of its track pitch counts as a transition layer, and its
+capacity is halved over every obstruction of the layer below that spans
+more than one gcell. VIA67's M6 landing is 54 nm long on a 64 nm pitch, so
+M6 qualifies, and the partitions' M5 obstruction covers their whole area.
+
+The following table gives the overflow on the same placement with other
+layer adjustments.
+
+============================================= ========= ======= ======= ========
+Adjustments (M2 to M7)                        Overflow  M2      M6      M7
+============================================= ========= ======= ======= ========
+0.5, 0.4, 0.3, 0.3, 0.2, 0.2 (flow until now) 250,304   62,387  92,109  13,688
+0.25 on every layer (platform's default)      207,822   51,436  64,859  18,129
+0.15 on every layer (the partition's)         130,541   34,867  48,516  5,212
+0.15, M6 raised by 1.7 everywhere             27,293    2,140   1,490   4,170
+none                                          26,872    8,032   7,672   643
+============================================= ========= ======= ======= ========
+
+The fourth row undoes the halving over the partitions but also inflates M6
+in the channels, so it is a lower bound. Its overflow lies in the west
+channel (15,378, vertical), on M7 over the partitions (4,459), in the
+horizontal channels (3,571) and in the east channel (2,595). The partition
+routes with no violation at 0.15 on every layer, so the top now uses the
+same value. The halving over the partitions is the router's own margin for
+via access. Whether M6 there routes at its full track count is for the
+first detailed route of the top to show, so the flow keeps the rule. The
+west channel, where the SRF macros stand and the load-return and op buses
+run to every partition, is the next floorplan target.
+
+10. Not Reached
+---------------
 
 Timing repair on the global route, detailed routing, GDS and sign-off of
 the top.

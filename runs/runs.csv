@@ -100,3 +100,6 @@ signoff,oban_simd,clock_round_2,,,-15.9,,,,"FAIL on slack only (hold -15.9 ps FF
 eco,oban_simd,clock_round_3,41.2,0.0,8.0,,0,,"eco_clock.tcl from eco_5: nothing to split, no sink over 55 ps at TT, 2 hold buffers; 0 violations after 1 pass"
 signoff,oban_simd,clock_round_3,41.2,,8.0,,0,9232.3,"SIGNOFF PASS, 27 passed, recorded in runs/signoff.csv; RTL before the store grant (13dbb22) with the flow of 2404898"
 synth,oban_simd,lane_stall,,,,,,,"54532 cells (10235 flops, 34 clock gates) with the lane stall: one stall flop and one clock gate on the EX1 and EX2 data; ABC jobs run four at a time"
+grt,oban_cu,store_grant_adjust_025,,,,207822,,,"placement of store_grant_place rebuilt at 9149506; 0.25 on every layer; M6 64,859"
+grt,oban_cu,store_grant_adjust_015,,,,130541,,,"same placement; 0.15 on every layer, taken into the flow; M2 34,867, M6 48,516"
+grt,oban_cu,store_grant_m6_restored,,,,27293,,,"same placement; 0.15 and M6 raised by 1.7 to undo the router's halving of M6 over the partitions (lower bound, channels inflated); west channel 15,378 vertical; not kept"

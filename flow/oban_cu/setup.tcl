@@ -218,7 +218,9 @@ set hold_margin           10
 # --------------------------------------------------------------------------
 # Routing and ECO
 # --------------------------------------------------------------------------
-set route_adjustments     {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
+# The partition routes clean at 0.15 on every layer. The router also halves
+# M6 over the partitions by its own rule for transition layers.
+set route_adjustments     {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set fill_cells            {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                            DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 set eco_spef              build/signoff/oban_cu/parasitics/%s.spef
