@@ -300,6 +300,16 @@ first detailed route of the top to show, so the flow keeps the rule. The
 west channel, where the SRF macros stand and the load-return and op buses
 run to every partition, is the next floorplan target.
 
+The partition with the lane stall (OBAN-CU Design Review, W9) is two rows
+shorter, so the die is now 679.860 um tall. On that die, with the flow's
+new adjustments, the placement routes globally with 127,136 of overflow
+(west channel 15,618 vertical, horizontal channels 13,404, M6 over the
+partitions 10,014 in the congested gcells). Most of the west channel's
+overflow lies at the two ends of the SRF column, on the SRF data and mask
+nets and in the branch compare. A trial turned the SRF macros to MY
+against the die edge, so that their pins faced the partitions, and gave
+248,177, so the macros keep facing the west strip.
+
 10. Not Reached
 ---------------
 

@@ -103,3 +103,5 @@ synth,oban_simd,lane_stall,,,,,,,"54532 cells (10235 flops, 34 clock gates) with
 grt,oban_cu,store_grant_adjust_025,,,,207822,,,"placement of store_grant_place rebuilt at 9149506; 0.25 on every layer; M6 64,859"
 grt,oban_cu,store_grant_adjust_015,,,,130541,,,"same placement; 0.15 on every layer, taken into the flow; M2 34,867, M6 48,516"
 grt,oban_cu,store_grant_m6_restored,,,,27293,,,"same placement; 0.15 and M6 raised by 1.7 to undo the router's halving of M6 over the partitions (lower bound, channels inflated); west channel 15,378 vertical; not kept"
+grt,oban_cu,lane_stall_place,,,,127136,,,"lane stall partition (679.860 um die); 0.15 on every layer; global route on the placement; west channel 15,618 vertical, mostly at both ends of the SRF column"
+grt,oban_cu,srf_facing_partitions,,,,248177,,,"trial: SRF macros in MY against the die edge, pins toward the partitions; not kept"

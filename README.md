@@ -46,7 +46,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -168.3 ps, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_cts.rst` sections 2 and 6 |
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
-| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant | `runs/oban_cu_route.rst` sections 1, 4, 5 and 8 |
+| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant; 127,136 on the lane-stall die with the partition's layer adjustments (0.15), of which the router's halving of M6 over the partitions is most of the M6 part | `runs/oban_cu_route.rst` sections 1, 4, 5, 8 and 9 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,532 (10,235 flops) with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining | `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
