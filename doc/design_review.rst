@@ -263,13 +263,13 @@ accepted as stated.
 |     | pass in hand. The store grant    |          | the top is unchanged.              |                        |
 |     | left the same 16 idle cycles.    |          |                                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W10 | With ``st_ready`` high, the east | serious  | Open. Holding the store's earlier  | ``conflicts``, counted |
-|     | port idles for a cycle inside a  |          | passes at the top would add to the | by the model's         |
-|     | store that forwards a pass from  |          | dependent store's 8 cycles, so the | ``--events`` (east     |
-|     | EX2 while the lane write of its  |          | store stream must start forwarding | idle inside a store)   |
-|     | next pass waits in a collector   |          | only when the writer's remaining   |                        |
-|     | for refused operand reads. The   |          | passes will reach EX2 at           |                        |
-|     | model's trace of ``conflicts``   |          | consecutive edges, within the      |                        |
+| W10 | With ``st_ready`` high, the east | serious  | Open. Holding the store's earlier  | ``store_forward``      |
+|     | port idles for a cycle inside a  |          | passes at the top would add to the | fails until then, with |
+|     | store that forwards a pass from  |          | dependent store's 8 cycles, so the | 20 gaps. The cycles in |
+|     | EX2 while the lane write of its  |          | store stream must start forwarding | ``conflicts`` are      |
+|     | next pass waits in a collector   |          | only when the writer's remaining   | counted by the model's |
+|     | for refused operand reads. The   |          | passes will reach EX2 at           | ``--events`` (east     |
+|     | model's trace of ``conflicts``   |          | consecutive edges, within the      | idle inside a store).  |
 |     | has 8 such cycles, in the ops    |          | store bound.                       |                        |
 |     | with two sources in one bank.    |          |                                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+

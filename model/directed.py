@@ -1147,6 +1147,41 @@ def run_store_conflict(d, notes):
             raise ModelError('%s: no lane write held for a store pass' % label)
 
 
+def run_store_forward(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in (0, 1) for r in range(8)])
+
+    # A VALU op of wave 1 reads two sources from one bank in every pass and
+    # waits behind ops of wave 0 that take those banks, so its passes leave
+    # the collector with a hole between them. The store right behind it
+    # finds a pass in EX2 while the next one is still in the collector.
+    for count in (1, 2):
+        for s in range(4):
+            d.op(cfg_write(0, count, simd=s))
+        d.drain()
+        before = writer_behind(d)
+        for s in range(4):
+            for bank in range(4):
+                for k in range(4):
+                    ops = [valu(s, 0, MED3, 8 + ((bank + 1) & 3), 5, 5, 5)]
+                    ops += [valu(s, 0, ADD3, 12 + j, 4, 5, 6) for j in range(k)]
+                    ops += [valu(s, 1, ADD3, 16, bank, (bank + 1) & 3, bank + 4), store(s, 1, 16)]
+                    case(d, ops)
+        found = writer_behind(d) - before
+        notes.append('COLLECTORS %d: a store pass in EX2 with the next one in a collector '
+                     'in %d cycles' % (count, found))
+        if not found:
+            raise ModelError('COLLECTORS %d: no store pass in EX2 with the next one in a collector'
+                             % count)
+    for s in range(4):
+        d.op(cfg_write(0, 2, simd=s))
+    d.drain()
+
+
+def writer_behind(d):
+    return sum(p.events['store pass in EX2 with the next one in a collector'] for p in d.unit.parts)
+
+
 def lane_holds(d):
     return sum(p.events['lanes held for a store pass'] for p in d.unit.parts)
 
@@ -1273,6 +1308,7 @@ RUNS = {
     'store_reset': (run_store_reset, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 47, 'check'),
     'store_release': (run_store_release, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 48, 'check'),
     'store_conflict': (run_store_conflict, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 53, 'check'),
+    'store_forward': (run_store_forward, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 56, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),

@@ -474,6 +474,9 @@ class Partition:
                 mbyte = (self.lane_mask[x.wave] >> (8 * p)) & 0xFF
             if mok:
                 r = stream_pass(x, self.so_sched, True)
+                if (r is not None and r[0] == 'fwd' and p < 3
+                        and any((x.wave, x.src[0], p + 1) in ws for ws in coll_w.values())):
+                    self.events['store pass in EX2 with the next one in a collector'] += 1
                 if r is not None:
                     edge = t + 1 if r[0] == 'fwd' else t + 2
                     self.so_sched[edge] = (r[1], mbyte)

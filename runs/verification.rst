@@ -147,3 +147,39 @@ The stall reaches the arbiter, the dispatch select and the clock gate
 enable one gate after its flop, where the dispatch select already takes the
 collectors' ready flags. Its own input comes from the store's bank grant
 and ends at the flop.
+
+5. Store Forwarding Ahead of a Held Writer
+------------------------------------------
+
+The east port can still idle for one cycle inside a store with ``st_ready``
+high (OBAN-CU Design Review, W10). The store forwards pass *p* from EX2 while
+its writer's pass *p* + 1 is still in a collector, which was held back by
+refused operand reads. Pass *p* + 1 reaches EX2 a cycle late, and the head
+slot of the pass buffer has no pass to send in between. The RTL and the
+model agree on it, so only the store pass checks can catch it.
+
+``store_forward`` (``python3 model/directed.py store_forward``) reaches the
+case in every SIMD and bank with COLLECTORS at 1 and 2. The generator prints
+the cycles in which a store pass is in EX2 with the writer's next pass in a
+collector, and the model's own store checks report the same gaps as the
+testbench::
+
+    store_forward      4421 cycles   656 ops  128 stores    0 branches
+      COLLECTORS 1: a store pass in EX2 with the next one in a collector in 8 cycles
+      COLLECTORS 2: a store pass in EX2 with the next one in a collector in 12 cycles
+      model: STORE GAP cycle 613 after pass 0 of the store accepted at edge 607
+
+On the RTL of commit ``47c6789`` ``make bench`` (with ``TB_BUILD`` in a
+build folder of its own) passes the 28 other runs, the seven runs that must
+fail still fail, and ``store_forward`` fails::
+
+    store_forward         4421     0.33  FAIL
+        STORE GAP cycle 613: st_valid low with st_ready high after pass 0 of the store accepted at edge 607
+    east port: 128 stores, 20 gaps, 0 stale passes, 0 idle with a store due
+
+The compare with the model's trace passes and every store matches the
+reference. The run is not in the bench entries of ``design.json`` and
+``designs/oban_simd.json``, so ``signoff run --only bench`` does not see it.
+The other vectors written again with the event count added to the model
+are identical to the committed ones. The sign-off checks were not run for
+this change.

@@ -38,7 +38,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Sustained rate, 2 collectors, 3-source mix | at least 24 lane ops/cycle | 27.15 SIMDs in turn, 14.46 SIMD at random (model); 26.46 (RTL) | `model/rate.py`, bench `workload` |
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
-| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (28 runs), `store_conflict` among them since the lane stall | `make bench`, `signoff --only bench` |
+| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (28 runs), `store_conflict` among them since the lane stall; `store_forward`, outside the entries, fails on an idle cycle inside a store (W10) | `make bench`, `signoff --only bench` |
 | Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the hand-off after three ECO and three clock rounds (`eco.odb`) sign-off's `slack` passes all 36 items, both modes at every corner (stage report +41.2 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9, 14 and 15 |
 | Partition global route on M2 to M5 | no overflow | 0 | `runs/oban_simd_route.rst` section 8 |
 | Partition detailed route | no violation | 0 after 20 passes (2 h 28 min on 8 threads); sign-off's `routing` passes | `runs/oban_simd_route.rst` sections 8 and 9 |
@@ -144,8 +144,9 @@ Open, each with its figure in `signoff/pending` or in the design review
   store that forwards a pass while the lane write of its next pass waits in
   a collector for refused reads (OBAN-CU Design Review, W10). The model's
   trace of `conflicts` has 8 such cycles (`python3 model/gen_cases.py
-  conflicts --events`), and no run with the store checks reaches the case.
-  `store_conflict`, the lane write-back case of W9, passes since the lane
-  stall.
+  conflicts --events`). `store_forward` reaches the case with the store
+  checks on and fails with 20 gaps, so `make bench` fails on it until W10
+  is fixed. `store_conflict`, the lane write-back case of W9, passes since
+  the lane stall.
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
