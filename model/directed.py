@@ -1154,12 +1154,14 @@ def run_store_forward(d, notes):
     # A VALU op of wave 1 reads two sources from one bank in every pass and
     # waits behind ops of wave 0 that take those banks, so its passes leave
     # the collector with a hole between them. The store right behind it
-    # finds a pass in EX2 while the next one is still in the collector.
+    # finds a pass in EX2 while the next one is still in the collector, and
+    # waits until the writer's later passes can follow at every edge.
     for count in (1, 2):
         for s in range(4):
             d.op(cfg_write(0, count, simd=s))
         d.drain()
         before = writer_behind(d)
+        held = writer_kept(d)
         for s in range(4):
             for bank in range(4):
                 for k in range(4):
@@ -1168,11 +1170,14 @@ def run_store_forward(d, notes):
                     ops += [valu(s, 1, ADD3, 16, bank, (bank + 1) & 3, bank + 4), store(s, 1, 16)]
                     case(d, ops)
         found = writer_behind(d) - before
+        held = writer_kept(d) - held
         notes.append('COLLECTORS %d: a store pass in EX2 with the next one in a collector '
-                     'in %d cycles' % (count, found))
+                     'in %d cycles, the store held for its writer in %d' % (count, found, held))
         if not found:
             raise ModelError('COLLECTORS %d: no store pass in EX2 with the next one in a collector'
                              % count)
+        if not held:
+            raise ModelError('COLLECTORS %d: no store held for its writer' % count)
     for s in range(4):
         d.op(cfg_write(0, 2, simd=s))
     d.drain()
@@ -1180,6 +1185,10 @@ def run_store_forward(d, notes):
 
 def writer_behind(d):
     return sum(p.events['store pass in EX2 with the next one in a collector'] for p in d.unit.parts)
+
+
+def writer_kept(d):
+    return sum(p.events['store waits for its writer to keep pace'] for p in d.unit.parts)
 
 
 def lane_holds(d):

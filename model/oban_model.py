@@ -452,6 +452,47 @@ class Partition:
 
         done_streams = []
 
+        # dispatch
+        # The collector that sends a pass in this cycle depends only on
+        # the state at the start of the cycle.
+        ranked = sorted((c for c in coll if c.op is not None), key=lambda c: c.rank)
+        disp = None
+        for c in ranked:
+            if c.ready() and not stall:
+                disp = c
+                break
+
+        # writer of the head store
+        # Once a store has handled a pass, its later passes must reach so_
+        # at consecutive edges. A forwarded pass therefore needs the
+        # writer's later passes in EX2 at the following edges, and a pass
+        # from the bank needs each later pass written in time for its read.
+        def writer_on_time(x, p, forward):
+            if p == 3:
+                return True
+            own1 = ex1w is not None and ex1w[:2] == (x.wave, x.src[0])
+            pass1 = ex1w[2] if own1 else None
+            wc = None
+            for c in ranked:
+                if not c.op.cmp and (c.op.wave, c.op.dst) == (x.wave, x.src[0]):
+                    wc = c
+            if forward:
+                if stall or pass1 != p + 1:
+                    return False
+                if p == 2:
+                    return True
+                if wc is None or disp is not wc:
+                    return False
+                if p == 1:
+                    return True
+                return (wc is ranked[0]
+                        and all(st != EMPTY for st in wc.state[3]))
+            if own1 and (stall or pass1 == p + 1):
+                return False
+            if wc is None:
+                return True
+            return p == 0 and wc.next_pass == 3 and disp is wc and pass1 == 2
+
         # store stream
         # A grant in the grant register can be used in the same cycle.
         store_start = 0
@@ -472,11 +513,18 @@ class Partition:
                 self.events['store waits for a compare'] += 1
             else:
                 mbyte = (self.lane_mask[x.wave] >> (8 * p)) & 0xFF
+            key = (x.wave, x.src[0], p)
+            forward = ex2w == key and not write_elsewhere(key, None)
+            if (mok and forward and p < 3
+                    and any((x.wave, x.src[0], p + 1) in ws for ws in coll_w.values())):
+                self.events['store pass in EX2 with the next one in a collector'] += 1
+            handled_now = (forward and (t + 1) not in self.so_sched) or not (
+                key == ex2w or write_elsewhere(key, None))
+            if mok and handled_now and not writer_on_time(x, p, forward):
+                mok = False
+                self.events['store waits for its writer to keep pace'] += 1
             if mok:
                 r = stream_pass(x, self.so_sched, True)
-                if (r is not None and r[0] == 'fwd' and p < 3
-                        and any((x.wave, x.src[0], p + 1) in ws for ws in coll_w.values())):
-                    self.events['store pass in EX2 with the next one in a collector'] += 1
                 if r is not None:
                     edge = t + 1 if r[0] == 'fwd' else t + 2
                     self.so_sched[edge] = (r[1], mbyte)
@@ -541,13 +589,6 @@ class Partition:
                 self.bank_waits += 1
                 self.wait_cycles.append(t)
 
-        # dispatch
-        ranked = sorted((c for c in coll if c.op is not None), key=lambda c: c.rank)
-        disp = None
-        for c in ranked:
-            if c.ready() and not stall:
-                disp = c
-                break
         freeing = disp if disp is not None and disp.next_pass == 3 else None
 
         # allocation

@@ -120,6 +120,9 @@ module oban_simd
     logic [N-1:0][4:0]      collector_dst;
     logic [N-1:0]           collector_compare;
     logic [N-1:0][1:0]      collector_next_pass;
+    logic [N-1:0]           collector_dispatch;
+    logic [N-1:0]           collector_oldest;
+    logic [N-1:0]           collector_last_ready;
 
     logic                   allocate;
     logic                   candidate_valid;
@@ -286,6 +289,9 @@ module oban_simd
         .collector_dst         (collector_dst),
         .collector_compare     (collector_compare),
         .collector_next_pass   (collector_next_pass),
+        .collector_dispatch    (collector_dispatch),
+        .collector_oldest      (collector_oldest),
+        .collector_last_ready  (collector_last_ready),
         .dispatch_valid        (dispatch_valid),
         .dispatch_opcode       (dispatch_opcode),
         .dispatch_compare      (dispatch_compare),
@@ -372,6 +378,9 @@ module oban_simd
         .collector_dst          (collector_dst),
         .collector_compare      (collector_compare),
         .collector_next_pass    (collector_next_pass),
+        .collector_dispatch     (collector_dispatch),
+        .collector_oldest       (collector_oldest),
+        .collector_last_ready   (collector_last_ready),
         .ex1_valid              (ex1_valid),
         .ex1_write              (ex1_write),
         .ex1_wave               (ex1_wave),

@@ -43,6 +43,7 @@ module oban_simd_collector
     output logic [4:0]            dst,
     output logic                  compare,
     output logic [1:0]            next_pass,
+    output logic                  last_ready,
     output logic [2:0][255:0]     operand,
     output logic [7:0]            operand_mask
 );
@@ -171,6 +172,7 @@ module oban_simd_collector
     // forwarded. A collector is only refilled once every slot of the old op
     // is full, so no slot is in flight on an allocation edge.
     logic [2:0] source_ready;
+    logic [2:0] source_last_ready;
 
     for (genvar s = 0; s < 3; s++) begin : gen_source
         logic [3:0][255:0] bank_data;
@@ -200,9 +202,13 @@ module oban_simd_collector
         // next pass
         assign operand[s]      = bank_data[0] | bank_data[1] | bank_data[2] | bank_data[3];
         assign source_ready[s] = |(slot_full[s] & operand_select[s]);
+
+        // pass 3, full or in flight
+        assign source_last_ready[s] = |((slot_full[s] | slot_in_flight[s]) & (4'b0001 << (source[s][1:0] + 2'd3)));
     end
 
     assign ready        = valid && (&source_ready);
+    assign last_ready   = &source_last_ready;
     assign operand_mask = mask[{next_pass, 3'b000} +: 8];
 
 endmodule

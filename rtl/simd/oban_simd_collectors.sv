@@ -45,6 +45,9 @@ module oban_simd_collectors #(
     output logic [NUM_COLLECTORS-1:0][4:0]  collector_dst,
     output logic [NUM_COLLECTORS-1:0]       collector_compare,
     output logic [NUM_COLLECTORS-1:0][1:0]  collector_next_pass,
+    output logic [NUM_COLLECTORS-1:0]       collector_dispatch,
+    output logic [NUM_COLLECTORS-1:0]       collector_oldest,
+    output logic [NUM_COLLECTORS-1:0]       collector_last_ready,
 
     // dispatch to EX1
     output logic                            dispatch_valid,
@@ -104,14 +107,19 @@ module oban_simd_collectors #(
     // ----------------------------------------------------------------------
     for (genvar c = 0; c < N; c++) begin : gen_dispatch
         logic [N-1:0] ready_older;
+        logic [N-1:0] valid_older;
 
         for (genvar j = 0; j < N; j++) begin : gen_other
             assign ready_older[j] = ready[j] && older[j][c];
+            assign valid_older[j] = collector_valid[j] && older[j][c];
         end
 
         assign dispatch[c] = ready[c] && !(|ready_older) && !lane_stall;
+        assign collector_oldest[c] = !(|valid_older);
         assign free[c]     = in_use[c] && (!collector_valid[c] || (dispatch[c] && (collector_next_pass[c] == 2'd3)));
     end
+
+    assign collector_dispatch = dispatch;
 
     always_comb begin
         target = '0;
@@ -162,6 +170,7 @@ module oban_simd_collectors #(
             .dst            (collector_dst[c]),
             .compare        (collector_compare[c]),
             .next_pass      (collector_next_pass[c]),
+            .last_ready     (collector_last_ready[c]),
             .operand        (held_operand[c]),
             .operand_mask   (held_mask[c])
         );

@@ -37,6 +37,9 @@ module oban_simd_streams #(
     input  logic [NUM_COLLECTORS-1:0][4:0]  collector_dst,
     input  logic [NUM_COLLECTORS-1:0]       collector_compare,
     input  logic [NUM_COLLECTORS-1:0][1:0]  collector_next_pass,
+    input  logic [NUM_COLLECTORS-1:0]       collector_dispatch,
+    input  logic [NUM_COLLECTORS-1:0]       collector_oldest,
+    input  logic [NUM_COLLECTORS-1:0]       collector_last_ready,
 
     // lanes
     input  logic                            ex1_valid,
@@ -346,6 +349,47 @@ module oban_simd_streams #(
     assign store_mask_pass = store_pass;
 
     // ----------------------------------------------------------------------
+    // Writer of the head store
+    // ----------------------------------------------------------------------
+    // Once a store has handled a pass, its later passes must reach so_ at
+    // consecutive edges. A forwarded pass needs the writer's later passes in
+    // EX2 at the following edges: the next one in EX1 now, the one after it
+    // dispatched now, and pass 3 from the oldest collector with its operands
+    // in hand or in flight. A pass from the bank needs each later pass
+    // written in time for its read. The store waits otherwise.
+    logic [N-1:0] writer_held;
+    logic         writer_in_ex1;
+    logic [1:0]   writer_ex1_pass;
+    logic         writer_waiting;
+    logic         writer_sending;
+    logic         writer_leading;
+    logic [1:0]   writer_next_pass;
+    logic         writer_forward_ok;
+    logic         writer_bank_ok;
+
+    always_comb begin
+        writer_next_pass = '0;
+        for (int c = 0; c < N; c++) begin
+            writer_held[c]   = collector_valid[c] && !collector_compare[c] && (collector_wave[c] == store_wave) && (collector_dst[c] == store_source);
+            writer_next_pass = writer_next_pass | (collector_next_pass[c] & {2{writer_held[c]}});
+        end
+    end
+
+    assign writer_in_ex1   = ex1_write && (ex1_wave == store_wave) && (ex1_dst == store_source);
+    assign writer_ex1_pass = ex1_bank - store_source[1:0];
+    assign writer_waiting  = |writer_held;
+    assign writer_sending  = |(writer_held & collector_dispatch);
+    assign writer_leading  = |(writer_held & collector_oldest & collector_last_ready);
+
+    assign writer_forward_ok = (store_pass == 2'd3) ||
+                               (!lane_stall && writer_in_ex1 && (writer_ex1_pass == store_pass + 2'd1) &&
+                                ((store_pass == 2'd2) || (writer_sending && ((store_pass == 2'd1) || writer_leading))));
+    assign writer_bank_ok    = (store_pass == 2'd3) ||
+                               (!(writer_in_ex1 && (lane_stall || (writer_ex1_pass == store_pass + 2'd1))) &&
+                                (!writer_waiting || ((store_pass == 2'd0) && (writer_next_pass == 2'd3) && writer_sending &&
+                                                     writer_in_ex1 && (writer_ex1_pass == 2'd2))));
+
+    // ----------------------------------------------------------------------
     // Store and reduction pass decisions
     // ----------------------------------------------------------------------
     // A forwarded pass needs the output register at the next edge, which a
@@ -356,8 +400,8 @@ module oban_simd_streams #(
     logic reduce_forward;
     logic reduce_bank_taken;
 
-    assign store_forward  = store_go && !store_mask_pending && store_forward_hit && !so_pending;
-    assign store_request  = store_go && !store_mask_pending && !store_forward_hit && !store_write_pending;
+    assign store_forward  = store_go && !store_mask_pending && store_forward_hit && !so_pending && writer_forward_ok;
+    assign store_request  = store_go && !store_mask_pending && !store_forward_hit && !store_write_pending && writer_bank_ok;
     assign store_handled  = store_forward || (store_request && store_grant);
 
     assign reduce_forward    = reduce_ready && reduce_forward_hit && !xo_pending;
