@@ -307,13 +307,12 @@ booked before it in the same SIMD, and two cycles later if that op is of its
 own wave, which must leave its collector before the next can enter one. A
 store or reduction that reads the result of the last VALU op takes its pass 0
 from EX2 two edges after that op's pass 0 enters EX1, so its first output
-pass is booked at *f*. Passes of one stream follow each other with one idle
-edge where the stream forwards a pass and the lane write of the next pass
-reaches EX2 an edge late, which the store's three extra edges and the
-reduction's fifth ``xo_`` edge cover. For a store that idle edge reaches the
-east port, against the rule that a store's four passes leave back to back
-(design review W10). A lane write-back never delays a store's later pass
-(section 5.4). A cross-lane op starts reading in cycle *f*, once every older
+pass is booked at *f*. Passes of one reduction follow each other with one
+idle edge where the stream forwards a pass and the lane write of the next
+pass reaches EX2 an edge late, which the reduction's fifth ``xo_`` edge
+covers. A store instead waits until its writer's later passes can follow at
+every edge (section 5.5), and a lane write-back never delays a store's later
+pass (section 5.4), so a store's four passes leave back to back. A cross-lane op starts reading in cycle *f*, once every older
 op of its SIMD has left EX2 and the crossbar is free. Its last result is written 14 cycles later under
 the write-queue credits of section 4.4, and later ops of its wave start after
 that.
@@ -471,7 +470,7 @@ edge. ``st_mask`` is expanded from ``so_mask`` before the register, four byte
 enables per thread, so ``st_valid``, ``st_data`` and ``st_mask`` all come
 straight from flops. The east port stays busy through a store with
 ``st_ready`` high only because the partition puts a store's passes on
-``so_`` at consecutive edges once the first has left (section 5.4).
+``so_`` at consecutive edges once the first has left (sections 5.4 and 5.5).
 
 The buffer depth follows from the round trip of a slot at full rate. The
 next table gives it for a slot granted in cycle *g*.
@@ -653,6 +652,17 @@ register keeps its value until it is read.
 A pass is only handled when its output register is free at the edge it needs,
 and the reduction stream goes before the cross-lane slot for ``xo_``.
 
+A store's writer is the VALU op of its wave that writes its source register
+and still has a pass in EX1 or in a collector. Once a store has handled a
+pass, its later passes must reach ``so_`` at consecutive edges, so the store
+handles a pass only when the writer can keep pace. A forwarded pass needs the
+writer's later passes in EX2 at the following edges. A pass read from the
+bank needs each later pass written before the cycle in which the store reads
+it. The store waits otherwise, which keeps it from starting ahead of a
+writer that refused operand reads hold in its collector. The exact
+conditions are given in section 5.8. The reduction stream and the cross-lane
+slot have no such rule.
+
 5.6 Lanes and Write-Back
 ------------------------
 
@@ -711,6 +721,15 @@ case that the sections above leave open. *t* is the current cycle.
   has taken.
 - A stream op in the partition issue register is its stream's head in that
   cycle when its stream is empty, and can handle pass 0 then.
+- In cycle *t* a store at pass *p* < 3 forwards its pass only outside a lane
+  stall, with the writer's pass *p* + 1 in EX1 and, for *p* < 2, the
+  writer's collector dispatching pass *p* + 2 in cycle *t*. For *p* = 0 that
+  collector must also hold the oldest op of all collectors, with each
+  operand slot of pass 3 FULL or IN FLIGHT. It reads its pass from the bank
+  only when the writer's pass *p* + 1 is not in EX1, no writer pass is in
+  EX1 during a lane stall, and no writer is in a collector. The one
+  exception is *p* = 0 with the writer's pass 2 in EX1 and its pass 3
+  dispatched in cycle *t*. Pass 3 has no condition.
 - A STORE or REDUCE stops being present at the edge after its pass 3 is
   handled. An XLANE stops being present at the edge at which its pass 3
   result is written.
