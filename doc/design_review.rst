@@ -263,13 +263,13 @@ accepted as stated.
 |     | pass in hand. The store grant    |          | the top is unchanged.              |                        |
 |     | left the same 16 idle cycles.    |          |                                    |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W10 | With ``st_ready`` high, the east | serious  | Open. Holding the store's earlier  | ``store_forward``      |
-|     | port idles for a cycle inside a  |          | passes at the top would add to the | fails until then, with |
-|     | store that forwards a pass from  |          | dependent store's 8 cycles, so the | 20 gaps. The cycles in |
-|     | EX2 while the lane write of its  |          | store stream must start forwarding | ``conflicts`` are      |
-|     | next pass waits in a collector   |          | only when the writer's remaining   | counted by the model's |
-|     | for refused operand reads. The   |          | passes will reach EX2 at           | ``--events`` (east     |
-|     | model's trace of ``conflicts``   |          | consecutive edges, within the      | idle inside a store).  |
-|     | has 8 such cycles, in the ops    |          | store bound.                       |                        |
-|     | with two sources in one bank.    |          |                                    |                        |
+| W10 | With ``st_ready`` high, the east | serious  | Fixed. A store handles a pass only | ``store_forward``      |
+|     | port could idle for a cycle      |          | when its writer's later passes can | passes in the          |
+|     | inside a store that forwarded a  |          | follow at every edge               | testbench, with the    |
+|     | pass from EX2 while the lane     |          | (specification 5.5, 5.8), and      | store held for its     |
+|     | write of its next pass waited in |          | waits otherwise. The collectors    | writer in 40 cycles    |
+|     | a collector for refused operand  |          | give the streams their dispatch,   | and no idle east cycle |
+|     | reads. ``conflicts`` had 8 such  |          | oldest and pass-3 flags. The       | in any run             |
+|     | cycles and ``store_forward``     |          | partition's RTL changed, its ports |                        |
+|     | 20.                              |          | did not, and the top is unchanged. |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+

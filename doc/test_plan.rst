@@ -335,14 +335,15 @@ present design. Every run is checked against the model trace as well.
 |                  |                         | bank. ``st_ready`` high, low for 30 | for a store pass in   |        |
 |                  |                         | cycles and at random.               | each shape            |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_forward    | Store forwarding from   | A VALU op of wave 1 with two        | Store pass and drain  | FAIL   |
+| store_forward    | Store forwarding from   | A VALU op of wave 1 with two        | Store pass and drain  | pass   |
 |                  | EX2 while its writer    | sources in one bank, behind a MED3  | checks, every store   |        |
 |                  | waits in a collector    | and zero to three ADD3 ops of wave  | against the           |        |
 |                  |                         | 0, and a store of its destination   | reference, a store    |        |
 |                  |                         | one edge after it, in every SIMD    | pass in EX2 with the  |        |
 |                  |                         | and bank, with COLLECTORS at 1 and  | next one in a         |        |
-|                  |                         | 2. ``st_ready`` high.               | collector in each     |        |
-|                  |                         |                                     | shape                 |        |
+|                  |                         | 2. ``st_ready`` high.               | collector and a store |        |
+|                  |                         |                                     | held for its writer   |        |
+|                  |                         |                                     | in each shape         |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
 
 The four runs from ``write_queue`` to ``queue_order`` reach states that the
@@ -422,21 +423,23 @@ The same idle cycle was in the traces of ``store_order`` (six times),
 the lane stall only ``conflicts`` has any, 8 cycles of another cause: a
 store forwards a pass from EX2 while the lane write of its next pass still
 waits in a collector for refused operand reads (OBAN-CU Design Review, W10).
+With the store pace no run has any.
 
 ``store_forward`` reaches that case with the store checks on. The writer
 reads two sources from one bank in every pass, and the wave 0 ops ahead of
 it take the same banks, so one of its passes leaves the collector a cycle
-late. The store right behind it forwards the pass before the hole from EX2
-and then waits for the lane write of the next pass. The model counts each
-cycle in which a store pass is in EX2 while the writer's next pass is still
-in a collector, and the generator stops unless both COLLECTORS settings
-have some. They have 8 and 12. The run fails on the present RTL with 20
-lines such as ``STORE GAP cycle 613: st_valid low with st_ready high after
-pass 0 of the store accepted at edge 607``. The model's trace has the same
-20 gaps, the compare with it passes and all 128 stores match the reference,
-so ``python3 model/directed.py`` exits 1 on this run. It stays outside the
-bench entries of ``design.json`` and ``designs/oban_simd.json`` until W10
-is fixed.
+late. The model counts each cycle in which a store pass is in EX2 while the
+writer's next pass is still in a collector (8 with COLLECTORS at 1, 12 at
+2). Before the store pace the store right behind the writer forwarded the
+pass before the hole and then waited for the next one, and the run failed
+with 20 lines such as ``STORE GAP cycle 613: st_valid low with st_ready
+high after pass 0 of the store accepted at edge 607``. The model's trace
+had the same 20 gaps, so only the store pass checks caught it. With the
+store pace (OBAN-CU Specification, section 5.5) the store waits until the
+writer's later passes can follow at every edge, in 16 and 24 cycles of the
+two settings. The generator stops unless each setting has both counts, and
+the run passes. It joined the ``conflicts`` list of both levels once it
+passed.
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
@@ -689,11 +692,12 @@ slot is empty, so it could not set this mutant aside.
   runs join existing entries as lists, and a new run must do the same.
   ``store_conflict`` joined the ``conflicts`` list of both levels once it
   passed.
-- The east port can still idle inside a store whose next pass waits for a
-  lane write held in a collector (OBAN-CU Design Review, W10). The model's
-  trace of ``conflicts`` has 8 such cycles. ``store_forward`` reaches the
-  case with the store checks on and fails with 20 gaps until W10 is fixed,
-  so ``make bench`` fails on it meanwhile.
+- ``store_forward`` joined the ``conflicts`` list of both levels once the
+  store pace let it pass (OBAN-CU Design Review, W10).
+- The store pace looks only at lane writes. A store whose lane-mask byte
+  waited mid-store for a compare of its wave still held in a collector would
+  leave an idle east cycle in the same way. The model counts no such wait in
+  any bench run, and no run aims at it.
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is
