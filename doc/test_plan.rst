@@ -629,6 +629,13 @@ drew new mutants from the changed RTL. Among them the stall inverted at the
 lane stage clock gate is caught by ``backpressure,store_held`` and the lane
 write bank held at zero in the arbiter by ``config``.
 
+On the store pace, with ``store_forward`` in the ``conflicts`` list of both
+files, the scores are again ``oban_cu`` 30 of 30 and 17 of 20 and
+``oban_simd`` 30 of 30 and 19 of 20, with the same survivors. Neither check
+drew a mutant from the pace logic. The RTL before the pace fails
+``conflicts`` and ``store_forward`` on the vectors written for it, which
+shows that the two runs depend on the rule.
+
 7.2 Listed Survivors
 --------------------
 
@@ -655,8 +662,9 @@ answered with a test.
 |             | ``u_simd1``                     |                              |
 +-------------+---------------------------------+------------------------------+
 | oban_simd   | ``oban_simd_collector.sv``,     | The slot is never empty      |
-| (control)   | line 99, ``valid`` of collector | while its collector is empty |
-|             | 0 stuck at 1 in ``empty`` of    | once a reset has acted       |
+| (control)   | line 100, ``valid`` of          | while its collector is empty |
+|             | collector 0 stuck at 1 in       | once a reset has acted       |
+|             | ``empty`` of                    |                              |
 |             | source 1, bank 0                | (below).                     |
 +-------------+---------------------------------+------------------------------+
 

@@ -485,8 +485,10 @@ class Partition:
                     return False
                 if p == 1:
                     return True
-                return (wc is ranked[0]
-                        and all(st != EMPTY for st in wc.state[3]))
+                if wc is ranked[0] and all(st != EMPTY for st in wc.state[3]):
+                    return True
+                self.events["store waits for its writer's pass 3"] += 1
+                return False
             if own1 and (stall or pass1 == p + 1):
                 return False
             if wc is None:

@@ -103,3 +103,4 @@ synth,oban_simd,lane_stall,,,,,,,"54532 cells (10235 flops, 34 clock gates) with
 grt,oban_cu,store_grant_adjust_025,,,,207822,,,"placement of store_grant_place rebuilt at 9149506; 0.25 on every layer; M6 64,859"
 grt,oban_cu,store_grant_adjust_015,,,,130541,,,"same placement; 0.15 on every layer, taken into the flow; M2 34,867, M6 48,516"
 grt,oban_cu,store_grant_m6_restored,,,,27293,,,"same placement; 0.15 and M6 raised by 1.7 to undo the router's halving of M6 over the partitions (lower bound, channels inflated); west channel 15,378 vertical; not kept"
+synth,oban_simd,store_pace,,,,,,,"54611 cells (10235 flops, 34 clock gates) with the store pace: dispatch, oldest and pass-3 flags to the store stream, no new flop; ABC jobs run four at a time"

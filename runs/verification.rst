@@ -178,8 +178,104 @@ fail still fail, and ``store_forward`` fails::
     east port: 128 stores, 20 gaps, 0 stale passes, 0 idle with a store due
 
 The compare with the model's trace passes and every store matches the
-reference. The run is not in the bench entries of ``design.json`` and
-``designs/oban_simd.json``, so ``signoff run --only bench`` does not see it.
-The other vectors written again with the event count added to the model
-are identical to the committed ones. The sign-off checks were not run for
-this change.
+reference. The run was kept out of the bench entries of ``design.json`` and
+``designs/oban_simd.json`` until the fix of section 6, so ``signoff run
+--only bench`` did not see it. The other vectors written again with the
+event count added to the model were identical to the committed ones.
+
+6. Store Pace
+-------------
+
+The store stream now looks at its writer before it handles a pass (OBAN-CU
+Specification, sections 5.5 and 5.8). A forwarded pass needs the writer's
+next pass in EX1, the pass after it dispatched in the same cycle, and for
+pass 0 the writer's pass 3 in the oldest collector with its operands full or
+in flight. A pass read from the bank needs each later pass written before
+its read. The store waits otherwise, so it no longer starts ahead of a
+writer that refused reads hold in its collector. The collectors give the
+streams their dispatch, oldest and pass-3 flags, each a few gates from flops
+(``oban_simd_collector.sv``, ``oban_simd_collectors.sv``), and the rule sits
+in ``oban_simd_streams.sv`` next to the existing pending checks. The
+partition's ports and the top's RTL are unchanged. The model follows the
+same rule, and only the vectors of ``conflicts`` and ``store_forward``
+change. The RTL before the change fails both on the new vectors::
+
+    conflicts             4838     0.26  FAIL
+        MISMATCH cycle 2992 port st_valid expected 0x0 actual 0x1
+    store_forward         4429     0.17  FAIL
+        STORE GAP cycle 613: st_valid low with st_ready high after pass 0 of the store accepted at edge 607
+
+With the change every run passes::
+
+    store_forward         4429     0.33  pass
+    east port: 128 stores, 0 gaps, 0 stale passes, 0 idle with a store due
+    run/test=conflicts,queue_order,store_conflict,store_forward pass BENCH PASS
+
+The figures before and after are given in the next table. Before is the RTL
+of commit ``0e15acb`` with ``store_forward`` added, and its sign-off figures
+are those recorded for the lane stall in section 4, which were not run
+again. After is the RTL and vectors of commit ``efa36c6``, with ``make
+bench`` (``TB_BUILD`` in a build folder of its own), ``signoff run --only``
+of each check on each level with ``-j 2``, each into its own output folder,
+and the model commands named in the table.
+
+======================================= ================= =================
+Figure                                  Before            After
+======================================= ================= =================
+``make bench``                          28 of 29 runs,    29 of 29 runs,
+                                        7 must-fail runs  7 must-fail runs
+                                        fail              fail
+``store_forward``                       FAIL, 20 gaps     pass, store held
+                                                          for its writer in
+                                                          40 cycles
+East idle inside a store, model         8 in              0 in every run
+(``--events``)                          ``conflicts``,
+                                        20 in
+                                        ``store_forward``
+lane_ops_per_cycle (``workload``)       26.46             26.46
+store / branch latency (``latency``     8 / 16            8 / 16
+list)
+``model/rate.py``, in turn / random     27.15 / 14.46     27.15 / 14.46
+``signoff --only bench``, both levels   15 of 15          15 of 15
+``signoff --only design``, both levels  14 of 14          14 of 14
+oban_simd mutants, all / control        30 / 19 of 20     30 / 19 of 20
+oban_cu mutants, all / control          30 / 17 of 20     30 / 17 of 20
+oban_simd coverage, lines / branches    99.7% / 99.5%     99.7% / 99.5%
+                                                          (631 of 633,
+                                                          186 of 187)
+oban_cu coverage, lines / branches      99.8% / 99.8%     99.8% / 99.8%
+                                                          (1258 of 1260,
+                                                          407 of 408)
+Partition cells (``make simd-synth``)   54,532            54,611
+======================================= ================= =================
+
+The mutant checks took 930 s on the top and 260 s on the partition, and
+neither drew a mutant from the pace logic. The survivors are the four of the
+OBAN-CU Test Plan, section 7.2, the partition's now at line 100 of
+``oban_simd_collector.sv``. The uncovered lines are the two of
+``oban_simd_streams.sv`` that were uncovered before.
+
+The vectors of every run with the latency flag are unchanged, and the rule
+holds no store in any of them. It holds a store in ``conflicts`` (16
+cycles) and ``store_forward`` (40) only, both runs with refused bank reads.
+In ``store_forward`` the 20 stores that wait take pass 0 three edges and
+their last pass two edges later than before, and the other 108 are
+unchanged. The run's worst store latency stays at 12 cycles and its latest
+last pass at 14 edges after acceptance, both outside the bounds because of
+the refused reads.
+
+Three hand mutants of the rule were run through ``tb/run.sh`` with
+``RTL_LIST``. With the forward condition or the bank condition forced true,
+``conflicts`` and ``store_forward`` fail. With the pass-3 term (oldest
+collector, pass-3 operands in hand or in flight) forced true every run
+passes. The model counts the cycles in which only that term holds a store
+back ("store waits for its writer's pass 3"), and no bench run has any. A
+random search of 1,400 short programs in one SIMD found none either, so the
+term is not tested.
+
+The partition's synthesis (``flow/oban_simd/synth.tcl``, ABC jobs run four
+at a time) gives 54,611 cells with 10,235 flops and 34 clock gates, 79
+cells more than with the lane stall and no new flop (``runs/runs.csv``, row
+``store_pace``). The partition has not been placed or timed with the pace,
+so its timing is not measured. The new terms reach the store's bank request
+and its forward select, which already take the EX1 and collector compares.

@@ -38,7 +38,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Sustained rate, 2 collectors, 3-source mix | at least 24 lane ops/cycle | 27.15 SIMDs in turn, 14.46 SIMD at random (model); 26.46 (RTL) | `model/rate.py`, bench `workload` |
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
-| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (28 runs), `store_conflict` among them since the lane stall; `store_forward`, outside the entries, fails on an idle cycle inside a store (W10) | `make bench`, `signoff --only bench` |
+| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (29 runs), `store_conflict` among them since the lane stall and `store_forward` since the store pace | `make bench`, `signoff --only bench` |
 | Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the hand-off after three ECO and three clock rounds (`eco.odb`) sign-off's `slack` passes all 36 items, both modes at every corner (stage report +41.2 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9, 14 and 15 |
 | Partition global route on M2 to M5 | no overflow | 0 | `runs/oban_simd_route.rst` section 8 |
 | Partition detailed route | no violation | 0 after 20 passes (2 h 28 min on 8 threads); sign-off's `routing` passes | `runs/oban_simd_route.rst` sections 8 and 9 |
@@ -47,7 +47,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -53.6 ps (`st_ready` to the store lanes' clock gate enables), hold met | `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
 | Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant | `runs/oban_cu_route.rst` sections 1, 4, 5 and 8 |
-| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,532 (10,235 flops) with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall` |
+| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,611 (10,235 flops) with the store pace, 54,532 with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall`, `store_pace` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining | `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant` |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
 | SLVT share of cells | at most 32% | 0.4% in the partition's signed-off hand-off, 0.0% in the top's clock-tree database, 0.3% overall | `make check-vt`, `runs/oban_simd_route.rst` section 16 |
@@ -102,11 +102,12 @@ the testbench with directed runs for the review cases of design review
 R14 to R17, mutants on both levels, early sign-off of the constraints on
 both levels, the partition flow through placement with timing met on the
 two-row floorplan, and the top-level synthesis and floorplan with its
-channel, pin, orientation, scan and rebank checks. The idle east cycle
-inside a store of design review W9 is fixed by the lane stall.
+channel, pin, orientation, scan and rebank checks. The idle east cycles
+inside a store of design review W9 and W10 are fixed by the lane stall and
+the store pace.
 
 Open, each with its figure in `signoff/pending` or in the design review
-(`doc/design_review.rst`, W5, W7, W8 and W10):
+(`doc/design_review.rst`, W5, W7 and W8):
 
 - With the SIMD of each op drawn at random the sustained rate is 14.46 lane
   ops per cycle against 24 (27.15 with the SIMDs in turn).
@@ -119,7 +120,7 @@ Open, each with its figure in `signoff/pending` or in the design review
   routed with no violation, and its hand-off `eco.odb` is signed off
   (`SIGNOFF PASS`, sections 15 and 16, `runs/signoff.csv`). That hand-off
   is of the RTL before the store grant, and the partition has not been
-  hardened again with `so_grant` or with the lane stall, whose files are
+  hardened again with `so_grant`, the lane stall or the store pace, whose files are
   all in `rtl/oban_simd.f`. Its views were not written again from
   the hand-off. Clock skew is 109.2 ps at SS against the project's bar of
   62 ps.
@@ -140,13 +141,10 @@ Open, each with its figure in `signoff/pending` or in the design review
   in the west channel and on M6 over the partitions (section 8). The
   partition must be hardened again for its new port. The top's detailed
   route, GDS and `signoff` have not run.
-- With `st_ready` high the east port can still idle for one cycle inside a
-  store that forwards a pass while the lane write of its next pass waits in
-  a collector for refused reads (OBAN-CU Design Review, W10). The model's
-  trace of `conflicts` has 8 such cycles (`python3 model/gen_cases.py
-  conflicts --events`). `store_forward` reaches the case with the store
-  checks on and fails with 20 gaps, so `make bench` fails on it until W10
-  is fixed. `store_conflict`, the lane write-back case of W9, passes since
-  the lane stall.
+- The store pace (OBAN-CU Specification, section 5.5) holds a store until
+  its writer's later passes can follow at every edge. Its pass-3 term is
+  reached by no run, and a store whose lane-mask byte waits mid-store for a
+  compare held in a collector is outside the rule
+  (`runs/verification.rst` section 6).
 - Flat timing, the top's scan shift and the SLVT share at the top wait for
   the routed top. RTL freeze has not been declared.
