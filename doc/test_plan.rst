@@ -702,6 +702,10 @@ slot is empty, so it could not set this mutant aside.
   passed.
 - ``store_forward`` joined the ``conflicts`` list of both levels once the
   store pace let it pass (OBAN-CU Design Review, W10).
+- The store pace's pass-3 term (the writer's collector the oldest, with
+  every pass-3 operand in hand or in flight) is reached by no run. Forced
+  true, it passes every run, and the model counts no cycle in which that
+  term alone holds a store.
 - The store pace looks only at lane writes. A store whose lane-mask byte
   waited mid-store for a compare of its wave still held in a collector would
   leave an idle east cycle in the same way. The model counts no such wait in
