@@ -335,6 +335,16 @@ present design. Every run is checked against the model trace as well.
 |                  |                         | bank. ``st_ready`` high, low for 30 | for a store pass in   |        |
 |                  |                         | cycles and at random.               | each shape            |        |
 +------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_forward    | Store forwarding from   | A VALU op of wave 1 with two        | Store pass and drain  | pass   |
+|                  | EX2 while its writer    | sources in one bank, behind a MED3  | checks, every store   |        |
+|                  | waits in a collector    | and zero to three ADD3 ops of wave  | against the           |        |
+|                  |                         | 0, and a store of its destination   | reference, a store    |        |
+|                  |                         | one edge after it, in every SIMD    | pass in EX2 with the  |        |
+|                  |                         | and bank, with COLLECTORS at 1 and  | next one in a         |        |
+|                  |                         | 2. ``st_ready`` high.               | collector and a store |        |
+|                  |                         |                                     | held for its writer   |        |
+|                  |                         |                                     | in each shape         |        |
++------------------+-------------------------+-------------------------------------+-----------------------+--------+
 
 The four runs from ``write_queue`` to ``queue_order`` reach states that the
 booking of the OBAN-CU Specification, section 4.3, never lets the other runs
@@ -413,6 +423,23 @@ The same idle cycle was in the traces of ``store_order`` (six times),
 the lane stall only ``conflicts`` has any, 8 cycles of another cause: a
 store forwards a pass from EX2 while the lane write of its next pass still
 waits in a collector for refused operand reads (OBAN-CU Design Review, W10).
+With the store pace no run has any.
+
+``store_forward`` reaches that case with the store checks on. The writer
+reads two sources from one bank in every pass, and the wave 0 ops ahead of
+it take the same banks, so one of its passes leaves the collector a cycle
+late. The model counts each cycle in which a store pass is in EX2 while the
+writer's next pass is still in a collector (8 with COLLECTORS at 1, 12 at
+2). Before the store pace the store right behind the writer forwarded the
+pass before the hole and then waited for the next one, and the run failed
+with 20 lines such as ``STORE GAP cycle 613: st_valid low with st_ready
+high after pass 0 of the store accepted at edge 607``. The model's trace
+had the same 20 gaps, so only the store pass checks caught it. With the
+store pace (OBAN-CU Specification, section 5.5) the store waits until the
+writer's later passes can follow at every edge, in 16 and 24 cycles of the
+two settings. The generator stops unless each setting has both counts, and
+the run passes. It joined the ``conflicts`` list of both levels once it
+passed.
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
@@ -602,6 +629,13 @@ drew new mutants from the changed RTL. Among them the stall inverted at the
 lane stage clock gate is caught by ``backpressure,store_held`` and the lane
 write bank held at zero in the arbiter by ``config``.
 
+On the store pace, with ``store_forward`` in the ``conflicts`` list of both
+files, the scores are again ``oban_cu`` 30 of 30 and 17 of 20 and
+``oban_simd`` 30 of 30 and 19 of 20, with the same survivors. Neither check
+drew a mutant from the pace logic. The RTL before the pace fails
+``conflicts`` and ``store_forward`` on the vectors written for it, which
+shows that the two runs depend on the rule.
+
 7.2 Listed Survivors
 --------------------
 
@@ -628,8 +662,9 @@ answered with a test.
 |             | ``u_simd1``                     |                              |
 +-------------+---------------------------------+------------------------------+
 | oban_simd   | ``oban_simd_collector.sv``,     | The slot is never empty      |
-| (control)   | line 99, ``valid`` of collector | while its collector is empty |
-|             | 0 stuck at 1 in ``empty`` of    | once a reset has acted       |
+| (control)   | line 100, ``valid`` of          | while its collector is empty |
+|             | collector 0 stuck at 1 in       | once a reset has acted       |
+|             | ``empty`` of                    |                              |
 |             | source 1, bank 0                | (below).                     |
 +-------------+---------------------------------+------------------------------+
 
@@ -665,10 +700,16 @@ slot is empty, so it could not set this mutant aside.
   runs join existing entries as lists, and a new run must do the same.
   ``store_conflict`` joined the ``conflicts`` list of both levels once it
   passed.
-- The east port can still idle inside a store whose next pass waits for a
-  lane write held in a collector (OBAN-CU Design Review, W10). The model's
-  trace of ``conflicts`` has 8 such cycles, and no run with the store flag
-  reaches the case, so the testbench does not yet fail on it.
+- ``store_forward`` joined the ``conflicts`` list of both levels once the
+  store pace let it pass (OBAN-CU Design Review, W10).
+- The store pace's pass-3 term (the writer's collector the oldest, with
+  every pass-3 operand in hand or in flight) is reached by no run. Forced
+  true, it passes every run, and the model counts no cycle in which that
+  term alone holds a store.
+- The store pace looks only at lane writes. A store whose lane-mask byte
+  waited mid-store for a compare of its wave still held in a collector would
+  leave an idle east cycle in the same way. The model counts no such wait in
+  any bench run, and no run aims at it.
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is
