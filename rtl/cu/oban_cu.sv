@@ -129,6 +129,8 @@ module oban_cu (
   oban_cu_seq u_seq (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .opin_valu     (opin_valu),
     .opin_store    (opin_store),
     .opin_reduce   (opin_reduce),

@@ -5,6 +5,8 @@
 module oban_cu_seq (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            test_mode,
 
   // Op input register
   input  logic            opin_valu,
@@ -233,11 +235,25 @@ module oban_cu_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (push[s]) begin
-        entries[s][tail[s]] <= op_entry;
+  // Entries, one clock gate each
+  for (genvar s = 0; s < 4; s++) begin : g_queue
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      logic        entry_clk;
+      logic [37:0] entry;
+
+      oban_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push[s] & (tail[s] == 2'(i))),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= op_entry;
       end
+
+      assign entries[s][i] = entry;
     end
   end
 
