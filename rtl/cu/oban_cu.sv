@@ -352,7 +352,6 @@ module oban_cu (
   logic [3:0][3:0]  reduce_freed;
   logic [3:0]       srf_write;
   logic [3:0][6:0]  srf_write_address;
-  logic [3:0][63:0] srf_write_data;
   logic [3:0][63:0] srf_write_mask;
   logic [3:0]       srf_read;
   logic [6:0]       srf_read_address;
@@ -361,6 +360,8 @@ module oban_cu (
   oban_cu_reducer u_red0 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[0]),
     .xo_xlane     (xo_xlane[0]),
     .xo_data      (xo_data[0]),
@@ -378,7 +379,6 @@ module oban_cu (
     .freed        (reduce_freed[0]),
     .srf_write    (srf_write[0]),
     .srf_address  (srf_write_address[0]),
-    .srf_data     (srf_write_data[0]),
     .srf_mask     (srf_write_mask[0]),
     .write_next   (reduce_write_next[0])
   );
@@ -386,6 +386,8 @@ module oban_cu (
   oban_cu_reducer u_red1 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[1]),
     .xo_xlane     (xo_xlane[1]),
     .xo_data      (xo_data[1]),
@@ -403,7 +405,6 @@ module oban_cu (
     .freed        (reduce_freed[1]),
     .srf_write    (srf_write[1]),
     .srf_address  (srf_write_address[1]),
-    .srf_data     (srf_write_data[1]),
     .srf_mask     (srf_write_mask[1]),
     .write_next   (reduce_write_next[1])
   );
@@ -411,6 +412,8 @@ module oban_cu (
   oban_cu_reducer u_red2 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[2]),
     .xo_xlane     (xo_xlane[2]),
     .xo_data      (xo_data[2]),
@@ -428,7 +431,6 @@ module oban_cu (
     .freed        (reduce_freed[2]),
     .srf_write    (srf_write[2]),
     .srf_address  (srf_write_address[2]),
-    .srf_data     (srf_write_data[2]),
     .srf_mask     (srf_write_mask[2]),
     .write_next   (reduce_write_next[2])
   );
@@ -436,6 +438,8 @@ module oban_cu (
   oban_cu_reducer u_red3 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[3]),
     .xo_xlane     (xo_xlane[3]),
     .xo_data      (xo_data[3]),
@@ -453,7 +457,6 @@ module oban_cu (
     .freed        (reduce_freed[3]),
     .srf_write    (srf_write[3]),
     .srf_address  (srf_write_address[3]),
-    .srf_data     (srf_write_data[3]),
     .srf_mask     (srf_write_mask[3]),
     .write_next   (reduce_write_next[3])
   );
@@ -465,7 +468,7 @@ module oban_cu (
     .read_data     (srf_read_data[0]),
     .write_enable  (srf_write[0]),
     .write_address (srf_write_address[0]),
-    .write_data    (srf_write_data[0]),
+    .write_data    (reduce_result[0]),
     .write_mask    (srf_write_mask[0])
   );
 
@@ -476,7 +479,7 @@ module oban_cu (
     .read_data     (srf_read_data[1]),
     .write_enable  (srf_write[1]),
     .write_address (srf_write_address[1]),
-    .write_data    (srf_write_data[1]),
+    .write_data    (reduce_result[1]),
     .write_mask    (srf_write_mask[1])
   );
 
@@ -487,7 +490,7 @@ module oban_cu (
     .read_data     (srf_read_data[2]),
     .write_enable  (srf_write[2]),
     .write_address (srf_write_address[2]),
-    .write_data    (srf_write_data[2]),
+    .write_data    (reduce_result[2]),
     .write_mask    (srf_write_mask[2])
   );
 
@@ -498,7 +501,7 @@ module oban_cu (
     .read_data     (srf_read_data[3]),
     .write_enable  (srf_write[3]),
     .write_address (srf_write_address[3]),
-    .write_data    (srf_write_data[3]),
+    .write_data    (reduce_result[3]),
     .write_mask    (srf_write_mask[3])
   );
 

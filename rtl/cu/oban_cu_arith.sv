@@ -25,6 +25,13 @@ package oban_cu_arith;
     compare = {less[0], equal[0]};
   endfunction
 
+  // The larger of two signed values when is_max is set, else the smaller
+  function automatic logic [31:0] min_max(input logic [31:0] a, input logic [31:0] b, input logic is_max);
+    logic [1:0] order;
+    order   = compare(a, b, 1'b1);
+    min_max = (order[1] ^ is_max) ? a : b;
+  endfunction
+
   // Carry-save step: {carry, sum} of three addends
   function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     logic [30:0] majority;

@@ -7,6 +7,8 @@ module oban_cu_reducer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
 
   // Partition streaming read
   input  logic         xo_valid,
@@ -32,7 +34,6 @@ module oban_cu_reducer
   output logic [3:0]   freed,
   output logic         srf_write,
   output logic [6:0]   srf_address,
-  output logic [63:0]  srf_data,
   output logic [63:0]  srf_mask,
 
   // SRF write at the coming edge, for the booking's copy
@@ -99,13 +100,35 @@ module oban_cu_reducer
     end
   end
 
-  // Reserved codes act as ADD
-  always_ff @(posedge clk) begin
-    if (fill) begin
-      slot_wave[tail]   <= fill_wave;
-      slot_scalar[tail] <= fill_scalar;
-      slot_rop[tail]    <= (fill_rop <= 5'd4) ? fill_rop[2:0] : ROP_ADD;
+  // Slot fields, one clock gate a slot. Reserved codes act as ADD.
+  logic [2:0] fill_code;
+
+  assign fill_code = (fill_rop <= 5'd4) ? fill_rop[2:0] : ROP_ADD;
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    logic slot_clk;
+
+    oban_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill & (tail == 2'(i))),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    logic [2:0] wave;
+    logic [4:0] scalar;
+    logic [2:0] code;
+
+    always_ff @(posedge slot_clk) begin
+      wave   <= fill_wave;
+      scalar <= fill_scalar;
+      code   <= fill_code;
     end
+
+    assign slot_wave[i]   = wave;
+    assign slot_scalar[i] = scalar;
+    assign slot_rop[i]    = code;
   end
 
   // The slot at the head is freed in the cycle of its SRF write. The one-hot
@@ -131,10 +154,10 @@ module oban_cu_reducer
   // --------------------------------------------------------------------------
   // Reduction
   // --------------------------------------------------------------------------
-  // Each stage holds one level of comparators or carry-save adders. The
-  // partial register keeps a pair: the two group results for MIN and MAX,
-  // or the sum in carry-save form for ADD. The accumulator stage reduces
-  // the pair together with the accumulator.
+  // The pass stage reduces eight lanes to a pair, which the partial register
+  // keeps: the two group results for MIN and MAX, or the sum in carry-save
+  // form for ADD. The accumulator stage reduces the pair together with the
+  // accumulator.
   logic [2:0]  pass_rop;
   logic        pass_max;
   logic [31:0] lanes [8];
@@ -169,36 +192,16 @@ module oban_cu_reducer
   assign {carry_e, sum_e} = carry_save(sum_c, carry_c, sum_d);
   assign {carry_f, sum_f} = carry_save(sum_e, carry_e, carry_d);
 
-  // Group extremes of lanes 0-3 and 4-7. A lane wins when it beats every
-  // lower lane strictly and no higher lane beats it, so exactly one lane of
-  // a group wins.
-  logic        lane_less [2][4][4];
-  logic        lane_wins [2][4];
+  // Group extremes of lanes 0-3 and 4-7, from pairs in two levels
+  logic [31:0] pair_value [4];
   logic [31:0] group_value [2];
 
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pair_value[k] = min_max(lanes[2 * k], lanes[2 * k + 1], pass_max);
+    end
     for (int g = 0; g < 2; g++) begin
-      for (int i = 0; i < 4; i++) begin
-        lane_less[g][i][i] = 1'b0;
-      end
-      for (int i = 0; i < 4; i++) begin
-        for (int j = i + 1; j < 4; j++) begin
-          lane_less[g][i][j] = compare(lanes[4 * g + i], lanes[4 * g + j], 1'b1) == 2'b10;
-          lane_less[g][j][i] = compare(lanes[4 * g + i], lanes[4 * g + j], 1'b1) == 2'b00;
-        end
-      end
-      group_value[g] = '0;
-      for (int i = 0; i < 4; i++) begin
-        lane_wins[g][i] = 1'b1;
-        for (int j = 0; j < 4; j++) begin
-          if (j < i) begin
-            lane_wins[g][i] = lane_wins[g][i] & (pass_max ? lane_less[g][j][i] : lane_less[g][i][j]);
-          end else if (j > i) begin
-            lane_wins[g][i] = lane_wins[g][i] & ~(pass_max ? lane_less[g][i][j] : lane_less[g][j][i]);
-          end
-        end
-        group_value[g] = group_value[g] | ({32{lane_wins[g][i]}} & lanes[4 * g + i]);
-      end
+      group_value[g] = min_max(pair_value[2 * g], pair_value[2 * g + 1], pass_max);
     end
   end
 
@@ -309,10 +312,18 @@ module oban_cu_reducer
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      result <= accumulated;
-    end
+  logic result_clk;
+
+  oban_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (partial_valid),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= accumulated;
   end
 
   // --------------------------------------------------------------------------
@@ -321,7 +332,6 @@ module oban_cu_reducer
   // Half n[0] of row {wave, n[4:1]}
   assign srf_write   = result_valid;
   assign srf_address = {slot_wave[head], slot_scalar[head][4:1]};
-  assign srf_data    = {result, result};
   assign srf_mask    = slot_scalar[head][0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
 
 endmodule
