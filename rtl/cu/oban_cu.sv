@@ -514,6 +514,8 @@ module oban_cu (
   oban_cu_branch u_br_cmp (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .push          (opin_branch),
     .op            (op[91:70]),
     .immediate     (op_immediate),

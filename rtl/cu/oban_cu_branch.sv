@@ -7,6 +7,8 @@ module oban_cu_branch
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             test_mode,
 
   // BRANCH in the op input register
   input  logic             push,
@@ -103,12 +105,10 @@ module oban_cu_branch
     end
   end
 
-  // SRF read data
+  // SRF read data, picked by a one-hot of SIMD and half
   logic        read_valid;
   logic [1:0]  read_slot;
-  logic [1:0]  read_simd;
-  logic        read_half;
-  logic [63:0] read_row;
+  logic [7:0]  read_pick;
   logic [31:0] read_value;
 
   always_ff @(posedge clk) begin
@@ -121,12 +121,19 @@ module oban_cu_branch
 
   always_ff @(posedge clk) begin
     read_slot <= tail;
-    read_simd <= op_simd;
-    read_half <= op_scalar[0];
+    for (int s = 0; s < 4; s++) begin
+      read_pick[2 * s]     <= (op_simd == 2'(s)) & ~op_scalar[0];
+      read_pick[2 * s + 1] <= (op_simd == 2'(s)) & op_scalar[0];
+    end
   end
 
-  assign read_row   = srf_data[read_simd];
-  assign read_value = read_half ? read_row[63:32] : read_row[31:0];
+  always_comb begin
+    read_value = '0;
+    for (int s = 0; s < 4; s++) begin
+      read_value = read_value | ({32{read_pick[2 * s]}} & srf_data[s][31:0])
+                              | ({32{read_pick[2 * s + 1]}} & srf_data[s][63:32]);
+    end
+  end
 
   // Wave results of the last awaited slots
   logic [3:0] arrive;
@@ -180,23 +187,69 @@ module oban_cu_branch
     end
   end
 
-  // Push, wait-set update and operand capture
+  // Wait-set update
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (push && (tail == 2'(i))) begin
-        entries[i] <= op_entry;
-        waits[i]   <= op_wait;
+        waits[i] <= op_wait;
       end else begin
-        waits[i]   <= waits[i] & ~freed[entries[i][48:47]];
-      end
-      if (push && (tail == 2'(i))) begin
-        operands[i] <= result[op_simd];
-      end else if (returned[i]) begin
-        operands[i] <= read_value;
-      end else if (arrive[i]) begin
-        operands[i] <= result[entries[i][48:47]];
+        waits[i] <= waits[i] & ~freed[entries[i][48:47]];
       end
     end
+  end
+
+  // Entry and operand capture. An operand takes, in order, the wave result
+  // of the pushed op's SIMD, the SRF read or the wave result of its own
+  // SIMD, each as a one-hot term of the wave results.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic        operand_clk;
+    logic        filled;
+    logic        from_read;
+    logic        from_result;
+    logic [3:0]  result_pick;
+    logic [31:0] operand_next;
+    logic [48:0] entry;
+    logic [31:0] operand;
+
+    assign filled      = push & (tail == 2'(i));
+    assign from_read   = ~filled & returned[i];
+    assign from_result = ~filled & ~returned[i] & arrive[i];
+
+    always_comb begin
+      operand_next = {32{from_read}} & read_value;
+      for (int s = 0; s < 4; s++) begin
+        result_pick[s] = (filled & (op_simd == 2'(s))) | (from_result & (entry[48:47] == 2'(s)));
+        operand_next   = operand_next | ({32{result_pick[s]}} & result[s]);
+      end
+    end
+
+    oban_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (filled),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    oban_clock_gate u_operand_gate (
+      .clk       (clk),
+      .enable    (filled | returned[i] | arrive[i]),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .gated_clk (operand_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= op_entry;
+    end
+
+    always_ff @(posedge operand_clk) begin
+      operand <= operand_next;
+    end
+
+    assign entries[i]  = entry;
+    assign operands[i] = operand;
   end
 
   // --------------------------------------------------------------------------
