@@ -25,14 +25,18 @@ module oban_cu_ld (
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
+  // A return is written into its buffer entry at the edge that loads the
+  // input register, so the register keeps only the valid and the SIMD. The
+  // entry is counted one edge later, as if it came from the register.
+  logic         arrive;
   logic         in_valid;
-  logic [11:0]  in_tag;
-  logic [255:0] in_data;
+  logic [1:0]   in_simd;
+
+  assign arrive = ld_valid & port_open;
 
   always_ff @(posedge clk) begin
-    in_valid <= ld_valid & port_open;
-    in_tag   <= ld_tag;
-    in_data  <= ld_data;
+    in_valid <= arrive;
+    in_simd  <= ld_tag[11:10];
   end
 
   // --------------------------------------------------------------------------
@@ -58,12 +62,19 @@ module oban_cu_ld (
     end
   end
 
+  // A return holds a credit from the port until it leaves, so with one on the
+  // port at most three are held and the entry after them is free. The head
+  // of an empty buffer shows a new return a cycle before it is requested.
+  logic [1:0] write_slot;
+
+  assign write_slot = tail + {1'b0, in_valid};
+
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic entry_clk;
 
     oban_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid & (tail == 2'(e))),
+      .enable    (arrive & (write_slot == 2'(e))),
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -72,7 +83,7 @@ module oban_cu_ld (
     logic [267:0] entry;
 
     always_ff @(posedge entry_clk) begin
-      entry <= {in_tag, in_data};
+      entry <= {ld_tag, ld_data};
     end
 
     assign entries[e]    = entry;
@@ -106,8 +117,8 @@ module oban_cu_ld (
   assign second = {head[2:0], head[3]};
 
   always_comb begin
-    stay_simd = in_tag[11:10];
-    next_simd = in_tag[11:10];
+    stay_simd = in_simd;
+    next_simd = in_simd;
     for (int e = 0; e < 4; e++) begin
       if (head[e] && (count != 3'd0)) begin
         stay_simd = entry_simd[e];
