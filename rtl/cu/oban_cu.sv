@@ -541,6 +541,8 @@ module oban_cu (
   oban_cu_cfg u_cfg (
     .clk              (clk),
     .rst_n            (unit_rst_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .taken            (opin_taken),
     .stall            (opin_stall),
     .is_config        (opin_config),

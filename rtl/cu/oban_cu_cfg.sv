@@ -7,6 +7,8 @@ module oban_cu_cfg
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             test_mode,
 
   // Op input register
   input  logic             taken,
@@ -114,12 +116,20 @@ module oban_cu_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partition_access) begin
-      cfg_write <= op_write;
-      cfg_addr  <= op_addr;
-      cfg_wdata <= op_wdata;
-    end
+  logic access_clk;
+
+  oban_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (partition_access),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    cfg_write <= op_write;
+    cfg_addr  <= op_addr;
+    cfg_wdata <= op_wdata;
   end
 
   // Only one partition read is in flight at a time, so the four read ports
@@ -193,10 +203,27 @@ module oban_cu_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enter) begin
-      reads[read_tail] <= top_read ? top_value : return_value;
+  logic [31:0] read_next;
+
+  assign read_next = top_read ? top_value : return_value;
+
+  for (genvar i = 0; i < 2; i++) begin : g_read
+    logic        read_clk;
+    logic [31:0] value;
+
+    oban_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enter & (read_tail == 1'(i))),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      value <= read_next;
     end
+
+    assign reads[i] = value;
   end
 
   assign readback_valid = read_count != 2'd0;

@@ -56,12 +56,18 @@ module oban_cu_wb (
   end
 
   // The partition only takes these with wb_valid, so they load every edge.
+  // The data register holds the complement, because the flops have only an
+  // inverting output. That output then drives the port with no inverter.
+  logic [255:0] wb_data_n;
+
   always_ff @(posedge clk) begin
-    wb_xlane <= xbar_request;
-    wb_wave  <= ({3{xbar_request}} & xbar_wave) | ({3{~xbar_request}} & load_tag[9:7]);
-    wb_reg   <= ({5{xbar_request}} & xbar_dst) | ({5{~xbar_request}} & load_tag[6:2]);
-    wb_pass  <= ({2{xbar_request}} & xbar_pass) | ({2{~xbar_request}} & load_tag[1:0]);
-    wb_data  <= ({256{xbar_request}} & xbar_data) | ({256{~xbar_request}} & load_data);
+    wb_xlane  <= xbar_request;
+    wb_wave   <= ({3{xbar_request}} & xbar_wave) | ({3{~xbar_request}} & load_tag[9:7]);
+    wb_reg    <= ({5{xbar_request}} & xbar_dst) | ({5{~xbar_request}} & load_tag[6:2]);
+    wb_pass   <= ({2{xbar_request}} & xbar_pass) | ({2{~xbar_request}} & load_tag[1:0]);
+    wb_data_n <= ~(({256{xbar_request}} & xbar_data) | ({256{~xbar_request}} & load_data));
   end
+
+  assign wb_data = ~wb_data_n;
 
 endmodule
