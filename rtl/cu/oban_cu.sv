@@ -220,7 +220,7 @@ module oban_cu (
   // --------------------------------------------------------------------------
   logic [3:0]        source_valid;
   logic [3:0]        source_xlane;
-  logic [3:0][255:0] source_data;
+  logic [3:0][255:0] source_data_n;
   logic              xbar_request;
   logic [3:0]        xbar_sent;
   logic [1:0]        xbar_simd;
@@ -243,7 +243,7 @@ module oban_cu (
     .busy          (xlane_busy),
     .source_valid  (source_valid),
     .source_xlane  (source_xlane),
-    .source_data   (source_data),
+    .source_data_n (source_data_n),
     .request       (xbar_request),
     .sent          (|xbar_sent),
     .simd          (xbar_simd),
@@ -367,7 +367,7 @@ module oban_cu (
     .xo_data      (xo_data[0]),
     .source_valid (source_valid[0]),
     .source_xlane (source_xlane[0]),
-    .source_data  (source_data[0]),
+    .source_data_n (source_data_n[0]),
     .fill         (opin_reduce & (op[91:90] == 2'd0)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),
@@ -393,7 +393,7 @@ module oban_cu (
     .xo_data      (xo_data[1]),
     .source_valid (source_valid[1]),
     .source_xlane (source_xlane[1]),
-    .source_data  (source_data[1]),
+    .source_data_n (source_data_n[1]),
     .fill         (opin_reduce & (op[91:90] == 2'd1)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),
@@ -419,7 +419,7 @@ module oban_cu (
     .xo_data      (xo_data[2]),
     .source_valid (source_valid[2]),
     .source_xlane (source_xlane[2]),
-    .source_data  (source_data[2]),
+    .source_data_n (source_data_n[2]),
     .fill         (opin_reduce & (op[91:90] == 2'd2)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),
@@ -445,7 +445,7 @@ module oban_cu (
     .xo_data      (xo_data[3]),
     .source_valid (source_valid[3]),
     .source_xlane (source_xlane[3]),
-    .source_data  (source_data[3]),
+    .source_data_n (source_data_n[3]),
     .fill         (opin_reduce & (op[91:90] == 2'd3)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),

@@ -16,7 +16,7 @@ module oban_cu_reducer
   input  logic [255:0] xo_data,
   output logic         source_valid,
   output logic         source_xlane,
-  output logic [255:0] source_data,
+  output logic [255:0] source_data_n,
 
   // REDUCE in the op input register
   input  logic         fill,
@@ -49,6 +49,12 @@ module oban_cu_reducer
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
+  // The data leaves as its complement, which is the flops' own output, so the
+  // 256 wires to the crossbar need no inverter.
+  logic [255:0] source_data;
+
+  assign source_data_n = ~source_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_valid <= 1'b0;

@@ -20,7 +20,7 @@ module oban_cu_xbar (
   // xo_ input registers of the partitions
   input  logic [3:0]       source_valid,
   input  logic [3:0]       source_xlane,
-  input  logic [3:0][255:0] source_data,
+  input  logic [3:0][255:0] source_data_n,
 
   // Result passes towards the wb_ output register
   output logic             request,
@@ -122,10 +122,11 @@ module oban_cu_xbar (
     end
   end
 
+  // The passes arrive as complements.
   always_comb begin
     source = '0;
     for (int s = 0; s < 4; s++) begin
-      source = source | ({256{source_select[s]}} & source_data[s]);
+      source = source | ({256{source_select[s]}} & ~source_data_n[s]);
     end
   end
 
