@@ -152,8 +152,26 @@ module oban_cu_branch
   logic        pop;
   logic [31:0] value;
 
-  assign pop   = (count != 3'd0) & (stored[head] | arrive[head] | returned[head]);
-  assign value = stored[head] ? operands[head] : (returned[head] ? read_value : result[head_simd]);
+  assign pop = (count != 3'd0) & (stored[head] | arrive[head] | returned[head]);
+
+  // Head operand, one-hot terms of the stored operands, the SRF read and the
+  // wave results
+  logic [3:0] head_hot;
+  logic       head_read;
+  logic       head_result;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_hot[i] = head == 2'(i);
+    end
+    head_read   = ~stored[head] & returned[head];
+    head_result = ~stored[head] & ~returned[head];
+    value       = {32{head_read}} & read_value;
+    for (int i = 0; i < 4; i++) begin
+      value = value | ({32{head_hot[i] & stored[i]}} & operands[i])
+                    | ({32{head_result & (head_simd == 2'(i))}} & result[i]);
+    end
+  end
 
   logic [2:0] count_next;
   logic       grows;
