@@ -238,11 +238,20 @@ accepted as stated.
 |     |                                  |          | and ``st_valid`` has its own port  |                        |
 |     |                                  |          | flop (+501.7 ps to the port).      |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
-| W7  | The top's own logic is 61,950    | serious  | Open. The store grant replaced the | ``signoff`` size,      |
-|     | cells, over the ceiling of       |          | per-SIMD eight-pass store FIFOs,   | ``runs/oban_cu_``      |
-|     | 42,000 (1.5 times 28,000).       |          | which brought the top to 49,584    | ``synth.rst``          |
-|     |                                  |          | cells. The four reducers (about    |                        |
-|     |                                  |          | 19,000) are most of the rest.      |                        |
+| W7  | The top's own logic is 61,950    | serious  | Fixed in the RTL at ``f0e6a46``,   | ``make cu-synth``;     |
+|     | cells, over the ceiling of       |          | with no change of cycle: 41,859    | ``signoff`` size not   |
+|     | 42,000 (1.5 times 28,000).       |          | cells (8,934 flops), from 49,584   | run (no partition      |
+|     |                                  |          | on the store grant. Clock gates    | views);                |
+|     |                                  |          | replace hold muxes, one-hot terms  | ``runs/oban_cu_``      |
+|     |                                  |          | replace the branch operand muxes,  | ``synth.rst``          |
+|     |                                  |          | the group extremes take three      | section 5              |
+|     |                                  |          | comparators a group, and wide port |                        |
+|     |                                  |          | registers drive their ports from   |                        |
+|     |                                  |          | the flop output. The reducers are  |                        |
+|     |                                  |          | 16,264. The margin is 141 cells,   |                        |
+|     |                                  |          | within the mapping's variation,    |                        |
+|     |                                  |          | and ``op_ready`` falls to +71.2 ps |                        |
+|     |                                  |          | at synthesis after resizing.       |                        |
 +-----+----------------------------------+----------+------------------------------------+------------------------+
 | W8  | With the SIMD of each op drawn   | serious  | Open. Lane booking holds           | ``model/rate.py``      |
 |     | at random, the model sustains    |          | ``op_ready`` low in 55% of the     | ``--simd-order``       |

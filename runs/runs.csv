@@ -99,3 +99,4 @@ eco,oban_simd,clock_round_2,41.2,0.0,8.0,,0,,"eco_clock.tcl from eco_4: own cloc
 signoff,oban_simd,clock_round_2,,,-15.9,,,,"FAIL on slack only (hold -15.9 ps FF at entry_data[668]_reg/D behind its new clock buffer); clocks and ir pass; stopped before drc, gatesim, mutants"
 eco,oban_simd,clock_round_3,41.2,0.0,8.0,,0,,"eco_clock.tcl from eco_5: nothing to split, no sink over 55 ps at TT, 2 hold buffers; 0 violations after 1 pass"
 signoff,oban_simd,clock_round_3,41.2,,8.0,,0,9232.3,"SIGNOFF PASS, 27 passed, recorded in runs/signoff.csv; RTL before the store grant (13dbb22) with the flow of 2404898"
+synth,oban_cu,top_area,,,,,,6179.1,"41859 cells (8934 flops, 64 clock gates) at f0e6a46: clock gates for hold muxes, one-hot branch operands, tree of pairs in the reducers, load entries from the port, port registers driven from the flop output; reducers 16264 (19031 on store_grant); OpenSTA at SS on the netlist: op_ready -73.0 ps, +71.2 ps after repair_design resizing"
