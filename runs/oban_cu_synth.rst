@@ -180,8 +180,9 @@ Yosys SAT proof also shows that the tree of pairs gives the same group
 values as the old comparator set for every input; it fails on a mutated
 ``min_max``. These harnesses are not part of the repository.
 
-``signoff --only design``, ``--only bench`` and ``--only coverage`` pass on
-``f0e6a46`` (coverage 99.84% of lines and 99.74% of branches). The
+``signoff --only design``, ``--only bench``, ``--only coverage`` and
+``--only mutants`` pass on ``f0e6a46``: coverage 99.84% of lines and 99.74%
+of branches, mutants 30 of 30 and 17 of 20 control, as before. The
 ``size`` check could not run: it needs the partition's Liberty views
 (``build/oban_simd/views``), which this build did not have.
 
