@@ -106,3 +106,4 @@ grt,oban_cu,store_grant_m6_restored,,,,27293,,,"same placement; 0.15 and M6 rais
 grt,oban_cu,lane_stall_place,,,,127136,,,"lane stall partition (679.860 um die); 0.15 on every layer; global route on the placement; west channel 15,618 vertical, mostly at both ends of the SRF column"
 grt,oban_cu,srf_facing_partitions,,,,248177,,,"trial: SRF macros in MY against the die edge, pins toward the partitions; not kept"
 synth,oban_simd,store_pace,,,,,,,"54611 cells (10235 flops, 34 clock gates) with the store pace: dispatch, oldest and pass-3 flags to the store stream, no new flop; ABC jobs run four at a time"
+synth,oban_cu,top_area,,,,,,6179.1,"41859 cells (8934 flops, 64 clock gates) at f0e6a46: clock gates for hold muxes, one-hot branch operands, tree of pairs in the reducers, load entries from the port, port registers driven from the flop output; reducers 16264 (19031 on store_grant); OpenSTA at SS on the netlist: op_ready -73.0 ps, +71.2 ps after repair_design resizing"

@@ -129,6 +129,8 @@ module oban_cu (
   oban_cu_seq u_seq (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .opin_valu     (opin_valu),
     .opin_store    (opin_store),
     .opin_reduce   (opin_reduce),
@@ -218,7 +220,7 @@ module oban_cu (
   // --------------------------------------------------------------------------
   logic [3:0]        source_valid;
   logic [3:0]        source_xlane;
-  logic [3:0][255:0] source_data;
+  logic [3:0][255:0] source_data_n;
   logic              xbar_request;
   logic [3:0]        xbar_sent;
   logic [1:0]        xbar_simd;
@@ -241,7 +243,7 @@ module oban_cu (
     .busy          (xlane_busy),
     .source_valid  (source_valid),
     .source_xlane  (source_xlane),
-    .source_data   (source_data),
+    .source_data_n (source_data_n),
     .request       (xbar_request),
     .sent          (|xbar_sent),
     .simd          (xbar_simd),
@@ -350,7 +352,6 @@ module oban_cu (
   logic [3:0][3:0]  reduce_freed;
   logic [3:0]       srf_write;
   logic [3:0][6:0]  srf_write_address;
-  logic [3:0][63:0] srf_write_data;
   logic [3:0][63:0] srf_write_mask;
   logic [3:0]       srf_read;
   logic [6:0]       srf_read_address;
@@ -359,12 +360,14 @@ module oban_cu (
   oban_cu_reducer u_red0 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[0]),
     .xo_xlane     (xo_xlane[0]),
     .xo_data      (xo_data[0]),
     .source_valid (source_valid[0]),
     .source_xlane (source_xlane[0]),
-    .source_data  (source_data[0]),
+    .source_data_n (source_data_n[0]),
     .fill         (opin_reduce & (op[91:90] == 2'd0)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),
@@ -376,7 +379,6 @@ module oban_cu (
     .freed        (reduce_freed[0]),
     .srf_write    (srf_write[0]),
     .srf_address  (srf_write_address[0]),
-    .srf_data     (srf_write_data[0]),
     .srf_mask     (srf_write_mask[0]),
     .write_next   (reduce_write_next[0])
   );
@@ -384,12 +386,14 @@ module oban_cu (
   oban_cu_reducer u_red1 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[1]),
     .xo_xlane     (xo_xlane[1]),
     .xo_data      (xo_data[1]),
     .source_valid (source_valid[1]),
     .source_xlane (source_xlane[1]),
-    .source_data  (source_data[1]),
+    .source_data_n (source_data_n[1]),
     .fill         (opin_reduce & (op[91:90] == 2'd1)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),
@@ -401,7 +405,6 @@ module oban_cu (
     .freed        (reduce_freed[1]),
     .srf_write    (srf_write[1]),
     .srf_address  (srf_write_address[1]),
-    .srf_data     (srf_write_data[1]),
     .srf_mask     (srf_write_mask[1]),
     .write_next   (reduce_write_next[1])
   );
@@ -409,12 +412,14 @@ module oban_cu (
   oban_cu_reducer u_red2 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[2]),
     .xo_xlane     (xo_xlane[2]),
     .xo_data      (xo_data[2]),
     .source_valid (source_valid[2]),
     .source_xlane (source_xlane[2]),
-    .source_data  (source_data[2]),
+    .source_data_n (source_data_n[2]),
     .fill         (opin_reduce & (op[91:90] == 2'd2)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),
@@ -426,7 +431,6 @@ module oban_cu (
     .freed        (reduce_freed[2]),
     .srf_write    (srf_write[2]),
     .srf_address  (srf_write_address[2]),
-    .srf_data     (srf_write_data[2]),
     .srf_mask     (srf_write_mask[2]),
     .write_next   (reduce_write_next[2])
   );
@@ -434,12 +438,14 @@ module oban_cu (
   oban_cu_reducer u_red3 (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .xo_valid     (xo_valid[3]),
     .xo_xlane     (xo_xlane[3]),
     .xo_data      (xo_data[3]),
     .source_valid (source_valid[3]),
     .source_xlane (source_xlane[3]),
-    .source_data  (source_data[3]),
+    .source_data_n (source_data_n[3]),
     .fill         (opin_reduce & (op[91:90] == 2'd3)),
     .fill_wave    (op[89:87]),
     .fill_scalar  (op[81:77]),
@@ -451,7 +457,6 @@ module oban_cu (
     .freed        (reduce_freed[3]),
     .srf_write    (srf_write[3]),
     .srf_address  (srf_write_address[3]),
-    .srf_data     (srf_write_data[3]),
     .srf_mask     (srf_write_mask[3]),
     .write_next   (reduce_write_next[3])
   );
@@ -463,7 +468,7 @@ module oban_cu (
     .read_data     (srf_read_data[0]),
     .write_enable  (srf_write[0]),
     .write_address (srf_write_address[0]),
-    .write_data    (srf_write_data[0]),
+    .write_data    (reduce_result[0]),
     .write_mask    (srf_write_mask[0])
   );
 
@@ -474,7 +479,7 @@ module oban_cu (
     .read_data     (srf_read_data[1]),
     .write_enable  (srf_write[1]),
     .write_address (srf_write_address[1]),
-    .write_data    (srf_write_data[1]),
+    .write_data    (reduce_result[1]),
     .write_mask    (srf_write_mask[1])
   );
 
@@ -485,7 +490,7 @@ module oban_cu (
     .read_data     (srf_read_data[2]),
     .write_enable  (srf_write[2]),
     .write_address (srf_write_address[2]),
-    .write_data    (srf_write_data[2]),
+    .write_data    (reduce_result[2]),
     .write_mask    (srf_write_mask[2])
   );
 
@@ -496,7 +501,7 @@ module oban_cu (
     .read_data     (srf_read_data[3]),
     .write_enable  (srf_write[3]),
     .write_address (srf_write_address[3]),
-    .write_data    (srf_write_data[3]),
+    .write_data    (reduce_result[3]),
     .write_mask    (srf_write_mask[3])
   );
 
@@ -509,6 +514,8 @@ module oban_cu (
   oban_cu_branch u_br_cmp (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .push          (opin_branch),
     .op            (op[91:70]),
     .immediate     (op_immediate),
@@ -534,6 +541,8 @@ module oban_cu (
   oban_cu_cfg u_cfg (
     .clk              (clk),
     .rst_n            (unit_rst_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .taken            (opin_taken),
     .stall            (opin_stall),
     .is_config        (opin_config),
