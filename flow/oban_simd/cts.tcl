@@ -153,23 +153,45 @@ close $balance_report
 # --------------------------------------------------------------------------
 # SRAM clocks
 # --------------------------------------------------------------------------
-# Each SRAM joins the leaf net of the nearest free register, never a gated
-# leaf, since the VRF clock is not gated in the RTL.
-set free_flops [dict get $branches $root_name]
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# net that drives the nearest free leaf buffer, so that it stands at the
+# registers' depth. The VRF clock is not gated in the RTL, so no gated leaf
+# may serve. Hung straight on the nearest free leaf, six of the south SRAMs
+# shared leaves 40 to 120 um away once the EX1 and EX2 registers moved
+# behind their clock gate, and arrived up to 300 ps after the registers.
+set free_leaves {}
+foreach inst [dict get $branches $root_name] {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $free_leaves [$driver getInst]] < 0} {
+    lappend free_leaves [$driver getInst]
+  }
+}
+set block [ord::get_db_block]
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 foreach iterm $sram_clocks {
-  lassign [inst_centre [$iterm getInst]] x y
+  set sram [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach inst $free_flops {
-    lassign [inst_centre $inst] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+  foreach leaf $free_leaves {
+    lassign [inst_centre $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$distance < $best_distance} {
-      set best [[$inst findITerm CLK] getNet]
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set name "sram_clock_[string map {. _ / _} [$sram getName]]"
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
 }
+global_connect
 estimate_parasitics -placement
 repair_clock_nets
 legalize_cells
