@@ -107,3 +107,4 @@ grt,oban_cu,lane_stall_place,,,,127136,,,"lane stall partition (679.860 um die);
 grt,oban_cu,srf_facing_partitions,,,,248177,,,"trial: SRF macros in MY against the die edge, pins toward the partitions; not kept"
 synth,oban_simd,store_pace,,,,,,,"54611 cells (10235 flops, 34 clock gates) with the store pace: dispatch, oldest and pass-3 flags to the store stream, no new flop; ABC jobs run four at a time"
 synth,oban_cu,top_area,,,,,,6179.1,"41859 cells (8934 flops, 64 clock gates) at f0e6a46: clock gates for hold muxes, one-hot branch operands, tree of pairs in the reducers, load entries from the port, port registers driven from the flop output; reducers 16264 (19031 on store_grant); OpenSTA at SS on the netlist: op_ready -73.0 ps, +71.2 ps after repair_design resizing"
+synth,oban_cu,branch_read_select,,,,,,,"41937 cells: the branch compare's SRF read select indexes a flat copy of srf_data, which Icarus builds; a generate loop gave 42108 and an unrolled OR 42049 on the same logic"

@@ -127,14 +127,17 @@ module oban_cu_branch
     end
   end
 
-  logic [3:0][31:0] read_term;
+  logic [255:0] srf_words;
 
-  for (genvar s = 0; s < 4; s++) begin : gen_read
-    assign read_term[s] = ({32{read_pick[2 * s]}} & srf_data[s][31:0]) |
-                          ({32{read_pick[2 * s + 1]}} & srf_data[s][63:32]);
+  assign srf_words = srf_data;
+
+  always_comb begin
+    read_value = '0;
+    for (int s = 0; s < 4; s++) begin
+      read_value = read_value | ({32{read_pick[2 * s]}} & srf_words[64 * s +: 32])
+                              | ({32{read_pick[2 * s + 1]}} & srf_words[64 * s + 32 +: 32]);
+    end
   end
-
-  assign read_value = read_term[0] | read_term[1] | read_term[2] | read_term[3];
 
   // Wave results of the last awaited slots
   logic [3:0] arrive;
