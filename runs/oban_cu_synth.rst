@@ -223,3 +223,25 @@ resizing.
 - ``op_ready`` has less margin than before. It must be judged on the
   placed netlist, where the op nets are buffered.
 - The store path (6,732 cells, 2,434 flops) is unchanged.
+
+5.5 Read Select for Icarus
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Icarus Verilog, which builds the four-state reset check, rejected the
+branch compare's SRF read select, a loop that part-selected
+``srf_data[s][31:0]`` with a variable ``s``. Three forms of the same logic
+were synthesized with ``make cu-synth``. The following table gives the
+top's cells for each.
+
+=========================================== ========
+Form of the read select                     Cells
+=========================================== ========
+loop on ``srf_data[s]`` (``f0e6a46``)       41,859
+generate loop of eight AND terms            42,108
+one unrolled OR of eight terms              42,049
+loop on a flat copy, ``srf_words``          41,937
+=========================================== ========
+
+The RTL keeps the last form (``2ad42da``). That 249 cells move with the form
+of one select confirms the point above: the margin under 42,000 is not
+stable.
