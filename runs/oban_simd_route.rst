@@ -731,7 +731,53 @@ parasitics. The ECO stage's header comment still speaks of two rounds.
 This hand-off is of the RTL before the store grant: the partition must be
 hardened again for ``so_grant``.
 
-17. Not Reached
+17. Store Grant, Lane Stall and Store Pace
+------------------------------------------
+
+The partition was hardened again from synthesis on the RTL with the store
+grant (``so_grant``), the lane stall (OBAN-CU Design Review, W9) and the
+store pace (W10), on 8 threads. The lane stall moves the 1,214 EX1 and EX2
+data registers behind a clock gate of their own.
+
+A first run, on the RTL with the lane stall alone (``ab1464a``), left hold
+at -305.6 ps after the tree and -195.6 ps after hold repair, on 1,950
+endpoints at SRAM data inputs::
+
+    [INFO RSZ-0046] Found 1950 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -305.601 | -88595.234 | u_vrf.u_bank2/u_ram3/wd_in[47]
+        final |     177 |      13 |            0 |    +1.9% | -196.020 | -15780.595 | u_vrf.u_bank2/u_ram3/wd_in[17]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The tree step hung each SRAM's clock pin on the leaf net of the nearest
+ungated register. With the EX registers gated, only 900 registers were left
+on the free branch, none of them near the south SRAM row, so six south
+SRAMs shared leaves 40 to 120 um away (``clknet_leaf_90`` clocked four
+SRAMs and 10 registers). ``u_vrf.u_bank2/u_ram3`` was clocked at 722.7 ps,
+against 157 to 480 ps at the registers. Its global route also needed over
+40 extra router passes, and the run was stopped there.
+
+Each SRAM now gets a clock buffer of its own (BUFx4) beside its clock pin,
+fed from the net that drives the nearest free leaf buffer, so that it stands
+at the registers' depth (``flow/oban_simd/cts.tcl``, ``ae8c115``). The
+following table gives the run on the present RTL (54,611 cells, 10,235
+flops and 34 clock gates after synthesis) with that tree, at SS.
+
+======================= ========= ========== ======== ============ ==========
+Stage                   WNS (ps)  TNS (ps)   hold     area (um2)   overflow
+======================= ========= ========== ======== ============ ==========
+after repair_timing     +40.4     0.0        +10.6    8,478.8
+tree, before repair     -37.9     -1,082.4   -80.2    8,778.3
+clock tree              +38.4     0.0        +7.9     9,006.2
+global route            +37.6     0.0        +8.0     9,182.5      0
+======================= ========= ========== ======== ============ ==========
+
+The floorplan is 578 rows again (156.600 um, 52.6% at the start), and global
+routing needed 4 extra passes. With the lane stall alone the partition had
+two rows fewer (156.060 um) and started at 53.0%.
+
+DETAILS_TO_COME
+
+18. Not Reached
 ---------------
 
 The layout picture ``runs/oban_simd_route.png`` (``make simd-route-image``)

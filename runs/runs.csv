@@ -108,3 +108,7 @@ grt,oban_cu,srf_facing_partitions,,,,248177,,,"trial: SRF macros in MY against t
 synth,oban_simd,store_pace,,,,,,,"54611 cells (10235 flops, 34 clock gates) with the store pace: dispatch, oldest and pass-3 flags to the store stream, no new flop; ABC jobs run four at a time"
 synth,oban_cu,top_area,,,,,,6179.1,"41859 cells (8934 flops, 64 clock gates) at f0e6a46: clock gates for hold muxes, one-hot branch operands, tree of pairs in the reducers, load entries from the port, port registers driven from the flop output; reducers 16264 (19031 on store_grant); OpenSTA at SS on the netlist: op_ready -73.0 ps, +71.2 ps after repair_design resizing"
 synth,oban_cu,branch_read_select,,,,,,,"41937 cells: the branch compare's SRF read select indexes a flat copy of srf_data, which Icarus builds; a generate loop gave 42108 and an unrolled OR 42049 on the same logic"
+cts,oban_simd,lane_stall_sram_leaves,33.0,0.0,-195.6,,,9345.7,"ab1464a: SRAM clock pins on distant free leaves (u_bank2/u_ram3 clocked at 722.7 ps), hold -305.6 ps before repair on 1,950 SRAM data inputs; global route stopped after 40 extra passes"
+place,oban_simd,store_pace,40.4,0.0,10.6,,,8478.8,"present RTL, 54,611 cells; 578 rows, 52.6% at the start"
+cts,oban_simd,store_pace,38.4,0.0,7.9,,,9006.2,"a clock buffer of its own beside each SRAM, fed beside the nearest free leaf buffer (ae8c115)"
+grt,oban_simd,store_pace,37.6,0.0,8.0,0,,9182.5,"4 extra router passes"
