@@ -775,7 +775,8 @@ The floorplan is 578 rows again (156.600 um, 52.6% at the start), and global
 routing needed 4 extra passes. With the lane stall alone the partition had
 two rows fewer (156.060 um) and started at 53.0%.
 
-DETAILS_TO_COME
+Detailed routing of this database started at the time of this record; its
+ECO, GDS, views and sign-off are not yet recorded.
 
 18. Not Reached
 ---------------
