@@ -775,8 +775,17 @@ The floorplan is 578 rows again (156.600 um, 52.6% at the start), and global
 routing needed 4 extra passes. With the lane stall alone the partition had
 two rows fewer (156.060 um) and started at 53.0%.
 
-Detailed routing of this database started at the time of this record; its
-ECO, GDS, views and sign-off are not yet recorded.
+The detailed route took 1 h 03 min on 8 threads and ended with no
+violation after 12 passes. Its violations after each pass were::
+
+    32,324  7,414  6,154  475  101  60  38  23  22  22  19  19  0
+
+The routed partition has 638,212 um of signal wire (M2 123,659, M3
+267,686, M4 174,114, M5 72,752) and 804,756 vias. With the flow's own
+parasitics the routed database reads WNS +173.1 ps at SS and a worst hold
+of -50.5 ps, which the ECO rounds repair on extracted parasitics.
+
+The ECO rounds of this database were running at the time of this record.
 
 18. Not Reached
 ---------------
