@@ -310,6 +310,12 @@ nets and in the branch compare. A trial turned the SRF macros to MY
 against the die edge, so that their pins faced the partitions, and gave
 248,177, so the macros keep facing the west strip.
 
+With the area changes of the top (``runs/oban_cu_synth.rst`` section 5) the
+placement routes globally with 126,952 of overflow. The west channel falls
+to 9,137 with the smaller branch compare, while the horizontal channels
+(16,113) and the buses over the partitions (11,133 horizontal and 10,450
+vertical) rise.
+
 10. Not Reached
 ---------------
 

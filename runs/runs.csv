@@ -113,3 +113,4 @@ place,oban_simd,store_pace,40.4,0.0,10.6,,,8478.8,"present RTL, 54,611 cells; 57
 cts,oban_simd,store_pace,38.4,0.0,7.9,,,9006.2,"a clock buffer of its own beside each SRAM, fed beside the nearest free leaf buffer (ae8c115)"
 grt,oban_simd,store_pace,37.6,0.0,8.0,0,,9182.5,"4 extra router passes"
 route,oban_simd,store_pace,173.1,0.0,-50.5,,0,24978.6,"0 violations after 12 passes, 1 h 03 min on 8 threads; 638,212 um of wire, 804,756 vias; flow's own parasitics"
+grt,oban_cu,top_area_place,,,,126952,,,"area changes (42,108-cell netlist of d956e5a); 0.15 on every layer; global route on the placement; west channel 9,137 vertical, horizontal channels 16,113, over the partitions 11,133 horizontal and 10,450 vertical"
