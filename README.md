@@ -19,18 +19,23 @@ above the four lane-slice channels.
 ## Targets and results
 
 The table gives each target against the measured figure and the run behind
-it. Figures are from the runs recorded in `runs/`. The last change of both
-levels is the store grant (OBAN-CU Specification, section 4.10). It replaces
+it. Figures are from the runs recorded in `runs/`. The store grant
+(OBAN-CU Specification, section 4.10) changed both levels. It replaces
 the top's per-SIMD store FIFOs by a two-slot pass buffer and adds the
 `so_grant` port, a grant register and a grant count to the partition.
 The lane stall that followed changes the partition's RTL alone (OBAN-CU
 Specification, section 5.4). A store that streams keeps its banks, and the
 lanes hold for a cycle instead.
-Unless stated otherwise, the partition's routed and ECO figures below are of
-its RTL before the store grant (unchanged from `8b3bcf6` until then), and
-the top's placement and routing figures are of the chained store lanes.
+The store pace follows it (section 5.5), by which a store handles a pass
+only when its writer's later passes can follow at every edge. The top's
+area changes came last (`runs/oban_cu_synth.rst` section 5).
+The partition's figures of section 17 of `runs/oban_simd_route.rst` are of
+the present RTL. Its sign-off, ECO and clock figures below are of its RTL
+before the store grant (unchanged from `8b3bcf6` until then) unless stated
+otherwise, and the top's clock-tree figures are of the chained store lanes.
 The partition's synthesis reads only `rtl/oban_simd.f`.
-The partition was routed from the floorplan on the flow of `02e59b4`.
+The partition's earlier hand-off was routed on the flow of `02e59b4`, the
+present one on that of `ae8c115`.
 Timing figures rest on the typical-only SRAM models and are estimates.
 
 | Target | Required | Measured | Run |
@@ -111,36 +116,28 @@ Open, each with its figure in `signoff/pending` or in the design review
 
 - With the SIMD of each op drawn at random the sustained rate is 14.46 lane
   ops per cycle against 24 (27.15 with the SIMDs in turn).
-- The top's own logic is 49,584 cells against a ceiling of 42,000 (62,010
-  before the store grant). The store path takes 6,732 of them (2,434 flops)
-  and the four reducers about 19,000.
-- The partition routes with no violation once a track passes through the
-  centre of every SRAM pin (`runs/oban_simd_route.rst` section 8). Its ECO
-  (`make simd-eco`) runs three ECO rounds and three clock rounds, each
-  routed with no violation, and its hand-off `eco.odb` is signed off
-  (`SIGNOFF PASS`, sections 15 and 16, `runs/signoff.csv`). That hand-off
-  is of the RTL before the store grant, and the partition has not been
-  hardened again with `so_grant`, the lane stall or the store pace, whose files are
-  all in `rtl/oban_simd.f`. Its views were not written again from
-  the hand-off. Clock skew is 109.2 ps at SS against the project's bar of
-  62 ps.
-- The top's clock tree has its own trunk and taps and is balanced to the
-  partitions (`runs/oban_cu_cts.rst` section 7), but the top does not
-  route. Chaining the store lanes in pairs halved the first global route's
-  overflow to 284,173 (`runs/oban_cu_route.rst` section 4). Moving the
-  store lanes of SIMD 0 and 3 to the edge channels and the branch compare
-  to the west took the overflow on the placement from 228,920 to 173,272
-  (section 5, `runs/oban_cu_congestion_fences.png`), and 15 extra router
-  passes did not clear the overflow (section 6). The channels that the data
-  reach are 61 to 65% full of cells on 256- to 1,024-bit buses, and the
-  store's per-SIMD FIFOs alone were 8,448 flops. Section 7 gives the
-  architecture change that the top needs (a waiting store's data kept in
-  its partition's VRF), and the store grant makes it (OBAN-CU Specification,
-  section 4.10). On the store grant the east channel falls to 22% cell use,
-  but the global route on the placement still leaves 250,304 of overflow,
-  in the west channel and on M6 over the partitions (section 8). The
-  partition must be hardened again for its new port. The top's detailed
-  route, GDS and `signoff` have not run.
+- The top's own logic maps to 41,937 cells against a ceiling of 42,000
+  (49,584 before the area changes). Equivalent forms of one select moved it
+  between 41,859 and 42,108, so the margin is not stable
+  (`runs/oban_cu_synth.rst` section 5). Sign-off's `size` has not run on
+  this netlist, since it reads the partition's Liberty views.
+- The partition is hardened again on the present RTL (store grant, lane
+  stall and store pace). It routes with no violation after 12 passes, and
+  its ECO rounds were running at this writing (`runs/oban_simd_route.rst`
+  section 17). Its sign-off, GDS and views of the present RTL are not yet
+  recorded. The signed-off hand-off in `runs/signoff.csv` is of the RTL
+  before the store grant.
+- Clock skew in the partition's signed-off hand-off is 109.2 ps at SS
+  against the project's bar of 62 ps.
+- The top does not route. On the store grant and the area changes the
+  global route on the placement leaves 126,952 of overflow with the
+  partition's layer adjustments of 0.15 (`runs/oban_cu_route.rst` section
+  9). The router halves M6 over the partitions by its rule for transition
+  layers, which is most of the M6 overflow; with that undone the lower bound
+  is 27,293, most of it in the west channel at the ends of the SRF column.
+  The SRF column's pin escape, the west channel and the buses that cross
+  the partitions need floorplan work. The top's detailed route, GDS and
+  `signoff` have not run.
 - The store pace (OBAN-CU Specification, section 5.5) holds a store until
   its writer's later passes can follow at every edge. Its pass-3 term is
   reached by no run, and a store whose lane-mask byte waits mid-store for a
