@@ -177,7 +177,7 @@ foreach inst [$block getInsts] {
   # The launching flop, behind any buffers on the way
   set net [[$inst findITerm D] getNet]
   set launch ""
-  for {set depth 0} {$depth < 8 && $launch eq ""} {incr depth} {
+  for {set depth 0} {$depth < 16 && $launch eq ""} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
