@@ -785,7 +785,25 @@ The routed partition has 638,212 um of signal wire (M2 123,659, M3
 parasitics the routed database reads WNS +173.1 ps at SS and a worst hold
 of -50.5 ps, which the ECO rounds repair on extracted parasitics.
 
-The ECO rounds of this database were running at the time of this record.
+The first two ECO rounds routed with no violation (round 1: 414 new or
+changed cells, 3,816 violations after the first pass and 0 after 6; round 2:
+156 cells, 934 and 0 after 5)::
+
+    eco_1: wns_ps 39.0 tns_ps 0.0 hold_ps 8.0 area_um2 24978.6 utilization 96.7%
+    eco_2: wns_ps 38.6 tns_ps 0.0 hold_ps 2.6 area_um2 24978.6 utilization 96.7%
+
+The third round stopped at once::
+
+    Error: eco.tcl, 241 eco: lockup_7_16 has no launching flop on its D input
+
+The stage traces a lockup latch's data input back through buffers to its
+launching flop, at most eight deep. After the second round, the input of
+``lockup_7_16`` sat behind nine (six wire buffers, two hold buffers and one
+repair buffer). The trace now goes up to 16 deep (``8531759``). The first
+two rounds were kept, since the change does not alter what they did, and
+their stamps were computed again by hand for the changed script; a clean
+build runs them again. The later rounds were running at the time of this
+record.
 
 18. Not Reached
 ---------------

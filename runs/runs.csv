@@ -114,3 +114,6 @@ cts,oban_simd,store_pace,38.4,0.0,7.9,,,9006.2,"a clock buffer of its own beside
 grt,oban_simd,store_pace,37.6,0.0,8.0,0,,9182.5,"4 extra router passes"
 route,oban_simd,store_pace,173.1,0.0,-50.5,,0,24978.6,"0 violations after 12 passes, 1 h 03 min on 8 threads; 638,212 um of wire, 804,756 vias; flow's own parasitics"
 grt,oban_cu,top_area_place,,,,126952,,,"area changes (42,108-cell netlist of d956e5a); 0.15 on every layer; global route on the placement; west channel 9,137 vertical, horizontal channels 16,113, over the partitions 11,133 horizontal and 10,450 vertical"
+eco,oban_simd,store_pace_round_1,39.0,0.0,8.0,,0,24978.6,"414 new or changed cells; 3,816 violations after the first pass, 0 after 6"
+eco,oban_simd,store_pace_round_2,38.6,0.0,2.6,,0,24978.6,"156 new or changed cells, 6 sinks with their own clock buffer; 934 violations, 0 after 5"
+eco,oban_simd,store_pace_round_3_stopped,,,,,,,"eco.tcl stopped: lockup_7_16's scan input behind nine buffers, over the trace's depth of eight; depth raised to 16 (8531759)"
