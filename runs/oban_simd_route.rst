@@ -797,9 +797,10 @@ The third round stopped at once::
     Error: eco.tcl, 241 eco: lockup_7_16 has no launching flop on its D input
 
 The stage traces a lockup latch's data input back through buffers to its
-launching flop, at most eight deep. After the second round, the input of
-``lockup_7_16`` sat behind nine (six wire buffers, two hold buffers and one
-repair buffer). The trace now goes up to 16 deep (``8531759``). The first
+launching flop, looking at eight drivers at most. After the second round,
+the input of ``lockup_7_16`` sat behind eight buffers (six wire buffers,
+one of them new in that round, and two hold buffers), so its flop was the
+ninth driver. The trace now looks at up to 16 (``8531759``). The first
 two rounds were kept, since the change does not alter what they did, and
 their stamps were computed again by hand for the changed script; a clean
 build runs them again. The later rounds were running at the time of this

@@ -116,4 +116,4 @@ route,oban_simd,store_pace,173.1,0.0,-50.5,,0,24978.6,"0 violations after 12 pas
 grt,oban_cu,top_area_place,,,,126952,,,"area changes (42,108-cell netlist of d956e5a); 0.15 on every layer; global route on the placement; west channel 9,137 vertical, horizontal channels 16,113, over the partitions 11,133 horizontal and 10,450 vertical"
 eco,oban_simd,store_pace_round_1,39.0,0.0,8.0,,0,24978.6,"414 new or changed cells; 3,816 violations after the first pass, 0 after 6"
 eco,oban_simd,store_pace_round_2,38.6,0.0,2.6,,0,24978.6,"156 new or changed cells, 6 sinks with their own clock buffer; 934 violations, 0 after 5"
-eco,oban_simd,store_pace_round_3_stopped,,,,,,,"eco.tcl stopped: lockup_7_16's scan input behind nine buffers, over the trace's depth of eight; depth raised to 16 (8531759)"
+eco,oban_simd,store_pace_round_3_stopped,,,,,,,"eco.tcl stopped: lockup_7_16's scan input behind eight buffers, its flop the ninth driver, past the trace's limit of eight; depth raised to 16 (8531759)"
