@@ -245,3 +245,16 @@ loop on a flat copy, ``srf_words``          41,937
 The RTL keeps the last form (``2ad42da``). That 249 cells move with the form
 of one select confirms the point above: the margin under 42,000 is not
 stable.
+
+``signoff run signoff/oban_cu.toml --only size`` on this netlist counts
+41,937 cells and passes on the count. Its only miss was the pending row of
+the ceiling, which is now removed::
+
+    fail pending/*: nothing fails under the pending row oban_cu:size: remove the row
+    note: cells inside oban_simd are not counted
+    figures: synth_cells=41937
+
+The check links the partition's Liberty views but counts no cell inside
+them. The partition's hand-off views of the present RTL did not yet exist,
+so that run linked the budget views of the early abstract, with the SS view
+standing in for TT.

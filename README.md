@@ -53,7 +53,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top clock branches balanced to the partitions | one arrival | 66 branches within 21.3 ps of 657.4 ps (441 delay buffers); registers 566.9 to 745.1 ps | `runs/oban_cu_cts.rst` section 7 |
 | Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant; 127,136 on the lane-stall die with the partition's layer adjustments (0.15) and 126,952 with the area changes, of which the router's halving of M6 over the partitions is most of the M6 part | `runs/oban_cu_route.rst` sections 1, 4, 5, 8 and 9 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,611 (10,235 flops) with the store pace, 54,532 with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall`, `store_pace` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 41,937 (8,934 flops) on `main` after the area changes (41,859 at `f0e6a46`; the Icarus-compatible read select of the branch compare moves ABC's result by up to 249 cells); 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining; sign-off's `size` not run on the new netlist | `make cu-synth`, `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant`, `top_area`; `runs/oban_cu_synth.rst` section 5 |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 41,937 (8,934 flops) on `main` after the area changes (41,859 at `f0e6a46`; the Icarus-compatible read select of the branch compare moves ABC's result by up to 249 cells); 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining; sign-off's `size` counts 41,937 and passes on the count (run with stand-in partition views) | `make cu-synth`, `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant`, `top_area`; `runs/oban_cu_synth.rst` section 5 |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
 | SLVT share of cells | at most 32% | 0.4% in the partition's signed-off hand-off, 0.0% in the top's clock-tree database, 0.3% overall | `make check-vt`, `runs/oban_simd_route.rst` section 16 |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
@@ -119,8 +119,8 @@ Open, each with its figure in `signoff/pending` or in the design review
 - The top's own logic maps to 41,937 cells against a ceiling of 42,000
   (49,584 before the area changes). Equivalent forms of one select moved it
   between 41,859 and 42,108, so the margin is not stable
-  (`runs/oban_cu_synth.rst` section 5). Sign-off's `size` has not run on
-  this netlist, since it reads the partition's Liberty views.
+  (`runs/oban_cu_synth.rst` section 5). Sign-off's `size` passes on the
+  count, in a run that linked stand-in views of the partition.
 - The partition is hardened again on the present RTL (store grant, lane
   stall and store pace). It routes with no violation after 12 passes, and
   its ECO rounds were running at this writing (`runs/oban_simd_route.rst`
