@@ -803,8 +803,15 @@ one of them new in that round, and two hold buffers), so its flop was the
 ninth driver. The trace now looks at up to 16 (``8531759``). The first
 two rounds were kept, since the change does not alter what they did, and
 their stamps were computed again by hand for the changed script; a clean
-build runs them again. The later rounds were running at the time of this
-record.
+build runs them again. The third round then inserted 7 hold buffers and
+routed with no violation after 3 passes (29, 3, 0)::
+
+    eco_3: wns_ps 38.4 tns_ps 0.0 hold_ps 8.0 area_um2 24978.6 utilization 96.7%
+
+The first clock round found no leaf buffer to split and one sink over
+55 ps at TT (57.1 ps), which it gave a clock buffer of its own. It and the
+two clock rounds after it, the GDS, the views and the sign-off of this
+hand-off were running at the time of this record.
 
 18. Not Reached
 ---------------

@@ -118,3 +118,4 @@ eco,oban_simd,store_pace_round_1,39.0,0.0,8.0,,0,24978.6,"414 new or changed cel
 eco,oban_simd,store_pace_round_2,38.6,0.0,2.6,,0,24978.6,"156 new or changed cells, 6 sinks with their own clock buffer; 934 violations, 0 after 5"
 eco,oban_simd,store_pace_round_3_stopped,,,,,,,"eco.tcl stopped: lockup_7_16's scan input behind eight buffers, its flop the ninth driver, past the trace's limit of eight; depth raised to 16 (8531759)"
 signoff,oban_cu,size_41937,,,,,,,"signoff --only size on the 41,937-cell netlist: passes on the count (synth_cells=41937); its one miss asked for the pending row oban_cu:size to go, now removed; partition views were the early abstract's budget views (SS standing in for TT)"
+eco,oban_simd,store_pace_round_3,38.4,0.0,8.0,,0,24978.6,"eco.tcl with the deeper lockup trace; 7 hold buffers; 29 violations, 0 after 3 passes"
