@@ -808,10 +808,72 @@ routed with no violation after 3 passes (29, 3, 0)::
 
     eco_3: wns_ps 38.4 tns_ps 0.0 hold_ps 8.0 area_um2 24978.6 utilization 96.7%
 
-The first clock round found no leaf buffer to split and one sink over
-55 ps at TT (57.1 ps), which it gave a clock buffer of its own. It and the
-two clock rounds after it, the GDS, the views and the sign-off of this
-hand-off were running at the time of this record.
+The first clock round found no leaf buffer to split, since every SRAM now
+has a buffer of its own, and one sink over 55 ps at TT (57.1 ps), which it
+gave a clock buffer of its own. It routed with no violation after 2 passes
+(35, 0). The second and third clock rounds found nothing to change, yet
+each still ran a full detailed-route pass of about 8 minutes, which a
+round with no change could skip::
+
+    eco_4: wns_ps 38.4 tns_ps 0.0 hold_ps 8.0 area_um2 24978.6 utilization 96.7%
+    eco_5: wns_ps 38.2 tns_ps 0.0 hold_ps 8.0 area_um2 24978.6 utilization 96.7%
+    eco:   wns_ps 38.2 tns_ps 0.0 hold_ps 8.0 area_um2 24978.6 utilization 96.7%
+
+The views were written from ``eco.odb``, one session a corner. Their own
+reports (functional SDC without ``set_driving_cell``, ports ideal) give::
+
+    ss: wns_ps 38.9 tns_ps 0.0 hold_ps -2.1
+    tt: wns_ps 191.9 tns_ps 0.0 hold_ps 7.7
+    ff: wns_ps 269.5 tns_ps 0.0 hold_ps 8.0
+
+The -2.1 ps at SS is from ``scan_in[3]`` to a scan input in the write
+queue, timed in that session against an ideal port.
+
+The project's own checks on the hand-off:
+
+=========================== ======================================= ======
+Check                       Result                                  Status
+=========================== ======================================= ======
+``make check-scan-simd``    16 chains of 639 to 640 flops, 10,235   pass
+                            flops shifted over 768 cycles, 91 s
+``make check-clock-simd``   skew 149.9 ps at SS (320.9 to 470.7     fail
+                            ps), 99.3 ps at FF, against 62 ps
+``make check-vt``           SLVT 0.7% in the partition, 0.0% in     pass
+                            the top's placed database, 0.6%
+                            overall, against 32%
+=========================== ======================================= ======
+
+The skew is worse than the 109.2 ps of the earlier hand-off. The SRAMs'
+own clock buffers stand one buffer below the leaf level, so the SRAM clock
+pins arrive 71 to 72 ps after the register mean at FF. Feeding those
+buffers one level higher in the tree is the next step for the skew.
+
+Its sign-off (``signoff run signoff/oban_simd.toml -j 12 --record``, 13
+minutes) passes 25 checks and fails two::
+
+    SIGNOFF FAIL oban_simd (not signed off): 25 passed; failed: ir, clocks;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.038205 hold_slack_ns=0.003656 power_mw=104.51
+    cell_area_um2=9233.5 wire_length_um=6.4153e+05 timed_endpoints=54827
+
+``slack`` passes all 36 items (setup +38.2 ps, hold +3.7 ps), and so do
+equiv, rtl, lvs, drc, routing, gatesim, electrical and mutants. The misses:
+
+- ``ir``: static drop 0.633% on VDD and 0.632% on VSS (at most 0.5%), both
+  at SRAM clock buffers of the new tree (``sram_clock_u_vrf_u_bank2_u_ram3``
+  at 4.43 mV). Each drives one SRAM clock pin (about 25 fF) from wherever
+  legalisation put it beside the pin, and the earlier hand-off's miss of
+  section 15 had the same cause at a leaf buffer that clocked two SRAMs.
+  The buffers must stand beside an M5 strap.
+- ``clocks``: port skew 91.8 ps at SS (at most 62.5 ps) at
+  ``u_writeq/in_pass[0]_reg``, which the second ECO round gave a clock
+  buffer of its own for its slew (106.2 ps at TT); it now arrives 92 ps
+  after the mean of the 893 port registers. A port register needs its slew
+  repaired on its leaf, not by a buffer of its own.
+
+``runs/signoff.csv`` now holds this run's figures; the signed-off figures
+of the RTL before the store grant are those of section 16.
+
 
 18. Not Reached
 ---------------

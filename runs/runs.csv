@@ -119,3 +119,7 @@ eco,oban_simd,store_pace_round_2,38.6,0.0,2.6,,0,24978.6,"156 new or changed cel
 eco,oban_simd,store_pace_round_3_stopped,,,,,,,"eco.tcl stopped: lockup_7_16's scan input behind eight buffers, its flop the ninth driver, past the trace's limit of eight; depth raised to 16 (8531759)"
 signoff,oban_cu,size_41937,,,,,,,"signoff --only size on the 41,937-cell netlist: passes on the count (synth_cells=41937); its one miss asked for the pending row oban_cu:size to go, now removed; partition views were the early abstract's budget views (SS standing in for TT)"
 eco,oban_simd,store_pace_round_3,38.4,0.0,8.0,,0,24978.6,"eco.tcl with the deeper lockup trace; 7 hold buffers; 29 violations, 0 after 3 passes"
+eco,oban_simd,store_pace_clock_round_1,38.4,0.0,8.0,,0,24978.6,"eco_clock.tcl: no leaf to split, one sink over 55 ps at TT (57.1 ps) with its own buffer; 35 violations, 0 after 2 passes"
+eco,oban_simd,store_pace_clock_round_2,38.2,0.0,8.0,,0,24978.6,"nothing to change; a full detailed-route pass still ran (about 8 min)"
+eco,oban_simd,store_pace_clock_round_3,38.2,0.0,8.0,,0,24978.6,"nothing to change; hand-off eco.odb; skew 149.9 ps SS, 99.3 ps FF; scan 16 chains, 10,235 flops shift; SLVT 0.7%"
+signoff,oban_simd,store_pace,38.2,,3.7,,0,9233.5,"SIGNOFF FAIL, 25 passed; ir 0.633% VDD and 0.632% VSS at SRAM clock buffers; clocks: port skew 91.8 ps SS at u_writeq/in_pass[0]_reg behind its ECO clock buffer; runs/signoff.csv rewritten with these figures"
