@@ -26,6 +26,10 @@ Each partition's vector register file (VRF) is four banks of 256 rows by
 partition, 64 in all). The single-port 256x128 macro of the original plan is
 withdrawn and appears nowhere in the design.
 
+The RTL is frozen. A change after the freeze needs its reason from a
+report, a review finding or a failing test, and the die outline (section
+7.3) is fixed with it.
+
 The main figures are listed below.
 
 +------------------------------------+-------------------+-------------------+
@@ -871,11 +875,16 @@ to M5, and the supply pins are M5 straps.
 7.3 Top Level
 -------------
 
-The die is one column of the four partitions. From north to south it holds
+The die is one column of the four partitions, 263.748 um wide and
+682.020 um tall. From north to south it holds
 ``u_simd0``, ``u_simd1``, ``u_simd2`` and ``u_simd3``. The two northern
 partitions are mirrored (MX), so that every port edge faces the middle
 channel. Every gap between partitions, and between a partition and the die
-edge, is at most 12 um. The top's logic lives in these channels.
+edge, is at most 12 um. The width is that of a partition (240.084 um) with
+the west channel (11.664 um) and the east channel (12.0 um). The height is
+four partitions of 156.600 um, three channels of 11.880 um between them and
+9.990 um at each of the north and south edges. The top's logic lives in
+these channels.
 
 +-----------------------------+--------+--------------------------------------+
 | Channel                     | Width  | Contents                             |

@@ -442,7 +442,107 @@ that do not overlap, for example its row buffers in the east channel and
 its permutation in the middle channel, or spreads its rows along the east
 channel.
 
-11. Not Reached
+11. Crossbar by Lane Slice
+--------------------------
+
+On the placement of section 10 the crossbar's 1,024 row flops stand
+between x = 113 and 217 um, although each thread's ``xo_`` pins lie over
+its own lane slice (x = 30 to 53 um for threads 0 and 1, 210 to 233 um for
+threads 6 and 7). A trial fenced the middle channel in four slices, with
+edges midway between the slices' ``xo_data`` pins. Each cell took a
+position in x from its small nets (at most 16 pins), spreading outwards
+from the partition pins and from the bits of every 256-bit register, and
+joined the slice under it. The row flops then sat in their own slices
+exactly, and the slices held 273, 328, 355 and 248 um2 of cells.
+
+Fencing the pair channels the same way spread the reducers' adder trees
+over the channel's width, and WNS after placement fell to -607.8 ps
+(``u_red2/lanes[21]_reg`` to ``u_red2/partial_high[19]_reg``), so only the
+middle channel was sliced further. That trial ran in a worktree without
+the partition's timing views, as did the run with one fence that section
+12 describes, so the following table compares the two.
+
+=================================== ================ ================
+Figure, no partition timing views   One fence        Four slices
+=================================== ================ ================
+Global route overflow               57,949           258,652
+Middle channel, horizontal          10,707           67,918
+Over ``u_simd1`` and ``u_simd2``,   11,963           25,620
+horizontal
+M2 overflow                         14,440           152,427
+=================================== ================ ================
+
+With the threads in their slices, each of the 256 row nets runs the
+channel's whole width to the eight output muxes, where the placer had kept
+them within 100 um. The permutation's wiring, and not the placement of its
+cells, fills the channel, so the slices were not kept.
+
+12. op_ready Terms
+------------------
+
+The worst path of section 10 runs from ``rst_n`` (500 ps input delay)
+through the booking unit to ``op_ready``. Synthesis of the unit, which
+sees every input at time zero, had put the raw reset term of
+``port_open`` at the head of a chain of ten AND gates. Taking that term
+out of the unit exposed ``st_ready`` (560 ps input delay, east edge) the
+same way, at -194.6 ps after placement (a register at the top level with
+the reset term alone), and then the branch queue's room, which follows a
+reducer's slot release in the same cycle (pair channel to west channel
+and back), at -225.6 ps.
+
+The ``op_ready`` register now stands in the op input unit
+(``u_op_in/op_ready_reg``) and takes the late inputs in its own gates.
+The booking unit gives two terms, one with no store leaving and one with
+the last store of its SIMD leaving at the coming edge, so ``st_ready``
+only selects between them. The branch queue's room and the raw reset are
+ANDed in after. The function is unchanged: ``make bench`` passes all 30
+runs and the seven must-fail runs fail, and sign-off's ``mutants`` (30 of
+30, 17 of 20 control) and ``coverage`` (99.8% of lines, 99.7% of
+branches) pass at the top (``make function-cu``). The top synthesizes to
+41,898 cells (41,937 before).
+
+The top was built again from synthesis to the global route with the flow
+of section 10 (``make cu-global-route``, 4 threads), with the views of the
+partition's present hand-off (section 18 of ``runs/oban_simd_route.rst``).
+The table gives the stages at SS.
+
+=================================== ================ ================
+Figure                              Section 10       op_ready terms
+=================================== ================ ================
+Cells from synthesis                41,937           41,898
+Repair buffers after placement      10,971           10,956
+WNS after placement                 -259.8 ps        -279.4 ps
+Tree target, delay buffers          731.1 ps, 1,075  728.6 ps, 1,065
+Furthest branch from the target     23.5 ps          32.4 ps
+WNS after the tree and repair       -119.1 ps        +0.4 ps
+Hold after repair, hold buffers     +10.0 ps, 3,680  +10.0 ps, 1,543
+Global route overflow               130,433          129,774
+Middle channel, horizontal          26,008           26,955
+Over ``u_simd1`` and ``u_simd2``,   24,030           17,302
+horizontal
+West channel, vertical              6,377            6,116
+=================================== ================ ================
+
+Setup is met after the tree. The worst path after placement
+(``u_xbar/simd[0]_reg`` through ``u_wb0`` and the booking unit to
+``op_ready``) is repaired with the rest. The overflow is unchanged.
+
+An earlier build of the same RTL ran in a worktree that held no partition
+views, and the flow then read none, so the partition pins were ideal. Its
+placement took 8,798 repair buffers (2,158 fewer), and its global route
+left 57,949 of overflow (M2 14,440, middle channel 10,707 horizontal;
+``runs/oban_cu_congestion_terms.png``). The comparison suggests that the
+repeaters that the partition's weak ``so_`` and ``xo_`` drivers need on
+their long top nets (a rise transition of 137 ps at 23 fF and 270 ps at
+46 fF at SS) account for more than half of the top's overflow, most of it
+on M2 in the channels.
+Every stage after the floorplan now stops when a partition timing view is
+missing, and make passes the views it tracks to the flow
+(``flow/oban_cu/setup.tcl``, ``flow/oban_cu.mk``). In a worktree without
+views, ``read_cu_libs`` stops with "no timing view of oban_simd for every
+corner (ss ff)".
+
+13. Not Reached
 ---------------
 
 The routed top with no violation, timing repair on the global route, and

@@ -134,3 +134,12 @@ grt,oban_cu,present_rtl,,,,130433,,,"0.15 on M2 to M7; middle channel 26,008 H, 
 route,oban_cu,present_rtl_pass_1,,,,,298736,,"first detailed-route pass, 2 h 07 min on 10 threads; M2 109,613, shorts 135,815"
 grt,oban_cu,trial_xbar_east,-8.1,-10.5,10.0,113206,,,"trial: crossbar in the east fence; east channel 31,580 V, over u_simd2 16,921 V, middle channel 766 H; tree 754 delay buffers to 610.5 ps, 2,060 hold buffers; not kept"
 place,oban_cu,trial_xbar_split,,,,,,,"trial: crossbar fenced over the middle and east channels as one region of two boxes; detailed placement failed (DPL-0036), the middle channel in two regions; 4,875 cells left over the partitions by global placement"
+grt,oban_cu,trial_middle_slices,-83.1,,10.0,258652,,,"trial: middle channel fenced in four lane slices, cells by position from their small nets; row flops in their slices; middle channel 67,918 H, M2 152,427; first form of the op_ready change; no partition timing views in its worktree; not kept"
+place,oban_cu,trial_pair_slices,-607.8,,,,,,"trial: pair channels also sliced; reducer adder trees spread over the channel (u_red2/lanes[21]_reg to partial_high[19]); stopped"
+synth,oban_cu,op_ready_terms,,,,,,,"41,898 cells, 8,934 flops; op_ready register in u_op_in with st_ready, branch room and raw reset in its own gates"
+place,oban_cu,op_ready_terms_no_views,-275.1,-423.8,6.4,,,,"no partition timing views in its worktree, partition pins ideal; 8,798 repair buffers in 2,259 nets"
+cts,oban_cu,op_ready_terms_no_views,1.2,0.0,10.0,,,,"no partition timing views; 82 branches, 1,073 delay buffers, furthest 32.5 ps from 729.0 ps; 1,914 hold buffers"
+grt,oban_cu,op_ready_terms_no_views,,,,57949,,,"no partition timing views; 0.15 on M2 to M7; M2 14,440; middle channel 10,707 H, over u_simd2 7,184 H, west channel 5,790 V, over u_simd1 4,779 H"
+place,oban_cu,op_ready_terms,-279.4,-438.2,-40.2,,,,"views of the partition's present hand-off; 688 port buffers, 10,956 repair buffers in 3,039 nets; worst u_xbar/simd[0]_reg through u_wb0 and u_book to u_op_in/op_ready_reg"
+cts,oban_cu,op_ready_terms,0.4,0.0,10.0,,,,"82 branches, 1,065 delay buffers, furthest 32.4 ps from 728.6 ps; 80 repair buffers, 1,543 hold buffers"
+grt,oban_cu,op_ready_terms,,,,129774,,,"0.15 on M2 to M7; M2 54,928, M4 26,177, M6 36,228; middle channel 26,955 H, over u_simd2 9,406 H, over u_simd1 7,896 H, west channel 6,116 V"

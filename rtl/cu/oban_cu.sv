@@ -92,25 +92,34 @@ module oban_cu (
   logic        opin_stall;
   logic [91:54] op;
   logic [31:0] op_immediate;
+  logic        ready_held;
+  logic        ready_leave;
+  logic        branch_room1;
+  logic        branch_room2;
 
   oban_cu_op_in u_op_in (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .port_open (port_open),
-    .op_valid  (op_valid),
-    .op_data   (op_data),
-    .op_ready  (op_ready),
-    .taken     (opin_taken),
-    .is_valu   (opin_valu),
-    .is_store  (opin_store),
-    .is_reduce (opin_reduce),
-    .is_xlane  (opin_xlane),
-    .is_branch (opin_branch),
-    .is_load   (opin_load),
-    .is_config (opin_config),
-    .stall     (opin_stall),
-    .op        (op),
-    .immediate (op_immediate)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_open    (port_open),
+    .op_valid     (op_valid),
+    .op_data      (op_data),
+    .op_ready     (op_ready),
+    .st_ready     (st_ready),
+    .ready_held   (ready_held),
+    .ready_leave  (ready_leave),
+    .branch_room1 (branch_room1),
+    .branch_room2 (branch_room2),
+    .taken        (opin_taken),
+    .is_valu      (opin_valu),
+    .is_store     (opin_store),
+    .is_reduce    (opin_reduce),
+    .is_xlane     (opin_xlane),
+    .is_branch    (opin_branch),
+    .is_load      (opin_load),
+    .is_config    (opin_config),
+    .stall        (opin_stall),
+    .op           (op),
+    .immediate    (op_immediate)
   );
 
   // --------------------------------------------------------------------------
@@ -154,8 +163,6 @@ module oban_cu (
   // --------------------------------------------------------------------------
   // Slot booking
   // --------------------------------------------------------------------------
-  logic       branch_room1;
-  logic       branch_room2;
   logic [3:0] reduce_write_next;
   logic       config_room;
   logic       east_valid;
@@ -165,13 +172,14 @@ module oban_cu (
   oban_cu_book u_book (
     .clk          (clk),
     .rst_n        (unit_rst_n),
-    .port_open    (port_open),
     .op_valid     (op_valid),
     .op_class     (op_data[95:92]),
     .op_simd      (op_data[91:90]),
     .op_wave      (op_data[89:87]),
     .op_write     (op_data[86]),
     .op_ready     (op_ready),
+    .ready_held   (ready_held),
+    .ready_leave  (ready_leave),
     .opin_valu    (opin_valu),
     .opin_store   (opin_store),
     .opin_reduce  (opin_reduce),
@@ -186,8 +194,6 @@ module oban_cu (
     .east_simd    (east_simd),
     .queue_room1  (queue_room1),
     .queue_room2  (queue_room2),
-    .branch_room1 (branch_room1),
-    .branch_room2 (branch_room2),
     .reduce_write (reduce_write_next),
     .config_room  (config_room)
   );

@@ -1,11 +1,10 @@
 // ==========================================================================
-// oban_cu_book.sv : slot booking and the op_ready register
+// oban_cu_book.sv : slot booking and the op_ready term
 // ==========================================================================
 
 module oban_cu_book (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       port_open,
 
   // West op port, for the op that the coming edge may accept
   input  logic       op_valid,
@@ -13,7 +12,9 @@ module oban_cu_book (
   input  logic [1:0] op_simd,
   input  logic [2:0] op_wave,
   input  logic       op_write,
-  output logic       op_ready,
+  input  logic       op_ready,
+  output logic       ready_held,
+  output logic       ready_leave,
 
   // Op input register
   input  logic       opin_valu,
@@ -36,8 +37,6 @@ module oban_cu_book (
   // Room after the coming edge, from the owning units
   input  logic [3:0] queue_room1,
   input  logic [3:0] queue_room2,
-  input  logic       branch_room1,
-  input  logic       branch_room2,
   input  logic       config_room,
 
   // Reducer SRF writes at the coming edge
@@ -96,7 +95,8 @@ module oban_cu_book (
   logic [3:0][1:0] stores_added;
   logic [3:0]      leaves;
   logic [3:0][1:0] stores_next;
-  logic [3:0]      store_ok;
+  logic [3:0]      store_held;
+  logic            store_leave_ok;
   logic [3:0]      reduce_ok;
   logic [3:0]      reduce_tight;
   logic [3:0]      lane_ok;
@@ -210,13 +210,21 @@ module oban_cu_book (
     end
   end
 
-  // Stores outstanding per SIMD. st_ready enters last, at the leave term.
+  // Stores outstanding per SIMD. A SIMD with two stores owed is still
+  // ready if its last store leaves at the coming edge, which only st_ready
+  // decides.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       stores_added[s] = stores[s] + {1'b0, opin_store & (opin_simd == 2'(s))};
       leaves[s]       = east_valid & east_last & (east_simd == 2'(s)) & st_ready;
       stores_next[s]  = stores_added[s] - {1'b0, leaves[s]};
-      store_ok[s]     = (stores_added[s] <= 2'd1) | leaves[s];
+      store_held[s]   = stores_added[s] <= 2'd1;
+    end
+    store_leave_ok = east_valid & east_last;
+    for (int s = 0; s < 4; s++) begin
+      if (east_simd != 2'(s)) begin
+        store_leave_ok = store_leave_ok & store_held[s];
+      end
     end
   end
 
@@ -253,7 +261,7 @@ module oban_cu_book (
 
   logic valu_ok;
 
-  assign base_ready = (&queue_room1) & branch_room1 & (east_booking <= 4'd9) & (&store_ok) & (&reduce_ok) & (&reduce_room1) & (&lane_ok) & (&owed_ok) & config_room;
+  assign base_ready = (&queue_room1) & (east_booking <= 4'd9) & (&reduce_ok) & (&reduce_room1) & (&lane_ok) & (&owed_ok) & config_room;
 
   assign accept       = op_valid & op_ready;
   assign class_queued = (op_class == CLASS_VALU) | (op_class == CLASS_XLANE) | (op_class == CLASS_REDUCE) | (op_class == CLASS_LOAD);
@@ -266,11 +274,12 @@ module oban_cu_book (
                  | ((op_class == CLASS_CONFIG) & ~op_write)
                  | (class_queued & ~queue_room2[op_simd])
                  | ((op_class == CLASS_REDUCE) & ~(reduce_tight[op_simd] & reduce_room2[op_simd]))
-                 | ((op_class == CLASS_LOAD) & ~owed_tight[op_simd])
-                 | ((op_class == CLASS_BRANCH) & ~branch_room2);
+                 | ((op_class == CLASS_LOAD) & ~owed_tight[op_simd]);
 
-  always_ff @(posedge clk) begin
-    op_ready <= port_open & base_ready & ~(accept & blocked);
-  end
+  // The late inputs, st_ready, the branch queue's room and the raw reset,
+  // enter at the op_ready register itself. These terms hold with no store
+  // leaving, and with the last store of its SIMD leaving.
+  assign ready_held  = base_ready & ~(accept & blocked) & (&store_held);
+  assign ready_leave = base_ready & ~(accept & blocked) & store_leave_ok;
 
 endmodule

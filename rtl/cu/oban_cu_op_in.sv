@@ -1,5 +1,5 @@
 // ==========================================================================
-// oban_cu_op_in.sv : op input register and class decode
+// oban_cu_op_in.sv : op input register, op_ready and class decode
 // ==========================================================================
 
 module oban_cu_op_in (
@@ -8,7 +8,12 @@ module oban_cu_op_in (
   input  logic        port_open,
   input  logic        op_valid,
   input  logic [95:0] op_data,
-  input  logic        op_ready,
+  output logic        op_ready,
+  input  logic        st_ready,
+  input  logic        ready_held,
+  input  logic        ready_leave,
+  input  logic        branch_room1,
+  input  logic        branch_room2,
   output logic        taken,
   output logic        is_valu,
   output logic        is_store,
@@ -35,6 +40,19 @@ module oban_cu_op_in (
 
   assign accept   = op_valid & op_ready & rst_n;
   assign op_class = op_data[95:92];
+
+  // The raw rst_n in port_open, st_ready from the east edge and the branch
+  // queue's room, which follows the reducers' slot release in the same
+  // cycle, arrive late. They meet the booking unit's two terms here, in the
+  // register's own gates. Synthesized within the booking unit, the reset
+  // had landed at the head of a ten-gate chain.
+  logic branch_ok;
+
+  assign branch_ok = branch_room1 & ~(accept & (op_class == CLASS_BRANCH) & ~branch_room2);
+
+  always_ff @(posedge clk) begin
+    op_ready <= port_open & branch_ok & (ready_held | (st_ready & ready_leave));
+  end
 
   // Class flags carry the valid, so no reset is needed: accept is low while
   // rst_n is low.
