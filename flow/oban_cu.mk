@@ -32,6 +32,10 @@ CU_GRT_PASSES   ?= 0
 
 export CU_BUILD CU_RTL_LIST SIMD_LEF MACRO_LIST_DIR CU_OVERRIDES CU_GRT_PASSES CHANNEL_DB CHANNEL_REPORT
 
+# The flow reads the partition's timing views that make tracks.
+export SIMD_LIB_SS = $(word 1,$(SIMD_LIBS))
+export SIMD_LIB_FF = $(word 2,$(SIMD_LIBS))
+
 CU_FLOW      := flow/oban_cu/setup.tcl $(wildcard flow/lib/*.tcl) $(CU_OVERRIDES)
 CU_RTL_FILES := $(CU_RTL_LIST) $(shell find $(dir $(CU_RTL_LIST)) rtl macros -type f \
                   \( -name '*.sv' -o -name '*.svh' -o -name '*.v' \) 2>/dev/null | sort -u)

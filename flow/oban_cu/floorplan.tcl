@@ -35,7 +35,7 @@ proc insts_of {master_name} {
 # Views and netlist
 # --------------------------------------------------------------------------
 read_cu_lefs
-read_cu_libs
+read_cu_libs optional
 
 read_verilog $build/synth.v
 link_design $design

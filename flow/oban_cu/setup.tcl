@@ -26,7 +26,7 @@ set timing_macros         {fakeregfile_128x64 fakeram_256x64}
 
 # Partition views from the partition flow. Its Liberty, one file a corner,
 # is read where it exists, else the budget view of budget.tcl. Without
-# either the partition has no timing arcs and its ports are ideal.
+# either only the floorplan runs.
 set partition_lef         [env_or SIMD_LEF build/oban_simd/views/oban_simd.lef]
 set partition_libs        [dict create]
 foreach corner $corner_names {
@@ -57,8 +57,15 @@ proc read_cu_lefs {} {
   close $handle
 }
 
-# The macros have one typical Liberty view, read into both corners.
-proc read_cu_libs {} {
+# The macros have one typical Liberty view, read into both corners. Every
+# stage after the floorplan needs the partition's timing views: without
+# them its pins are ideal, and one placement took 2,158 fewer repair
+# buffers on the nets that the partitions drive.
+proc read_cu_libs {{partition_views required}} {
+  if {$partition_views eq "required" &&
+      [dict size $::partition_libs] != [llength $::corner_names]} {
+    error "no timing view of $::partition for every corner ($::corner_names)"
+  }
   define_corners {*}$::corner_names
   foreach corner $::corner_names {
     foreach lib [cell_libs $corner] {
