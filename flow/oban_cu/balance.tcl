@@ -225,8 +225,47 @@ close $balance_report
 # --------------------------------------------------------------------------
 # SRF clock pins
 # --------------------------------------------------------------------------
-# Each SRF clock pin joins the leaf net of the nearest register.
-set registers [scan_flops]
+# Each SRF clock pin joins the leaf net of the nearest register whose clock
+# passes no clock gate. Taken from any register, the pins of u_srf0 and
+# u_srf1 had joined the leaf of the configuration unit's gated access
+# clock, which the final netlist's simulation and its equivalence check
+# both failed.
+proc ungated_clock {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 0
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      error "balance: clock net [$net getName] is driven by $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set registers {}
+set clock_nets [dict create]
+foreach register [scan_flops] {
+  set net [[$register findITerm CLK] getNet]
+  if {![dict exists $clock_nets $net]} {
+    dict set clock_nets $net [ungated_clock $net]
+  }
+  if {[dict get $clock_nets $net]} {
+    lappend registers $register
+  }
+}
+puts "balance: [llength $registers] registers on ungated leaves for the SRF clock pins"
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $srf_master} continue
   foreach pin {rclk wclk} {
