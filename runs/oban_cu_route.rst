@@ -501,10 +501,11 @@ runs and the seven must-fail runs fail, and sign-off's ``mutants`` (30 of
 branches) pass at the top (``make function-cu``). The top synthesizes to
 41,898 cells (41,937 before).
 
-The top was built again from synthesis to the global route with the flow
-of section 10 (``make cu-global-route``, 4 threads), with the views of the
-partition's present hand-off (section 18 of ``runs/oban_simd_route.rst``).
-The table gives the stages at SS.
+The top was built again from synthesis to the global route
+(``make cu-global-route``, 4 threads) with the views of the partition's
+present hand-off (section 18 of ``runs/oban_simd_route.rst``), on the flow
+of section 10 with the two fixes of section 13. The table gives the stages
+at SS.
 
 =================================== ================ ================
 Figure                              Section 10       op_ready terms
@@ -515,12 +516,14 @@ WNS after placement                 -259.8 ps        -279.4 ps
 Tree target, delay buffers          731.1 ps, 1,075  728.6 ps, 1,065
 Furthest branch from the target     23.5 ps          32.4 ps
 WNS after the tree and repair       -119.1 ps        +0.4 ps
-Hold after repair, hold buffers     +10.0 ps, 3,680  +10.0 ps, 1,543
-Global route overflow               130,433          129,774
-Middle channel, horizontal          26,008           26,955
-Over ``u_simd1`` and ``u_simd2``,   24,030           17,302
+Hold after repair, hold buffers     +10.0 ps, 3,680  +10.0 ps, 1,552
+Global route overflow               130,433          130,018
+M2 / M4 / M6 overflow               54,728 / 26,025  54,983 / 25,763
+                                    / 36,611         / 36,840
+Middle channel, horizontal          26,008           27,103
+Over ``u_simd1`` and ``u_simd2``,   24,030           17,341
 horizontal
-West channel, vertical              6,377            6,116
+West channel, vertical              6,377            5,985
 =================================== ================ ================
 
 Setup is met after the tree. The worst path after placement
@@ -542,7 +545,90 @@ missing, and make passes the views it tracks to the flow
 views, ``read_cu_libs`` stops with "no timing view of oban_simd for every
 corner (ss ff)".
 
-13. Not Reached
+13. First Sign-off of the Top
+-----------------------------
+
+The build without partition views of section 12 had been taken on to the
+detailed route before the missing views were found, and it gave the top's
+first layout (``make cu-route``, one pass on 10 threads). The pass took
+1 h 58 min (16.5 GB at its peak) and left 136,504 violations, against
+298,736 in section 10::
+
+    Layer      M2      M3      M4      M5      M6      M7    vias
+    Total   55615   24005   28319    9928    6719    1219   10699
+
+Shorts (50,013) and end-of-line keep-outs (50,718) are most of them
+(``runs/oban_cu_route.png`` shows the layout's cells by unit). The
+GDS was streamed as ``make cu-gds`` does (24 s), with the GDS of the
+partition's present hand-off, and ``signoff run signoff/oban_cu.toml -j
+10`` was run on it (``SIGNOFF FAIL``, 16 passed, 13 failed, 43 min). The
+following table gives its checks.
+
+================ ======= ==================================================
+Check            Result  Figure
+================ ======= ==================================================
+16 checks        pass    lock, size, placement, grid, bench, design,
+                         crossings, coverage, parasitics, power, corners,
+                         exceptions, constrained, sdc, mutants and goals;
+                         size counts 37,857 cells, buffers and ties aside
+                         (at most 42,000), power 454.1 mW, and the goals
+                         26.46 lane ops a cycle, store latency 8 and branch
+                         latency 16 cycles
+structure        fail    22 unread inputs, ``op_data[53:32]``, which no op
+                         class uses; listed under ``[[allow]]`` since, and
+                         ``--only structure`` then passes
+equiv            fail    the clock pins of ``u_srf0`` and ``u_srf1`` and the
+                         16 ``scan_in`` pins of ``u_simd0`` differ from the
+                         synthesized netlist
+rtl              fail    the same macro pins, and 136 registers whose next
+                         state differs from the RTL: the crossbar's thread
+                         select of source thread 1 for each output thread,
+                         and bits 32 to 63 of ``wb_data_n`` in all four
+                         write-back units
+gatesim          fail    the synthesized netlist passes every bench run; the
+                         final one fails 5 of 12 groups at ``br_data``
+slack            fail    setup -292.3 ps at SS (``u_xbar/row_select[3]_reg``
+                         to ``u_wb3``, 588 endpoints), hold -88.4 ps at FF
+                         (304 endpoints)
+electrical       fail    2,107 pins over the slew limit at SS
+clocks           fail    clock slew 204.5 ps at TT at the crossbar's row
+                         registers (at most 60 ps)
+macros           fail    the partition LEF's obstructions differ from the
+                         one that the layout was made with (the previous
+                         hand-off's)
+ir               fail    VDD 5.485%, VSS 13.744% (96.2 mV at a repeater in
+                         the west channel, x = 15.1 um, y = 346.4 um), at
+                         most 2.5%
+routing          fail    3 of 44 items pass
+lvs              fail    2,193 shorts
+drc              fail    3 of 27 items pass on 373 of 1,863 windows (M4.S.2
+                         3,917, M4.AUX.3 1,203, M4.S.1 1,016, M5.S.2 794);
+                         the deck ran 39 min
+levels           fail    the partition's passing run was older than the
+                         top's RTL change, so the partition was run again
+================ ======= ==================================================
+
+Two faults of the flow lie behind the equivalence and simulation misses:
+
+- The clock pins of ``u_srf0`` and ``u_srf1`` had joined the leaf net of
+  the configuration unit's gated access clock, since ``balance.tcl`` hung
+  each SRF clock pin on the nearest register of any branch. It now takes
+  only registers whose clock passes no clock gate. On the rebuilt tree of
+  section 12 all four SRF macros hang on ungated leaves (``u_srf0`` and
+  ``u_srf1`` on ``clknet_leaf_27_clk_tap_regs_west_5_5``, 4.1 and 38.9 um
+  from their registers).
+- The missing partition views of section 12, now refused by the flow.
+
+The partition ``scan_in`` pins are driven by the top's chains in the final
+netlist and tied in the synthesized one, so the comparison at
+``scan_en = 0`` sees them differ. The 136 registers of the ``rtl`` check
+were not traced: the synthesized netlist, which ``equiv`` finds equal to
+the final one at every register, passes all bench runs in gate
+simulation, crossbar runs included. The static drop was not traced
+either. The timing and electrical figures are those of a layout whose
+repair saw no partition timing.
+
+14. Not Reached
 ---------------
 
 The routed top with no violation, timing repair on the global route, and

@@ -141,5 +141,5 @@ place,oban_cu,op_ready_terms_no_views,-275.1,-423.8,6.4,,,,"no partition timing 
 cts,oban_cu,op_ready_terms_no_views,1.2,0.0,10.0,,,,"no partition timing views; 82 branches, 1,073 delay buffers, furthest 32.5 ps from 729.0 ps; 1,914 hold buffers"
 grt,oban_cu,op_ready_terms_no_views,,,,57949,,,"no partition timing views; 0.15 on M2 to M7; M2 14,440; middle channel 10,707 H, over u_simd2 7,184 H, west channel 5,790 V, over u_simd1 4,779 H"
 place,oban_cu,op_ready_terms,-279.4,-438.2,-40.2,,,,"views of the partition's present hand-off; 688 port buffers, 10,956 repair buffers in 3,039 nets; worst u_xbar/simd[0]_reg through u_wb0 and u_book to u_op_in/op_ready_reg"
-cts,oban_cu,op_ready_terms,0.4,0.0,10.0,,,,"82 branches, 1,065 delay buffers, furthest 32.4 ps from 728.6 ps; 80 repair buffers, 1,543 hold buffers"
-grt,oban_cu,op_ready_terms,,,,129774,,,"0.15 on M2 to M7; M2 54,928, M4 26,177, M6 36,228; middle channel 26,955 H, over u_simd2 9,406 H, over u_simd1 7,896 H, west channel 6,116 V"
+cts,oban_cu,op_ready_terms,0.4,0.0,10.0,,,,"82 branches, 1,065 delay buffers, furthest 32.4 ps from 728.6 ps; 80 repair buffers, 1,552 hold buffers; SRF clock pins on ungated leaves"
+grt,oban_cu,op_ready_terms,,,,130018,,,"0.15 on M2 to M7; M2 54,983, M4 25,763, M6 36,840; middle channel 27,103 H, over u_simd2 9,194 H, over u_simd1 8,147 H, west channel 5,985 V"

@@ -50,11 +50,11 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Partition detailed route | no violation | 0 after 12 passes on the present RTL (1 h 03 min on 8 threads); 0 after 20 passes before the store grant, where sign-off's `routing` passed | `runs/oban_simd_route.rst` sections 8, 9 and 17 |
 | Partition clock skew (project's bar) | at most 62 ps | 153.1 ps SS, 101.3 ps FF on the hand-off of the present RTL (registers alone 99.2 and 68.0 ps), where the SRAMs' own clock buffers arrive 42.6 to 112.2 ps after the register mean at SS; 109.2 ps SS, 80.6 ps FF on the hand-off signed off before the store grant | `make check-clock-simd`, `runs/oban_simd_route.rst` sections 16 and 18 |
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -279.4 ps on the present RTL with the views of the partition's present hand-off (`u_xbar/simd[0]_reg` through `u_wb0` and the booking unit to `op_ready`); -259.8 ps before the op_ready terms (`rst_n` to `op_ready`); -168.3 ps on the RTL before the store grant, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_route.rst` sections 10 and 12, `runs/oban_cu_cts.rst` sections 2 and 6 |
-| Top WNS at SS after the clock tree and repair | no worse than -62 ps | +0.4 ps on the present RTL, hold +10.0 ps with 1,543 hold buffers; -119.1 ps before the op_ready terms at `u_book/op_ready_reg` (-8.1 ps in a trial with the crossbar in the east channel); -53.6 ps before the store grant (`st_ready` to the store lanes' clock gate enables) | `runs/oban_cu_route.rst` sections 10 and 12, `runs/oban_cu_cts.rst` section 7 |
+| Top WNS at SS after the clock tree and repair | no worse than -62 ps | +0.4 ps on the present RTL, hold +10.0 ps with 1,552 hold buffers; -119.1 ps before the op_ready terms at `u_book/op_ready_reg` (-8.1 ps in a trial with the crossbar in the east channel); -53.6 ps before the store grant (`st_ready` to the store lanes' clock gate enables) | `runs/oban_cu_route.rst` sections 10 and 12, `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 82 branches within 32.4 ps of 728.6 ps (1,065 delay buffers) on the present RTL; 82 within 23.5 ps of 731.1 ps before the op_ready terms; 66 branches within 21.3 ps of 657.4 ps (441 delay buffers) before the store grant, registers 566.9 to 745.1 ps | `runs/oban_cu_route.rst` sections 10 and 12, `runs/oban_cu_cts.rst` section 7 |
-| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant; 127,136 on the lane-stall die with the partition's layer adjustments (0.15) and 126,952 with the area changes, of which the router's halving of M6 over the partitions is most of the M6 part; 130,433 after the tree before the op_ready terms, two thirds of it horizontal in and beside the middle channel under the crossbar, and 298,736 violations after the first pass of the detailed route; 129,774 on the present RTL (middle channel 26,955 horizontal); 57,949 in a build of it without the partition's timing views, whose pins were then ideal and took 2,158 fewer repair buffers, and 258,652 there with the middle channel fenced by lane slice (not kept) | `runs/oban_cu_route.rst` sections 1, 4, 5, 8 to 12 |
+| Top global route on M2 to M7 | no overflow | 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant; 127,136 on the lane-stall die with the partition's layer adjustments (0.15) and 126,952 with the area changes, of which the router's halving of M6 over the partitions is most of the M6 part; 130,433 after the tree before the op_ready terms, two thirds of it horizontal in and beside the middle channel under the crossbar, and 298,736 violations after the first pass of the detailed route; 130,018 on the present RTL (middle channel 27,103 horizontal); 57,949 in a build of it without the partition's timing views, whose pins were then ideal and took 2,158 fewer repair buffers, and 258,652 there with the middle channel fenced by lane slice (not kept) | `runs/oban_cu_route.rst` sections 1, 4, 5, 8 to 12 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,611 (10,235 flops) with the store pace, 54,532 with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall`, `store_pace` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 41,898 (8,934 flops) on the present RTL; 41,937 after the area changes (41,859 at `f0e6a46`; the Icarus-compatible read select of the branch compare moves ABC's result by up to 249 cells); 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining; sign-off's `size` counts 41,937 and passes on the count (run with stand-in partition views) | `make cu-synth`, `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant`, `top_area`; `runs/oban_cu_synth.rst` section 5 |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 41,898 (8,934 flops) on the present RTL; 41,937 after the area changes (41,859 at `f0e6a46`; the Icarus-compatible read select of the branch compare moves ABC's result by up to 249 cells); 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining; sign-off's `size` counts 37,857 cells, buffers and ties aside, and passes, in the top's first full run | `make cu-synth`, `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant`, `top_area`; `runs/oban_cu_synth.rst` section 5 |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
 | SLVT share of cells | at most 32% | 0.7% in the partition's hand-off of the present RTL, 0.0% in the top's placed database, 0.6% overall | `make check-vt`, `runs/oban_simd_route.rst` section 18 |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
@@ -62,7 +62,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Coverage of lines and branches | 90% | partition 99.7% and 99.5%, top 99.8% and 99.7% on the present RTL; in CI (`make check`) | `signoff --only coverage`, `runs/verification.rst` section 4 |
 | Die outline | about twice as tall as wide | 263.748 x 682.020 um (2.59) from a partition of 240.084 x 156.600 um at 53%; 679.860 um with the lane stall alone | top floorplan of the present netlist, `build/oban_simd/reports/floorplan_size.rpt` |
 | Partition scan shift through every chain | all chains shift | 16 chains of 639 to 640 flops, 10,235 flops, on the hand-off of the present RTL (10,231 before the store grant) | `make check-scan-simd`, `runs/oban_simd_route.rst` sections 16 and 18 |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition, present RTL: routed, GDS and views written, **SIGNOFF PASS**, 27 passed (static drop 0.411%, port skew 37.7 ps), figures in `runs/signoff.csv`; a first run failed `ir` (0.633%) and `clocks` (port skew 91.8 ps); partition before the store grant: SIGNOFF PASS, 27 passed; top globally routed with overflow, one pass of the detailed route with 298,736 violations, no GDS or sign-off yet | `runs/oban_simd_route.rst` sections 16 to 18, `runs/oban_cu_route.rst` sections 5 to 10 |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition, present RTL: routed, GDS and views written, **SIGNOFF PASS**, 27 passed (static drop 0.411%, port skew 37.7 ps), figures in `runs/signoff.csv`; a first run failed `ir` (0.633%) and `clocks` (port skew 91.8 ps); partition before the store grant: SIGNOFF PASS, 27 passed; top: globally routed with overflow; one pass of the detailed route of a build without partition views (136,504 violations), GDS streamed, first full `signoff run`: **SIGNOFF FAIL**, 16 passed, 13 failed | `runs/oban_simd_route.rst` sections 16 to 18, `runs/oban_cu_route.rst` sections 5 to 13 |
 
 The design is **not signed off**. What is closed and what is open is listed
 below and in `signoff/pending`.
@@ -127,15 +127,24 @@ Open, each with its figure in `signoff/pending` or in the design review
   project's bar of 62 ps (109.2 ps before the store grant). Sign-off's own
   clock checks pass.
 - The top does not route. On the present RTL its global route after the
-  tree leaves 130,433 of overflow with the partition's layer adjustments of
-  0.15, two thirds of the listed gcells horizontal in the middle channel
-  under the crossbar and over the partitions beside it, where the router
-  also halves M6 by its rule for transition layers. The first pass of the
-  detailed route, which the flow now runs on the congested route, left
-  298,736 violations (`runs/oban_cu_route.rst` sections 9 and 10). The
-  crossbar's placement, the west channel and the buses that cross the
-  partitions need floorplan work. The top's GDS and `signoff` have not
-  run.
+  tree leaves 130,018 of overflow with the partition's layer adjustments of
+  0.15, most of it horizontal in the middle channel under the crossbar and
+  over the partitions beside it, where the router also halves M6 by its
+  rule for transition layers (`runs/oban_cu_route.rst` sections 9, 10 and
+  12). A build whose partition pins were ideal needed 2,158 fewer repair
+  buffers and left 57,949, so the repeaters on the nets that the
+  partition's weak `so_` and `xo_` drivers feed are more than half of the
+  overflow. The crossbar's permutation fills the middle channel wherever
+  its cells stand (section 11).
+- The top's first layout, one detailed-route pass of that build without
+  partition views (136,504 violations), was streamed to GDS and signed off
+  once: SIGNOFF FAIL, 16 checks passed and 13 failed (section 13). Besides
+  routing, DRC and LVS, the run found the SRF clock pins of `u_srf0` and
+  `u_srf1` on a gated clock (fixed in the flow, not yet routed), a static
+  drop of 5.485% on VDD and 13.744% on VSS (at most 2.5%, not traced), and
+  136 registers that the `rtl` check finds different from the RTL, while
+  the synthesized netlist passes every bench run in gate simulation (not
+  traced).
 - The store pace (OBAN-CU Specification, section 5.5) holds a store until
   its writer's later passes can follow at every edge. A store whose
   lane-mask byte waits mid-store for a compare held in a collector is
