@@ -605,7 +605,9 @@ drc              fail    3 of 27 items pass on 373 of 1,863 windows (M4.S.2
                          3,917, M4.AUX.3 1,203, M4.S.1 1,016, M5.S.2 794);
                          the deck ran 39 min
 levels           fail    the partition's passing run was older than the
-                         top's RTL change, so the partition was run again
+                         top's RTL change; run again at the frozen RTL, the
+                         partition passes (27 checks) and ``--only levels``
+                         then passes
 ================ ======= ==================================================
 
 Two faults of the flow lie behind the equivalence and simulation misses:
@@ -624,8 +626,10 @@ netlist and tied in the synthesized one, so the comparison at
 ``scan_en = 0`` sees them differ. The 136 registers of the ``rtl`` check
 were not traced: the synthesized netlist, which ``equiv`` finds equal to
 the final one at every register, passes all bench runs in gate
-simulation, crossbar runs included. The static drop was not traced
-either. The timing and electrical figures are those of a layout whose
+simulation, crossbar runs included. The static drop on VSS is worst in
+the west channel between y = 240 and 420 um, beside the SRF column, and
+along the top row of the middle channel at its west end: 8,479 cells read
+more than 40 mV (5.7%). Its cause was not traced. The timing and electrical figures are those of a layout whose
 repair saw no partition timing.
 
 14. Not Reached
