@@ -15,12 +15,13 @@
 # Cells that the stage does not change keep their place, and only the nets
 # of new, resized or moved cells are routed again.
 #
-# The stage runs in two rounds. The first reads the routed database
-# (final.odb) and writes eco_1.odb; the second reads that with its own
-# extracted parasitics and writes eco.odb, the partition's hand-off. The
-# first round's timing sees no wire on the nets it changes, so the second
-# repairs what their routes added. Each edit is skipped where it is already
-# made, so the second round changes only what still misses.
+# The stage runs in three rounds: final.odb to eco_1.odb, eco_1.odb to
+# eco_2.odb and eco_2.odb to eco_3.odb, each reading the extracted
+# parasitics of the one before. A round's timing sees no wire on the nets it
+# changes, so the next repairs what their routes added. Each edit is skipped
+# where it is already made, so a later round changes only what still misses.
+# The clock rounds of eco_clock.tcl follow and write eco.odb, the
+# partition's hand-off.
 #
 # Detailed routing can stop on a pin with no access point (DRT-1231). The
 # make rule then adds the pin to the round's pin list and runs the round
