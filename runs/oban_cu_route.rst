@@ -632,7 +632,48 @@ along the top row of the middle channel at its west end: 8,479 cells read
 more than 40 mV (5.7%). Its cause was not traced. The timing and electrical figures are those of a layout whose
 repair saw no partition timing.
 
-14. Not Reached
+14. Register Names of the Crossbar's Thread Select
+--------------------------------------------------
+
+The ``rtl`` check's 136 registers of section 13 were traced on a new
+machine, where every build was made again. ``signoff run --only rtl`` on
+a configuration that named the top's floorplan database (the synthesized
+netlist with the partition's early abstract and budget views, before
+scan) as the final one gave the same 136 registers, so synthesis, not the
+layout, made them::
+
+    fail registers: 136 of 8991 registers' next states differ from the RTL:
+    u_wb0.wb_data_n[32], ... and 131 more
+    note: 2 registers of the final netlist have no partner:
+    u_xbar.thread_select[0][11]_reg, u_xbar.thread_select[0][9]_reg
+
+They are ``u_xbar.thread_select[1][0]`` to ``[1][7]`` and bits 32 to 63
+of ``wb_data_n`` in each write-back unit, which read them. Synthesis took
+the unpacked array ``thread_select [8]`` of 8-bit words for a memory
+(``Mapping memory \thread_select`` in the synthesis log) and widened it
+(``Widening base width of memory thread_select ... by factor 4``), so the
+netlist's registers are named ``thread_select[0][0]`` to ``[1][31]``, two
+words of 32 bits, and ``thread_select[1][k]`` of the netlist is
+``thread_select[4][k]`` of the RTL. The function is the same (the
+synthesized netlist passes every bench run in gate simulation); the names
+do not match.
+
+A packed array (``logic [7:0][7:0] thread_select``) removed the 136
+registers from the same check on its floorplan (41,799 cells, 8,934
+flops), leaving ten undecided registers, as in the first run, and the
+partition ``scan_in`` pins; ``make function-cu`` passed on it (bench 15 of
+15, mutants 30 of 30 and 17 of 20, coverage). But Icarus, which the
+project's four-state reset check uses, cannot build it (``make
+check-xprop``)::
+
+    rtl/cu/oban_cu_xbar.sv:208: error: A reference to a net or variable
+    (`j') is not allowed in a constant expression.
+
+So the change did not land. A one-dimensional vector indexed by
+``8 * j + k`` is the next form to try; it must pass the ``rtl`` check,
+``make check-xprop`` and ``make function-cu`` before it lands.
+
+15. Not Reached
 ---------------
 
 The routed top with no violation, timing repair on the global route, and

@@ -143,3 +143,4 @@ grt,oban_cu,op_ready_terms_no_views,,,,57949,,,"no partition timing views; 0.15 
 place,oban_cu,op_ready_terms,-279.4,-438.2,-40.2,,,,"views of the partition's present hand-off; 688 port buffers, 10,956 repair buffers in 3,039 nets; worst u_xbar/simd[0]_reg through u_wb0 and u_book to u_op_in/op_ready_reg"
 cts,oban_cu,op_ready_terms,0.4,0.0,10.0,,,,"82 branches, 1,065 delay buffers, furthest 32.4 ps from 728.6 ps; 80 repair buffers, 1,552 hold buffers; SRF clock pins on ungated leaves"
 grt,oban_cu,op_ready_terms,,,,130018,,,"0.15 on M2 to M7; M2 54,983, M4 25,763, M6 36,840; middle channel 27,103 H, over u_simd2 9,194 H, over u_simd1 8,147 H, west channel 5,985 V"
+synth,oban_cu,thread_select_packed,,,,,,,"trial: thread_select packed; 41,799 cells; signoff --only rtl on its floorplan lists no differing register (136 before); Icarus cannot build it (check-xprop), not kept"
