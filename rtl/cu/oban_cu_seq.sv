@@ -131,14 +131,19 @@ module oban_cu_seq (
   // --------------------------------------------------------------------------
   logic [3:0] grant;
   logic [1:0] grant_simd;
+  logic [1:0] next_simd;
 
+  // The SIMD index wraps as an unsigned 2-bit sum. A signed index would
+  // read past the vector for SIMDs 2 and 3.
   always_comb begin
     grant      = '0;
     grant_simd = last_grant;
+    next_simd  = last_grant;
     if (!bypass) begin
       for (int k = 4; k >= 1; k--) begin
-        if (eligible[2'(int'(last_grant) + k)]) begin
-          grant_simd = 2'(int'(last_grant) + k);
+        next_simd = last_grant + k[1:0];
+        if (eligible[next_simd]) begin
+          grant_simd = next_simd;
         end
       end
       grant[grant_simd] = eligible[grant_simd];

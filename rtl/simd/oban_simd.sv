@@ -123,6 +123,7 @@ module oban_simd
     logic [N-1:0]           collector_dispatch;
     logic [N-1:0]           collector_oldest;
     logic [N-1:0]           collector_last_ready;
+    logic [N-1:0]           collector_all_ready;
 
     logic                   allocate;
     logic                   candidate_valid;
@@ -280,6 +281,10 @@ module oban_simd
         .grant                 (collector_grant),
         .conflict              (conflict),
         .bank_read_data        (bank_read_data),
+        .ex1_write             (ex1_write),
+        .ex1_wave              (ex1_wave),
+        .ex1_dst               (ex1_dst),
+        .ex1_bank              (ex1_bank),
         .ex2_write_bank        (ex2_write_bank),
         .ex2_wave              (ex2_wave),
         .ex2_dst               (ex2_dst),
@@ -292,6 +297,7 @@ module oban_simd
         .collector_dispatch    (collector_dispatch),
         .collector_oldest      (collector_oldest),
         .collector_last_ready  (collector_last_ready),
+        .collector_all_ready   (collector_all_ready),
         .dispatch_valid        (dispatch_valid),
         .dispatch_opcode       (dispatch_opcode),
         .dispatch_compare      (dispatch_compare),
@@ -381,6 +387,7 @@ module oban_simd
         .collector_dispatch     (collector_dispatch),
         .collector_oldest       (collector_oldest),
         .collector_last_ready   (collector_last_ready),
+        .collector_all_ready    (collector_all_ready),
         .ex1_valid              (ex1_valid),
         .ex1_write              (ex1_write),
         .ex1_wave               (ex1_wave),

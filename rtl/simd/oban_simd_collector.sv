@@ -28,7 +28,11 @@ module oban_simd_collector
     output logic                  refused,
     input  logic [3:0][255:0]     bank_read_data,
 
-    // lane write in EX2, bank one-hot
+    // lane writes in EX1 and EX2
+    input  logic                  ex1_write,
+    input  logic [2:0]            ex1_wave,
+    input  logic [4:0]            ex1_dst,
+    input  logic [1:0]            ex1_bank,
     input  logic [3:0]            ex2_write_bank,
     input  logic [2:0]            ex2_wave,
     input  logic [4:0]            ex2_dst,
@@ -44,6 +48,7 @@ module oban_simd_collector
     output logic                  compare,
     output logic [1:0]            next_pass,
     output logic                  last_ready,
+    output logic                  all_ready,
     output logic [2:0][255:0]     operand,
     output logic [7:0]            operand_mask
 );
@@ -79,9 +84,8 @@ module oban_simd_collector
     // (s + p) mod 4, so a bank read and an EX2 write of the same pass land in
     // the slot of their own bank.
     //
-    // A held op never waits on EX1. The previous op of its wave sent its
-    // last pass before the allocation cycle, which the op queue checks, and
-    // has left EX1 one cycle later.
+    // A held slot also waits on EX1, because a lane stall in the allocation
+    // cycle keeps the previous op's pass 3 there for one more cycle.
     logic [2:0][3:0] slot_full;
     logic [2:0][3:0] slot_in_flight;
     logic [2:0][3:0] slot_forward;
@@ -90,8 +94,10 @@ module oban_simd_collector
     logic [3:0][2:0] bank_source;
 
     for (genvar s = 0; s < 3; s++) begin : gen_check
+        logic ex1_hit;
         logic ex2_hit;
 
+        assign ex1_hit = ex1_write && (ex1_wave == wave) && (ex1_dst == source[s]);
         assign ex2_hit = (ex2_wave == wave) && (ex2_dst == source[s]);
 
         for (genvar b = 0; b < 4; b++) begin : gen_bank
@@ -99,7 +105,7 @@ module oban_simd_collector
 
             assign empty              = valid && !slot_full[s][b] && !slot_in_flight[s][b];
             assign slot_forward[s][b] = empty && ex2_hit && ex2_write_bank[b];
-            assign slot_request[s][b] = empty && !slot_forward[s][b];
+            assign slot_request[s][b] = empty && !slot_forward[s][b] && !(ex1_hit && (ex1_bank == 2'(b)));
             assign slot_grant[s][b]   = grant[b] && bank_source[b][s];
         end
     end
@@ -209,6 +215,7 @@ module oban_simd_collector
 
     assign ready        = valid && (&source_ready);
     assign last_ready   = &source_last_ready;
+    assign all_ready    = &(slot_full | slot_in_flight);
     assign operand_mask = mask[{next_pass, 3'b000} +: 8];
 
 endmodule

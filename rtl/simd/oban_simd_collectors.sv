@@ -33,7 +33,11 @@ module oban_simd_collectors #(
     output logic                            conflict,
     input  logic [3:0][255:0]               bank_read_data,
 
-    // lane write in EX2, bank one-hot
+    // lane writes in EX1 and EX2
+    input  logic                            ex1_write,
+    input  logic [2:0]                      ex1_wave,
+    input  logic [4:0]                      ex1_dst,
+    input  logic [1:0]                      ex1_bank,
     input  logic [3:0]                      ex2_write_bank,
     input  logic [2:0]                      ex2_wave,
     input  logic [4:0]                      ex2_dst,
@@ -48,6 +52,7 @@ module oban_simd_collectors #(
     output logic [NUM_COLLECTORS-1:0]       collector_dispatch,
     output logic [NUM_COLLECTORS-1:0]       collector_oldest,
     output logic [NUM_COLLECTORS-1:0]       collector_last_ready,
+    output logic [NUM_COLLECTORS-1:0]       collector_all_ready,
 
     // dispatch to EX1
     output logic                            dispatch_valid,
@@ -158,6 +163,10 @@ module oban_simd_collectors #(
             .grant          (held_grant[c]),
             .refused        (held_refused[c]),
             .bank_read_data (bank_read_data),
+            .ex1_write      (ex1_write),
+            .ex1_wave       (ex1_wave),
+            .ex1_dst        (ex1_dst),
+            .ex1_bank       (ex1_bank),
             .ex2_write_bank (ex2_write_bank),
             .ex2_wave       (ex2_wave),
             .ex2_dst        (ex2_dst),
@@ -171,6 +180,7 @@ module oban_simd_collectors #(
             .compare        (collector_compare[c]),
             .next_pass      (collector_next_pass[c]),
             .last_ready     (collector_last_ready[c]),
+            .all_ready      (collector_all_ready[c]),
             .operand        (held_operand[c]),
             .operand_mask   (held_mask[c])
         );

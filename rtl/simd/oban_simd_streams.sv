@@ -40,6 +40,7 @@ module oban_simd_streams #(
     input  logic [NUM_COLLECTORS-1:0]       collector_dispatch,
     input  logic [NUM_COLLECTORS-1:0]       collector_oldest,
     input  logic [NUM_COLLECTORS-1:0]       collector_last_ready,
+    input  logic [NUM_COLLECTORS-1:0]       collector_all_ready,
 
     // lanes
     input  logic                            ex1_valid,
@@ -390,6 +391,40 @@ module oban_simd_streams #(
                                                      writer_in_ex1 && (writer_ex1_pass == 2'd2))));
 
     // ----------------------------------------------------------------------
+    // Compare of the head store
+    // ----------------------------------------------------------------------
+    // The lane-mask bytes of the later passes must keep the same pace. A
+    // held compare of the store's wave has to send a pass now, and unless
+    // that is its pass 3 it must be the oldest collector with every operand
+    // in hand or in flight, and the store must not stall the lanes next
+    // cycle.
+    logic [3:0]   ex1_write_bank;
+    logic [1:0]   store_next_bank;
+    logic [N-1:0] compare_held;
+    logic [N-1:0] compare_finishing;
+    logic         compare_waiting;
+    logic         compare_sending;
+    logic         compare_leading;
+    logic         stall_risk;
+    logic         compare_pace_ok;
+
+    always_comb begin
+        for (int c = 0; c < N; c++) begin
+            compare_held[c]      = collector_valid[c] && collector_compare[c] && (collector_wave[c] == store_wave);
+            compare_finishing[c] = compare_held[c] && (collector_next_pass[c] == 2'd3);
+        end
+    end
+
+    assign ex1_write_bank  = {4{ex1_write}} & (4'b0001 << ex1_bank);
+    assign store_next_bank = store_bank + 2'd1;
+    assign compare_waiting = |compare_held;
+    assign compare_sending = |(compare_held & collector_dispatch);
+    assign compare_leading = |(compare_held & collector_oldest & collector_all_ready);
+    assign stall_risk      = ex1_write_bank[store_next_bank] && !((ex1_wave == store_wave) && (ex1_dst == store_source));
+    assign compare_pace_ok = (store_pass == 2'd3) || !compare_waiting ||
+                             (compare_sending && ((|compare_finishing) || (compare_leading && !stall_risk)));
+
+    // ----------------------------------------------------------------------
     // Store and reduction pass decisions
     // ----------------------------------------------------------------------
     // A forwarded pass needs the output register at the next edge, which a
@@ -400,8 +435,8 @@ module oban_simd_streams #(
     logic reduce_forward;
     logic reduce_bank_taken;
 
-    assign store_forward  = store_go && !store_mask_pending && store_forward_hit && !so_pending && writer_forward_ok;
-    assign store_request  = store_go && !store_mask_pending && !store_forward_hit && !store_write_pending && writer_bank_ok;
+    assign store_forward  = store_go && !store_mask_pending && compare_pace_ok && store_forward_hit && !so_pending && writer_forward_ok;
+    assign store_request  = store_go && !store_mask_pending && compare_pace_ok && !store_forward_hit && !store_write_pending && writer_bank_ok;
     assign store_handled  = store_forward || (store_request && store_grant);
 
     assign reduce_forward    = reduce_ready && reduce_forward_hit && !xo_pending;
@@ -418,15 +453,9 @@ module oban_simd_streams #(
     // The stall is decided a cycle ahead so that the lanes, the collectors
     // and the arbiter take it from a flop. It never lasts two cycles, since
     // the held write is in the bank of the pass the store has just read.
-    logic [3:0] ex1_write_bank;
-    logic [1:0] store_next_bank;
-    logic       stall_next;
+    logic stall_next;
 
-    assign ex1_write_bank  = {4{ex1_write}} & (4'b0001 << ex1_bank);
-    assign store_next_bank = store_bank + 2'd1;
-    assign stall_next      = !lane_stall && store_handled && (store_pass != 2'd3) &&
-                             ex1_write_bank[store_next_bank] &&
-                             !((ex1_wave == store_wave) && (ex1_dst == store_source));
+    assign stall_next = !lane_stall && store_handled && (store_pass != 2'd3) && stall_risk;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
