@@ -83,7 +83,7 @@ A transfer happens only at an edge at which the port's valid, its ready (for
 ``op_`` and ``st_``) and ``rst_n`` are all high. The load-return port has no
 ready: the sender holds one credit for each of the four load-buffer entries,
 spends one for each ``ld_valid`` cycle and gets one back for each cycle in
-which ``ld_credit`` is high. ``op_ready`` is a register output and never
+which ``ld_credit`` is high, and may spend it in that cycle. ``op_ready`` is a register output and never
 depends on ``op_valid`` or ``op_data`` of the same cycle.
 
 Every vector load has a LOAD op on the decoded-op link (section 4.2) and
@@ -126,7 +126,8 @@ The following rules apply to a reset.
 - A store cut by a reset is not completed. While ``rst_n`` is low the
   load-store unit drops a partly received store.
 - After reset the unit returns all four load credits, one a cycle, starting
-  in the first cycle in which the port is open.
+  in the cycle after the first cycle in which the port is open (cycle
+  *r*\ +3).
 - The VRF and SRF macro contents survive a reset. Every other register,
   queue, scoreboard, counter and credit returns to its reset value, and every
   op, load return and store in flight is lost. The lane mask of every wave
@@ -501,9 +502,14 @@ registers, so each path between the two is register to register.
 +-------------+-------+-----+-------------------------------------------------+
 
 The partition starts with its op queue and write queue empty, and the top
-starts with four credits for each. Stream ops (STORE, REDUCE, XLANE) and
-LOADs use no op-queue credit, and the top limits them as section 4.3 of the
-specification states.
+starts with four credits for each. A partition that samples ``rst_n`` high at
+edge *k* takes ``iss_``, ``wb_``, ``so_grant`` and ``cfg_`` from cycle *k*.
+Stream ops (STORE, REDUCE, XLANE) and LOADs use no op-queue credit, and the
+top limits them as section 4.3 of the specification states. The top may use
+an ``iss_credit`` or ``wb_credit`` from the cycle after its pulse. A STORE or
+REDUCE frees its stream entry for another op from the cycle after its pass 3
+is on ``so_`` or ``xo_``, and a cross-lane result may be sent from the cycle
+after the source's pass 3 on ``xo_``.
 
 A store reads its four passes onto ``so_`` only with a grant. The top sends
 one ``so_grant`` pulse per store, in the SIMD's acceptance order, when its

@@ -518,7 +518,7 @@ enable of the east output register.
   cycle *t* is added to its count at edge *t*\ +1.
 - The round-robin pointer resets to SIMD 3, so SIMD 0 is searched first.
 - In op_ready rule 1, the op accepted at the coming edge counts against its
-  SIMD's queue if it is a VALU, XLANE, STORE or REDUCE op.
+  SIMD's queue if it is a VALU, XLANE, STORE, REDUCE or LOAD op.
 - A store or an XLANE op accepted at the coming edge always takes
   ``op_ready`` low for the cycle after, and so does a VALU, REDUCE or LOAD op
   that would book past rule 5, 6 or 7. In rule 7 a return sent to ``wb_`` in
@@ -642,6 +642,9 @@ the head of a started stream handles its current pass as follows.
 - A store's lane-mask byte is forwarded from a compare in EX1, or read from
   the lane-mask register when no compare to that wave and pass is
   outstanding. The store waits otherwise.
+
+A stream requests its bank only in a cycle in which it would handle the pass
+from the bank.
 
 A store handles its pass 0 only with a grant in hand, and passes 1 to 3
 need none. ``so_grant`` is taken into the partition's grant register at
