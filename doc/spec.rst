@@ -668,8 +668,12 @@ handles a pass only when the writer can keep pace. A forwarded pass needs the
 writer's later passes in EX2 at the following edges. A pass read from the
 bank needs each later pass written before the cycle in which the store reads
 it. The store waits otherwise, which keeps it from starting ahead of a
-writer that refused operand reads hold in its collector. The exact
-conditions are given in section 5.8. The reduction stream and the cross-lane
+writer that refused operand reads hold in its collector. The lane-mask bytes
+must keep the same pace. While a compare of the store's wave is in a
+collector, the store handles a pass only in a cycle in which the compare
+sends a pass and can send the rest in the following cycles, because write
+queue writes outrank collector reads and could otherwise hold the compare's
+next pass. The exact conditions are given in section 5.8. The reduction stream and the cross-lane
 slot have no such rule.
 
 5.6 Lanes and Write-Back
@@ -739,6 +743,13 @@ case that the sections above leave open. *t* is the current cycle.
   EX1 during a lane stall, and no writer is in a collector. The one
   exception is *p* = 0 with the writer's pass 2 in EX1 and its pass 3
   dispatched in cycle *t*. Pass 3 has no condition.
+- In cycle *t* a store at pass *p* < 3 also handles its pass only when the
+  lane-mask bytes of its later passes can follow at consecutive edges. That
+  holds when no collector holds a compare op of the store's wave, or when
+  that collector dispatches in cycle *t* and either sends its pass 3, or
+  holds the oldest op of all collectors with every operand slot FULL or IN
+  FLIGHT while the lane write in EX1, if there is one, is not in the bank of
+  the store's pass *p* + 1 or is to the store's own source register.
 - A STORE or REDUCE stops being present at the edge after its pass 3 is
   handled. An XLANE stops being present at the edge at which its pass 3
   result is written.
