@@ -90,10 +90,16 @@ module oban_simd
     assign issue_source = {issue_op[4:0], issue_op[9:5], issue_op[14:10]};
 
     // A LOAD comes as a STORE kind with opcode bit 0 set.
+    logic                   issue_valu;
     logic                   issue_store;
     logic                   issue_load;
-    assign issue_store = issue_valid && (issue_kind == KIND_STORE) && !issue_opcode[0];
-    assign issue_load  = issue_valid && (issue_kind == KIND_STORE) && issue_opcode[0];
+    logic                   issue_reduce;
+    logic                   issue_xlane;
+    assign issue_valu   = issue_valid && (issue_kind == KIND_VALU);
+    assign issue_store  = issue_valid && (issue_kind == KIND_STORE) && !issue_opcode[0];
+    assign issue_load   = issue_valid && (issue_kind == KIND_STORE) && issue_opcode[0];
+    assign issue_reduce = issue_valid && (issue_kind == KIND_REDUCE);
+    assign issue_xlane  = issue_valid && (issue_kind == KIND_XLANE);
 
     // ----------------------------------------------------------------------
     // Shared signals
@@ -204,7 +210,7 @@ module oban_simd
     ) u_opqueue (
         .clk                    (clk),
         .reset_n                (reset_n),
-        .in_valid               (issue_valid && (issue_kind == KIND_VALU)),
+        .in_valid               (issue_valu),
         .in_wave                (issue_wave),
         .in_opcode              (issue_opcode),
         .in_dst                 (issue_dst),
@@ -366,8 +372,8 @@ module oban_simd
         .scan_en                (scan_en),
         .test_mode              (test_mode),
         .in_store               (issue_store),
-        .in_reduce              (issue_valid && (issue_kind == KIND_REDUCE)),
-        .in_xlane               (issue_valid && (issue_kind == KIND_XLANE)),
+        .in_reduce              (issue_reduce),
+        .in_xlane               (issue_xlane),
         .in_load                (issue_load),
         .in_wave                (issue_wave),
         .in_source              (issue_source[0]),
