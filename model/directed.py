@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -27,7 +28,7 @@ FLAG_ARCH = 4
 FLAG_STORE = 8
 FLAG_DRAIN = 16
 
-ADD, ADD3, MOV, CMPLT = 1, 3, 0, 22
+ADD, ADD3, MOV, CMPLT, CMPGE = 1, 3, 0, 22, 25
 SUB, XOR, ANDOR, SHLADD, MIN3, MED3 = 2, 6, 7, 11, 16, 18
 
 # the testbench's store pass checks, in edges after acceptance
@@ -1297,6 +1298,85 @@ def run_store_release(d, notes):
     notes.append(east_events(d))
 
 
+def compare_holds(d):
+    return sum(p.events['store waits for its compare to keep pace'] for p in d.unit.parts)
+
+
+def timed_returns(d, edge, schedule):
+    """Send each return in its cycle after the edge, or in the first cycle
+    after it with a credit. The cycles taken are returned."""
+    cycles = []
+    for tag, cycle in schedule:
+        while d.cycle < edge + cycle or d.credits == 0:
+            d.ld_idle = 1.0
+            d.tick()
+            if d.cycle > edge + cycle + 40:
+                raise ModelError('no credit for return %03x' % tag)
+        found = [k for k, (ret, _) in enumerate(d.loads) if ret == tag]
+        if not found:
+            raise ModelError('return %03x is not owed' % tag)
+        item = d.loads[found[0]]
+        del d.loads[found[0]]
+        d.loads.appendleft(item)
+        d.ld_idle = 0.0
+        d.tick()
+        if d.sent[-1] != (d.cycle - 1, tag, item[1]):
+            raise ModelError('return %03x not sent in cycle %d' % (tag, d.cycle - 1 - edge))
+        cycles.append(d.cycle - 1 - edge)
+    d.ld_idle = 0.0
+    return cycles
+
+
+def run_store_compare_pace(d, notes):
+    start(d)
+    fill(d, [(0, w, r) for w in (0, 1) for r in range(8)])
+
+    # Two LOADs of wave 0 write v7 and v5 through the write queue, which
+    # outranks collector reads, while a compare of wave 1 reads v7 and v6
+    # from the same banks. The store of wave 1 behind the compare takes its
+    # pass-0 mask byte from EX1 and must then find the later bytes at
+    # consecutive edges. The returns of v5 come in every pass order, the
+    # last one when a credit is back.
+    firsts = ((0, 3, 2, 1), (0, 1, 2, 3), (3, 2, 1, 0), (1, 0, 3, 2), (2, 3, 0, 1))
+    shapes = [(firsts[0], firsts[0])]
+    shapes += [(a, b) for a in firsts for b in itertools.permutations(range(4))
+               if (a, b) != shapes[0]]
+    held = 0
+    spans = Counter()
+    for first, second in shapes:
+        before = compare_holds(d)
+        passes = len(transfers(d))
+        count = len(d.accepted)
+        d.ld_idle = 1.0
+        d.load_reg(0, 0, 7, d.random_reg())
+        d.load_reg(0, 0, 5, d.random_reg())
+        d.op(valu(0, 1, CMPGE, 0, 7, 6))
+        d.op(store(0, 1, 3))
+        while len(d.accepted) < count + 1:
+            d.tick()
+        edge = d.accepted[-1][0]
+        schedule = [(load_tag(0, 0, 7, p), k) for k, p in enumerate(first)]
+        schedule += [(load_tag(0, 0, 5, p), k) for k, p in zip((4, 5, 6, 9), second)]
+        cycles = timed_returns(d, edge, schedule)
+        edges = [e for e, _ in d.accepted[count:]]
+        if edges != [edge, edge + 1, edge + 2, edge + 3]:
+            raise ModelError('orders %s %s: ops accepted at edges %s' % (first, second, edges))
+        d.drain()
+        taken = [t + 1 - edge for t in transfers(d)[passes:]]
+        spans[taken[3] - taken[0]] += 1
+        held += compare_holds(d) > before
+        if (first, second) == shapes[0]:
+            notes.append('v7 returns %s and v5 returns %s in cycles %s: store passes taken '
+                         'at edges %s, held for its compare in %d cycles'
+                         % (first, second, ' '.join(map(str, cycles)),
+                            ' '.join(map(str, taken)), compare_holds(d) - before))
+    notes.append('%d orders of the returns: the store held for its compare in %d of them, '
+                 'edges from pass 0 to pass 3 taken %s'
+                 % (len(shapes), held, ', '.join('%d in %d' % kv for kv in sorted(spans.items()))))
+    if not held:
+        raise ModelError('the store never waited for its compare')
+
+
 # --------------------------------------------------------------------------
 # Runs that the testbench must fail
 # --------------------------------------------------------------------------
@@ -1396,6 +1476,7 @@ RUNS = {
     'store_conflict': (run_store_conflict, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 53, 'check'),
     'store_forward': (run_store_forward, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 56, 'check'),
     'store_pass3': (run_store_pass3, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 57, 'check'),
+    'store_compare_pace': (run_store_compare_pace, FLAG_ARCH | FLAG_STORE, 58, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),

@@ -495,6 +495,31 @@ class Partition:
                 return True
             return p == 0 and wc.next_pass == 3 and disp is wc and pass1 == 2
 
+        # compare of the head store's wave
+        # The mask bytes of the later passes must follow at consecutive
+        # edges too. A compare that is not the oldest collector or still
+        # has a read to make can fall behind the store, and so can one that
+        # the store's own lane stall would hold.
+        def compare_on_time(x, p):
+            if p == 3:
+                return True
+            compare = None
+            for c in ranked:
+                if c.op.cmp and c.op.wave == x.wave:
+                    compare = c
+            if compare is None:
+                return True
+            if disp is not compare:
+                return False
+            if compare.next_pass == 3:
+                return True
+            if compare is not ranked[0] or any(st == EMPTY for row in compare.state for st in row):
+                return False
+            if ex1w is None:
+                return True
+            return ((ex1w[1] + ex1w[2]) & 3 != (x.src[0] + p + 1) & 3
+                    or ex1w[:2] == (x.wave, x.src[0]))
+
         # store stream
         # A grant in the grant register can be used in the same cycle.
         store_start = 0
@@ -525,6 +550,9 @@ class Partition:
             if mok and handled_now and not writer_on_time(x, p, forward):
                 mok = False
                 self.events['store waits for its writer to keep pace'] += 1
+            if mok and handled_now and not compare_on_time(x, p):
+                mok = False
+                self.events['store waits for its compare to keep pace'] += 1
             if mok:
                 r = stream_pass(x, self.so_sched, True)
                 if r is not None:
