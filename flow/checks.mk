@@ -44,10 +44,11 @@ define checks_clock
 endef
 
 # --------------------------------------------------------------------------
-# Reset X propagation
+# Four-state reset and issue
 # --------------------------------------------------------------------------
 check-xprop: rtl/files.f
 	$(call checks_run,XPROP_BUILD=$(CHECKS_BUILD)/xprop bash scripts/xprop_reset.sh,$(CHECKS_BUILD)/xprop.log,CHECK_XPROP)
+	$(call checks_run,XPROP_BUILD=$(CHECKS_BUILD)/xprop bash scripts/xprop_issue.sh,$(CHECKS_BUILD)/xprop_issue.log,CHECK_XPROP_ISSUE)
 
 # --------------------------------------------------------------------------
 # Scan shift
