@@ -185,6 +185,39 @@ subset.
 | demonstration        | (section 5).                                        |
 +----------------------+-----------------------------------------------------+
 
+2.6 Four-State Issue Check
+--------------------------
+
+``tb/xprop_issue_tb.sv`` runs in Icarus 13 from an unknown start and is
+part of ``make check-xprop`` (``scripts/xprop_issue.sh``). After reset it
+loads v0 to v3 of wave 0 in every SIMD, one LOAD at a time. For each
+round-robin pointer position *q* it then sends a MOV to SIMD *q*, which
+leaves the pointer there, and for each SIMD *s* a MOV of v*q* into v4 and a
+store of v4 at consecutive edges. Every store must leave east within 60
+cycles with the loaded data and a full mask. ``op_ready``, ``ld_credit``,
+``st_valid`` and ``br_valid`` must never be unknown, nor ``st_data`` and
+``st_mask`` while ``st_valid`` is high, where they are defined. The check
+passes only with all 16 stores and no error.
+
+The results are given in the next table.
+
++-------------------+---------------------------------------------------------+
+| RTL               | Result                                                  |
++===================+=========================================================+
+| 648606d           | Fails, ``op_ready`` unknown from cycle 43, 0 of 16      |
+|                   | stores                                                  |
++-------------------+---------------------------------------------------------+
+| Present           | Fails in the same way                                   |
++-------------------+---------------------------------------------------------+
+
+On both revisions the second op to one SIMD makes ``op_ready`` unknown
+(two LOADs or two MOVs 16 cycles apart), while ops to two different SIMDs
+do not, and a lone store of an unwritten register makes ``st_valid``
+unknown. The same ops and loads, written by the model, pass in the
+Verilator testbench on both revisions. The check therefore does not show
+the signed round-robin index alone. It must pass once the unknown state
+behind the second op is removed.
+
 3. Directed Runs
 ================
 
@@ -193,173 +226,182 @@ it reads with random load data. The result column gives the outcome on the
 design at the last revision of section 6, and for the store runs on the
 present design. Every run is checked against the model trace as well.
 
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| Run              | Case                    | Stimulus                            | Check                 | Result |
-+==================+=========================+=====================================+=======================+========+
-| transfer_latency | Latency at transfer     | Lone store. VALU ADD at edge 0 and  | Latency at transfer   | pass   |
-|                  | edges                   | a store of its result at edge 1.    | edges against 8 and   |        |
-|                  |                         | CMPLT at edge 0 and a store of the  | 17, every store and   |        |
-|                  |                         | same wave at edge 1. Lone REDUCE    | outcome against the   |        |
-|                  |                         | and BRANCH, and ADD3, REDUCE of its | reference             |        |
-|                  |                         | result and BRANCH on consecutive    |                       |        |
-|                  |                         | edges. ``st_ready`` high.           |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| backlog          | Store and reduction     | SIMD0 idle. Four dependent          | Latency at transfer   | pass   |
-|                  | behind a lane backlog   | one-source ops (MOV) of wave 0 on   | edges, no refused     |        |
-|                  | of their wave           | consecutive edges, then a store of  | bank request, outcome |        |
-|                  |                         | the fourth result. Again with a     | against the reference |        |
-|                  |                         | REDUCE of the fourth result and a   |                       |        |
-|                  |                         | BRANCH on its scalar.               |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| backlog_xlane    | Store and reduction     | An XLANE op of SIMD0 wave 0, then a | Latency at transfer   | pass   |
-|                  | behind a cross-lane op  | store of another register of the    | edges, no refused     |        |
-|                  | of their wave           | wave. Again with SIMD1's XLANE      | bank request, outcome |        |
-|                  |                         | holding the crossbar, so that the   | against the reference |        |
-|                  |                         | wave 0 XLANE waits in SIMD0's       |                       |        |
-|                  |                         | sequencer queue. Both again with a  |                       |        |
-|                  |                         | REDUCE and BRANCH.                  |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| load_order       | Op reading a register   | Four returns of r5 (SIMD0, wave 0)  | Stores of the ADD's   | pass   |
-|                  | that a load has just    | on consecutive edges, after their   | result and of r5      |        |
-|                  | returned to             | LOAD op where the class exists,     | against the reference |        |
-|                  |                         | then ADD r6 = r5 + r1 at the next   |                       |        |
-|                  |                         | edge. Alone, behind two XLANE ops   |                       |        |
-|                  |                         | of wave 1 at four spacings, and     |                       |        |
-|                  |                         | behind loads of wave 2 and lane     |                       |        |
-|                  |                         | write-backs of wave 3.              |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| load_war         | Load return to a        | A chain of three ADD3 ops holds     | Stores against the    | pass   |
-|                  | register that an older  | wave 0, then ADD r6 = r5 + r1 (or a | reference             |        |
-|                  | queued op still reads   | store of r5). The load of r5, its   |                       |        |
-|                  |                         | LOAD op where the class exists and  |                       |        |
-|                  |                         | its four returns, follows the       |                       |        |
-|                  |                         | acceptance of that op.              |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_held       | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
-|                  | or in its partition     | holds the east port, SIMD0 wave 0   | and mask and the      |        |
-|                  | while its wave          | stores r5 and then writes r5 = r1 + | branch outcome        |        |
-|                  | overwrites the source,  | r2. Again with a CMPLT as the next  | against the reference |        |
-|                  | and a grant before its  | op, and with SIMD0 to SIMD2 held    |                       |        |
-|                  | store                   | behind SIMD3. ``st_ready`` rises    |                       |        |
-|                  |                         | 60 or 80 cycles later. A third      |                       |        |
-|                  |                         | store held behind two granted ones, |                       |        |
-|                  |                         | with an add, a reduction and a      |                       |        |
-|                  |                         | branch of its wave behind it. A     |                       |        |
-|                  |                         | store queued behind the adds of a   |                       |        |
-|                  |                         | wave that waits for a held LOAD.    |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| reset_load       | Reset between the       | Returns of r5 (wave 0) cut by       | Store of the new r5   | pass   |
-|                  | passes of a load        | ``rst_n`` after 1, 2 and 3 passes.  | against the reference |        |
-|                  |                         | The sender discards the rest. A new |                       |        |
-|                  |                         | program loads r1 and r2, writes r5  |                       |        |
-|                  |                         | = r1 + r2 and stores r5.            |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| write_queue      | Write-queue slots 1 to  | A chain holds wave 1 of SIMD0 while | Stores of the loaded  | pass   |
-|                  | 3 and odd waves         | the first three returns of its LOAD | register, the chain   |        |
-|                  |                         | wait in slots 0 to 2. The results   | result and the XLANE  |        |
-|                  |                         | of a wave 3 XLANE pass through slot | result against the    |        |
-|                  |                         | 3, and one waits there behind the   | reference             |        |
-|                  |                         | returns when the LOAD starts. Six   |                       |        |
-|                  |                         | gaps before the XLANE.              |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| xlane_waits      | Ops waiting for a       | A LOAD whose returns the sender     | Stores against the    | pass   |
-|                  | cross-lane op           | holds keeps an XLANE waiting.       | reference             |        |
-|                  |                         | SIMD0: two stores in the store      |                       |        |
-|                  |                         | stream, one of another wave. SIMD2: |                       |        |
-|                  |                         | four VALU ops of the wave fill the  |                       |        |
-|                  |                         | op queue. SIMD1: a VALU op, the     |                       |        |
-|                  |                         | XLANE reading its result and a      |                       |        |
-|                  |                         | dependent ADD and store.            |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| crossbar_held    | Reduction passes on     | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
-|                  | ``xo_`` while the       | wave 1 waiting while a VALU op and  | result and outcome of |        |
-|                  | crossbar sends          | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
-|                  |                         | 0. The returns are released 2 to 9  | against the reference |        |
-|                  |                         | cycles after the XLANE is accepted, |                       |        |
-|                  |                         | which moves its source passes on    |                       |        |
-|                  |                         | ``xo_`` against the reduction       |                       |        |
-|                  |                         | passes.                             |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| queue_order      | Op queue, streams and   | Three REDUCEs of three waves behind | Stores and outcomes   | pass   |
-|                  | collectors of SIMD0     | a held LOAD. A STORE and a REDUCE   | against the           |        |
-|                  |                         | that leave at one edge while a VALU | reference, CONFLICTS  |        |
-|                  |                         | op of their wave arrives behind     | readbacks against the |        |
-|                  |                         | another. A VALU op leaving op-queue | model                 |        |
-|                  |                         | entry 3 with two sources in bank 0. |                       |        |
-|                  |                         | A dependent op forwarded into       |                       |        |
-|                  |                         | collector 1 from EX2.               |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_stress     | Stores from every SIMD  | ``st_ready`` low for 100 to 220     | Store pass and drain  | pass   |
-|                  | under long              | cycles between random patterns (20, | checks, every store   |        |
-|                  | back-pressure           | 50 and 80% high) and bursts of 1 to | against the reference |        |
-|                  |                         | 4 and 1 to 12 cycles, played in a   |                       |        |
-|                  |                         | loop. 176 stores of four SIMDs and  |                       |        |
-|                  |                         | four waves, each register written   |                       |        |
-|                  |                         | by a VALU op on the edges before    |                       |        |
-|                  |                         | and after its store, with a compare |                       |        |
-|                  |                         | on either side in one store in      |                       |        |
-|                  |                         | five.                               |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_skew       | East order with sources | Stores of SIMD0 to SIMD3 in that    | Store pass checks,    | pass   |
-|                  | ready in reverse        | order. The sender holds LOADs of    | every store against   |        |
-|                  |                         | SIMD2, SIMD1 and SIMD0 and returns  | the reference         |        |
-|                  |                         | them in that order with pauses of 4 |                       |        |
-|                  |                         | and 10 cycles, and SIMD2's store    |                       |        |
-|                  |                         | waits for an ADD3 that reads its    |                       |        |
-|                  |                         | LOAD. ``st_ready`` high, low for    |                       |        |
-|                  |                         | 120 cycles and at random. Then VALU |                       |        |
-|                  |                         | chains of 6, 4 and 2 ops.           |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_reset      | Reset with stores       | Five stores wait when ``rst_n``     | Store pass and drain  | pass   |
-|                  | waiting for             | falls for 1 to 4 cycles, the oldest | checks, every store   |        |
-|                  | ``st_ready``            | cut after 0 to 3 passes, with       | against the reference |        |
-|                  |                         | ``st_ready`` low or high through    |                       |        |
-|                  |                         | the reset. Reset two edges after    |                       |        |
-|                  |                         | the last store is accepted, and     |                       |        |
-|                  |                         | while stores stream at random       |                       |        |
-|                  |                         | readiness. Registers loaded again   |                       |        |
-|                  |                         | and stored after each reset.        |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_release    | Waiting stores after    | Five stores wait through stalls of  | Drain and store pass  | pass   |
-|                  | ``st_ready`` rises      | 100, 150 and 200 cycles and leave   | checks, every store   |        |
-|                  |                         | at once, in bursts of 1, 2 and 3    | against the reference |        |
-|                  |                         | cycles that cut a store, or at      |                       |        |
-|                  |                         | random. Then stalls of up to 20     |                       |        |
-|                  |                         | cycles. Every store written around  |                       |        |
-|                  |                         | as in store_stress.                 |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_conflict   | Store's read and a lane | A VALU op of wave 1 one edge before | Store pass and drain  | pass   |
-|                  | write-back in one bank  | a store of wave 0 in the same SIMD, | checks, every store   |        |
-|                  |                         | its destination in the bank of the  | against the           |        |
-|                  |                         | store's pass 3, in every SIMD and   | reference, lanes held |        |
-|                  |                         | bank. ``st_ready`` high, low for 30 | for a store pass in   |        |
-|                  |                         | cycles and at random.               | each shape            |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_forward    | Store forwarding from   | A VALU op of wave 1 with two        | Store pass and drain  | pass   |
-|                  | EX2 while its writer    | sources in one bank, behind a MED3  | checks, every store   |        |
-|                  | waits in a collector    | and zero to three ADD3 ops of wave  | against the           |        |
-|                  |                         | 0, and a store of its destination   | reference, a store    |        |
-|                  |                         | one edge after it, in every SIMD    | pass in EX2 with the  |        |
-|                  |                         | and bank, with COLLECTORS at 1 and  | next one in a         |        |
-|                  |                         | 2. ``st_ready`` high.               | collector and a store |        |
-|                  |                         |                                     | held for its writer   |        |
-|                  |                         |                                     | in each shape         |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_pass3      | Store held for its      | A LOAD of wave 2 with its returns   | Store pass and drain  | pass   |
-|                  | writer's pass 3         | held and a REDUCE of wave 2 behind  | checks, every store   |        |
-|                  |                         | it. Six cycles after the returns    | against the           |        |
-|                  |                         | are released, an ADD3 of wave 1     | reference, the store  |        |
-|                  |                         | with sources in banks b, b + 1 and  | held on the pass-3    |        |
-|                  |                         | b + 2 and a store of its result one | term in each case,    |        |
-|                  |                         | edge later, in every SIMD and bank, | behind an older       |        |
-|                  |                         | with COLLECTORS at 1 and 2. Then,   | collector in each     |        |
-|                  |                         | with COLLECTORS at 2, an ADD3 of    | case of the second    |        |
-|                  |                         | wave 0 held by refused reads while  | part                  |        |
-|                  |                         | a MOV of wave 1 copies a register   |                       |        |
-|                  |                         | still in EX2 and its result is      |                       |        |
-|                  |                         | stored, in every SIMD and bank.     |                       |        |
-|                  |                         | ``st_ready`` high.                  |                       |        |
-+------------------+-------------------------+-------------------------------------+-----------------------+--------+
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| Run                | Case                    | Stimulus                            | Check                 | Result |
++====================+=========================+=====================================+=======================+========+
+| transfer_latency   | Latency at transfer     | Lone store. VALU ADD at edge 0 and  | Latency at transfer   | pass   |
+|                    | edges                   | a store of its result at edge 1.    | edges against 8 and   |        |
+|                    |                         | CMPLT at edge 0 and a store of the  | 17, every store and   |        |
+|                    |                         | same wave at edge 1. Lone REDUCE    | outcome against the   |        |
+|                    |                         | and BRANCH, and ADD3, REDUCE of its | reference             |        |
+|                    |                         | result and BRANCH on consecutive    |                       |        |
+|                    |                         | edges. ``st_ready`` high.           |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| backlog            | Store and reduction     | SIMD0 idle. Four dependent          | Latency at transfer   | pass   |
+|                    | behind a lane backlog   | one-source ops (MOV) of wave 0 on   | edges, no refused     |        |
+|                    | of their wave           | consecutive edges, then a store of  | bank request, outcome |        |
+|                    |                         | the fourth result. Again with a     | against the reference |        |
+|                    |                         | REDUCE of the fourth result and a   |                       |        |
+|                    |                         | BRANCH on its scalar.               |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| backlog_xlane      | Store and reduction     | An XLANE op of SIMD0 wave 0, then a | Latency at transfer   | pass   |
+|                    | behind a cross-lane op  | store of another register of the    | edges, no refused     |        |
+|                    | of their wave           | wave. Again with SIMD1's XLANE      | bank request, outcome |        |
+|                    |                         | holding the crossbar, so that the   | against the reference |        |
+|                    |                         | wave 0 XLANE waits in SIMD0's       |                       |        |
+|                    |                         | sequencer queue. Both again with a  |                       |        |
+|                    |                         | REDUCE and BRANCH.                  |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| load_order         | Op reading a register   | Four returns of r5 (SIMD0, wave 0)  | Stores of the ADD's   | pass   |
+|                    | that a load has just    | on consecutive edges, after their   | result and of r5      |        |
+|                    | returned to             | LOAD op where the class exists,     | against the reference |        |
+|                    |                         | then ADD r6 = r5 + r1 at the next   |                       |        |
+|                    |                         | edge. Alone, behind two XLANE ops   |                       |        |
+|                    |                         | of wave 1 at four spacings, and     |                       |        |
+|                    |                         | behind loads of wave 2 and lane     |                       |        |
+|                    |                         | write-backs of wave 3.              |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| load_war           | Load return to a        | A chain of three ADD3 ops holds     | Stores against the    | pass   |
+|                    | register that an older  | wave 0, then ADD r6 = r5 + r1 (or a | reference             |        |
+|                    | queued op still reads   | store of r5). The load of r5, its   |                       |        |
+|                    |                         | LOAD op where the class exists and  |                       |        |
+|                    |                         | its four returns, follows the       |                       |        |
+|                    |                         | acceptance of that op.              |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_held         | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
+|                    | or in its partition     | holds the east port, SIMD0 wave 0   | and mask and the      |        |
+|                    | while its wave          | stores r5 and then writes r5 = r1 + | branch outcome        |        |
+|                    | overwrites the source,  | r2. Again with a CMPLT as the next  | against the reference |        |
+|                    | and a grant before its  | op, and with SIMD0 to SIMD2 held    |                       |        |
+|                    | store                   | behind SIMD3. ``st_ready`` rises    |                       |        |
+|                    |                         | 60 or 80 cycles later. A third      |                       |        |
+|                    |                         | store held behind two granted ones, |                       |        |
+|                    |                         | with an add, a reduction and a      |                       |        |
+|                    |                         | branch of its wave behind it. A     |                       |        |
+|                    |                         | store queued behind the adds of a   |                       |        |
+|                    |                         | wave that waits for a held LOAD.    |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| reset_load         | Reset between the       | Returns of r5 (wave 0) cut by       | Store of the new r5   | pass   |
+|                    | passes of a load        | ``rst_n`` after 1, 2 and 3 passes.  | against the reference |        |
+|                    |                         | The sender discards the rest. A new |                       |        |
+|                    |                         | program loads r1 and r2, writes r5  |                       |        |
+|                    |                         | = r1 + r2 and stores r5.            |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| write_queue        | Write-queue slots 1 to  | A chain holds wave 1 of SIMD0 while | Stores of the loaded  | pass   |
+|                    | 3 and odd waves         | the first three returns of its LOAD | register, the chain   |        |
+|                    |                         | wait in slots 0 to 2. The results   | result and the XLANE  |        |
+|                    |                         | of a wave 3 XLANE pass through slot | result against the    |        |
+|                    |                         | 3, and one waits there behind the   | reference             |        |
+|                    |                         | returns when the LOAD starts. Six   |                       |        |
+|                    |                         | gaps before the XLANE.              |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| xlane_waits        | Ops waiting for a       | A LOAD whose returns the sender     | Stores against the    | pass   |
+|                    | cross-lane op           | holds keeps an XLANE waiting.       | reference             |        |
+|                    |                         | SIMD0: two stores in the store      |                       |        |
+|                    |                         | stream, one of another wave. SIMD2: |                       |        |
+|                    |                         | four VALU ops of the wave fill the  |                       |        |
+|                    |                         | op queue. SIMD1: a VALU op, the     |                       |        |
+|                    |                         | XLANE reading its result and a      |                       |        |
+|                    |                         | dependent ADD and store.            |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| crossbar_held      | Reduction passes on     | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
+|                    | ``xo_`` while the       | wave 1 waiting while a VALU op and  | result and outcome of |        |
+|                    | crossbar sends          | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
+|                    |                         | 0. The returns are released 2 to 9  | against the reference |        |
+|                    |                         | cycles after the XLANE is accepted, |                       |        |
+|                    |                         | which moves its source passes on    |                       |        |
+|                    |                         | ``xo_`` against the reduction       |                       |        |
+|                    |                         | passes.                             |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| queue_order        | Op queue, streams and   | Three REDUCEs of three waves behind | Stores and outcomes   | pass   |
+|                    | collectors of SIMD0     | a held LOAD. A STORE and a REDUCE   | against the           |        |
+|                    |                         | that leave at one edge while a VALU | reference, CONFLICTS  |        |
+|                    |                         | op of their wave arrives behind     | readbacks against the |        |
+|                    |                         | another. A VALU op leaving op-queue | model                 |        |
+|                    |                         | entry 3 with two sources in bank 0. |                       |        |
+|                    |                         | A dependent op forwarded into       |                       |        |
+|                    |                         | collector 1 from EX2.               |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_stress       | Stores from every SIMD  | ``st_ready`` low for 100 to 220     | Store pass and drain  | pass   |
+|                    | under long              | cycles between random patterns (20, | checks, every store   |        |
+|                    | back-pressure           | 50 and 80% high) and bursts of 1 to | against the reference |        |
+|                    |                         | 4 and 1 to 12 cycles, played in a   |                       |        |
+|                    |                         | loop. 176 stores of four SIMDs and  |                       |        |
+|                    |                         | four waves, each register written   |                       |        |
+|                    |                         | by a VALU op on the edges before    |                       |        |
+|                    |                         | and after its store, with a compare |                       |        |
+|                    |                         | on either side in one store in      |                       |        |
+|                    |                         | five.                               |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_skew         | East order with sources | Stores of SIMD0 to SIMD3 in that    | Store pass checks,    | pass   |
+|                    | ready in reverse        | order. The sender holds LOADs of    | every store against   |        |
+|                    |                         | SIMD2, SIMD1 and SIMD0 and returns  | the reference         |        |
+|                    |                         | them in that order with pauses of 4 |                       |        |
+|                    |                         | and 10 cycles, and SIMD2's store    |                       |        |
+|                    |                         | waits for an ADD3 that reads its    |                       |        |
+|                    |                         | LOAD. ``st_ready`` high, low for    |                       |        |
+|                    |                         | 120 cycles and at random. Then VALU |                       |        |
+|                    |                         | chains of 6, 4 and 2 ops.           |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_reset        | Reset with stores       | Five stores wait when ``rst_n``     | Store pass and drain  | pass   |
+|                    | waiting for             | falls for 1 to 4 cycles, the oldest | checks, every store   |        |
+|                    | ``st_ready``            | cut after 0 to 3 passes, with       | against the reference |        |
+|                    |                         | ``st_ready`` low or high through    |                       |        |
+|                    |                         | the reset. Reset two edges after    |                       |        |
+|                    |                         | the last store is accepted, and     |                       |        |
+|                    |                         | while stores stream at random       |                       |        |
+|                    |                         | readiness. Registers loaded again   |                       |        |
+|                    |                         | and stored after each reset.        |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_release      | Waiting stores after    | Five stores wait through stalls of  | Drain and store pass  | pass   |
+|                    | ``st_ready`` rises      | 100, 150 and 200 cycles and leave   | checks, every store   |        |
+|                    |                         | at once, in bursts of 1, 2 and 3    | against the reference |        |
+|                    |                         | cycles that cut a store, or at      |                       |        |
+|                    |                         | random. Then stalls of up to 20     |                       |        |
+|                    |                         | cycles. Every store written around  |                       |        |
+|                    |                         | as in store_stress.                 |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_conflict     | Store's read and a lane | A VALU op of wave 1 one edge before | Store pass and drain  | pass   |
+|                    | write-back in one bank  | a store of wave 0 in the same SIMD, | checks, every store   |        |
+|                    |                         | its destination in the bank of the  | against the           |        |
+|                    |                         | store's pass 3, in every SIMD and   | reference, lanes held |        |
+|                    |                         | bank. ``st_ready`` high, low for 30 | for a store pass in   |        |
+|                    |                         | cycles and at random.               | each shape            |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_forward      | Store forwarding from   | A VALU op of wave 1 with two        | Store pass and drain  | pass   |
+|                    | EX2 while its writer    | sources in one bank, behind a MED3  | checks, every store   |        |
+|                    | waits in a collector    | and zero to three ADD3 ops of wave  | against the           |        |
+|                    |                         | 0, and a store of its destination   | reference, a store    |        |
+|                    |                         | one edge after it, in every SIMD    | pass in EX2 with the  |        |
+|                    |                         | and bank, with COLLECTORS at 1 and  | next one in a         |        |
+|                    |                         | 2. ``st_ready`` high.               | collector and a store |        |
+|                    |                         |                                     | held for its writer   |        |
+|                    |                         |                                     | in each shape         |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_pass3        | Store held for its      | A LOAD of wave 2 with its returns   | Store pass and drain  | pass   |
+|                    | writer's pass 3         | held and a REDUCE of wave 2 behind  | checks, every store   |        |
+|                    |                         | it. Six cycles after the returns    | against the           |        |
+|                    |                         | are released, an ADD3 of wave 1     | reference, the store  |        |
+|                    |                         | with sources in banks b, b + 1 and  | held on the pass-3    |        |
+|                    |                         | b + 2 and a store of its result one | term in each case,    |        |
+|                    |                         | edge later, in every SIMD and bank, | behind an older       |        |
+|                    |                         | with COLLECTORS at 1 and 2. Then,   | collector in each     |        |
+|                    |                         | with COLLECTORS at 2, an ADD3 of    | case of the second    |        |
+|                    |                         | wave 0 held by refused reads while  | part                  |        |
+|                    |                         | a MOV of wave 1 copies a register   |                       |        |
+|                    |                         | still in EX2 and its result is      |                       |        |
+|                    |                         | stored, in every SIMD and bank.     |                       |        |
+|                    |                         | ``st_ready`` high.                  |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_compare_pace | Store held for the      | LOADs of v7 and v5 of wave 0, a     | Store pass checks,    | pass   |
+|                    | compare of its wave     | CMPGE of wave 1 on v7 and v6 and a  | every store against   |        |
+|                    |                         | store of v3 of wave 1 at four       | the reference, the    |        |
+|                    |                         | consecutive edges in SIMD 0. The    | store held for its    |        |
+|                    |                         | returns of v7 in five pass orders,  | compare in at least   |        |
+|                    |                         | those of v5 in all 24, each case    | one case              |        |
+|                    |                         | drained before the next.            |                       |        |
+|                    |                         | ``st_ready`` high.                  |                       |        |
++--------------------+-------------------------+-------------------------------------+-----------------------+--------+
 
 The four runs from ``write_queue`` to ``queue_order`` reach states that the
 booking of the OBAN-CU Specification, section 4.3, never lets the other runs
@@ -477,6 +519,24 @@ in EX2. Each of three hand mutants of the term (forced true, the
 oldest-collector condition dropped, the operand condition dropped) fails
 ``store_pass3`` on ``st_valid`` mismatches and ``STORE GAP`` lines, and
 every other run passes. The run is in the ``conflicts`` list of both levels.
+
+``store_compare_pace`` reaches the compare term of the store pace. The
+returns of the two LOADs go through the write queue, which outranks
+collector reads, so the CMPGE can send pass 0 while its pass-1 operands are
+still refused. Each return is sent in its cycle after the first LOAD's
+acceptance edge (0 to 3 for v7, 4, 5, 6 and 9 for v5) or in the first cycle
+after it with a credit, which puts the last return of v5 in cycle 10. On
+the RTL before the store kept pace with its compare (648606d), the store
+took its pass-0 mask byte from EX1 and then waited for the compare's pass 1,
+and the bench reported ``STORE GAP cycle 161: st_valid low with st_ready
+high after pass 0 of the store accepted at edge 153``, with passes taken at
+edges 11, 13, 14 and 15 after the first LOAD. The model of that revision
+had the same gap in 48 of the 120 cases, so only the store pass checks
+caught it. With the compare term (OBAN-CU Specification, section 5.8) the
+store waits one cycle in those 48 cases and its passes are taken at edges
+12 to 15. The model counts the wait as "store waits for its compare to keep
+pace", 48 cycles in this run and none in any other, and the generator stops
+unless the run has one. The run is in the ``conflicts`` list of both levels.
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
@@ -741,10 +801,14 @@ slot is empty, so it could not set this mutant aside.
   store pace let it pass (OBAN-CU Design Review, W10).
 - ``store_pass3`` joined the ``conflicts`` list of both levels. The mutant
   check of ``signoff`` has not been run with it.
-- The store pace looks only at lane writes. A store whose lane-mask byte
-  waited mid-store for a compare of its wave still held in a collector would
-  leave an idle east cycle in the same way. The model counts no such wait in
-  any bench run, and no run aims at it.
+- Only ``store_compare_pace`` holds a store on the compare term of the
+  store pace, and only through a compare that dispatches while an operand
+  is still empty. A compare behind an older collector, and the lane write in
+  EX1 that would stall the store, are reached by no run.
+- ``store_compare_pace`` joined the ``conflicts`` list of both levels. The
+  sign-off has not been run with it.
+- The four-state issue check (section 2.6) fails on the present RTL, so
+  ``make check-xprop`` fails.
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is
