@@ -201,22 +201,23 @@ passes only with all 16 stores and no error.
 
 The results are given in the next table.
 
-+-------------------+---------------------------------------------------------+
-| RTL               | Result                                                  |
-+===================+=========================================================+
-| 648606d           | Fails, ``op_ready`` unknown from cycle 43, 0 of 16      |
-|                   | stores                                                  |
-+-------------------+---------------------------------------------------------+
-| Present           | Fails in the same way                                   |
-+-------------------+---------------------------------------------------------+
++-----------------------------+-----------------------------------------------+
+| RTL                         | Result                                        |
++=============================+===============================================+
+| 648606d                     | Fails, ``op_ready`` unknown from cycle 43,    |
+|                             | 0 of 16 stores                                |
++-----------------------------+-----------------------------------------------+
+| Present, with the sequencer | Fails, ops to SIMDs 2 and 3 not accepted in   |
+| of 648606d                  | 60 cycles, 0 of 16 stores                     |
++-----------------------------+-----------------------------------------------+
+| Present                     | Passes, 16 of 16 stores, 6 s                  |
++-----------------------------+-----------------------------------------------+
 
-On both revisions the second op to one SIMD makes ``op_ready`` unknown
-(two LOADs or two MOVs 16 cycles apart), while ops to two different SIMDs
-do not, and a lone store of an unwritten register makes ``st_valid``
-unknown. The same ops and loads, written by the model, pass in the
-Verilator testbench on both revisions. The check therefore does not show
-the signed round-robin index alone. It must pass once the unknown state
-behind the second op is removed.
+At 648606d the partition's op queue saw an unknown ``in_valid`` after the
+first op, because Icarus 13 does not re-evaluate a port-connection
+expression that compares with a package constant. The op kinds are now
+continuous assignments, and the second row shows the signed round-robin
+index on its own.
 
 3. Directed Runs
 ================
@@ -807,8 +808,6 @@ slot is empty, so it could not set this mutant aside.
   EX1 that would stall the store, are reached by no run.
 - ``store_compare_pace`` joined the ``conflicts`` list of both levels. The
   sign-off has not been run with it.
-- The four-state issue check (section 2.6) fails on the present RTL, so
-  ``make check-xprop`` fails.
 - The directed runs must be written again with ``python3 model/directed.py``
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is
