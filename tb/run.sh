@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# run.sh : build the top-level testbench and run every case
+# run.sh : build the testbenches and run every case
 # ==========================================================================
 
 set -euo pipefail
@@ -15,8 +15,16 @@ runs=(workload latency store_order lane_mask reset backpressure loads crossbar
       transfer_latency backlog backlog_xlane load_order load_war store_held reset_load
       write_queue xlane_waits crossbar_held queue_order
       store_stress store_skew store_reset store_release store_conflict
-      store_forward store_pass3)
+      store_forward store_pass3
+      simd_stall_operand)
 period_ns=1.25
+jobs=${TB_JOBS:-4}
+
+# Runs of the partition testbench, each with the NUM_COLLECTORS it is built for
+declare -A partition=(
+  [simd_stall_operand]=3
+  [bad_simd_store]=3
+)
 
 # Runs that must fail, each with the log line that shows why
 declare -A failing=(
@@ -27,6 +35,7 @@ declare -A failing=(
   [bad_stale]='^STORE STALE '
   [bad_drain]='^STORE DRAIN '
   [bad_order]='^ARCH MISMATCH '
+  [bad_simd_store]='^MISMATCH '
 )
 
 # Runs of a sender that breaks an interface rule on purpose. Their result is
@@ -127,8 +136,9 @@ fi
 sources+=("$icg")
 
 bench=tb/oban_cu_tb.sv
+simd_bench=tb/oban_simd_tb.sv
 [ -f "$bench" ] || fail "missing $bench"
-sources+=("$bench")
+[ -f "$simd_bench" ] || fail "missing $simd_bench"
 
 for run in "${runs[@]}" "${!failing[@]}"; do
   for part in in exp meta; do
@@ -139,30 +149,58 @@ done
 # --------------------------------------------------------------------------
 # Build
 # --------------------------------------------------------------------------
+# The top's testbench, and the partition's for each NUM_COLLECTORS in use,
+# are built only when a chosen run needs them.
+top_needed=0
+collectors=()
+for run in "${runs[@]}" "${!failing[@]}" "${shows[@]}"; do
+  if [ -n "${partition[$run]+set}" ]; then
+    [[ " ${collectors[*]} " == *" ${partition[$run]} "* ]] || collectors+=("${partition[$run]}")
+  else
+    top_needed=1
+  fi
+done
+
 mkdir -p "$build"
-echo "building the testbench in $build"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-      --top-module oban_cu_tb -Mdir "$build/obj" -o oban_cu_tb \
-      +incdir+rtl "${options[@]}" "${sources[@]}" > "$build/build.log" 2>&1; then
-  tail -n 30 "$build/build.log"
-  fail "build failed, see $build/build.log"
+if [ $top_needed -eq 1 ]; then
+  echo "building the testbench in $build"
+  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+        --top-module oban_cu_tb -Mdir "$build/obj" -o oban_cu_tb \
+        +incdir+rtl "${options[@]}" "${sources[@]}" "$bench" > "$build/build.log" 2>&1; then
+    tail -n 30 "$build/build.log"
+    fail "build failed, see $build/build.log"
+  fi
 fi
+for count in "${collectors[@]}"; do
+  obj=$build/simd$count
+  echo "building the partition testbench for NUM_COLLECTORS $count in $obj"
+  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+        --top-module oban_simd_tb -GNUM_COLLECTORS="$count" -Mdir "$obj" -o oban_simd_tb \
+        +incdir+rtl "${options[@]}" "${sources[@]}" "$simd_bench" > "$obj.log" 2>&1; then
+    tail -n 30 "$obj.log"
+    fail "partition build failed, see $obj.log"
+  fi
+done
 
 # --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
 status=0
 total_start=$(date +%s.%N)
-printf '%-17s %8s %8s  %s\n' run cycles seconds result
+printf '%-20s %8s %8s  %s\n' run cycles seconds result
 for run in "${runs[@]}" "${!failing[@]}" "${shows[@]}"; do
   log=$build/$run.log
   if [[ " ${shows[*]} " == *" $run "* ]] && [ ! -f "tests/cases/$run/in.hex" ]; then
-    printf '%-17s %8s %8s  %s\n' "$run" - - "not written, the model rejects its stimulus"
+    printf '%-20s %8s %8s  %s\n' "$run" - - "not written, the model rejects its stimulus"
     continue
   fi
   start=$(date +%s.%N)
   set +e
-  "$build/obj/oban_cu_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  if [ -n "${partition[$run]+set}" ]; then
+    "$build/simd${partition[$run]}/oban_simd_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  else
+    "$build/obj/oban_cu_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  fi
   set -e
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   cycles=$(sed -n 's/^FIGURE cycles \([0-9]*\)$/\1/p' "$log" | head -n 1)
@@ -190,7 +228,7 @@ for run in "${runs[@]}" "${!failing[@]}" "${shows[@]}"; do
     result=FAIL
     status=1
   fi
-  printf '%-17s %8s %8.2f  %s\n' "$run" "${cycles:--}" "$seconds" "$result"
+  printf '%-20s %8s %8.2f  %s\n' "$run" "${cycles:--}" "$seconds" "$result"
   { grep '^FIGURE \|^MISMATCH\|^ARCH MISMATCH\|^latency\|^STORE ' "$log" | grep -v '^FIGURE cycles' \
       | head -n 5 | sed 's/^/    /'; } || true
 done
