@@ -16,13 +16,15 @@ runs=(workload latency store_order lane_mask reset backpressure loads crossbar
       write_queue xlane_waits crossbar_held queue_order
       store_stress store_skew store_reset store_release store_conflict
       store_forward store_pass3
-      simd_stall_operand)
+      simd_stall_operand simd_random simd_random_default)
 period_ns=1.25
 jobs=${TB_JOBS:-4}
 
 # Runs of the partition testbench, each with the NUM_COLLECTORS it is built for
 declare -A partition=(
   [simd_stall_operand]=3
+  [simd_random]=3
+  [simd_random_default]=2
   [bad_simd_store]=3
 )
 
