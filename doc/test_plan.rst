@@ -170,7 +170,8 @@ own, and the list passes only when every run passes. ``FIGURE cycles`` gives
 the cycles of the whole list, and the two latency figures give the worst
 case over its runs with the latency flag, each printed once at the end.
 ``tb/run.sh`` runs the lists below and takes run names as arguments to run a
-subset.
+subset. The partition runs of section 8 are played one at a time by the
+partition testbench and reported in the same table.
 
 +----------------------+-----------------------------------------------------+
 | List                 | Result                                              |
@@ -493,36 +494,41 @@ way a sender could. With the LOAD class both variants check stated rules.
 Each check of the testbench is shown to fail on a bad input. ``tb/run.sh``
 accepts the failure only with the reason given below.
 
-+--------------+-----------------------------------------+------------------------------+
-| Run          | Bad input                               | Required line                |
-+==============+=========================================+==============================+
-| bad_store    | Expected ``st_data`` of one cycle with  | ``MISMATCH``                 |
-|              | bit 0 inverted                          |                              |
-+--------------+-----------------------------------------+------------------------------+
-| bad_arch     | Architectural pass 0 of a lone store    | ``ARCH MISMATCH``            |
-|              | with bit 0 inverted                     |                              |
-+--------------+-----------------------------------------+------------------------------+
-| bad_latency  | A lone store with ``st_ready`` low for  | ``latency bound missed``     |
-|              | 16 cycles in a latency run              |                              |
-+--------------+-----------------------------------------+------------------------------+
-| bad_gap      | Two stores held for 40 cycles. The      | ``STORE GAP``                |
-|              | testbench sees ``st_valid`` low in the  |                              |
-|              | cycle in which the first store's pass 1 |                              |
-|              | is taken                                |                              |
-+--------------+-----------------------------------------+------------------------------+
-| bad_stale    | Four stores held when a reset comes.    | ``STORE STALE``              |
-|              | The testbench sees ``st_valid`` high in |                              |
-|              | the third cycle with ``rst_n`` low      |                              |
-+--------------+-----------------------------------------+------------------------------+
-| bad_drain    | As bad_gap, with the drain flag. The    | ``STORE DRAIN``              |
-|              | testbench sees ``st_valid`` low in the  |                              |
-|              | cycle in which the second store's pass  |                              |
-|              | 0 is taken                              |                              |
-+--------------+-----------------------------------------+------------------------------+
-| bad_order    | A store of SIMD0 held by a LOAD, with   | ``ARCH MISMATCH``            |
-|              | stores of SIMD1 and SIMD2 behind it.    |                              |
-|              | Architectural stores 0 and 1 swapped    |                              |
-+--------------+-----------------------------------------+------------------------------+
++------------------+-----------------------------------------+------------------------------+
+| Run              | Bad input                               | Required line                |
++==================+=========================================+==============================+
+| bad_store        | Expected ``st_data`` of one cycle with  | ``MISMATCH``                 |
+|                  | bit 0 inverted                          |                              |
++------------------+-----------------------------------------+------------------------------+
+| bad_arch         | Architectural pass 0 of a lone store    | ``ARCH MISMATCH``            |
+|                  | with bit 0 inverted                     |                              |
++------------------+-----------------------------------------+------------------------------+
+| bad_latency      | A lone store with ``st_ready`` low for  | ``latency bound missed``     |
+|                  | 16 cycles in a latency run              |                              |
++------------------+-----------------------------------------+------------------------------+
+| bad_gap          | Two stores held for 40 cycles. The      | ``STORE GAP``                |
+|                  | testbench sees ``st_valid`` low in the  |                              |
+|                  | cycle in which the first store's pass 1 |                              |
+|                  | is taken                                |                              |
++------------------+-----------------------------------------+------------------------------+
+| bad_stale        | Four stores held when a reset comes.    | ``STORE STALE``              |
+|                  | The testbench sees ``st_valid`` high in |                              |
+|                  | the third cycle with ``rst_n`` low      |                              |
++------------------+-----------------------------------------+------------------------------+
+| bad_drain        | As bad_gap, with the drain flag. The    | ``STORE DRAIN``              |
+|                  | testbench sees ``st_valid`` low in the  |                              |
+|                  | cycle in which the second store's pass  |                              |
+|                  | 0 is taken                              |                              |
++------------------+-----------------------------------------+------------------------------+
+| bad_order        | A store of SIMD0 held by a LOAD, with   | ``ARCH MISMATCH``            |
+|                  | stores of SIMD1 and SIMD2 behind it.    |                              |
+|                  | Architectural stores 0 and 1 swapped    |                              |
++------------------+-----------------------------------------+------------------------------+
+| bad_simd_store   | ``simd_stall_operand`` with bit 0 of    | ``MISMATCH``                 |
+|                  | the expected ``so_data`` of the store   |                              |
+|                  | of w0 v1, pass 3, inverted (partition   |                              |
+|                  | testbench, section 8)                   |                              |
++------------------+-----------------------------------------+------------------------------+
 
 5. Sender Rule Demonstration
 ============================
@@ -730,7 +736,133 @@ reach the partition, and the read is neither refused nor counted by
 CONFLICTS. The check's proof starts from a state of all zeros, in which the
 slot is empty, so it could not set this mutant aside.
 
-8. Open Items
+8. Partition Runs
+=================
+
+8.1 Partition Testbench
+-----------------------
+
+The partition testbench ``tb/oban_simd_tb.sv`` drives every input of one
+``oban_simd`` from per-cycle vectors and compares its outputs in every cycle
+with the trace of the partition model (``Partition`` in
+``model/oban_model.py``). A difference is printed as ``MISMATCH cycle N port
+P expected X actual Y``. ``so_mask`` and ``so_data`` are compared while
+``so_valid`` is expected high, ``xo_xlane`` and ``xo_data`` while
+``xo_valid`` is, and ``cfg_rdata`` while ``cfg_rvalid`` is, so every
+readback of COLLECTORS, PASSES and CONFLICTS is held to the model.
+``scan_out`` is not compared. ``tb/run.sh`` builds the testbench once for
+each NUM_COLLECTORS that its runs need, and a run written for another value
+fails.
+
+``python3 model/simd_cases.py`` writes the runs. Its sender plays the top's
+side of the partition ports (OBAN-CU Interface and Register Manual, section
+8) and draws every free choice at random within the rules below.
+
+- Four op-queue and four write-queue credits, each used from the cycle after
+  its ``iss_credit`` or ``wb_credit`` pulse, two cycles sooner than the top
+  can use it.
+- One ``so_grant`` per store in store order, never more than two granted
+  stores whose pass 3 has not left ``so_``, and possibly before the store's
+  issue.
+- Load returns in LOAD order, in any pass order, from three cycles after the
+  LOAD is accepted at the top and possibly before its issue, only with two
+  write-queue credits in hand.
+- Each cross-lane result computed from the ``xo_`` passes of its op and sent
+  in pass order with ``wb_xlane`` high, and one XLANE in flight at a time.
+- Stores, reductions and LOADs limited as rules 4, 5 and 7 of the OBAN-CU
+  Specification, section 4.3, limit them.
+
+The sender also holds every store on ``so_`` to an untimed reference that
+applies each op at its issue and each load at its LOAD, and stops on any
+difference.
+
+8.2 Runs
+--------
+
+The partition runs are listed in the next table, whose Build column gives
+the NUM_COLLECTORS of the testbench that plays each run.
+
++---------------------+------+-------------------------------------------+------------------------+--------+
+| Run                 | Build| Stimulus                                  | Check                  | Result |
++=====================+======+===========================================+========================+========+
+| simd_stall_operand  | 3    | LOADs of v0 to v3 of waves 0 to 2,        | Every output against   | pass   |
+|                     |      | COLLECTORS written with 1 and 60 idle     | the model, readbacks   |        |
+|                     |      | cycles. Then 49 cycles of issues, returns | included. The          |        |
+|                     |      | and grants in which the pass 3 of ADD w0  | generator stops unless |        |
+|                     |      | v2 = v2 + v2 is held in EX1 by the lane   | the model holds the    |        |
+|                     |      | stall of a store of w2 v1, and SHLADD w0  | ADD's pass 3 in EX1 in |        |
+|                     |      | v0 = (v2 << v2) + v1 is allocated in that | cycles 34 and 35 of    |        |
+|                     |      | stall cycle. An OR of v0 and v2 into w0   | the case, with the     |        |
+|                     |      | v1 and a store of w0 v1 follow. Thread 24 | stall in cycle 34 and  |        |
+|                     |      | of w0 v2 is 0x3a before the ADD and of    | the SHLADD allocated   |        |
+|                     |      | the reloaded w0 v1 is 0.                  | in it                  |        |
++---------------------+------+-------------------------------------------+------------------------+--------+
+| simd_random         | 3    | 15 random programs with COLLECTORS at 1,  | Every output against   | pass   |
+|                     |      | 2 and 3 in turn, then 6 variants of the   | the model, readbacks   |        |
+|                     |      | stall case (below)                        | included               |        |
++---------------------+------+-------------------------------------------+------------------------+--------+
+| simd_random_default | 2    | As ``simd_random``, for the default       | As ``simd_random``     | pass   |
+|                     |      | NUM_COLLECTORS                            |                        |        |
++---------------------+------+-------------------------------------------+------------------------+--------+
+
+A random program uses two to four waves over three to five registers each.
+Each wave is a chain of dependent VALU ops, a stream of stores, or a mix of
+every class (VALU ops with compares and SEL, STORE, LOAD, REDUCE and XLANE).
+After 40 ops every register is stored, and COLLECTORS, PASSES and CONFLICTS
+are read. Unused fields of ``iss_op`` carry random values.
+
+A variant is the case of ``simd_stall_operand`` with its waves, its
+registers (each kept in its bank), its VALU opcodes (of the same number of
+sources), its data and the spacing of its cycles (each gap one cycle longer
+or shorter, or kept) drawn at random, followed by a store of every register.
+A draw that breaks a port rule is dropped. A draw is kept only where the
+model allocates a VALU op in a stall cycle behind the writer's pass 3 in
+EX1, the pass's old value differs from the new one, and no other access
+takes that pass's bank in the next cycle, so a read of it there would
+return the old value. ``simd_random`` kept 6 of 163 draws and
+``simd_random_default`` 6 of 328, all with COLLECTORS at 1.
+
+Random programs alone seldom reach a case that shows. Of 1,400 programs of
+the generator, 8 allocated a VALU op in a stall cycle behind its writer. In
+all 8 another access took the pass's bank in the next cycle, and in 7 of
+them another collector request was refused in that cycle, so a wrong
+request would have been refused without changing CONFLICTS. A trial version
+of ``simd_random`` that kept those 8 programs failed on the RTL of 648606d
+only at the CONFLICTS readback of the eighth (``MISMATCH cycle 7282 port
+cfg_rdata expected 0x22 actual 0x23``).
+
+8.3 Results
+-----------
+
+The runs were played on the RTL of 648606d, before the operand wait on a
+held EX1, and of 97e5ba7, with it, as the next table shows.
+
++---------------------+-----------------------------------+-------------------+
+| Run                 | 648606d                           | 97e5ba7           |
++=====================+===================================+===================+
+| simd_stall_operand  | FAIL, 2 mismatches at ``so_data`` | pass              |
++---------------------+-----------------------------------+-------------------+
+| simd_random         | FAIL, 20 mismatches shown, first  | pass              |
+|                     | at cycle 5623                     |                   |
++---------------------+-----------------------------------+-------------------+
+| simd_random_default | FAIL, 20 mismatches shown, first  | pass              |
+|                     | at cycle 5719                     |                   |
++---------------------+-----------------------------------+-------------------+
+| bad_simd_store      | fails as it must                  | fails as it must  |
++---------------------+-----------------------------------+-------------------+
+
+On 648606d the store of w0 v1 carries thread 24 of pass 3 as 0x03a00074
+instead of 0x07400074 (``MISMATCH cycle 199 port so_data``, low word
+``03a00074`` against ``07400074``), and the store of w0 v0 that follows
+carries 0x03a00000. The SHLADD's slot for v2 pass 3 read bank 1 in the
+cycle after the stall, while EX1 still held the ADD's pass 3, and so took
+the value from before the ADD. CONFLICTS read back 19 on both revisions. In
+both random runs the first mismatch falls in the variants, which start at
+cycles 5419 and 5518, and the random programs before them pass on 648606d.
+Each run takes under 0.5 s of simulation, and building the testbench for
+both NUM_COLLECTORS values about 20 s.
+
+9. Open Items
 =============
 
 - ``design.json`` allows twelve bench runs and lists twelve. The directed
@@ -749,6 +881,14 @@ slot is empty, so it could not set this mutant aside.
   after every change of the model.
 - The RTL's response to a load return that breaks the reset or LOAD rules is
   not simulated (section 5).
+- The partition runs are not in the bench lists of ``design.json`` or
+  ``designs/oban_simd.json``, so the sign-off bench and mutant checks do not
+  play them, and CI (``make check``) does not run ``tb/run.sh``.
+- The partition testbench does not compare ``scan_out``, which the model
+  does not give.
+- Random programs alone reach a stall case that shows at the ports about
+  once in 1,400 (section 8.2), and the variants show it only with
+  COLLECTORS at 1.
 - The top-level testbench runs in Verilator only, which has two states. In
   Icarus 13 it fails on the RTL of every commit tried, so it gives no
   four-state check; the short four-state reset simulation is
