@@ -857,8 +857,9 @@ instead of 0x07400074 (``MISMATCH cycle 199 port so_data``, low word
 carries 0x03a00000. The SHLADD's slot for v2 pass 3 read bank 1 in the
 cycle after the stall, while EX1 still held the ADD's pass 3, and so took
 the value from before the ADD. CONFLICTS read back 19 on both revisions. In
-both random runs the first mismatch falls in the variants, which start at
-cycles 5419 and 5518, and the random programs before them pass on 648606d.
+both random runs every one of the 6 variants fails on 648606d, counted with
+the testbench's limit of 20 reported lines raised, and the 15 random
+programs before them (up to cycles 5419 and 5518) pass.
 Each run takes under 0.5 s of simulation, and building the testbench for
 both NUM_COLLECTORS values about 20 s.
 

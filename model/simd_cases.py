@@ -657,7 +657,7 @@ def play_case(b, schedule, collectors, waves, regs, data):
 
 
 def run_stall_operand(b):
-    """The case exactly as reported, with thread 24 of w0 v2 at 0x3a and of the
+    """The stall case as listed, with thread 24 of w0 v2 at 0x3a and of the
     reloaded w0 v1 at 0."""
     def data(w, r, load):
         values = b.random_reg()

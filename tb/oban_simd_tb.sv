@@ -188,6 +188,7 @@ module oban_simd_tb;
   // Data ports are compared only while their valid is expected high, and
   // pass data only where the model knows every thread of it.
   int mismatches = 0;
+  int unchecked = 0;
   int so_passes = 0;
   int xo_passes = 0;
   int readbacks = 0;
@@ -204,6 +205,9 @@ module oban_simd_tb;
     logic [EXP_BITS-1:0] e;
     e = exp_mem[cyc];
     if (!e[EXP_CARE]) begin
+      if (cyc > 1) begin
+        unchecked++;
+      end
       return;
     end
     if (iss_credit !== e[EXP_ISS_CREDIT]) begin
@@ -295,6 +299,11 @@ module oban_simd_tb;
       $display("run %s: %0d so_ passes, %0d xo_ passes, %0d readbacks compared", test,
                so_passes, xo_passes, readbacks);
       $display("FIGURE cycles %0d", ncycles);
+      // Only cycles 0 and 1 go unchecked, so a short exp.hex cannot pass.
+      if (unchecked > 0) begin
+        $display("run %s: %0d cycles after cycle 1 carry no expected values", test, unchecked);
+        failed = 1'b1;
+      end
       if (so_passes + xo_passes + readbacks == 0) begin
         $display("run %s: no output pass or readback expected", test);
         failed = 1'b1;
