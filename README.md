@@ -188,3 +188,18 @@ Changes since the freeze:
   renamed, so that sign-off's `rtl` check failed 136 registers
   (`runs/oban_cu_route.rst` sections 14 and 15). The function is the same:
   `make function-cu` and `make check-xprop` pass.
+- A held collector slot waits while EX1 holds a lane write to its wave,
+  register and bank (OBAN-CU Specification, section 5.3). A lane stall in
+  the allocation cycle had kept the previous op's pass 3 in EX1 for one more
+  cycle, and the slot read the register's old value. The partition run
+  `simd_stall_operand` fails on the RTL before the change.
+- A store keeps pace with a compare of its wave still in a collector
+  (section 5.8), so its passes leave east at consecutive edges when its
+  lane-mask bytes come from that compare. The bench run `store_compare_pace`
+  fails on the RTL before the change with 48 idle east cycles in 120 stores.
+- The sequencer's round-robin index is an unsigned 2-bit sum. The signed
+  cast read outside `eligible` for SIMDs 2 and 3, which is unknown in a
+  four-state simulation. The partition's op kinds are continuous
+  assignments instead of port-connection expressions, which Icarus 13 did
+  not re-evaluate. The four-state issue check of `make check-xprop` fails
+  on the RTL before either change.
