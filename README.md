@@ -27,7 +27,8 @@ The lane stall that followed changes the partition's RTL alone (OBAN-CU
 Specification, section 5.4). A store that streams keeps its banks, and the
 lanes hold for a cycle instead.
 The store pace follows it (section 5.5), by which a store handles a pass
-only when its writer's later passes can follow at every edge. The top's
+only when its writer's later passes, and the lane-mask bytes of a compare
+of its wave, can follow at every edge. The top's
 area changes came last (`runs/oban_cu_synth.rst` section 5).
 The partition's figures of section 17 of `runs/oban_simd_route.rst` are of
 the present RTL. Its sign-off, ECO and clock figures below are of its RTL
@@ -113,7 +114,7 @@ with GDS and views and SIGNOFF PASS (`runs/oban_simd_route.rst` sections 17
 to 19), with its outputs now driven by BUFx8, and the top-level synthesis and floorplan with its
 channel, pin, orientation, scan and rebank checks. The idle east cycles
 inside a store of design review W9 and W10 are fixed by the lane stall and
-the store pace.
+the store pace, and those behind a compare by the pace's compare term.
 
 Open, each with its figure in `signoff/pending` or in the design review
 (`doc/design_review.rst`, W5, W7 and W8):
@@ -159,13 +160,6 @@ Open, each with its figure in `signoff/pending` or in the design review
   channels' partition edges, and the placement's buffers connected, the
   probe reads 3.16% on VSS and 3.64% on VDD, the rest inside the
   horizontal channels (section 22).
-- The store pace (OBAN-CU Specification, section 5.5) holds a store until
-  its writer's later passes can follow at every edge. A store whose
-  lane-mask byte waits mid-store for a compare held in a collector is
-  outside the rule (`runs/verification.rst` section 6). The rule's pass-3
-  term is reached by `store_pass3` in both of its forms
-  (`runs/verification.rst` section 7), and the mutant check passes with
-  it in CI.
 - The top's scan chains shift and its SLVT share is 0.0% on its tree
   database; flat timing and both checks on a routed top wait for the
   routed top. With the local trees built in place the top's clock skew on
