@@ -406,3 +406,86 @@ branch (``.ci/run`` with an empty HOME, 999 s): mutants 30 of 30 and 19 of
 survivors of section 6; coverage 99.7% of lines and 99.5% of branches on
 the partition, 99.8% and 99.7% on the top. Neither check draws a mutant
 from the pace logic (section 6).
+
+8. Stale Operand, Compare Pace and Round-Robin Index
+----------------------------------------------------
+
+Three faults were found after the RTL freeze, each with a failing input.
+They were mended in commit ``97e5ba7``, with the op kinds of ``e6e7962``,
+and each now has a run that fails on the RTL of commit ``648606d``.
+
+A held collector slot checked EX2 only. A lane stall in the cycle in which
+an op is allocated keeps the previous op's pass 3 in EX1 for one more cycle,
+and in that cycle the new op's slot for that pass requested its bank and
+took the value from before the write (OBAN-CU Specification, sections 5.3
+and 5.8). The slot now waits while EX1 holds a write to its wave, register
+and bank. The case is reached only at the partition's ports, so it is
+played by the partition testbench (``tb/oban_simd_tb.sv``, test plan
+section 8): ``simd_stall_operand`` is the failing input as found, and
+``simd_random`` and ``simd_random_default`` add six random variants of it
+to 15 random programs, with three and two collectors.
+
+A store whose lane-mask byte came from a compare still in a collector
+could handle its pass 0 with the compare's pass 0 forwarded from EX1 while
+write-queue writes held the compare's pass 1, and its passes then left east
+with idle cycles between them. The store pace now has a compare term
+(sections 5.5 and 5.8), which the model follows. ``store_compare_pace``
+plays the failing input with the second LOAD's returns in all 24 orders,
+each with five orders of the first LOAD's returns, 120 stores in all.
+
+The sequencer's round robin read ``eligible[2'(int'(last_grant) + k)]``, a
+signed 2-bit index, so SIMDs 2 and 3 read ``eligible[-2]`` and
+``eligible[-1]``, which are X in four-state simulation (IEEE 1800-2017,
+6.24.1 and 11.5.1). The index is now the unsigned sum
+``last_grant + k[1:0]``. The four-state issue check (test plan section
+2.6) sends a MOV and a STORE to each SIMD from each pointer position in
+Icarus. It first failed on the mended RTL as well, because Icarus 13 did not
+re-evaluate the partition's port-connection expressions
+``issue_valid && (issue_kind == KIND_VALU)`` and the like when their
+operands changed in one time step (the three expressions compare with a
+package constant; a continuous assignment of the same expression and a
+port expression with a literal both evaluate correctly in a ten-line
+test). The op kinds are now continuous assignments. No other cast or
+signed expression in the RTL is used as an index.
+
+The RTL of ``648606d`` fails each new run::
+
+    store_compare_pace       3177     0.17  FAIL
+        MISMATCH cycle 160 port st_valid expected 0x0 actual 0x1
+        STORE GAP cycle 161: st_valid low with st_ready high after pass 0 of the store accepted at edge 153
+    simd_stall_operand        214     0.06  FAIL
+        MISMATCH cycle 199 port so_data expected 0x7ffff8fe...07400074 actual 0xfffff8fe...03a00074
+    simd_random              7037     0.34  FAIL
+        MISMATCH cycle 5623 port so_data ...
+    simd_random_default      7144     0.32  FAIL
+        MISMATCH cycle 5719 port so_data ...
+    CHECK_XPROP_ISSUE FAIL: 0 of 16 stores left east, one from each SIMD at each pointer position, 16 missed, 5292 errors, 16 s
+
+The present RTL with the sequencer of ``648606d`` fails the issue check
+with the ops to SIMDs 2 and 3 not accepted in 60 cycles, and passes it with
+the present sequencer (16 of 16 stores, 6 s). On the old RTL the stale read
+of ``simd_stall_operand`` is granted, not refused, so CONFLICTS reads 19 on
+both revisions. The figures before and after are given in the next table.
+Before is the RTL of ``648606d`` with the present vectors, after is the
+present RTL, both with ``tb/run.sh`` in a build folder of its own.
+
+======================================= ================= =================
+Figure                                  Before            After
+======================================= ================= =================
+``make bench``, top runs                30 of 31 runs     31 of 31 runs
+``make bench``, partition runs          0 of 3 runs       3 of 3 runs
+Runs that must fail                     8 fail            8 fail
+Four-state issue check                  fails, 0 of 16    passes, 16 of 16
+Cycles held on the compare term, model  none              48 in
+                                                          ``store_compare_pace``,
+                                                          0 in every other run
+Partition cells                         54,611            54,711
+Top-level cells (own logic)             41,771            41,654
+======================================= ================= =================
+
+Three hand mutants of the compare term survive every run: the oldest and
+operand terms dropped together, the oldest term alone, and the lane-stall
+term. ``store_compare_pace`` holds its stores only because the compare has
+not dispatched, so none of the three sub-terms is reached. The partition
+runs are not in the sign-off's bench lists, so its mutant check does not
+play them.
