@@ -77,9 +77,10 @@ views-simd: simd-views simd-gds
 	  build/oban_simd/views/oban_simd_tt.lib build/oban_simd/views/oban_simd_ff.lib \
 	  constraints/oban_simd/func.sdc constraints/oban_simd/shift.sdc $(VIEWS_DIR)/oban_simd/
 
-views-cu: build/oban_cu/final.odb build/oban_cu/final.gds
+views-cu: cu-views cu-gds
 	mkdir -p $(VIEWS_DIR)/oban_cu
-	cp build/oban_cu/final.gds build/oban_cu/final.v build/oban_cu/final.spef \
+	cp $(CU_BUILD)/final.gds $(CU_BUILD)/final.v $(CU_BUILD)/final.spef \
+	  $(CU_VIEWS)/oban_cu.lef $(CU_VIEW_LIBS) \
 	  constraints/oban_cu/func.sdc constraints/oban_cu/shift.sdc $(VIEWS_DIR)/oban_cu/
 
 # --------------------------------------------------------------------------

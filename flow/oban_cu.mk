@@ -36,6 +36,11 @@ export CU_BUILD CU_RTL_LIST SIMD_LEF MACRO_LIST_DIR CU_OVERRIDES CU_GRT_PASSES C
 export SIMD_LIB_SS = $(word 1,$(SIMD_LIBS))
 export SIMD_LIB_FF = $(word 2,$(SIMD_LIBS))
 
+# The top's TT view reads the partition's own TT view, else a budget view.
+SIMD_VIEW_LIB_TT  := build/oban_simd/views/oban_simd_tt.lib
+SIMD_LIB_TT       ?= $(if $(wildcard $(SIMD_VIEW_LIB_TT)),$(SIMD_VIEW_LIB_TT),$(CU_BUILD)/simd_early/oban_simd_tt.lib)
+export SIMD_LIB_TT
+
 CU_FLOW      := flow/oban_cu/setup.tcl $(wildcard flow/lib/*.tcl) $(CU_OVERRIDES)
 CU_RTL_FILES := $(CU_RTL_LIST) $(shell find $(dir $(CU_RTL_LIST)) rtl macros -type f \
                   \( -name '*.sv' -o -name '*.svh' -o -name '*.v' \) 2>/dev/null | sort -u)
@@ -150,6 +155,28 @@ $(CU_BUILD)/final.odb: $(CU_BUILD)/route.hash
 $(CU_BUILD)/final.def $(CU_BUILD)/final.v $(CU_BUILD)/final.spef: $(CU_BUILD)/final.odb
 
 # --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# Abstract and Liberty of the routed top, one session a corner as for the
+# partition's views. Each session reads the partition's view of its corner.
+CU_VIEWS      := $(CU_BUILD)/views
+CU_VIEW_LIBS  := $(foreach corner,ss tt ff,$(CU_VIEWS)/oban_cu_$(corner).lib)
+CU_VIEW_SIMD  := $(SIMD_LIBS) $(SIMD_LIB_TT)
+
+$(CU_VIEWS)/views.hash: cu-force $(CU_BUILD)/final.odb $(CU_BUILD)/final.spef $(CU_VIEW_SIMD)
+	$(call cu_hash,$(CU_FLOW) flow/oban_cu/views.tcl constraints/oban_cu/func.sdc $(CU_VIEW_SIMD) \
+	  $(CU_BUILD)/final.odb $(CU_BUILD)/final.spef,$(CU_VIEW_SIMD))
+
+$(CU_VIEWS)/oban_cu.lef $(CU_VIEWS)/oban_cu_ss.lib &: $(CU_VIEWS)/views.hash
+	$(call cu_run,views_ss,env VIEW_CORNER=ss $(OPENROAD) -no_init -exit flow/oban_cu/views.tcl,$(CU_VIEWS)/oban_cu.lef $(CU_VIEWS)/oban_cu_ss.lib)
+
+$(CU_VIEWS)/oban_cu_tt.lib: $(CU_VIEWS)/views.hash
+	$(call cu_run,views_tt,env VIEW_CORNER=tt $(OPENROAD) -no_init -exit flow/oban_cu/views.tcl,$@)
+
+$(CU_VIEWS)/oban_cu_ff.lib: $(CU_VIEWS)/views.hash
+	$(call cu_run,views_ff,env VIEW_CORNER=ff $(OPENROAD) -no_init -exit flow/oban_cu/views.tcl,$@)
+
+# --------------------------------------------------------------------------
 # GDS
 # --------------------------------------------------------------------------
 # KLayout streams the DEF with the platform's layer map and merges the
@@ -196,7 +223,7 @@ $(CU_BUILD)/congestion.png: $(CU_BUILD)/congestion_shapes.txt flow/oban_cu/pictu
 	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/cts_picture.log 2>&1
 	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/cts_picture.txt $@ $(CU_BUILD)/congestion_shapes.txt
 
-.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-global-route cu-route cu-gds cu-picture cu-place-picture cu-congestion-picture cu-channel-use
+.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-global-route cu-route cu-gds cu-views cu-picture cu-place-picture cu-congestion-picture cu-channel-use
 cu-synth: $(CU_BUILD)/synth.v
 cu-floorplan: $(CU_BUILD)/floorplan.odb $(CU_BUILD)/pdn.odb
 cu-pdn: $(CU_BUILD)/pdn.odb
@@ -205,6 +232,7 @@ cu-cts: $(CU_BUILD)/cts.odb
 cu-global-route: $(CU_BUILD)/global_route.odb
 cu-route: $(CU_BUILD)/final.odb
 cu-gds: $(CU_BUILD)/final.gds
+cu-views: $(CU_VIEWS)/oban_cu.lef $(CU_VIEW_LIBS)
 cu-picture: $(CU_BUILD)/floorplan.png
 cu-congestion-picture: $(CU_BUILD)/congestion.png
 cu-place-picture: $(CU_BUILD)/place.png
