@@ -89,8 +89,9 @@ from the platform is copied into the repository.
 | `make simd-eco` | The ECO on the routed database: three ECO rounds (`eco_1.odb` to `eco_3.odb`) and three clock rounds (`eco_4.odb`, `eco_5.odb`, then `eco.odb`, the partition's hand-off, which GDS, views and sign-off read) |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
 | `make cu-cts cu-global-route cu-route cu-gds` | Top placement, clock tree (own trunk and taps, then branch balance), global route (5 passes against overflow, `CU_GRT_PASSES`) with its overflow by region, detailed route and GDS; with overflow left the flow goes on without repair on the global route, and the detailed route stops after `CU_ROUTE_PASSES` passes (1) |
+| `make cu-views` | The top's abstract LEF and its Liberty at SS, TT and FF from the routed database and its SPEF, one OpenROAD session a corner, each with the partition's timing view of that corner |
 | `make cu-channel-use` | Cell area against row area by top channel, on the placed database or on the one that `CHANNEL_DB` names |
-| `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`; the top's part fails until the top is routed |
+| `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`, the top's LEF and Liberty by `make cu-views`; the top's part fails until the top is routed |
 | `make signoff` | Both levels from their final databases through `signoff`, then the project's own checks; fails until the top is routed |
 | `make check-scan check-vt check-clock flat-timing` | The project's own checks of scan shift, SLVT share, clock skew and flat timing, for what `signoff` does not measure |
 
@@ -172,6 +173,11 @@ Open, each with its figure in `signoff/pending` or in the design review
   the tree database is 113.3 ps at SS against the project's bar of 62 ps,
   and hold repair adds 2,191 buffers (`runs/oban_cu_route.rst` section
   23).
+- The top's abstract LEF and its Liberty at SS, TT and FF are written only
+  from the routed top (`final.odb` with `final.spef`), which has not been
+  built, so `make views` still stops at the top. The views script has run
+  only on unrouted databases of the top, placed and with its clock tree,
+  on the partition's budget views and without extracted parasitics.
 
 ## RTL freeze
 
