@@ -69,7 +69,7 @@
       "+test=crossbar,crossbar_held,xlane_waits",
       "+test=reductions",
       "+test=config",
-      "+test=conflicts,queue_order,store_conflict,store_forward,store_pass3,store_compare_pace",
+      "+test=conflicts,queue_order,store_conflict,store_forward,store_pass3,store_compare_pace,store_compare_terms",
       "+test=mixed,store_stress"
     ]
   },

@@ -28,7 +28,7 @@ FLAG_ARCH = 4
 FLAG_STORE = 8
 FLAG_DRAIN = 16
 
-ADD, ADD3, MOV, CMPLT, CMPGE = 1, 3, 0, 22, 25
+ADD, ADD3, MOV, CMPLT, CMPGE, CMPLTU = 1, 3, 0, 22, 25, 26
 SUB, XOR, ANDOR, SHLADD, MIN3, MED3 = 2, 6, 7, 11, 16, 18
 
 # the testbench's store pass checks, in edges after acceptance
@@ -1377,6 +1377,88 @@ def run_store_compare_pace(d, notes):
         raise ModelError('the store never waited for its compare')
 
 
+def compare_term(d, term):
+    return sum(p.events['store waits for a compare ' + term] for p in d.unit.parts)
+
+
+# Each shape gives the LOADs, the ops behind them and the returns that go out
+# in their cycle after the last LOAD's acceptance, all into the bank of the
+# refused reads. The other returns follow as credits allow. An op without an
+# opcode is the store. Registers are those of k = 0 and move up by k. The
+# compare's destination is unused.
+COMPARE_SHAPES = (
+    ('behind an older collector',
+     [(2, 4), (3, 5), (4, 1)],
+     [(1, MOV, 4, (0,), 0), (0, ADD3, 6, (2, 4, 0), 2), (1, CMPLTU, 0, (4, 4), 0),
+      (1, None, 6, (), 0)],
+     [(2, 4, 1, 1), (3, 2, 4, 2), (4, 3, 5, 1)]),
+    ('with an empty operand',
+     [(0, 2), (3, 7)],
+     [(1, CMPLTU, 0, (3, 6), 2), (1, None, 0, (), 0)],
+     [(1, 3, 7, 1), (2, 0, 2, 2)]),
+    ('that the lane stall would hold',
+     [(0, 1), (3, 3), (4, 6)],
+     [(1, CMPGE, 0, (3, 6), 1), (2, MOV, 5, (2,), 0), (1, None, 4, (), 0)],
+     [(0, 4, 6, 1), (1, 3, 3, 0), (3, 0, 1, 2)]),
+)
+
+
+def compare_shape(d, s, k, loads, ops, returns):
+    def reg(r):
+        return (r + k) & 7
+
+    count = len(d.accepted)
+    d.ld_idle = 1.0
+    for wave, r in loads:
+        d.load_reg(s, wave, reg(r), d.random_reg())
+    for wave, opcode, dst, sources, gap in ops:
+        if opcode is None:
+            d.op(store(s, wave, reg(dst)), gap)
+        elif oban_model.is_compare(opcode):
+            d.op(valu(s, wave, opcode, dst, *map(reg, sources)), gap)
+        else:
+            d.op(valu(s, wave, opcode, reg(dst), *map(reg, sources)), gap)
+    while len(d.accepted) < count + len(loads):
+        d.tick()
+    edge = d.accepted[-1][0]
+    timed_returns(d, edge, [(load_tag(s, wave, reg(r), p), cycle)
+                            for cycle, wave, r, p in returns])
+    d.drain()
+
+
+def run_store_compare_terms(d, notes):
+    start(d)
+    fill(d, [(s, w, r) for s in range(4) for w in range(5) for r in range(8)])
+
+    # Load returns written into one bank refuse collector reads, and the store
+    # of wave 1 has its pass-0 mask byte while the compare of its wave sends
+    # its next pass. In the first shape the returns and its own pass-0 write
+    # hold the pass-2 reads of an older ADD3 of wave 0. The compare reads the
+    # register that the MOV before it has just written, twice, so its
+    # operands of passes 2 and 3 come from EX2 and it is ready first. A
+    # compare with a read left in that bank would wait behind the ADD3. The
+    # ADD3 takes the next dispatch as soon as its reads are in flight. In the
+    # second shape the compare's pass-2 operand is still empty when pass 1
+    # leaves, so pass 2 would follow a cycle late. In the third the
+    # compare's pass-1 operand arrives a cycle late, a MOV of wave 2
+    # dispatches in between, and its lane write in EX1 lies in the bank of
+    # the store's pass 1, which would stall the lanes once the store takes
+    # pass 0. The store must wait in all three.
+    for term, loads, ops, returns in COMPARE_SHAPES:
+        held = 0
+        for s in range(4):
+            for k in range(4):
+                before = compare_term(d, term)
+                compare_shape(d, s, k, loads, ops, returns)
+                if compare_term(d, term) == before:
+                    raise ModelError('simd %d, k %d: the store never waited for a compare %s'
+                                     % (s, k, term))
+                held += compare_term(d, term) - before
+        notes.append('the store waited for a compare %s in all 16 cases, %d cycles'
+                     % (term, held))
+    notes.append('store waits for its compare to keep pace in %d cycles' % compare_holds(d))
+
+
 # --------------------------------------------------------------------------
 # Runs that the testbench must fail
 # --------------------------------------------------------------------------
@@ -1477,6 +1559,7 @@ RUNS = {
     'store_forward': (run_store_forward, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 56, 'check'),
     'store_pass3': (run_store_pass3, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 57, 'check'),
     'store_compare_pace': (run_store_compare_pace, FLAG_ARCH | FLAG_STORE, 58, 'check'),
+    'store_compare_terms': (run_store_compare_terms, FLAG_ARCH | FLAG_STORE | FLAG_DRAIN, 59, 'check'),
     'reset_stale': (run_reset_stale, FLAG_ARCH, 37, 'show'),
     'bad_arch': (run_bad_arch, FLAG_ARCH, 38, 'bad'),
     'bad_latency': (run_bad_latency, FLAG_LATENCY | FLAG_ARCH, 39, 'bad'),

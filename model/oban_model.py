@@ -513,12 +513,19 @@ class Partition:
                 return False
             if compare.next_pass == 3:
                 return True
-            if compare is not ranked[0] or any(st == EMPTY for row in compare.state for st in row):
-                return False
-            if ex1w is None:
-                return True
-            return ((ex1w[1] + ex1w[2]) & 3 != (x.src[0] + p + 1) & 3
-                    or ex1w[:2] == (x.wave, x.src[0]))
+            # Each term is counted where it alone holds the store.
+            stall_risk = (ex1w is not None
+                          and (ex1w[1] + ex1w[2]) & 3 == (x.src[0] + p + 1) & 3
+                          and ex1w[:2] != (x.wave, x.src[0]))
+            terms = {
+                'behind an older collector': compare is not ranked[0],
+                'with an empty operand': any(st == EMPTY for row in compare.state for st in row),
+                'that the lane stall would hold': stall_risk,
+            }
+            holding = [name for name, held in terms.items() if held]
+            if len(holding) == 1:
+                self.events['store waits for a compare ' + holding[0]] += 1
+            return not holding
 
         # store stream
         # A grant in the grant register can be used in the same cycle.

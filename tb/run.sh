@@ -15,7 +15,7 @@ runs=(workload latency store_order lane_mask reset backpressure loads crossbar
       transfer_latency backlog backlog_xlane load_order load_war store_held reset_load
       write_queue xlane_waits crossbar_held queue_order
       store_stress store_skew store_reset store_release store_conflict
-      store_forward store_pass3 store_compare_pace
+      store_forward store_pass3 store_compare_pace store_compare_terms
       simd_stall_operand simd_random simd_random_default)
 period_ns=1.25
 jobs=${TB_JOBS:-4}
