@@ -228,182 +228,194 @@ it reads with random load data. The result column gives the outcome on the
 design at the last revision of section 6, and for the store runs on the
 present design. Every run is checked against the model trace as well.
 
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| Run                | Case                    | Stimulus                            | Check                 | Result |
-+====================+=========================+=====================================+=======================+========+
-| transfer_latency   | Latency at transfer     | Lone store. VALU ADD at edge 0 and  | Latency at transfer   | pass   |
-|                    | edges                   | a store of its result at edge 1.    | edges against 8 and   |        |
-|                    |                         | CMPLT at edge 0 and a store of the  | 17, every store and   |        |
-|                    |                         | same wave at edge 1. Lone REDUCE    | outcome against the   |        |
-|                    |                         | and BRANCH, and ADD3, REDUCE of its | reference             |        |
-|                    |                         | result and BRANCH on consecutive    |                       |        |
-|                    |                         | edges. ``st_ready`` high.           |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| backlog            | Store and reduction     | SIMD0 idle. Four dependent          | Latency at transfer   | pass   |
-|                    | behind a lane backlog   | one-source ops (MOV) of wave 0 on   | edges, no refused     |        |
-|                    | of their wave           | consecutive edges, then a store of  | bank request, outcome |        |
-|                    |                         | the fourth result. Again with a     | against the reference |        |
-|                    |                         | REDUCE of the fourth result and a   |                       |        |
-|                    |                         | BRANCH on its scalar.               |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| backlog_xlane      | Store and reduction     | An XLANE op of SIMD0 wave 0, then a | Latency at transfer   | pass   |
-|                    | behind a cross-lane op  | store of another register of the    | edges, no refused     |        |
-|                    | of their wave           | wave. Again with SIMD1's XLANE      | bank request, outcome |        |
-|                    |                         | holding the crossbar, so that the   | against the reference |        |
-|                    |                         | wave 0 XLANE waits in SIMD0's       |                       |        |
-|                    |                         | sequencer queue. Both again with a  |                       |        |
-|                    |                         | REDUCE and BRANCH.                  |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| load_order         | Op reading a register   | Four returns of r5 (SIMD0, wave 0)  | Stores of the ADD's   | pass   |
-|                    | that a load has just    | on consecutive edges, after their   | result and of r5      |        |
-|                    | returned to             | LOAD op where the class exists,     | against the reference |        |
-|                    |                         | then ADD r6 = r5 + r1 at the next   |                       |        |
-|                    |                         | edge. Alone, behind two XLANE ops   |                       |        |
-|                    |                         | of wave 1 at four spacings, and     |                       |        |
-|                    |                         | behind loads of wave 2 and lane     |                       |        |
-|                    |                         | write-backs of wave 3.              |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| load_war           | Load return to a        | A chain of three ADD3 ops holds     | Stores against the    | pass   |
-|                    | register that an older  | wave 0, then ADD r6 = r5 + r1 (or a | reference             |        |
-|                    | queued op still reads   | store of r5). The load of r5, its   |                       |        |
-|                    |                         | LOAD op where the class exists and  |                       |        |
-|                    |                         | its four returns, follows the       |                       |        |
-|                    |                         | acceptance of that op.              |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_held         | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
-|                    | or in its partition     | holds the east port, SIMD0 wave 0   | and mask and the      |        |
-|                    | while its wave          | stores r5 and then writes r5 = r1 + | branch outcome        |        |
-|                    | overwrites the source,  | r2. Again with a CMPLT as the next  | against the reference |        |
-|                    | and a grant before its  | op, and with SIMD0 to SIMD2 held    |                       |        |
-|                    | store                   | behind SIMD3. ``st_ready`` rises    |                       |        |
-|                    |                         | 60 or 80 cycles later. A third      |                       |        |
-|                    |                         | store held behind two granted ones, |                       |        |
-|                    |                         | with an add, a reduction and a      |                       |        |
-|                    |                         | branch of its wave behind it. A     |                       |        |
-|                    |                         | store queued behind the adds of a   |                       |        |
-|                    |                         | wave that waits for a held LOAD.    |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| reset_load         | Reset between the       | Returns of r5 (wave 0) cut by       | Store of the new r5   | pass   |
-|                    | passes of a load        | ``rst_n`` after 1, 2 and 3 passes.  | against the reference |        |
-|                    |                         | The sender discards the rest. A new |                       |        |
-|                    |                         | program loads r1 and r2, writes r5  |                       |        |
-|                    |                         | = r1 + r2 and stores r5.            |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| write_queue        | Write-queue slots 1 to  | A chain holds wave 1 of SIMD0 while | Stores of the loaded  | pass   |
-|                    | 3 and odd waves         | the first three returns of its LOAD | register, the chain   |        |
-|                    |                         | wait in slots 0 to 2. The results   | result and the XLANE  |        |
-|                    |                         | of a wave 3 XLANE pass through slot | result against the    |        |
-|                    |                         | 3, and one waits there behind the   | reference             |        |
-|                    |                         | returns when the LOAD starts. Six   |                       |        |
-|                    |                         | gaps before the XLANE.              |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| xlane_waits        | Ops waiting for a       | A LOAD whose returns the sender     | Stores against the    | pass   |
-|                    | cross-lane op           | holds keeps an XLANE waiting.       | reference             |        |
-|                    |                         | SIMD0: two stores in the store      |                       |        |
-|                    |                         | stream, one of another wave. SIMD2: |                       |        |
-|                    |                         | four VALU ops of the wave fill the  |                       |        |
-|                    |                         | op queue. SIMD1: a VALU op, the     |                       |        |
-|                    |                         | XLANE reading its result and a      |                       |        |
-|                    |                         | dependent ADD and store.            |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| crossbar_held      | Reduction passes on     | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
-|                    | ``xo_`` while the       | wave 1 waiting while a VALU op and  | result and outcome of |        |
-|                    | crossbar sends          | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
-|                    |                         | 0. The returns are released 2 to 9  | against the reference |        |
-|                    |                         | cycles after the XLANE is accepted, |                       |        |
-|                    |                         | which moves its source passes on    |                       |        |
-|                    |                         | ``xo_`` against the reduction       |                       |        |
-|                    |                         | passes.                             |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| queue_order        | Op queue, streams and   | Three REDUCEs of three waves behind | Stores and outcomes   | pass   |
-|                    | collectors of SIMD0     | a held LOAD. A STORE and a REDUCE   | against the           |        |
-|                    |                         | that leave at one edge while a VALU | reference, CONFLICTS  |        |
-|                    |                         | op of their wave arrives behind     | readbacks against the |        |
-|                    |                         | another. A VALU op leaving op-queue | model                 |        |
-|                    |                         | entry 3 with two sources in bank 0. |                       |        |
-|                    |                         | A dependent op forwarded into       |                       |        |
-|                    |                         | collector 1 from EX2.               |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_stress       | Stores from every SIMD  | ``st_ready`` low for 100 to 220     | Store pass and drain  | pass   |
-|                    | under long              | cycles between random patterns (20, | checks, every store   |        |
-|                    | back-pressure           | 50 and 80% high) and bursts of 1 to | against the reference |        |
-|                    |                         | 4 and 1 to 12 cycles, played in a   |                       |        |
-|                    |                         | loop. 176 stores of four SIMDs and  |                       |        |
-|                    |                         | four waves, each register written   |                       |        |
-|                    |                         | by a VALU op on the edges before    |                       |        |
-|                    |                         | and after its store, with a compare |                       |        |
-|                    |                         | on either side in one store in      |                       |        |
-|                    |                         | five.                               |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_skew         | East order with sources | Stores of SIMD0 to SIMD3 in that    | Store pass checks,    | pass   |
-|                    | ready in reverse        | order. The sender holds LOADs of    | every store against   |        |
-|                    |                         | SIMD2, SIMD1 and SIMD0 and returns  | the reference         |        |
-|                    |                         | them in that order with pauses of 4 |                       |        |
-|                    |                         | and 10 cycles, and SIMD2's store    |                       |        |
-|                    |                         | waits for an ADD3 that reads its    |                       |        |
-|                    |                         | LOAD. ``st_ready`` high, low for    |                       |        |
-|                    |                         | 120 cycles and at random. Then VALU |                       |        |
-|                    |                         | chains of 6, 4 and 2 ops.           |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_reset        | Reset with stores       | Five stores wait when ``rst_n``     | Store pass and drain  | pass   |
-|                    | waiting for             | falls for 1 to 4 cycles, the oldest | checks, every store   |        |
-|                    | ``st_ready``            | cut after 0 to 3 passes, with       | against the reference |        |
-|                    |                         | ``st_ready`` low or high through    |                       |        |
-|                    |                         | the reset. Reset two edges after    |                       |        |
-|                    |                         | the last store is accepted, and     |                       |        |
-|                    |                         | while stores stream at random       |                       |        |
-|                    |                         | readiness. Registers loaded again   |                       |        |
-|                    |                         | and stored after each reset.        |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_release      | Waiting stores after    | Five stores wait through stalls of  | Drain and store pass  | pass   |
-|                    | ``st_ready`` rises      | 100, 150 and 200 cycles and leave   | checks, every store   |        |
-|                    |                         | at once, in bursts of 1, 2 and 3    | against the reference |        |
-|                    |                         | cycles that cut a store, or at      |                       |        |
-|                    |                         | random. Then stalls of up to 20     |                       |        |
-|                    |                         | cycles. Every store written around  |                       |        |
-|                    |                         | as in store_stress.                 |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_conflict     | Store's read and a lane | A VALU op of wave 1 one edge before | Store pass and drain  | pass   |
-|                    | write-back in one bank  | a store of wave 0 in the same SIMD, | checks, every store   |        |
-|                    |                         | its destination in the bank of the  | against the           |        |
-|                    |                         | store's pass 3, in every SIMD and   | reference, lanes held |        |
-|                    |                         | bank. ``st_ready`` high, low for 30 | for a store pass in   |        |
-|                    |                         | cycles and at random.               | each shape            |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_forward      | Store forwarding from   | A VALU op of wave 1 with two        | Store pass and drain  | pass   |
-|                    | EX2 while its writer    | sources in one bank, behind a MED3  | checks, every store   |        |
-|                    | waits in a collector    | and zero to three ADD3 ops of wave  | against the           |        |
-|                    |                         | 0, and a store of its destination   | reference, a store    |        |
-|                    |                         | one edge after it, in every SIMD    | pass in EX2 with the  |        |
-|                    |                         | and bank, with COLLECTORS at 1 and  | next one in a         |        |
-|                    |                         | 2. ``st_ready`` high.               | collector and a store |        |
-|                    |                         |                                     | held for its writer   |        |
-|                    |                         |                                     | in each shape         |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_pass3        | Store held for its      | A LOAD of wave 2 with its returns   | Store pass and drain  | pass   |
-|                    | writer's pass 3         | held and a REDUCE of wave 2 behind  | checks, every store   |        |
-|                    |                         | it. Six cycles after the returns    | against the           |        |
-|                    |                         | are released, an ADD3 of wave 1     | reference, the store  |        |
-|                    |                         | with sources in banks b, b + 1 and  | held on the pass-3    |        |
-|                    |                         | b + 2 and a store of its result one | term in each case,    |        |
-|                    |                         | edge later, in every SIMD and bank, | behind an older       |        |
-|                    |                         | with COLLECTORS at 1 and 2. Then,   | collector in each     |        |
-|                    |                         | with COLLECTORS at 2, an ADD3 of    | case of the second    |        |
-|                    |                         | wave 0 held by refused reads while  | part                  |        |
-|                    |                         | a MOV of wave 1 copies a register   |                       |        |
-|                    |                         | still in EX2 and its result is      |                       |        |
-|                    |                         | stored, in every SIMD and bank.     |                       |        |
-|                    |                         | ``st_ready`` high.                  |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
-| store_compare_pace | Store held for the      | LOADs of v7 and v5 of wave 0, a     | Store pass checks,    | pass   |
-|                    | compare of its wave     | CMPGE of wave 1 on v7 and v6 and a  | every store against   |        |
-|                    |                         | store of v3 of wave 1 at four       | the reference, the    |        |
-|                    |                         | consecutive edges in SIMD 0. The    | store held for its    |        |
-|                    |                         | returns of v7 in five pass orders,  | compare in at least   |        |
-|                    |                         | those of v5 in all 24, each case    | one case              |        |
-|                    |                         | drained before the next.            |                       |        |
-|                    |                         | ``st_ready`` high.                  |                       |        |
-+--------------------+-------------------------+-------------------------------------+-----------------------+--------+
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| Run                 | Case                    | Stimulus                            | Check                 | Result |
++=====================+=========================+=====================================+=======================+========+
+| transfer_latency    | Latency at transfer     | Lone store. VALU ADD at edge 0 and  | Latency at transfer   | pass   |
+|                     | edges                   | a store of its result at edge 1.    | edges against 8 and   |        |
+|                     |                         | CMPLT at edge 0 and a store of the  | 17, every store and   |        |
+|                     |                         | same wave at edge 1. Lone REDUCE    | outcome against the   |        |
+|                     |                         | and BRANCH, and ADD3, REDUCE of its | reference             |        |
+|                     |                         | result and BRANCH on consecutive    |                       |        |
+|                     |                         | edges. ``st_ready`` high.           |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| backlog             | Store and reduction     | SIMD0 idle. Four dependent          | Latency at transfer   | pass   |
+|                     | behind a lane backlog   | one-source ops (MOV) of wave 0 on   | edges, no refused     |        |
+|                     | of their wave           | consecutive edges, then a store of  | bank request, outcome |        |
+|                     |                         | the fourth result. Again with a     | against the reference |        |
+|                     |                         | REDUCE of the fourth result and a   |                       |        |
+|                     |                         | BRANCH on its scalar.               |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| backlog_xlane       | Store and reduction     | An XLANE op of SIMD0 wave 0, then a | Latency at transfer   | pass   |
+|                     | behind a cross-lane op  | store of another register of the    | edges, no refused     |        |
+|                     | of their wave           | wave. Again with SIMD1's XLANE      | bank request, outcome |        |
+|                     |                         | holding the crossbar, so that the   | against the reference |        |
+|                     |                         | wave 0 XLANE waits in SIMD0's       |                       |        |
+|                     |                         | sequencer queue. Both again with a  |                       |        |
+|                     |                         | REDUCE and BRANCH.                  |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| load_order          | Op reading a register   | Four returns of r5 (SIMD0, wave 0)  | Stores of the ADD's   | pass   |
+|                     | that a load has just    | on consecutive edges, after their   | result and of r5      |        |
+|                     | returned to             | LOAD op where the class exists,     | against the reference |        |
+|                     |                         | then ADD r6 = r5 + r1 at the next   |                       |        |
+|                     |                         | edge. Alone, behind two XLANE ops   |                       |        |
+|                     |                         | of wave 1 at four spacings, and     |                       |        |
+|                     |                         | behind loads of wave 2 and lane     |                       |        |
+|                     |                         | write-backs of wave 3.              |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| load_war            | Load return to a        | A chain of three ADD3 ops holds     | Stores against the    | pass   |
+|                     | register that an older  | wave 0, then ADD r6 = r5 + r1 (or a | reference             |        |
+|                     | queued op still reads   | store of r5). The load of r5, its   |                       |        |
+|                     |                         | LOAD op where the class exists and  |                       |        |
+|                     |                         | its four returns, follows the       |                       |        |
+|                     |                         | acceptance of that op.              |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_held          | Store held at the top   | ``st_ready`` low, a store of SIMD1  | Every store's data    | pass   |
+|                     | or in its partition     | holds the east port, SIMD0 wave 0   | and mask and the      |        |
+|                     | while its wave          | stores r5 and then writes r5 = r1 + | branch outcome        |        |
+|                     | overwrites the source,  | r2. Again with a CMPLT as the next  | against the reference |        |
+|                     | and a grant before its  | op, and with SIMD0 to SIMD2 held    |                       |        |
+|                     | store                   | behind SIMD3. ``st_ready`` rises    |                       |        |
+|                     |                         | 60 or 80 cycles later. A third      |                       |        |
+|                     |                         | store held behind two granted ones, |                       |        |
+|                     |                         | with an add, a reduction and a      |                       |        |
+|                     |                         | branch of its wave behind it. A     |                       |        |
+|                     |                         | store queued behind the adds of a   |                       |        |
+|                     |                         | wave that waits for a held LOAD.    |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| reset_load          | Reset between the       | Returns of r5 (wave 0) cut by       | Store of the new r5   | pass   |
+|                     | passes of a load        | ``rst_n`` after 1, 2 and 3 passes.  | against the reference |        |
+|                     |                         | The sender discards the rest. A new |                       |        |
+|                     |                         | program loads r1 and r2, writes r5  |                       |        |
+|                     |                         | = r1 + r2 and stores r5.            |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| write_queue         | Write-queue slots 1 to  | A chain holds wave 1 of SIMD0 while | Stores of the loaded  | pass   |
+|                     | 3 and odd waves         | the first three returns of its LOAD | register, the chain   |        |
+|                     |                         | wait in slots 0 to 2. The results   | result and the XLANE  |        |
+|                     |                         | of a wave 3 XLANE pass through slot | result against the    |        |
+|                     |                         | 3, and one waits there behind the   | reference             |        |
+|                     |                         | returns when the LOAD starts. Six   |                       |        |
+|                     |                         | gaps before the XLANE.              |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| xlane_waits         | Ops waiting for a       | A LOAD whose returns the sender     | Stores against the    | pass   |
+|                     | cross-lane op           | holds keeps an XLANE waiting.       | reference             |        |
+|                     |                         | SIMD0: two stores in the store      |                       |        |
+|                     |                         | stream, one of another wave. SIMD2: |                       |        |
+|                     |                         | four VALU ops of the wave fill the  |                       |        |
+|                     |                         | op queue. SIMD1: a VALU op, the     |                       |        |
+|                     |                         | XLANE reading its result and a      |                       |        |
+|                     |                         | dependent ADD and store.            |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| crossbar_held       | Reduction passes on     | A held LOAD keeps an XLANE of SIMD2 | Store of the XLANE    | pass   |
+|                     | ``xo_`` while the       | wave 1 waiting while a VALU op and  | result and outcome of |        |
+|                     | crossbar sends          | a REDUCE of its result run in wave  | an EQ or NE branch    |        |
+|                     |                         | 0. The returns are released 2 to 9  | against the reference |        |
+|                     |                         | cycles after the XLANE is accepted, |                       |        |
+|                     |                         | which moves its source passes on    |                       |        |
+|                     |                         | ``xo_`` against the reduction       |                       |        |
+|                     |                         | passes.                             |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| queue_order         | Op queue, streams and   | Three REDUCEs of three waves behind | Stores and outcomes   | pass   |
+|                     | collectors of SIMD0     | a held LOAD. A STORE and a REDUCE   | against the           |        |
+|                     |                         | that leave at one edge while a VALU | reference, CONFLICTS  |        |
+|                     |                         | op of their wave arrives behind     | readbacks against the |        |
+|                     |                         | another. A VALU op leaving op-queue | model                 |        |
+|                     |                         | entry 3 with two sources in bank 0. |                       |        |
+|                     |                         | A dependent op forwarded into       |                       |        |
+|                     |                         | collector 1 from EX2.               |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_stress        | Stores from every SIMD  | ``st_ready`` low for 100 to 220     | Store pass and drain  | pass   |
+|                     | under long              | cycles between random patterns (20, | checks, every store   |        |
+|                     | back-pressure           | 50 and 80% high) and bursts of 1 to | against the reference |        |
+|                     |                         | 4 and 1 to 12 cycles, played in a   |                       |        |
+|                     |                         | loop. 176 stores of four SIMDs and  |                       |        |
+|                     |                         | four waves, each register written   |                       |        |
+|                     |                         | by a VALU op on the edges before    |                       |        |
+|                     |                         | and after its store, with a compare |                       |        |
+|                     |                         | on either side in one store in      |                       |        |
+|                     |                         | five.                               |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_skew          | East order with sources | Stores of SIMD0 to SIMD3 in that    | Store pass checks,    | pass   |
+|                     | ready in reverse        | order. The sender holds LOADs of    | every store against   |        |
+|                     |                         | SIMD2, SIMD1 and SIMD0 and returns  | the reference         |        |
+|                     |                         | them in that order with pauses of 4 |                       |        |
+|                     |                         | and 10 cycles, and SIMD2's store    |                       |        |
+|                     |                         | waits for an ADD3 that reads its    |                       |        |
+|                     |                         | LOAD. ``st_ready`` high, low for    |                       |        |
+|                     |                         | 120 cycles and at random. Then VALU |                       |        |
+|                     |                         | chains of 6, 4 and 2 ops.           |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_reset         | Reset with stores       | Five stores wait when ``rst_n``     | Store pass and drain  | pass   |
+|                     | waiting for             | falls for 1 to 4 cycles, the oldest | checks, every store   |        |
+|                     | ``st_ready``            | cut after 0 to 3 passes, with       | against the reference |        |
+|                     |                         | ``st_ready`` low or high through    |                       |        |
+|                     |                         | the reset. Reset two edges after    |                       |        |
+|                     |                         | the last store is accepted, and     |                       |        |
+|                     |                         | while stores stream at random       |                       |        |
+|                     |                         | readiness. Registers loaded again   |                       |        |
+|                     |                         | and stored after each reset.        |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_release       | Waiting stores after    | Five stores wait through stalls of  | Drain and store pass  | pass   |
+|                     | ``st_ready`` rises      | 100, 150 and 200 cycles and leave   | checks, every store   |        |
+|                     |                         | at once, in bursts of 1, 2 and 3    | against the reference |        |
+|                     |                         | cycles that cut a store, or at      |                       |        |
+|                     |                         | random. Then stalls of up to 20     |                       |        |
+|                     |                         | cycles. Every store written around  |                       |        |
+|                     |                         | as in store_stress.                 |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_conflict      | Store's read and a lane | A VALU op of wave 1 one edge before | Store pass and drain  | pass   |
+|                     | write-back in one bank  | a store of wave 0 in the same SIMD, | checks, every store   |        |
+|                     |                         | its destination in the bank of the  | against the           |        |
+|                     |                         | store's pass 3, in every SIMD and   | reference, lanes held |        |
+|                     |                         | bank. ``st_ready`` high, low for 30 | for a store pass in   |        |
+|                     |                         | cycles and at random.               | each shape            |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_forward       | Store forwarding from   | A VALU op of wave 1 with two        | Store pass and drain  | pass   |
+|                     | EX2 while its writer    | sources in one bank, behind a MED3  | checks, every store   |        |
+|                     | waits in a collector    | and zero to three ADD3 ops of wave  | against the           |        |
+|                     |                         | 0, and a store of its destination   | reference, a store    |        |
+|                     |                         | one edge after it, in every SIMD    | pass in EX2 with the  |        |
+|                     |                         | and bank, with COLLECTORS at 1 and  | next one in a         |        |
+|                     |                         | 2. ``st_ready`` high.               | collector and a store |        |
+|                     |                         |                                     | held for its writer   |        |
+|                     |                         |                                     | in each shape         |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_pass3         | Store held for its      | A LOAD of wave 2 with its returns   | Store pass and drain  | pass   |
+|                     | writer's pass 3         | held and a REDUCE of wave 2 behind  | checks, every store   |        |
+|                     |                         | it. Six cycles after the returns    | against the           |        |
+|                     |                         | are released, an ADD3 of wave 1     | reference, the store  |        |
+|                     |                         | with sources in banks b, b + 1 and  | held on the pass-3    |        |
+|                     |                         | b + 2 and a store of its result one | term in each case,    |        |
+|                     |                         | edge later, in every SIMD and bank, | behind an older       |        |
+|                     |                         | with COLLECTORS at 1 and 2. Then,   | collector in each     |        |
+|                     |                         | with COLLECTORS at 2, an ADD3 of    | case of the second    |        |
+|                     |                         | wave 0 held by refused reads while  | part                  |        |
+|                     |                         | a MOV of wave 1 copies a register   |                       |        |
+|                     |                         | still in EX2 and its result is      |                       |        |
+|                     |                         | stored, in every SIMD and bank.     |                       |        |
+|                     |                         | ``st_ready`` high.                  |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_compare_pace  | Store held for the      | LOADs of v7 and v5 of wave 0, a     | Store pass checks,    | pass   |
+|                     | compare of its wave     | CMPGE of wave 1 on v7 and v6 and a  | every store against   |        |
+|                     |                         | store of v3 of wave 1 at four       | the reference, the    |        |
+|                     |                         | consecutive edges in SIMD 0. The    | store held for its    |        |
+|                     |                         | returns of v7 in five pass orders,  | compare in at least   |        |
+|                     |                         | those of v5 in all 24, each case    | one case              |        |
+|                     |                         | drained before the next.            |                       |        |
+|                     |                         | ``st_ready`` high.                  |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
+| store_compare_terms | Store held by each term | LOADs of other waves with returns   | Store pass and drain  | pass   |
+|                     | of the compare pace     | timed into one bank, a compare of   | checks, every store   |        |
+|                     | alone                   | wave 1 and a store of wave 1 behind | against the           |        |
+|                     |                         | it, in three shapes. An older ADD3  | reference, the store  |        |
+|                     |                         | of wave 0 held by the returns while | held on each term     |        |
+|                     |                         | the compare reads the result of the | alone in each case    |        |
+|                     |                         | MOV before it twice. A compare      |                       |        |
+|                     |                         | operand of pass 2 still empty. A    |                       |        |
+|                     |                         | MOV of wave 2 dispatched while the  |                       |        |
+|                     |                         | compare waits. Every SIMD and bank. |                       |        |
+|                     |                         | ``st_ready`` high.                  |                       |        |
++---------------------+-------------------------+-------------------------------------+-----------------------+--------+
 
 The four runs from ``write_queue`` to ``queue_order`` reach states that the
 booking of the OBAN-CU Specification, section 4.3, never lets the other runs
@@ -539,6 +551,32 @@ store waits one cycle in those 48 cases and its passes are taken at edges
 12 to 15. The model counts the wait as "store waits for its compare to keep
 pace", 48 cycles in this run and none in any other, and the generator stops
 unless the run has one. The run is in the ``conflicts`` list of both levels.
+
+``store_compare_terms`` reaches the other terms of the compare pace, each on
+its own. When the store takes its pass-0 mask byte while the compare of its
+wave sends pass 1, the compare must also be the oldest collector, have no
+empty operand slot and not be held by the store's own lane stall (OBAN-CU
+Specification, section 5.8). LOAD returns of other waves are sent in fixed
+cycles after the last LOAD's acceptance and written into one bank, where
+they refuse collector reads. In the first shape they and its own pass-0
+write hold the pass-2 reads of an ADD3 of wave 0 that is older than the
+compare. The compare reads the result of the MOV of wave 1 before it as
+both sources, so its operands of passes 2 and 3 come from EX2 and it sends
+passes 0 and 1 while the ADD3 waits. A compare with a read left in that bank
+would wait behind the ADD3, because collector reads are served oldest first.
+In the second shape the compare sends pass 1 with an operand of pass 2 still
+empty, and that read is granted only in the same cycle, a cycle too late.
+In the third the compare's pass-1 read comes a cycle late, a MOV of wave 2
+dispatches in between, and its lane write in EX1 lies in the bank of the
+store's pass 1. Each shape is played in every SIMD with its registers moved
+through every bank. The model counts the cycles in which each term alone
+holds the store ("store waits for a compare behind an older collector",
+"with an empty operand", "that the lane stall would hold"), 16 of each, and
+the generator stops unless every case has one. With each of three hand
+mutants that drop the terms (the oldest and operand conditions, the lane
+stall condition, the oldest condition alone) the run fails on ``st_valid``
+mismatches and ``STORE GAP`` lines, and every other run passes. The run is
+in the ``conflicts`` list of both levels.
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a
@@ -935,10 +973,17 @@ both NUM_COLLECTORS values about 20 s.
   store pace let it pass (OBAN-CU Design Review, W10).
 - ``store_pass3`` joined the ``conflicts`` list of both levels. The mutant
   check of ``signoff`` has not been run with it.
-- Only ``store_compare_pace`` holds a store on the compare term of the
-  store pace, and only through a compare that dispatches while an operand
-  is still empty. A compare behind an older collector, and the lane write in
-  EX1 that would stall the store, are reached by no run.
+- ``store_compare_pace`` holds its store only while the compare does not
+  dispatch. ``store_compare_terms`` holds a store on each of the other terms
+  of the compare pace alone, always at the store's pass 0 with the compare
+  about to send pass 1. A compare that sends pass 2 at that point is built
+  by no run.
+- The first shape of ``store_compare_terms`` compares a register with
+  itself, so the mask bytes of its 16 stores are all zero. A compare behind
+  an older collector can have every operand only when both reads in the
+  refused bank come from EX2.
+- ``store_compare_terms`` joined the ``conflicts`` list of both levels. The
+  sign-off has not been run with it.
 - ``store_compare_pace`` joined the ``conflicts`` list of both levels. The
   sign-off has not been run with it.
 - The directed runs must be written again with ``python3 model/directed.py``

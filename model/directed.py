@@ -1383,9 +1383,10 @@ def compare_term(d, term):
 
 # Each shape gives the LOADs, the ops behind them and the returns that go out
 # in their cycle after the last LOAD's acceptance, all into the bank of the
-# refused reads. The other returns follow as credits allow. An op without an
-# opcode is the store. Registers are those of k = 0 and move up by k. The
-# compare's destination is unused.
+# refused reads. The other returns follow as credits allow. Each op gives its
+# wave, opcode, destination, sources and the cycles it is held back, and one
+# without an opcode is the store. Registers are those of k = 0 and move up by
+# k. The compare's destination is unused.
 COMPARE_SHAPES = (
     ('behind an older collector',
      [(2, 4), (3, 5), (4, 1)],

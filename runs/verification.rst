@@ -406,3 +406,166 @@ branch (``.ci/run`` with an empty HOME, 999 s): mutants 30 of 30 and 19 of
 survivors of section 6; coverage 99.7% of lines and 99.5% of branches on
 the partition, 99.8% and 99.7% on the top. Neither check draws a mutant
 from the pace logic (section 6).
+
+8. Store Pace, Compare Terms
+----------------------------
+
+A store at pass *p* < 3 handles its pass only when the lane-mask bytes of
+its later passes can follow at consecutive edges (OBAN-CU Specification,
+section 5.8). A compare of the store's wave that still has passes to send
+must dispatch in that cycle, and unless it sends pass 3 it must be the
+oldest collector, have no operand slot EMPTY, and the lane write in EX1 must
+not fall in the bank of the store's pass *p* + 1. In
+``oban_simd_streams.sv`` the oldest and operand terms are
+``collector_oldest`` and ``collector_all_ready`` in ``compare_leading``, and
+the lane-write term is ``stall_risk``. In ``store_compare_pace`` the compare
+does not dispatch in any of the 48 cycles that hold its store, so no run
+depended on the three terms, and the hand mutants below passed every run.
+
+========= ================================================================
+Mutant    Change at lines 422 to 425 of ``oban_simd_streams.sv``
+========= ================================================================
+M3        ``assign compare_leading = |compare_held;``
+M4        ``(compare_leading && !stall_risk)`` replaced by
+          ``(compare_leading)``
+M5        ``assign compare_leading = |(compare_held & collector_all_ready);``
+========= ================================================================
+
+Each term can hold a store on its own only in a narrow case. A started store
+needs the compare to dispatch in every cycle, so EX1 holds another op's lane
+write only at the store's pass 0, after the compare has waited a cycle while
+another collector dispatched. That write stalls the lanes in the next cycle
+once the store has taken pass 0, and the compare's next pass leaves a cycle
+late. An operand slot that is EMPTY when the compare sends pass 1 and is
+then read from its bank is FULL two cycles later at the earliest, one cycle
+too late for pass 2. For the oldest term the older collector must wait on a
+read that accesses of higher rank refuse, while the compare has every
+operand. Collector reads are served oldest first, so any read of the compare
+in that bank waits behind the older one and is granted too late. The compare
+must therefore take both of its operands in that bank from EX2, where the
+only write of its own wave after its allocation is that of the op before it.
+It reads that op's destination twice, and the bank is that of its pass 2 or
+3, the passes still in EX2 when it is allocated.
+
+``store_compare_terms`` (``python3 model/directed.py store_compare_terms``)
+builds one shape for each term, listed in the next table for k = 0. LOADs of
+other waves are accepted first with their returns held, and the returns in
+the table are sent in the given cycles after the last LOAD's acceptance.
+They are written into one bank, where write-queue writes outrank collector
+reads, and the other returns follow as credits allow. The ops are offered at
+consecutive edges, except that a held op waits the given number of cycles
+first. Every compare and store is of wave 1, and each shape is played in
+every SIMD with all its registers moved up by k = 0 to 3, so the refused
+bank takes every value.
+
+============== ======================================= ========================
+Term           Ops after the LOADs                     Returns (cycle: wave,
+                                                       register, pass)
+============== ======================================= ========================
+Oldest         MOV v4 from v0, ADD3 of wave 0 to v6    2: 4, v1, 1
+               from v2, v4 and v0 (held 2), CMPLTU     3: 2, v4, 2
+               v4, v4, store of v6                     4: 3, v5, 1
+Operands       CMPLTU v3, v6 (held 2), store of v0     1: 3, v7, 1
+                                                       2: 0, v2, 2
+Lane write     CMPGE v3, v6 (held 1), MOV of wave 2 to 0: 4, v6, 1
+               v5 from v2, store of v4                 1: 3, v3, 0
+                                                       3: 0, v1, 2
+============== ======================================= ========================
+
+In the first shape the returns into bank 2 and the ADD3's own pass-0 write
+hold back its two pass-2 reads in that bank. The compare sends passes 0 and
+1 in that time, with its pass-2 and pass-3 operands taken from the MOV in
+EX2, and the ADD3 takes the next dispatch. In the second the returns into
+bank 0 leave the compare's pass-2 read of v6 empty when pass 1 leaves. In
+the third the returns into bank 3 delay the compare's pass-1 read of v6, and
+the MOV's pass 0, dispatched in the cycle before the compare's pass 1,
+writes bank 1, the bank of the store's pass 1. The model counts each cycle
+in which one term alone holds a store ("store waits for a compare behind an
+older collector", "with an empty operand", "that the lane stall would
+hold"). The generator stops unless every case has one, and prints::
+
+    store_compare_terms  2838 cycles   436 ops   48 stores    0 branches
+      the store waited for a compare behind an older collector in all 16 cases, 16 cycles
+      the store waited for a compare with an empty operand in all 16 cases, 16 cycles
+      the store waited for a compare that the lane stall would hold in all 16 cases, 16 cycles
+      store waits for its compare to keep pace in 96 cycles
+
+The three counts are 0 in every other run. The stops were seen to act with
+copies of the model in which ``compare_on_time`` drops the terms as the
+mutants do, where the generator stops at the first case of the first shape
+whose term is dropped. With the stops turned into notes, the model's own
+store checks then report 64 gaps with the M3 change and 32 with each of the
+others. ``make cases`` wrote the new run and left every other vector
+unchanged.
+
+The shapes were found with those copies of the model, by searching for
+programs in which a copy shows a store gap and the model does not. Of 10,000
+random programs in SIMD 0 (up to nine VALU ops, stores, REDUCEs and held
+LOADs of four waves, with compares and stores of one wave side by side), 29
+had a gap with the M3 change and none with the other two. Of 12,000 programs
+with the returns of two or three LOADs timed into one bank around a compare,
+an op of another wave and a store, 16 had a gap with the M4 change. With the
+M5 change none of about 50,000 programs of these and similar shapes had one,
+about 17,000 of them with a compare that reads the result of the MOV before
+it twice, as argued above. One of 24,000 programs of a narrower form of that
+search had a gap. Each shape was then reduced to the returns into the
+refused bank. The search scripts are not kept in the repository.
+
+Each mutant is a copy of ``oban_simd_streams.sv`` outside the repository,
+listed in a copy of ``rtl/files.f`` that ``tb/run.sh`` reads as
+``RTL_LIST``, with ``TB_BUILD`` in a build folder of its own. The results
+are given in the next table. In each, ``store_compare_terms`` fails, the 34
+other runs pass and the eight runs that must fail still fail. The testbench
+stops a run after 21 mismatches, so the shapes were also played as three
+runs of one shape each, written from the same generator outside the
+repository.
+
+====== =========================================== ===========================
+Mutant ``store_compare_terms``, first line         Shapes that fail alone
+====== =========================================== ===========================
+M3     ``MISMATCH cycle 1318 port st_valid         oldest (cycle 1318),
+       expected 0x0 actual 0x1``                   operands (cycle 1311)
+M4     ``MISMATCH cycle 2305 port st_valid         lane write (cycle 1313)
+       expected 0x0 actual 0x1``
+M5     ``MISMATCH cycle 1318 port st_valid         oldest (cycle 1318)
+       expected 0x0 actual 0x1``
+====== =========================================== ===========================
+
+The M3 run fails as follows::
+
+    store_compare_terms      2838     0.26  FAIL
+        MISMATCH cycle 1318 port st_valid expected 0x0 actual 0x1
+        STORE GAP cycle 1319: st_valid low with st_ready high after pass 0 of the store accepted at edge 1311
+    east port: 3 stores, 6 gaps, 0 stale passes, 0 idle with a store due
+
+On the present RTL ``make bench`` passes every run and the eight runs that
+must fail still fail::
+
+    store_compare_pace       3177     0.22  pass
+    store_compare_terms      2838     0.22  pass
+    east port: 48 stores, 0 gaps, 0 stale passes, 0 idle with a store due
+
+The figures before and after are given in the next table. Before is the
+bench without the new run. After is the vectors of this section, with the
+commands above.
+
+======================================= ================= =================
+Figure                                  Before            After
+======================================= ================= =================
+``make bench``, top and partition runs  34 of 34 runs,    35 of 35 runs,
+                                        8 must-fail runs  8 must-fail runs
+                                        fail              fail
+Cycles held on each term alone, model   0 in every run    16 of each in the
+                                                          new run, 0 in
+                                                          every other run
+M3, M4, M5                              every run passes  the new run fails
+======================================= ================= =================
+
+The RTL and the model's rules are unchanged. In every shape the store is
+held at its pass 0 with the compare about to send pass 1. A compare that
+sends pass 2 at that point is not built, and the shapes rest on exact
+cycle timing found with the model, so a legal timing change could leave
+them passing without reaching the terms. The first shape compares a
+register with itself, so the mask bytes of its stores are all zero. The
+partition testbench was not extended, so the terms are not played with
+NUM_COLLECTORS at 3. ``signoff run`` was not run with the new run.
