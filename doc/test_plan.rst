@@ -558,25 +558,25 @@ wave sends pass 1, the compare must also be the oldest collector, have no
 empty operand slot and not be held by the store's own lane stall (OBAN-CU
 Specification, section 5.8). LOAD returns of other waves are sent in fixed
 cycles after the last LOAD's acceptance and written into one bank, where
-they refuse collector reads. In the first shape they and its own pass-0
-write hold the pass-2 reads of an ADD3 of wave 0 that is older than the
-compare. The compare reads the result of the MOV of wave 1 before it as
-both sources, so its operands of passes 2 and 3 come from EX2 and it sends
-passes 0 and 1 while the ADD3 waits. A compare with a read left in that bank
-would wait behind the ADD3, because collector reads are served oldest first.
-In the second shape the compare sends pass 1 with an operand of pass 2 still
-empty, and that read is granted only in the same cycle, a cycle too late.
-In the third the compare's pass-1 read comes a cycle late, a MOV of wave 2
-dispatches in between, and its lane write in EX1 lies in the bank of the
-store's pass 1. Each shape is played in every SIMD with its registers moved
-through every bank. The model counts the cycles in which each term alone
-holds the store ("store waits for a compare behind an older collector",
-"with an empty operand", "that the lane stall would hold"), 16 of each, and
-the generator stops unless every case has one. With each of three hand
-mutants that drop the terms (the oldest and operand conditions, the lane
-stall condition, the oldest condition alone) the run fails on ``st_valid``
-mismatches and ``STORE GAP`` lines, and every other run passes. The run is
-in the ``conflicts`` list of both levels.
+they refuse collector reads. In the first shape an ADD3 of wave 0, older
+than the compare, has its pass-2 reads held back by the returns and by its
+own pass-0 write. The compare reads the result of the MOV of wave 1 before
+it as both sources, so its operands of passes 2 and 3 come from EX2 and it
+sends passes 0 and 1 while the ADD3 waits. A compare with a read left in
+that bank would wait behind the ADD3, because collector reads are served
+oldest first. In the second shape the compare sends pass 1 with an operand
+of pass 2 still empty, and that read is granted only in the same cycle, a
+cycle too late. In the third the compare's pass-1 read comes a cycle late, a
+MOV of wave 2 dispatches in between, and its lane write in EX1 lies in the
+bank of the store's pass 1. Each shape is played in every SIMD with its
+registers moved through every bank. The model counts the cycles in which
+each term alone holds the store ("store waits for a compare behind an older
+collector", "with an empty operand", "that the lane stall would hold"), 16
+of each, and the generator stops unless every case has one. With each of
+three hand mutants that drop the terms (the oldest and operand conditions,
+the lane stall condition, the oldest condition alone) the run fails on
+``st_valid`` mismatches and ``STORE GAP`` lines, and every other run passes.
+The run is in the ``conflicts`` list of both levels.
 
 Before the LOAD class (revisions 6f0a377 to R16 of section 6), the OBAN-CU
 Interface and Register Manual, section 5.2, left the order of a store and a

@@ -1433,13 +1433,13 @@ def run_store_compare_terms(d, notes):
 
     # Load returns written into one bank refuse collector reads, and the store
     # of wave 1 has its pass-0 mask byte while the compare of its wave sends
-    # its next pass. In the first shape the returns and its own pass-0 write
-    # hold the pass-2 reads of an older ADD3 of wave 0. The compare reads the
-    # register that the MOV before it has just written, twice, so its
-    # operands of passes 2 and 3 come from EX2 and it is ready first. A
-    # compare with a read left in that bank would wait behind the ADD3. The
-    # ADD3 takes the next dispatch as soon as its reads are in flight. In the
-    # second shape the compare's pass-2 operand is still empty when pass 1
+    # its next pass. In the first shape the returns and the ADD3's own pass-0
+    # write hold back the pass-2 reads of an ADD3 of wave 0 that is older
+    # than the compare. The compare reads the register that the MOV before it
+    # has just written, twice, so its operands of passes 2 and 3 come from
+    # EX2 and it is ready first. A compare with a read left in that bank
+    # would wait behind the ADD3. The ADD3 takes the next dispatch as soon as
+    # its reads are in flight. In the second shape the compare's pass-2 operand is still empty when pass 1
     # leaves, so pass 2 would follow a cycle late. In the third the
     # compare's pass-1 operand arrives a cycle late, a MOV of wave 2
     # dispatches in between, and its lane write in EX1 lies in the bank of
