@@ -778,6 +778,12 @@ drew a mutant from the pace logic. The RTL before the pace fails
 ``conflicts`` and ``store_forward`` on the vectors written for it, which
 shows that the two runs depend on the rule.
 
+With ``store_compare_terms`` in the ``conflicts`` list of both files, the
+scores are again ``oban_cu`` 30 of 30 and 17 of 20 and ``oban_simd`` 30 of
+30 and 19 of 20, with the same survivors. The partition's check drew
+``'|compare_finishing' stuck at 1`` in the compare pace, which
+``store_compare_pace`` passes and ``store_compare_terms`` fails.
+
 7.2 Listed Survivors
 --------------------
 
@@ -982,8 +988,9 @@ both NUM_COLLECTORS values about 20 s.
   itself, so the mask bytes of its 16 stores are all zero. A compare behind
   an older collector can have every operand only when both reads in the
   refused bank come from EX2.
-- ``store_compare_terms`` joined the ``conflicts`` list of both levels. The
-  sign-off has not been run with it.
+- ``store_compare_terms`` joined the ``conflicts`` list of both levels.
+  The bench and mutant checks of ``signoff`` pass with it, and the coverage
+  check has not been run with it.
 - ``store_compare_pace`` joined the ``conflicts`` list of both levels. The
   sign-off has not been run with it.
 - The directed runs must be written again with ``python3 model/directed.py``

@@ -545,9 +545,21 @@ must fail still fail::
     store_compare_terms      2838     0.22  pass
     east port: 48 stores, 0 gaps, 0 stale passes, 0 idle with a store due
 
+``signoff run --only bench`` of each level, each into its own output folder
+with ``-j 3``, passed 15 of 15 items, and the ``conflicts`` list ran
+``store_compare_terms`` to ``BENCH PASS``. ``signoff run --only mutants``
+with ``-j 3`` caught 30 of 30 mutants and 19 of 20 in control logic on the
+partition (262 s) and 30 of 30 and 17 of 20 on the top (692 s), with the
+survivors of the OBAN-CU Test Plan, section 7.2, the partition's now at line
+106 of ``oban_simd_collector.sv``. The partition's check drew one mutant
+from the compare pace, ``'|compare_finishing' stuck at 1`` at line 425 of
+``oban_simd_streams.sv``, which lets the store go whenever the compare
+dispatches. ``store_compare_pace`` passes it, and ``store_compare_terms``
+fails it at cycle 1318 on ``st_valid``, as M5 does.
+
 The figures before and after are given in the next table. Before is the
-bench without the new run. After is the vectors of this section, with the
-commands above.
+bench without the new run, with the sign-off figures recorded in section 7.
+After is the vectors of this section, with the commands above.
 
 ======================================= ================= =================
 Figure                                  Before            After
@@ -559,6 +571,9 @@ Cycles held on each term alone, model   0 in every run    16 of each in the
                                                           new run, 0 in
                                                           every other run
 M3, M4, M5                              every run passes  the new run fails
+``signoff --only bench``, both levels   15 of 15          15 of 15
+oban_simd mutants, all / control        30 / 19 of 20     30 / 19 of 20
+oban_cu mutants, all / control          30 / 17 of 20     30 / 17 of 20
 ======================================= ================= =================
 
 The RTL and the model's rules are unchanged. In every shape the store is
@@ -568,4 +583,4 @@ cycle timing found with the model, so a legal timing change could leave
 them passing without reaching the terms. The first shape compares a
 register with itself, so the mask bytes of its stores are all zero. The
 partition testbench was not extended, so the terms are not played with
-NUM_COLLECTORS at 3. ``signoff run`` was not run with the new run.
+NUM_COLLECTORS at 3. The coverage check was not run with the new run.
