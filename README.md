@@ -45,7 +45,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Sustained rate, 2 collectors, 3-source mix | at least 24 lane ops/cycle | 27.15 SIMDs in turn, 14.46 SIMD at random (model); 26.46 (RTL) | `model/rate.py`, bench `workload` |
 | Store latency, transfer edge to transfer edge | at most 8 cycles | 8 | bench `latency` list |
 | Reduction to branch, transfer edges | at most 17 cycles | 16 | bench `latency` list |
-| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (30 runs), `store_conflict` among them since the lane stall, `store_forward` since the store pace and `store_pass3` for the pace's pass-3 term | `make bench`, `signoff --only bench` |
+| Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (32 top runs), `store_conflict` among them since the lane stall, `store_forward` since the store pace, `store_pass3` for the pace's pass-3 term, `store_compare_pace` and `store_compare_terms` for its compare term; 3 of 3 partition runs (`simd_stall_operand`, `simd_random`, `simd_random_default`), which `make bench` plays and the sign-off's bench lists do not | `make bench`, `signoff --only bench`, `runs/verification.rst` sections 8 and 9 |
 | Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | present hand-off (BUFx8 outputs): sign-off's `slack` passes all 36 items (setup +23.5 ps, hold +8.0 ps; stage report +35.6 ps); previous hand-off, present RTL: sign-off's `slack` passes all 36 items on the hand-off (setup +39.6 ps, hold +3.4 ps); before the store grant: +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the hand-off after three ECO and three clock rounds (`eco.odb`) sign-off's `slack` passes all 36 items, both modes at every corner (stage report +41.2 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9, 14, 15, 18 and 19 |
 | Partition global route on M2 to M5 | no overflow | 0 after 4 extra passes on the present RTL; 0 on the RTL before the store grant | `runs/oban_simd_route.rst` sections 8 and 17 |
 | Partition detailed route | no violation | 0 with BUFx8 outputs after 13 passes, and 0 after every ECO and clock round; 0 after 12 passes on the present RTL (1 h 03 min on 8 threads); 0 after 20 passes before the store grant, where sign-off's `routing` passed | `runs/oban_simd_route.rst` sections 8, 9, 17 and 19 |
@@ -83,7 +83,7 @@ from the platform is copied into the repository.
 | Command | What it does |
 |---|---|
 | `make check` | The test command that CI runs: `signoff` lock, design, bench, mutants and coverage on both levels, `signoff --early` on both levels, the partition flow through placement, the floorplan and scan check, the rebank check and the four-state reset simulation |
-| `make bench` | Builds the testbench with Verilator and runs every run, the directed runs and the seven runs that must fail |
+| `make bench` | Builds the top and partition testbenches with Verilator and runs every run, the directed runs and the eight runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
 | `make simd-route simd-gds simd-views` | Partition clock tree, global and detailed routing with fill (`final.odb`), the ECO, its GDS and the views for the top |
