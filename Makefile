@@ -29,8 +29,10 @@ cases:
 	python3 model/gen_cases.py
 	python3 model/directed.py
 
+TB_BUILD ?= build/bench
+
 bench: rtl/files.f
-	tb/run.sh
+	TB_BUILD=$(TB_BUILD) tb/run.sh
 
 function: function-simd function-cu
 
@@ -54,12 +56,15 @@ early-cu: cu-synth
 # The sign-off runs and the two flows go side by side. The partition is
 # checked on its database after global placement and scan stitching, the top
 # on its floorplan.
+# The bench runs last because the sign-off's bench lists hold the top
+# testbench's runs only, not the partition testbench's.
 check: rtl/files.f
 	$(MAKE) -j 4 function-simd function-cu simd-global-place cu-floorplan
 	$(MAKE) -j 2 early-simd early-cu
 	$(MAKE) check-floorplan SIMD_CHECK_DB=build/oban_simd/scan.odb
 	$(MAKE) check-rebank
 	$(MAKE) check-xprop
+	$(MAKE) bench
 
 # --------------------------------------------------------------------------
 # Hand-off views

@@ -82,7 +82,7 @@ from the platform is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command that CI runs: `signoff` lock, design, bench, mutants and coverage on both levels, `signoff --early` on both levels, the partition flow through placement, the floorplan and scan check, the rebank check and the four-state reset simulation |
+| `make check` | The test command that CI runs: `signoff` lock, design, bench, mutants and coverage on both levels, `signoff --early` on both levels, the partition flow through placement, the floorplan and scan check, the rebank check, the four-state reset and issue simulations, and `make bench` |
 | `make bench` | Builds the top and partition testbenches with Verilator and runs every run, the directed runs and the eight runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
