@@ -159,3 +159,8 @@ grt,oban_cu,side_straps_m8,,,,2709,,,"M8 at 12.5 um and side-channel M5 straps (
 cts,oban_cu,trees_in_place,-11.8,-11.8,8.6,,,,"local trees with -no_obstruction_aware; balance target 603.3 ps, 750 delay buffers, furthest branch 12.8 ps; 2,191 hold buffers; check-clock-cu 113.3 ps SS, 68.5 ps FF"
 grt,oban_cu,trees_in_place,,,,2639,,,"same build; west channel 601 V, over u_simd2 939, middle channel 453 H"
 route,oban_cu,m6_over_partitions,,,,,46931,,"first pass at 90% after 3 h 02 min on 10 threads (section 21 global route, previous grid and tree); not finished when recorded"
+synth,oban_simd,rtl_mends,,,,,,,"54711 cells (10235 flops) with held slots waiting on EX1, the compare term of the store pace and the op kinds on named nets; 54,722 before the op kinds"
+place,oban_simd,rtl_mends,40.1,0.0,8.1,,,8540.1,"present RTL, 54,711 cells; 52.8% after placement"
+cts,oban_simd,rtl_mends,39.1,0.0,8.0,,,9085.8,"same build"
+grt,oban_simd,rtl_mends,36.4,0.0,8.0,0,,9260.7,"first pass -5.9 ps, hold -11.2 ps before repair"
+route,oban_simd,rtl_mends,160.1,0.0,-59.1,,0,24978.6,"0 violations after 9 passes (31,945 after the first), 2 h 03 min on 8 threads; 634,889 um of wire; flow's own parasitics; views from final.odb (trial, one corner a session): SS +19.6 ps hold -22.5 ps, TT +223.2 ps hold -5.0 ps, FF +310.5 ps hold -2.8 ps"
