@@ -38,6 +38,12 @@ The partition's synthesis reads only `rtl/oban_simd.f`.
 The partition's earlier hand-offs were routed on the flows of `02e59b4` and
 `ae8c115`; the present one drives its outputs with BUFx8 and was routed
 through the ECO and clock rounds of section 19 of `runs/oban_simd_route.rst`.
+The RTL mends after the freeze (listed under RTL freeze below) change
+both levels. The partition on the mended RTL is routed with no violation
+(section 20 of `runs/oban_simd_route.rst`), and its ECO rounds, views, GDS
+and sign-off are not yet run, so the partition's hand-off, sign-off and
+clock figures below are of the RTL before the mends. No top figure is of
+the mended RTL unless stated.
 Timing figures rest on the typical-only SRAM models and are estimates.
 
 | Target | Required | Measured | Run |
@@ -48,14 +54,14 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Bench runs, cycle-exact against the model and checked against an untimed reference | all pass | 12 of 12 entries (32 top runs), `store_conflict` among them since the lane stall, `store_forward` since the store pace, `store_pass3` for the pace's pass-3 term, `store_compare_pace` and `store_compare_terms` for its compare term; 3 of 3 partition runs (`simd_stall_operand`, `simd_random`, `simd_random_default`), which `make bench` plays and the sign-off's bench lists do not | `make bench`, `signoff --only bench`, `runs/verification.rst` sections 8 and 9 |
 | Partition WNS at SS (scan, clock gates, 5% OCV, 38 ps) | no worse than -62 ps | present hand-off (BUFx8 outputs): sign-off's `slack` passes all 36 items (setup +23.5 ps, hold +8.0 ps; stage report +35.6 ps); previous hand-off, present RTL: sign-off's `slack` passes all 36 items on the hand-off (setup +39.6 ps, hold +3.4 ps); before the store grant: +40.4 ps placed, +37.3 ps after the tree, +37.8 ps at global route; sign-off's setup +35.4 ps on the routed database; on the hand-off after three ECO and three clock rounds (`eco.odb`) sign-off's `slack` passes all 36 items, both modes at every corner (stage report +41.2 ps setup, +8.0 ps hold) | `runs/oban_simd_route.rst` sections 8, 9, 14, 15, 18 and 19 |
 | Partition global route on M2 to M5 | no overflow | 0 after 4 extra passes on the present RTL; 0 on the RTL before the store grant | `runs/oban_simd_route.rst` sections 8 and 17 |
-| Partition detailed route | no violation | 0 with BUFx8 outputs after 13 passes, and 0 after every ECO and clock round; 0 after 12 passes on the present RTL (1 h 03 min on 8 threads); 0 after 20 passes before the store grant, where sign-off's `routing` passed | `runs/oban_simd_route.rst` sections 8, 9, 17 and 19 |
+| Partition detailed route | no violation | 0 after 9 passes on the mended RTL (2 h 03 min on 8 threads, `runs/oban_simd_route.rst` section 20); 0 with BUFx8 outputs after 13 passes, and 0 after every ECO and clock round; 0 after 12 passes on the present RTL (1 h 03 min on 8 threads); 0 after 20 passes before the store grant, where sign-off's `routing` passed | `runs/oban_simd_route.rst` sections 8, 9, 17 and 19 |
 | Partition clock skew (project's bar) | at most 62 ps | 158.7 ps SS, 107.8 ps FF on the present hand-off (registers alone 119.3 and 84.4 ps, SRAM clock pins up to 116 ps after the register mean at SS); 153.1 ps SS, 101.3 ps FF on the hand-off of the present RTL (registers alone 99.2 and 68.0 ps), where the SRAMs' own clock buffers arrive 42.6 to 112.2 ps after the register mean at SS; 109.2 ps SS, 80.6 ps FF on the hand-off signed off before the store grant | `make check-clock-simd`, `runs/oban_simd_route.rst` sections 16, 18 and 19 |
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -279.4 ps on the present RTL with the views of the partition's present hand-off (`u_xbar/simd[0]_reg` through `u_wb0` and the booking unit to `op_ready`); -259.8 ps before the op_ready terms (`rst_n` to `op_ready`); -168.3 ps on the RTL before the store grant, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_route.rst` sections 10 and 12, `runs/oban_cu_cts.rst` sections 2 and 6 |
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -11.8 ps, hold +8.6 ps (2,191 hold buffers) with the local trees built in place (`runs/oban_cu_route.rst` section 23); -8.7 ps at `u_op_in/op_ready_reg`, hold +8.4 ps, on the views of the present hand-off before it; +0.2 ps and hold +10.0 ps on trial views, where the tree stage's buffers at 44 data pins took hold from -88.3 ps; +0.4 ps on the present RTL, hold +10.0 ps with 1,552 hold buffers; -119.1 ps before the op_ready terms at `u_book/op_ready_reg` (-8.1 ps in a trial with the crossbar in the east channel); -53.6 ps before the store grant (`st_ready` to the store lanes' clock gate enables) | `runs/oban_cu_route.rst` sections 10, 12, 18 and 20, `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 82 branches within 12.8 ps of 603.3 ps (750 delay buffers) with the local trees built in place (`runs/oban_cu_route.rst` section 23); 82 branches within 19.3 ps of 735.4 ps (1,098 delay buffers) on the views of the present hand-off before it; 82 branches within 32.4 ps of 728.6 ps (1,065 delay buffers) on the present RTL; 82 within 23.5 ps of 731.1 ps before the op_ready terms; 66 branches within 21.3 ps of 657.4 ps (441 delay buffers) before the store grant, registers 566.9 to 745.1 ps | `runs/oban_cu_route.rst` sections 10, 12 and 20, `runs/oban_cu_cts.rst` section 7 |
 | Top global route on M2 to M7 | no overflow | 2,710 with 5 passes against overflow and M6 raised over the partitions (west channel 653 vertical, over `u_simd2` 1,000, middle channel 398 horizontal); 66,318 with no passes on the views of the present partition hand-off (middle channel 10,981 horizontal, west channel 7,094 vertical; a scratch route with M6 raised everywhere, a lower bound, left 17,575); 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant; 127,136 on the lane-stall die with the partition's layer adjustments (0.15) and 126,952 with the area changes, of which the router's halving of M6 over the partitions is most of the M6 part; 130,433 after the tree before the op_ready terms, two thirds of it horizontal in and beside the middle channel under the crossbar, and 298,736 violations after the first pass of the detailed route; 130,018 on the present RTL (middle channel 27,103 horizontal); 57,949 in a build of it without the partition's timing views, whose pins were then ideal and took 2,158 fewer repair buffers, and 258,652 there with the middle channel fenced by lane slice (not kept); 66,023 (middle channel 10,782 horizontal) in a trial on the views of a partition whose outputs are driven by BUFx8, routed but before its ECO rounds, with hold left at -88.3 ps | `runs/oban_cu_route.rst` sections 1, 4, 5, 8 to 12 and 17 to 21 |
-| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,611 (10,235 flops) with the store pace, 54,532 with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall`, `store_pace` |
-| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 41,771 (8,934 flops) on the present RTL, with the crossbar's thread select as one vector; 41,898 before it; 41,937 after the area changes (41,859 at `f0e6a46`; the Icarus-compatible read select of the branch compare moves ABC's result by up to 249 cells); 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining; sign-off's `size` counts 37,857 cells, buffers and ties aside, and passes, in the top's first full run | `make cu-synth`, `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant`, `top_area`; `runs/oban_cu_synth.rst` section 5; `runs/oban_cu_route.rst` section 15 |
+| Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,711 (10,235 flops) with the RTL mends after the freeze, 54,611 with the store pace, 54,532 with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall`, `store_pace`, `rtl_mends` |
+| Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 41,654 with the unsigned round-robin index (`make cu-synth` in the CI rehearsal of `af3b840`); 41,771 (8,934 flops) before it, with the crossbar's thread select as one vector; 41,898 before it; 41,937 after the area changes (41,859 at `f0e6a46`; the Icarus-compatible read select of the branch compare moves ABC's result by up to 249 cells); 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining; sign-off's `size` counts 37,857 cells, buffers and ties aside, and passes, in the top's first full run | `make cu-synth`, `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant`, `top_area`; `runs/oban_cu_synth.rst` section 5; `runs/oban_cu_route.rst` section 15 |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
 | SLVT share of cells | at most 32% | 1.0% in the partition's BUFx8 hand-off, 0.0% in the top's tree database, 0.8% overall; 0.7% in the earlier hand-off | `make check-vt`, `runs/oban_simd_route.rst` section 18, `runs/oban_cu_route.rst` section 23 |
 | Top channels | at most 12 um | 12.00 um widest | `runs/oban_cu_floorplan.rst`, `check_floorplan` |
