@@ -164,3 +164,5 @@ place,oban_simd,rtl_mends,40.1,0.0,8.1,,,8540.1,"present RTL, 54,711 cells; 52.8
 cts,oban_simd,rtl_mends,39.1,0.0,8.0,,,9085.8,"same build"
 grt,oban_simd,rtl_mends,36.4,0.0,8.0,0,,9260.7,"first pass -5.9 ps, hold -11.2 ps before repair"
 route,oban_simd,rtl_mends,160.1,0.0,-59.1,,0,24978.6,"0 violations after 9 passes (31,945 after the first), 2 h 03 min on 8 threads; 634,889 um of wire; flow's own parasitics; views from final.odb (trial, one corner a session): SS +19.6 ps hold -22.5 ps, TT +223.2 ps hold -5.0 ps, FF +310.5 ps hold -2.8 ps"
+cts,oban_cu,rtl_mends_trial,-30.1,,9.7,,,,"trial views of the mended RTL's routed partition (before its ECO rounds); placement -305.8 ps; 82 branches within 12.0 ps of 606.1 ps, 750 delay buffers; 1,966 hold buffers"
+grt,oban_cu,rtl_mends_trial,,,,2040,,,"same build; west channel 517 V, over u_simd2 353 V and 311 H, channel u_simd2-u_simd1 261 H, over u_simd1 228 H and 227 V; 16 min 17 s"
