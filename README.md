@@ -59,7 +59,7 @@ Timing figures rest on the typical-only SRAM models and are estimates.
 | Top WNS at SS after placement (partition's own views, before timing repair) | no worse than -62 ps | -279.4 ps on the present RTL with the views of the partition's present hand-off (`u_xbar/simd[0]_reg` through `u_wb0` and the booking unit to `op_ready`); -259.8 ps before the op_ready terms (`rst_n` to `op_ready`); -168.3 ps on the RTL before the store grant, one path through the reset test bypass, untimed from the tree on; -205.3 ps with the budget view | `runs/oban_cu_route.rst` sections 10 and 12, `runs/oban_cu_cts.rst` sections 2 and 6 |
 | Top WNS at SS after the clock tree and repair | no worse than -62 ps | -11.8 ps, hold +8.6 ps (2,191 hold buffers) with the local trees built in place (`runs/oban_cu_route.rst` section 23); -8.7 ps at `u_op_in/op_ready_reg`, hold +8.4 ps, on the views of the present hand-off before it; +0.2 ps and hold +10.0 ps on trial views, where the tree stage's buffers at 44 data pins took hold from -88.3 ps; +0.4 ps on the present RTL, hold +10.0 ps with 1,552 hold buffers; -119.1 ps before the op_ready terms at `u_book/op_ready_reg` (-8.1 ps in a trial with the crossbar in the east channel); -53.6 ps before the store grant (`st_ready` to the store lanes' clock gate enables) | `runs/oban_cu_route.rst` sections 10, 12, 18 and 20, `runs/oban_cu_cts.rst` section 7 |
 | Top clock branches balanced to the partitions | one arrival | 82 branches within 12.8 ps of 603.3 ps (750 delay buffers) with the local trees built in place (`runs/oban_cu_route.rst` section 23); 82 branches within 19.3 ps of 735.4 ps (1,098 delay buffers) on the views of the present hand-off before it; 82 branches within 32.4 ps of 728.6 ps (1,065 delay buffers) on the present RTL; 82 within 23.5 ps of 731.1 ps before the op_ready terms; 66 branches within 21.3 ps of 657.4 ps (441 delay buffers) before the store grant, registers 566.9 to 745.1 ps | `runs/oban_cu_route.rst` sections 10, 12 and 20, `runs/oban_cu_cts.rst` section 7 |
-| Top global route on M2 to M7 | no overflow | 2,710 with 5 passes against overflow and M6 raised over the partitions (west channel 653 vertical, over `u_simd2` 1,000, middle channel 398 horizontal); 66,318 with no passes on the views of the present partition hand-off (middle channel 10,981 horizontal, west channel 7,094 vertical; a scratch route with M6 raised everywhere, a lower bound, left 17,575); 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant; 127,136 on the lane-stall die with the partition's layer adjustments (0.15) and 126,952 with the area changes, of which the router's halving of M6 over the partitions is most of the M6 part; 130,433 after the tree before the op_ready terms, two thirds of it horizontal in and beside the middle channel under the crossbar, and 298,736 violations after the first pass of the detailed route; 130,018 on the present RTL (middle channel 27,103 horizontal); 57,949 in a build of it without the partition's timing views, whose pins were then ideal and took 2,158 fewer repair buffers, and 258,652 there with the middle channel fenced by lane slice (not kept); 66,023 (middle channel 10,782 horizontal) in a trial on the views of a partition whose outputs are driven by BUFx8, routed but before its ECO rounds, with hold left at -88.3 ps | `runs/oban_cu_route.rst` sections 1, 4, 5, 8 to 12 and 17 to 21 |
+| Top global route on M2 to M7 | no overflow | 2,040 on the mended RTL, on trial views of its routed partition before the ECO rounds (`runs/oban_cu_route.rst` section 24); 2,710 with 5 passes against overflow and M6 raised over the partitions (west channel 653 vertical, over `u_simd2` 1,000, middle channel 398 horizontal); 66,318 with no passes on the views of the present partition hand-off (middle channel 10,981 horizontal, west channel 7,094 vertical; a scratch route with M6 raised everywhere, a lower bound, left 17,575); 542,636, most of it vertical in the east channel; 284,173 with the store lanes chained in pairs (WNS -44.8 ps after the tree); on the placement, 228,920 with those fences and 173,272 with the store lanes of SIMD 0 and 3 in the edge channels and the branch compare in the west; 250,304 on the placement of the store grant; 127,136 on the lane-stall die with the partition's layer adjustments (0.15) and 126,952 with the area changes, of which the router's halving of M6 over the partitions is most of the M6 part; 130,433 after the tree before the op_ready terms, two thirds of it horizontal in and beside the middle channel under the crossbar, and 298,736 violations after the first pass of the detailed route; 130,018 on the present RTL (middle channel 27,103 horizontal); 57,949 in a build of it without the partition's timing views, whose pins were then ideal and took 2,158 fewer repair buffers, and 258,652 there with the middle channel fenced by lane slice (not kept); 66,023 (middle channel 10,782 horizontal) in a trial on the views of a partition whose outputs are driven by BUFx8, routed but before its ECO rounds, with hold left at -88.3 ps | `runs/oban_cu_route.rst` sections 1, 4, 5, 8 to 12 and 17 to 21 |
 | Partition cells, 2 collectors | estimate 28,000, ceiling 56,000 | 54,711 (10,235 flops) with the RTL mends after the freeze, 54,611 with the store pace, 54,532 with the lane stall, 54,408 with the store grant, 54,179 before it | `runs/runs.csv` rows `synth_load_op`, `store_grant`, `lane_stall`, `store_pace`, `rtl_mends` |
 | Top-level cells (own logic) | estimate 14,000, ceiling 42,000 | 41,654 with the unsigned round-robin index (`make cu-synth` in the CI rehearsal of `af3b840`); 41,771 (8,934 flops) before it, with the crossbar's thread select as one vector; 41,898 before it; 41,937 after the area changes (41,859 at `f0e6a46`; the Icarus-compatible read select of the branch compare moves ABC's result by up to 249 cells); 49,584 (9,195 flops) with the store grant, 62,010 before it with the store lanes chained, 60,650 before the chaining; sign-off's `size` counts 37,857 cells, buffers and ties aside, and passes, in the top's first full run | `make cu-synth`, `runs/runs.csv` rows `synth_r19`, `store_chained`, `store_grant`, `top_area`; `runs/oban_cu_synth.rst` section 5; `runs/oban_cu_route.rst` section 15 |
 | Partition utilization at the start | 53% | 52.6% | `runs/oban_simd_route.rst` section 6 |
