@@ -166,3 +166,10 @@ grt,oban_simd,rtl_mends,36.4,0.0,8.0,0,,9260.7,"first pass -5.9 ps, hold -11.2 p
 route,oban_simd,rtl_mends,160.1,0.0,-59.1,,0,24978.6,"0 violations after 9 passes (31,945 after the first), 2 h 03 min on 8 threads; 634,889 um of wire; flow's own parasitics; views from final.odb (trial, one corner a session): SS +19.6 ps hold -22.5 ps, TT +223.2 ps hold -5.0 ps, FF +310.5 ps hold -2.8 ps"
 cts,oban_cu,rtl_mends_trial,-30.1,,9.7,,,,"trial views of the mended RTL's routed partition (before its ECO rounds); placement -305.8 ps; 82 branches within 12.0 ps of 606.1 ps, 750 delay buffers; 1,966 hold buffers"
 grt,oban_cu,rtl_mends_trial,,,,2040,,,"same build; west channel 517 V, over u_simd2 353 V and 311 H, channel u_simd2-u_simd1 261 H, over u_simd1 228 H and 227 V; 16 min 17 s"
+eco,oban_simd,rtl_mends_round_1_stopped,,,,,,,"detailed route stopped on DRT-1231, no access point at u_collectors/gen_collector[0].u_collector/gen_source[1].gen_bank[3].data[161]_reg/D; pin listed for the next run"
+eco,oban_simd,rtl_mends_round_1,40.9,0.0,8.0,,0,24978.6,"13 port buffers, 30 lockup latches moved, 7 leaf buffers sized up, 79 repair buffers in 49 nets, 163 hold buffers; 4,286 violations, 0 after 5 passes; 49 min on 8 threads"
+eco,oban_simd,rtl_mends_round_2,38.3,0.0,8.0,,0,24978.6,"2 leaf buffers back to BUFx12f, 2 sinks with a clock buffer of their own, 63 hold buffers; 414 violations, 0 after 4 passes; 49 min"
+eco,oban_simd,rtl_mends_round_3,39.7,0.0,8.0,,0,24978.6,"2 hold buffers; 4 violations, 0 after 4 passes; 49 min"
+eco,oban_simd,rtl_mends_clock_round_1,38.8,0.0,8.0,,0,24978.6,"eco_clock.tcl: 23 clock drivers moved between the straps (the 16 SRAM clock buffers among them), no leaf to split, no sink over 55 ps at TT; 315 violations, 0 after 3 passes; 57 min"
+eco,oban_simd,rtl_mends_clock_round_2,40.3,0.0,8.0,,0,24978.6,"nothing over the clock bounds; 1 hold buffer, 12 cells to a faster Vt, pins swapped on 3; 54 cells new, changed or moved; 211 violations, 0 after 5 passes; 51 min"
+eco,oban_simd,rtl_mends_clock_round_3,40.3,0.0,8.0,,0,24978.6,"hand-off eco.odb: 1 hold buffer; 0 violations after the first pass; 25 min; views SS +35.8/+1.6 ps, TT +199.9/+7.4, FF +288.9/+6.7; skew 133.3 ps SS, 86.3 ps FF; scan 16 chains, 10,235 flops shift; SLVT 0.8%"

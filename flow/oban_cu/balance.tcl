@@ -34,9 +34,9 @@ set block [ord::get_db_block]
 # Settings
 # --------------------------------------------------------------------------
 # The partition's mean register insertion delay at SS behind its clock pin:
-# 314.8 ps, the clock_arrival figure of signoff's clocks check on the routed
-# partition (runs/oban_simd_route.rst, section 9).
-set simd_insertion  [env_or SIMD_INSERTION_PS 314.8]
+# 362.3 ps, the clock_arrival figure of signoff's clocks check on the
+# partition's hand-off (runs/oban_simd_route.rst, section 20).
+set simd_insertion  [env_or SIMD_INSERTION_PS 362.3]
 set delay_buffer    BUFx4_ASAP7_75t_L
 set first_gain      25.0
 set balance_rounds  3
