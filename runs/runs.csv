@@ -173,3 +173,5 @@ eco,oban_simd,rtl_mends_round_3,39.7,0.0,8.0,,0,24978.6,"2 hold buffers; 4 viola
 eco,oban_simd,rtl_mends_clock_round_1,38.8,0.0,8.0,,0,24978.6,"eco_clock.tcl: 23 clock drivers moved between the straps (the 16 SRAM clock buffers among them), no leaf to split, no sink over 55 ps at TT; 315 violations, 0 after 3 passes; 57 min"
 eco,oban_simd,rtl_mends_clock_round_2,40.3,0.0,8.0,,0,24978.6,"nothing over the clock bounds; 1 hold buffer, 12 cells to a faster Vt, pins swapped on 3; 54 cells new, changed or moved; 211 violations, 0 after 5 passes; 51 min"
 eco,oban_simd,rtl_mends_clock_round_3,40.3,0.0,8.0,,0,24978.6,"hand-off eco.odb: 1 hold buffer; 0 violations after the first pass; 25 min; views SS +35.8/+1.6 ps, TT +199.9/+7.4, FF +288.9/+6.7; skew 133.3 ps SS, 86.3 ps FF; scan 16 chains, 10,235 flops shift; SLVT 0.8%"
+cts,oban_cu,simd_handoff_views,-34.4,-130.8,9.4,,,,"views of the signed-off partition hand-off on the mended RTL; partition insertion 362.3 ps; placement -305.8 ps; 82 branches within 21.1 ps of 658.2 ps, 905 delay buffers; 1,003 hold buffers"
+grt,oban_cu,simd_handoff_views,,,,2342,,,"same build; west channel 650 V, over u_simd2 457 V and 341 H, channel u_simd2-u_simd1 272 H, over u_simd1 228 H and 226 V"
