@@ -175,3 +175,5 @@ eco,oban_simd,rtl_mends_clock_round_2,40.3,0.0,8.0,,0,24978.6,"nothing over the 
 eco,oban_simd,rtl_mends_clock_round_3,40.3,0.0,8.0,,0,24978.6,"hand-off eco.odb: 1 hold buffer; 0 violations after the first pass; 25 min; views SS +35.8/+1.6 ps, TT +199.9/+7.4, FF +288.9/+6.7; skew 133.3 ps SS, 86.3 ps FF; scan 16 chains, 10,235 flops shift; SLVT 0.8%"
 cts,oban_cu,simd_handoff_views,-34.4,-130.8,9.4,,,,"views of the signed-off partition hand-off on the mended RTL; partition insertion 362.3 ps; placement -305.8 ps; 82 branches within 21.1 ps of 658.2 ps, 905 delay buffers; 1,003 hold buffers"
 grt,oban_cu,simd_handoff_views,,,,2342,,,"same build; west channel 650 V, over u_simd2 457 V and 341 H, channel u_simd2-u_simd1 272 H, over u_simd1 228 H and 226 V"
+grt,oban_cu,branch_compare_middle,-20.1,-21.7,10.0,2362,,,"trial: branch compare in the middle channel's fence; placement -188.1 ps; 583 hold buffers; west channel 44 V, middle channel 468 H, over u_simd2 842, over u_simd1 824; not a flow setting"
+grt,oban_cu,branch_compare_east,-1.0,-1.0,6.4,6427,,,"trial: branch compare in the east channel's fence; placement -241.6 ps; 1,099 hold buffers; west channel 11 V, middle channel 1,422 H, over u_simd2 2,778, over u_simd1 1,866; not a flow setting"

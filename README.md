@@ -109,7 +109,11 @@ Open, each with its figure in `signoff/pending` or in the design review
   and in the channel between them. The crossbar's own nets are 55% of the
   nets in the middle channel's congested gcells, store data 37% over
   `u_simd2` and SRF read data 35% in the west channel
-  (`runs/oban_cu_route.rst` section 19). No detailed route of the present
+  (`runs/oban_cu_route.rst` section 19). The west channel's share lies at
+  the SRF column's ends, which the branch compare's reading of all four
+  SRFs crosses; with the branch compare fenced in the middle or the east
+  channel instead, the overflow moves to the middle band of the die (2,362
+  and 6,427 in all, section 26). No detailed route of the present
   top has ended. The only top layout streamed and signed off is one
   detailed-route pass of a build without partition views (136,504
   violations, SIGNOFF FAIL, `runs/oban_cu_route.rst` section 13), so the
