@@ -64,6 +64,7 @@ check: rtl/files.f
 	$(MAKE) check-floorplan SIMD_CHECK_DB=build/oban_simd/scan.odb
 	$(MAKE) check-rebank
 	$(MAKE) check-xprop
+	$(MAKE) check-spacing-cases
 	$(MAKE) bench
 
 # --------------------------------------------------------------------------
@@ -102,5 +103,5 @@ signoff-cu: views-simd build/oban_cu/final.odb build/oban_cu/final.gds
 
 signoff-checks: signoff-simd signoff-cu
 	$(MAKE) check-scan SCAN_SIMD_DB=build/oban_simd/eco.odb SCAN_CU_DB=build/oban_cu/final.odb
-	$(MAKE) check-vt check-clock flat-timing check-rebank check-xprop
+	$(MAKE) check-vt check-clock flat-timing check-rebank check-xprop check-spacing
 	$(MAKE) check-floorplan SIMD_CHECK_DB=build/oban_simd/eco.odb CU_CHECK_DB=build/oban_cu/final.odb

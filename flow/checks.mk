@@ -13,9 +13,13 @@ VT_CU_DB        ?= build/oban_cu/final.odb
 CLOCK_SIMD_DB   ?= build/oban_simd/cts.odb
 CLOCK_CU_DB     ?= build/oban_cu/cts.odb
 CLOCK_TREE      ?= propagated
+SPACING_SIMD_GDS ?= build/oban_simd/eco.gds
+SPACING_CU_GDS   ?= build/oban_cu/final.gds
+SPACING_THREADS  ?= 8
 
 .PHONY: check-xprop check-scan check-scan-simd check-scan-cu check-vt \
-        check-clock check-clock-simd check-clock-cu flat-timing checks-cases
+        check-clock check-clock-simd check-clock-cu flat-timing checks-cases \
+        check-spacing check-spacing-simd check-spacing-cu check-spacing-cases
 
 # Run a check, show its own lines and pass only on its PASS line.
 # Arguments: command, log, result tag.
@@ -96,6 +100,24 @@ flat-timing:
 	  grep -q '^FLAT_TIMING PASS' $(CHECKS_BUILD)/flat/$$run.log || status=1; \
 	done; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Metal spacing
+# --------------------------------------------------------------------------
+# Every edge of M1 to M9 over the whole GDS, line ends included, against the
+# layer's smallest spacing (scripts/check_spacing.drc). The sign-off runs
+# the same script as an own deck.
+check-spacing: check-spacing-simd check-spacing-cu
+
+check-spacing-simd:
+	$(call checks_run,SPACING_GDS=$(SPACING_SIMD_GDS) SPACING_OUT=$(CHECKS_BUILD)/spacing/oban_simd SPACING_THREADS=$(SPACING_THREADS) bash scripts/check_spacing.sh,$(CHECKS_BUILD)/spacing_simd.log,CHECK_SPACING)
+
+check-spacing-cu:
+	$(call checks_run,SPACING_GDS=$(SPACING_CU_GDS) SPACING_OUT=$(CHECKS_BUILD)/spacing/oban_cu SPACING_THREADS=$(SPACING_THREADS) bash scripts/check_spacing.sh,$(CHECKS_BUILD)/spacing_cu.log,CHECK_SPACING)
+
+# The spacing check on its bad and legal layouts
+check-spacing-cases:
+	CASES_ONLY=spacing bash tests/cases/checks_cases.sh
 
 # --------------------------------------------------------------------------
 # Bad inputs

@@ -78,3 +78,14 @@ reason = "scan flip-flops and chains are inserted by the flow after synthesis"
 what   = "unread_input"
 names  = ["op_data[32]", "op_data[33]", "op_data[34]", "op_data[35]", "op_data[36]", "op_data[37]", "op_data[38]", "op_data[39]", "op_data[40]", "op_data[41]", "op_data[42]", "op_data[43]", "op_data[44]", "op_data[45]", "op_data[46]", "op_data[47]", "op_data[48]", "op_data[49]", "op_data[50]", "op_data[51]", "op_data[52]", "op_data[53]"]
 reason = "no op class has a field in bits 53 to 32 of an op, and the op format ignores unused bits (OBAN-CU Interface and Register Manual, section 4)"
+
+# --------------------------------------------------------------------------
+# Own deck
+# --------------------------------------------------------------------------
+# Metal spacing on every edge of M1 to M9 over the whole GDS, line ends
+# included (scripts/check_spacing.drc). The flow's deck drops a marker that
+# touches an edge of 36 nm or less on M1 to M3, and measures M4 to M9
+# across one direction only.
+
+[decks]
+own = ["scripts/check_spacing.drc"]

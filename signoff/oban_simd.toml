@@ -80,3 +80,14 @@ reason = "scan lockup latches (DLLx1), one where a chain passes from one clock b
 what   = "unread_input"
 names  = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the configuration write bus is 32 bits at every unit; the partition's one writable register (its collector setting) takes bits 1 and 0, and bits 31 to 2 are read by no register"
+
+# --------------------------------------------------------------------------
+# Own deck
+# --------------------------------------------------------------------------
+# Metal spacing on every edge of M1 to M9 over the whole GDS, line ends
+# included (scripts/check_spacing.drc). The flow's deck drops a marker that
+# touches an edge of 36 nm or less on M1 to M3, and measures M4 to M9
+# across one direction only.
+
+[decks]
+own = ["scripts/check_spacing.drc"]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# checks_cases.sh  Bad inputs for the reset, scan, Vt, clock and flat checks
+# checks_cases.sh  Bad inputs for the reset, scan, Vt, clock, flat and
+#                   spacing checks
 # ==========================================================================
 
 set -u
@@ -14,7 +15,7 @@ vt_simd_db=${CASE_VT_SIMD_DB:-build/oban_simd/final.odb}
 vt_cu_db=${CASE_VT_CU_DB:-build/oban_cu/final.odb}
 cts_db=${CASE_CTS_DB:-build/oban_simd/cts.odb}
 place_db=${CASE_PLACE_DB:-build/oban_simd/place.odb}
-only=${CASES_ONLY:-xprop scan vt clock flat_timing}
+only=${CASES_ONLY:-xprop scan vt clock flat_timing spacing}
 rejected=0
 accepted=0
 mkdir -p "$out"
@@ -144,6 +145,43 @@ if [[ " $only " == *" flat_timing "* ]]; then
     ) > "$log" 2>&1
     verdict "$name" $? "$log" FLAT_TIMING "$(header fails "$file")"
   done
+fi
+
+# --------------------------------------------------------------------------
+# Metal spacing
+# --------------------------------------------------------------------------
+# make_cases.py writes a layout with gaps at short edges on M1, M2, M3, M4
+# and M7, and the same shapes at legal spacing. The first and a missing
+# layout must fail; the legal layout must pass.
+if [[ " $only " == *" spacing "* ]]; then
+  echo "spacing cases"
+  spacing=$out/spacing
+  mkdir -p "$spacing"
+  if ! ${PYTHON_EXE:-python3} "$cases/spacing/make_cases.py" "$spacing" > "$spacing/make_cases.log" 2>&1; then
+    echo "  ACCEPTED  spacing: the case layouts could not be written ($spacing/make_cases.log)"
+    accepted=$((accepted + 1))
+  else
+    log=$out/spacing_line_ends.log
+    SPACING_GDS=$spacing/line_ends.gds SPACING_OUT=$spacing/line_ends bash scripts/check_spacing.sh > "$log" 2>&1
+    status=$?
+    verdict line_ends $status "$log" CHECK_SPACING "CHECK_SPACING FAIL: 6 markers"
+    for layer in "M1  under 18 nm: 1" "M2  under 18 nm: 1" "M3  under 18 nm: 2" \
+                 "M4  under 24 nm: 1" "M7  under 32 nm: 1"; do
+      grep -q -F -- "$layer" "$log" || { echo "  ACCEPTED  line_ends: '$layer' not reported"; accepted=$((accepted + 1)); }
+    done
+    log=$out/spacing_missing.log
+    SPACING_GDS=$spacing/missing.gds SPACING_OUT=$spacing/missing bash scripts/check_spacing.sh > "$log" 2>&1
+    verdict missing_layout $? "$log" CHECK_SPACING "does not exist"
+    log=$out/spacing_legal.log
+    SPACING_GDS=$spacing/legal.gds SPACING_OUT=$spacing/legal bash scripts/check_spacing.sh > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && grep -q '^CHECK_SPACING PASS' "$log"; then
+      echo "  passed    legal: the same shapes at legal spacing"
+    else
+      echo "  FAILED    legal: exit $status on shapes at legal spacing ($log)"
+      accepted=$((accepted + 1))
+    fi
+  fi
 fi
 
 echo "$rejected rejected, $accepted accepted"
