@@ -190,6 +190,16 @@ CU_LEF_FILES  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(SIMD_LEF))
 
+# The .lyt names its LEFs relative to the DEF's folder. A macro whose LEF
+# was not read is only a warning to KLayout, and a mirrored one is then
+# placed a macro's height off: so streamed from a scratch folder, u_simd0
+# and u_simd1 stood 156.6 um south of their places. A stream that met such
+# a macro fails.
+define cu_gds_lefs
+	@if grep -E "Macro not found in LEF|creating dummy macro" $(1); then \
+	  rm -f $@; echo "$@: a macro's LEF was not read; see $(1)"; exit 1; fi
+endef
+
 $(CU_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(CU_LEF_FILES) --reference-dir $(CU_BUILD)
@@ -203,6 +213,22 @@ $(CU_BUILD)/final.gds: $(CU_BUILD)/gds.hash
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(CU_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$@)
 	@grep -E "ERROR|WARN" $(CU_BUILD)/gds.log | head -n 20 || true
+	$(call cu_gds_lefs,$(CU_BUILD)/gds.log)
+
+# A detailed route that leaves violations writes no final database, only
+# route_open.odb and .def (route.tcl). This streams that DEF the same way,
+# to be looked at and measured: make check-spacing-cu
+# SPACING_CU_GDS=$(CU_BUILD)/route_open.gds.
+$(CU_BUILD)/route_open_gds.hash: cu-force $(CU_BUILD)/klayout.lyt $(CU_SIMD_GDS)
+	$(call cu_hash,$(CU_BUILD)/route_open.def $(CU_BUILD)/klayout.lyt $(CU_GDS_FILES),)
+
+$(CU_BUILD)/route_open.gds: $(CU_BUILD)/route_open_gds.hash
+	@test -f $(CU_BUILD)/route_open.def || { echo "no $(CU_BUILD)/route_open.def: no detailed route has left violations"; exit 1; }
+	$(call cu_run,route_open_gds,env GDS_ALLOW_EMPTY='fakeram_256x64|fakeregfile_128x64' klayout -zz \
+	  -rd design_name=oban_cu -rd in_def=$(CU_BUILD)/route_open.def -rd in_files="$(CU_GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(CU_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$@)
+	$(call cu_gds_lefs,$(CU_BUILD)/route_open_gds.log)
 
 # Layout picture of the floorplan, by KLayout from the database's shapes
 $(CU_BUILD)/floorplan.png: $(CU_BUILD)/pdn.odb flow/oban_cu/picture.tcl flow/oban_cu/picture.py
@@ -223,7 +249,7 @@ $(CU_BUILD)/congestion.png: $(CU_BUILD)/congestion_shapes.txt flow/oban_cu/pictu
 	  $(OPENROAD) -no_init -exit flow/oban_cu/picture.tcl > $(CU_BUILD)/cts_picture.log 2>&1
 	$(PYTHON_EXE) flow/oban_cu/picture.py $(CU_BUILD)/cts_picture.txt $@ $(CU_BUILD)/congestion_shapes.txt
 
-.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-global-route cu-route cu-gds cu-views cu-picture cu-place-picture cu-congestion-picture cu-channel-use
+.PHONY: cu-synth cu-floorplan cu-pdn cu-place cu-cts cu-global-route cu-route cu-gds cu-open-gds cu-views cu-picture cu-place-picture cu-congestion-picture cu-channel-use
 cu-synth: $(CU_BUILD)/synth.v
 cu-floorplan: $(CU_BUILD)/floorplan.odb $(CU_BUILD)/pdn.odb
 cu-pdn: $(CU_BUILD)/pdn.odb
@@ -232,6 +258,7 @@ cu-cts: $(CU_BUILD)/cts.odb
 cu-global-route: $(CU_BUILD)/global_route.odb
 cu-route: $(CU_BUILD)/final.odb
 cu-gds: $(CU_BUILD)/final.gds
+cu-open-gds: $(CU_BUILD)/route_open.gds
 cu-views: $(CU_VIEWS)/oban_cu.lef $(CU_VIEW_LIBS)
 cu-picture: $(CU_BUILD)/floorplan.png
 cu-congestion-picture: $(CU_BUILD)/congestion.png

@@ -249,6 +249,8 @@ $(SIMD_BUILD)/eco.gds: $(SIMD_BUILD)/gds.inputs
 	  -rd out_file=$@ -rd tech_file=$(SIMD_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(SIMD_BUILD)/gds.log)
 	@grep -E "ERROR|WARN" $(SIMD_BUILD)/gds.log | head -n 20 || true
+	@if grep -E "Macro not found in LEF|creating dummy macro" $(SIMD_BUILD)/gds.log; then \
+	  rm -f $@; echo "$@: a macro's LEF was not read (the .lyt names LEFs relative to the DEF's folder)"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Views for the top level

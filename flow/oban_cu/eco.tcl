@@ -44,6 +44,17 @@ detailed_route \
   -bottom_routing_layer $min_layer \
   -top_routing_layer    $max_layer \
   -output_drc           $build/eco_drc.rpt
+
+# A route that leaves violations is no ECO database. It is kept as
+# eco_open.odb and .def, to be looked at and streamed for the spacing
+# check, and the stage fails.
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+if {$violations > 0} {
+  write_db $build/eco_open.odb
+  write_def $build/eco_open.def
+  error "the detailed route left $violations violations; its database is $build/eco_open.odb"
+}
 filler_placement $fill_cells
 global_connect
 write_db $build/eco.odb

@@ -22,9 +22,11 @@ set_dont_use $dont_use
 file mkdir $build/reports
 
 # On a global route with overflow the router would not converge, so it
-# stops after a fixed number of passes and leaves its violations counted.
-# On the present top its first pass took 2 h 07 min on 10 threads, so the
-# flow stops after that pass. The router counts its passes from 0.
+# stops after a fixed number of passes (1 unless CU_ROUTE_PASSES says
+# otherwise); with violations left the stage then fails below. On the
+# present floorplan its first pass had reached 80% after 3 h 01 min on 11
+# threads (runs/oban_cu_route.rst section 28). The router counts its
+# passes from 0.
 set route_passes [env_or CU_ROUTE_PASSES 1]
 
 # --------------------------------------------------------------------------
@@ -46,6 +48,17 @@ detailed_route \
   -droute_end_iter      [expr {$route_passes - 1}] \
   -output_drc           $build/reports/route_drc.rpt \
   -verbose 1
+
+# A route that leaves violations is no final database. It is kept as
+# route_open.odb and .def, to be looked at and streamed for the spacing
+# check, and the stage fails.
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+if {$violations > 0} {
+  write_db $build/route_open.odb
+  write_def $build/route_open.def
+  error "the detailed route left $violations violations; its database is $build/route_open.odb"
+}
 
 # --------------------------------------------------------------------------
 # Final database

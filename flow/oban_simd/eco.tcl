@@ -434,6 +434,17 @@ check_placement -verbose
 save_stage $build ${eco_to}_placed
 detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1
 
+# A route that leaves violations is no ECO database. It is kept as
+# ${eco_to}_open.odb and .def, to be looked at and streamed for the spacing
+# check, and the stage fails.
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+if {$violations > 0} {
+  write_db $build/${eco_to}_open.odb
+  write_def $build/${eco_to}_open.def
+  error "the detailed route left $violations violations; its database is $build/${eco_to}_open.odb"
+}
+
 # extract_parasitics drops the router's patches, so the database and the
 # DEF are written first.
 save_stage $build $eco_to

@@ -34,6 +34,17 @@ check_placement -verbose
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 save_stage $build route
 
+# A route that leaves violations is no final database. It is kept as
+# route_open.odb and .def, to be looked at and streamed for the spacing
+# check, and the stage fails.
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+if {$violations > 0} {
+  write_db $build/route_open.odb
+  write_def $build/route_open.def
+  error "the detailed route left $violations violations; its database is $build/route_open.odb"
+}
+
 # --------------------------------------------------------------------------
 # Final database
 # --------------------------------------------------------------------------
