@@ -200,8 +200,13 @@ define cu_gds_lefs
 	  rm -f $@; echo "$@: a macro's LEF was not read; see $(1)"; exit 1; fi
 endef
 
-$(CU_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+# The .lyt is written again when its LEF list changes, as from the early
+# abstract to the partition's own.
+$(CU_BUILD)/klayout.hash: cu-force
+	$(call cu_hash,$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(CU_LEF_FILES),$(CU_LEF_FILES))
+
+$(CU_BUILD)/klayout.lyt: $(CU_BUILD)/klayout.hash
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
 	  --lef-files $(CU_LEF_FILES) --reference-dir $(CU_BUILD)
 
 $(CU_BUILD)/gds.hash: cu-force $(CU_BUILD)/final.def $(CU_BUILD)/klayout.lyt $(CU_SIMD_GDS)
