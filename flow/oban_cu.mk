@@ -191,10 +191,9 @@ CU_LEF_FILES  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(SIMD_LEF))
 
 # The .lyt names its LEFs relative to the DEF's folder. A macro whose LEF
-# was not read is only a warning to KLayout, and a mirrored one is then
-# placed a macro's height off: so streamed from a scratch folder, u_simd0
-# and u_simd1 stood 156.6 um south of their places. A stream that met such
-# a macro fails.
+# was not read is only a warning to KLayout, which then places a mirrored
+# one (u_simd0 and u_simd1, MX) a macro's height off its place. A stream
+# that meets such a macro fails.
 define cu_gds_lefs
 	@if grep -E "Macro not found in LEF|creating dummy macro" $(1); then \
 	  rm -f $@; echo "$@: a macro's LEF was not read; see $(1)"; exit 1; fi

@@ -50,7 +50,8 @@ and are estimates.
 | Coverage of lines and branches | 90% | partition 99.7% and 99.5%, top 99.8% and 99.7% | `signoff --only coverage` in `make check` |
 | Scan shift through every chain | all chains shift | partition: 16 chains of 639 to 640 flops, 10,235 flops shifted over 768 cycles on the hand-off; top: 16 chains of 3,114 to 3,119 flops through the four partitions on the tree database of `runs/oban_cu_route.rst` section 23, not on a routed top | `make check-scan-simd check-scan-cu` |
 | Static IR drop per rail | partition 0.5%, top 2.5% | partition 0.392% VDD, 0.450% VSS; top not measured on a routed layout (a placed-database probe reads 3.16% VSS and 3.64% VDD, `runs/oban_cu_route.rst` section 22) | sign-off `ir` |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: routed, GDS and views written, **SIGNOFF PASS**, 27 passed (port skew 30.4 ps at SS, clock slew 51.7 ps at TT, DRC passes on 80 of 400 windows); top: not routed, so no GDS, views or sign-off of the present RTL | `runs/signoff.csv`, `runs/oban_simd_route.rst` section 20 |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: routed, GDS and views written, **SIGNOFF PASS**, 27 passed (port skew 30.4 ps at SS, clock slew 51.7 ps at TT, DRC passes on 80 of 400 windows), a run from before the own spacing deck; top: not routed, so no GDS, views or sign-off of the present RTL | `runs/signoff.csv`, `runs/oban_simd_route.rst` section 20 |
+| Metal spacing on every edge, whole GDS (own deck) | no marker | partition: 0 on the stream of `final.odb` before the ECO rounds (the hand-off `eco.gds` not yet measured); top: no routed layout, so not measured; a GDS of one top detailed-route pass breaks M1 to M3 spacing at line ends | `make check-spacing`, `runs/layout_spacing.rst` |
 
 The design is **not signed off**. The top does not route yet. What is
 closed and what is open is listed below and in `signoff/pending`.
@@ -60,14 +61,15 @@ closed and what is open is listed below and in `signoff/pending`.
 The project needs the installed `signoff` command (the sign-off, run as
 `signoff run signoff/oban_simd.toml` and `signoff run signoff/oban_cu.toml`),
 Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-Python 3 and GNU make, with the ASAP7 platform under `$FLOW_HOME`. Nothing
-from the platform is copied into the repository.
+KLayout with its Python module, Python 3 and GNU make, with the ASAP7
+platform under `$FLOW_HOME`. Nothing from the platform is copied into the
+repository.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command that CI runs: `signoff` lock, design, bench, mutants and coverage on both levels, `signoff --early` on both levels, the partition flow through placement, the floorplan and scan check, the rebank check, the four-state reset and issue simulations, and `make bench` |
+| `make check` | The test command that CI runs: `signoff` lock, design, bench, mutants and coverage on both levels, `signoff --early` on both levels, the partition flow through placement, the floorplan and scan check, the rebank check, the four-state reset and issue simulations, the spacing check on its bad and legal layouts, and `make bench` |
 | `make bench` | Builds the top and partition testbenches with Verilator and runs every run, the directed runs and the eight runs that must fail |
 | `make cases` | Regenerates the test cases and the directed runs from the reference model |
 | `make simd-place` | Partition synthesis, floorplan, power grid, scan and placement |
@@ -75,12 +77,14 @@ from the platform is copied into the repository.
 | `make simd-eco` | The ECO on the routed database: three ECO rounds (`eco_1.odb` to `eco_3.odb`) and three clock rounds (`eco_4.odb`, `eco_5.odb`, then `eco.odb`, the partition's hand-off, which GDS, views and sign-off read) |
 | `make simd-signoff` | `signoff` on the partition's hand-off |
 | `make cu-floorplan` | Top-level synthesis and floorplan |
-| `make cu-cts cu-global-route cu-route cu-gds` | Top placement, clock tree (own trunk and taps, then branch balance), global route (5 passes against overflow, `CU_GRT_PASSES`) with its overflow by region, detailed route and GDS; with overflow left the flow goes on without repair on the global route, and the detailed route stops after `CU_ROUTE_PASSES` passes (1) |
+| `make cu-cts cu-global-route cu-route cu-gds` | Top placement, clock tree (own trunk and taps, then branch balance), global route (5 passes against overflow, `CU_GRT_PASSES`) with its overflow by region, detailed route and GDS; with overflow left the flow goes on without repair on the global route, and the detailed route stops after `CU_ROUTE_PASSES` passes (1). A detailed route that leaves violations writes no `final.odb`: the stage fails and keeps `route_open.odb` and `route_open.def` |
+| `make cu-open-gds` | Streams `route_open.def` to `route_open.gds`, to be looked at and measured by `make check-spacing-cu SPACING_CU_GDS=build/oban_cu/route_open.gds` |
 | `make cu-views` | The top's abstract LEF and its Liberty at SS, TT and FF from the routed database and its SPEF, one OpenROAD session a corner, each with the partition's timing view of that corner |
 | `make cu-channel-use` | Cell area against row area by top channel, on the placed database or on the one that `CHANNEL_DB` names |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`; the top's part fails until the top is routed |
 | `make signoff` | Both levels from their final databases through `signoff`, then the project's own checks; fails until the top is routed |
 | `make check-scan check-vt check-clock flat-timing` | The project's own checks of scan shift, SLVT share, clock skew and flat timing, for what `signoff` does not measure |
+| `make check-spacing` | Metal spacing on every edge of M1 to M9, line ends included, over the whole GDS of each level (`scripts/check_spacing.drc`); `make check-spacing-cases` runs it on its bad and legal layouts, and `signoff` runs the same script as an own deck |
 
 Build results go to `build/`, which is never committed.
 
@@ -120,6 +124,16 @@ Open, each with its figure in `signoff/pending` or in the design review
   called for (SRF clock pins on an ungated leaf, the crossbar's thread
   select as one vector, vias on the channels' outer VSS rails) are in the
   flow and RTL but not yet in a routed layout (sections 15 and 16).
+- Sign-off's ASAP7 deck judges no gap that faces a line end (its M1 to M3
+  spacing rules drop markers that touch an edge of 36 nm or less, and its
+  M4 to M9 rules measure one direction), and runs on a fifth of a large
+  die's windows (pending row `drc_short_edges`, a 'tool:' row). The own
+  deck `scripts/check_spacing.drc` stands in for metal spacing: sign-off
+  runs it over the whole GDS of each level, and so does `make
+  check-spacing`. The partition's routed database before its ECO rounds
+  reads 0 markers; the hand-off and the top are not measured
+  (`runs/layout_spacing.rst`). A detailed route that leaves violations
+  writes no final database, so no GDS is streamed from one.
 - The top's static drop on a placed-database probe is 3.16% on VSS and
   3.64% on VDD against 2.5% (`runs/oban_cu_route.rst` section 22).
 - Clock skew against the project's bar of 62 ps: 133.3 ps at SS in the
