@@ -125,7 +125,9 @@ signoff/oban_simd.toml --only drc --seed 1 -j 4`` passed 4 of 4 items in
 19 minutes: ``own/check_spacing`` (9 rules, 3 min 20 s on the one thread
 that sign-off gives it), ``gds/wires``, ``gds/cells`` and the deck on 80 of
 400 windows (20,296 markers in 12 rules that stock blocks break too, not
-judged).
+judged). With ``--seed 2`` and ``--seed 3`` (``-j 3`` each) the same run
+passed 4 of 4 items again, each time on 80 windows (19,703 and 19,682
+markers in 13 stock rules, not judged).
 
 5. Flow changes
 ---------------

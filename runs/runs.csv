@@ -182,7 +182,7 @@ grt,oban_cu,srf_gap_compare_cfg,-3.6,-4.4,9.7,1205,,,"flow setting: 86.4 um gap 
 grt,oban_cu,srf_gap_density_060,-44.4,-279.6,10.0,954,,,"trial: flow setting with global placement density 0.60 instead of 0.70; placement -275.8 ps; 2,737 hold buffers; middle channel 229 H, over u_simd2 219 H 119 V, over u_simd1 114 H 45 V, east channel 77 V; not a flow setting"
 grt,oban_cu,srf_gap_routability,-10.0,-12.0,9.3,1545,,,"trial: flow setting with the second global placement routability-driven; placement -231.9 ps; 385 hold buffers; middle channel 428 H, over u_simd2 283 H 183 V, over u_simd1 222 H 155 V; not a flow setting"
 grt,oban_cu,srf_gap_xbar_padding,-0.4,-0.7,8.9,1309,,,"trial: flow setting with two sites of padding on each crossbar cell; placement -253.4 ps; 514 hold buffers; crossbar bins unchanged; middle channel 353 H, over u_simd2 284 H 110 V, over u_simd1 245 H 130 V; not a flow setting"
-drc,oban_simd,spacing_simd_final,,,,,0,,"scripts/check_spacing.sh on the stream of final.odb before the ECO rounds (0 router violations after 9 passes), 141 s on 6 threads; sign-off --only drc --seed 1 on a trial copy with that stream as eco.gds: own/check_spacing, gds/wires, gds/cells and the deck on 80 of 400 windows pass, 19 min at -j 4"
+drc,oban_simd,spacing_simd_final,,,,,0,,"scripts/check_spacing.sh on the stream of final.odb before the ECO rounds (0 router violations after 9 passes), 141 s on 6 threads; sign-off --only drc --seed 1 on a trial copy with that stream as eco.gds: own/check_spacing, gds/wires, gds/cells and the deck on 80 of 400 windows pass, 19 min at -j 4; seeds 2 and 3 pass the same 4 items"
 drc,oban_cu,spacing_grid_partitions,,,,,0,,"trial: the top's pdn.odb on the early abstract streamed with the partition's routed final.odb stream in its four places; no top cells or routing"
 drc,oban_cu,spacing_placed_fill,,,,,0,,"trial: the top's placed.odb on the early abstract with 93,286 fill cells, streamed with the partition's routed final.odb stream; no top routing"
 drc,gcd,spacing_gcd_routed,,,,,0,,"the flow's example gcd on ASAP7, stock flow to GDS, 3 threads"
