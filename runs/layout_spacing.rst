@@ -65,7 +65,10 @@ tip-to-tip rule of M4 and M5, or vias.
 - Both sign-off configurations list it as an own deck (``[decks] own``).
   On a trial copy of the project, ``signoff run signoff/oban_simd.toml
   --only drc`` gave it the whole GDS, not the windows, and listed it as
-  ``own/check_spacing`` (9 rules ran).
+  ``own/check_spacing`` (9 rules ran). On a copy whose ``eco.gds`` was the
+  one-pass ``gcd`` GDS of section 4 (top cell renamed ``oban_simd``), the
+  same run failed ``own/check_spacing/M3.space`` with its 4 markers at
+  (6.29, 3.26) and (6.29, 4.88) um, while the deck's item passed.
 - ``make check-spacing-cases`` (in ``make check``):
   ``tests/cases/spacing/make_cases.py`` writes ``line_ends.gds``, with an
   M1 tip-to-tip gap of 12 nm, an M2 end 15 nm from a side, M3 corners 10 by
