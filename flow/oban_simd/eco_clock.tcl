@@ -545,8 +545,18 @@ save_stage $build ${eco_to}_placed
 
 # A round that changed nothing keeps its routing: the router would spend a
 # full pass of about eight minutes to find no work.
+# A route that leaves violations is no ECO database. It is kept as
+# ${eco_to}_open.odb and .def, to be looked at and streamed for the spacing
+# check, and the stage fails.
 if {[llength $changed] || $rerouted} {
   detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "detailed route: $violations violations"
+  if {$violations > 0} {
+    write_db $build/${eco_to}_open.odb
+    write_def $build/${eco_to}_open.def
+    error "the detailed route left $violations violations; its database is $build/${eco_to}_open.odb"
+  }
 } else {
   puts "eco: no cell or net changed, detailed routing skipped"
   close [open $build/reports/${eco_to}_drc.rpt w]
