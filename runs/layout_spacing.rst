@@ -135,8 +135,8 @@ markers in 13 stock rules, not judged).
 5. Flow changes
 ---------------
 
-- The route stages of both levels and their ECO rounds read the router's
-  count (``detailed_route_num_drvs``). With violations left they write
+- The route stages of both levels and their ECO and clock rounds read the
+  router's count (``detailed_route_num_drvs``). With violations left they write
   ``route_open.odb`` and ``.def`` (``eco_open``, ``eco_N_open`` in the ECO
   rounds) and fail, so no ``final.odb``, ``final.gds`` or hand-off is made
   from an unfinished route. On the one-pass ``gcd`` route the same code
@@ -146,7 +146,33 @@ markers in 13 stock rules, not judged).
   LEF. Streamed from a scratch folder with the top's ``.lyt``, the rule
   stopped on ``Macro not found in LEF file: oban_simd``.
 
-6. Not reached
+6. The partition's hand-off
+---------------------------
+
+The partition was built again on this machine from the present files
+(``make simd-place simd-route simd-eco simd-gds``, 8 threads). Its stages
+gave the figures of ``runs/oban_simd_route.rst`` section 20 again: global
+route +36.4 ps, hold +8.0 ps, no overflow; detailed route 0 violations
+after 9 passes; every ECO and clock round ended with 0 violations by the
+router's count (``eco_1`` to ``eco_3`` printed ``detailed route: 0
+violations``; the clock rounds ``eco_4``, ``eco_5`` and ``eco`` ran before
+their script ``flow/oban_simd/eco_clock.tcl`` read the count too);
+``eco`` +40.3 ps, hold +8.0 ps.
+
+- ``make check-spacing-simd`` on ``eco.gds``: 0 markers on every layer,
+  118 s on 6 threads, ``CHECK_SPACING PASS``.
+- ``make simd-signoff`` (``signoff run signoff/oban_simd.toml -j 8``,
+  21 minutes)::
+
+      SIGNOFF PASS oban_simd: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults
+
+  ``drc`` passed 4 of 4 items: ``own/check_spacing`` on the whole GDS,
+  ``gds/wires``, ``gds/cells`` and the deck on 80 of 400 windows (19,143
+  markers in 12 stock rules, not judged). The figures equal section 20's:
+  setup +40.26 ps, hold +6.6 ps, 54,695 cells, 104.53 mW.
+
+7. Not reached
 --------------
 
 - No top was routed for this record: the top's route stays open
@@ -155,10 +181,5 @@ markers in 13 stock rules, not judged).
   route that leaves violations now ends without ``final.odb``; its
   ``route_open.gds`` (``make cu-open-gds``) is where the check would count
   the faults of section 1.
-- The partition's hand-off (``eco.odb``, ``eco.gds``) was not rebuilt on
-  this machine in time: the check ran on the stream of ``final.odb``, before
-  the ECO and clock rounds, which route the whole partition again with the
-  same router. ``make check-spacing-simd`` and the sign-off run of the
-  hand-off with the own deck are still to run.
 - The deck's other rules stay judged on its windows only (pending row
   ``drc_short_edges``).

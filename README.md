@@ -50,8 +50,8 @@ and are estimates.
 | Coverage of lines and branches | 90% | partition 99.7% and 99.5%, top 99.8% and 99.7% | `signoff --only coverage` in `make check` |
 | Scan shift through every chain | all chains shift | partition: 16 chains of 639 to 640 flops, 10,235 flops shifted over 768 cycles on the hand-off; top: 16 chains of 3,114 to 3,119 flops through the four partitions on the tree database of `runs/oban_cu_route.rst` section 23, not on a routed top | `make check-scan-simd check-scan-cu` |
 | Static IR drop per rail | partition 0.5%, top 2.5% | partition 0.392% VDD, 0.450% VSS; top not measured on a routed layout (a placed-database probe reads 3.16% VSS and 3.64% VDD, `runs/oban_cu_route.rst` section 22) | sign-off `ir` |
-| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: routed, GDS and views written, **SIGNOFF PASS**, 27 passed (port skew 30.4 ps at SS, clock slew 51.7 ps at TT, DRC passes on 80 of 400 windows), a run from before the own spacing deck; top: not routed, so no GDS, views or sign-off of the present RTL | `runs/signoff.csv`, `runs/oban_simd_route.rst` section 20 |
-| Metal spacing on every edge, whole GDS (own deck) | no marker | partition: 0 on the stream of `final.odb` before the ECO rounds (the hand-off `eco.gds` not yet measured); top: no routed layout, so not measured; a GDS of one top detailed-route pass breaks M1 to M3 spacing at line ends | `make check-spacing`, `runs/layout_spacing.rst` |
+| Routing, GDS, views, full sign-off | SIGNOFF PASS | partition: routed, GDS and views written, **SIGNOFF PASS**, 27 passed (port skew 30.4 ps at SS, clock slew 51.7 ps at TT, DRC passes on 80 of 400 windows); the same hand-off rebuilt on this machine with the own spacing deck: **SIGNOFF PASS**, 28 passed, the same figures; top: not routed, so no GDS, views or sign-off of the present RTL | `runs/signoff.csv`, `runs/oban_simd_route.rst` section 20, `runs/layout_spacing.rst` section 6 |
+| Metal spacing on every edge, whole GDS (own deck) | no marker | partition: 0 on the hand-off `eco.gds` of this build (`make check-spacing-simd`, 118 s) and in its sign-off run (`own/check_spacing`, SIGNOFF PASS, 28 passed); top: no routed layout, so not measured; a GDS of one top detailed-route pass breaks M1 to M3 spacing at line ends | `make check-spacing`, `runs/layout_spacing.rst` |
 
 The design is **not signed off**. The top does not route yet. What is
 closed and what is open is listed below and in `signoff/pending`.
@@ -130,9 +130,8 @@ Open, each with its figure in `signoff/pending` or in the design review
   die's windows (pending row `drc_short_edges`, a 'tool:' row). The own
   deck `scripts/check_spacing.drc` stands in for metal spacing: sign-off
   runs it over the whole GDS of each level, and so does `make
-  check-spacing`. The partition's routed database before its ECO rounds
-  reads 0 markers; the hand-off and the top are not measured
-  (`runs/layout_spacing.rst`). A detailed route that leaves violations
+  check-spacing`. The partition's hand-off reads 0 markers and passes
+  sign-off with it; the top is not measured (`runs/layout_spacing.rst`). A detailed route that leaves violations
   writes no final database, so no GDS is streamed from one.
 - The top's static drop on a placed-database probe is 3.16% on VSS and
   3.64% on VDD against 2.5% (`runs/oban_cu_route.rst` section 22).
