@@ -22,7 +22,7 @@ The table gives each target against the present figure and the run that
 measured it. The partition figures are of its hand-off on the present RTL
 (`build/oban_simd/eco.odb`, `runs/oban_simd_route.rst` section 20). The top
 figures are of the present RTL built to its global route on the views of
-that hand-off (`runs/oban_cu_route.rst` section 25), except where a row
+that hand-off (`runs/oban_cu_route.rst` section 27), except where a row
 names an earlier build. Timing figures rest on the typical-only SRAM models
 and are estimates.
 
